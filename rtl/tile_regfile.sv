@@ -1,0 +1,161 @@
+// Clock-gated flip-flop register file for the factor banks of a tile.
+module tile_regfile
+  import whitener_pkg::*;
+(
+  input  logic        clk,
+  input  logic        scan_en,
+
+  // READ PORTS
+  // The address is given one cycle before the data is used, so that the
+  // one-hot select is a flop and the read itself is an AND-OR tree.
+  input  logic        read0_enable,
+  input  logic [4:0]  read0_address,
+  output logic [39:0] read0_data,
+  input  logic        read1_enable,
+  input  logic [4:0]  read1_address,
+  output logic [39:0] read1_data,
+  input  logic        read2_enable,
+  input  logic [4:0]  read2_address,
+  output logic [39:0] read2_data,
+
+  // WRITE PORTS
+  // field[0] writes the entry, field[1] the reciprocal of a diagonal word
+  input  logic        write0_enable,
+  input  logic [4:0]  write0_address,
+  input  logic [1:0]  write0_field,
+  input  logic [39:0] write0_data,
+  input  logic        write1_enable,
+  input  logic [4:0]  write1_address,
+  input  logic [1:0]  write1_field,
+  input  logic [39:0] write1_data
+);
+
+  // Word bank*13 + slot. Slot 0 holds the forward diagonal and slot 12 the
+  // return diagonal, each with its reciprocal in bits 39:18.
+  localparam int SLOTS = 13;
+  localparam int WORDS = 2 * SLOTS;
+
+  function automatic bit is_diagonal(int word);
+    return (word % SLOTS == 0) || (word % SLOTS == SLOTS - 1);
+  endfunction
+
+  logic [39:0] word_q [WORDS];
+
+  // STORAGE
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic hit0;
+    logic hit1;
+    logic entry_write;
+    logic entry_from0;
+    logic entry_clk;
+
+    assign hit0 = write0_enable && write0_address == 5'(w);
+    assign hit1 = write1_enable && write1_address == 5'(w);
+    assign entry_write = (hit0 && write0_field[0]) || (hit1 && write1_field[0]);
+    assign entry_from0 = hit0 && write0_field[0];
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (is_diagonal(w)) begin : g_diagonal
+      logic recip_write;
+      logic recip_from0;
+      logic recip_clk;
+      logic [ENTRY_W-1:0] entry;
+      logic [RECIP_W-1:0] recip;
+
+      assign recip_write = (hit0 && write0_field[1]) || (hit1 && write1_field[1]);
+      assign recip_from0 = hit0 && write0_field[1];
+
+      clock_gate u_recip_gate (
+        .clk         (clk),
+        .enable      (recip_write),
+        .test_enable (scan_en),
+        .gated_clk   (recip_clk)
+      );
+
+      // The diagonal is real, so its Q part is not stored
+      always_ff @(posedge entry_clk) begin
+        entry <= entry_from0 ? write0_data[ENTRY_W-1:0] : write1_data[ENTRY_W-1:0];
+      end
+
+      always_ff @(posedge recip_clk) begin
+        recip <= recip_from0 ? write0_data[39:ENTRY_W] : write1_data[39:ENTRY_W];
+      end
+
+      assign word_q[w] = {recip, entry};
+    end else begin : g_entry
+      logic [FAC_W-1:0] entry;
+
+      always_ff @(posedge entry_clk) begin
+        entry <= entry_from0 ? write0_data[FAC_W-1:0] : write1_data[FAC_W-1:0];
+      end
+
+      assign word_q[w] = {4'd0, entry};
+    end
+  end
+
+  // READ SELECTS
+  logic [WORDS-1:0] select0;
+  logic [WORDS-1:0] select1;
+  logic [WORDS-1:0] select2;
+  logic             select0_clk;
+  logic             select1_clk;
+  logic             select2_clk;
+
+  clock_gate u_select0_gate (
+    .clk         (clk),
+    .enable      (read0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (select0_clk)
+  );
+
+  clock_gate u_select1_gate (
+    .clk         (clk),
+    .enable      (read1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (select1_clk)
+  );
+
+  clock_gate u_select2_gate (
+    .clk         (clk),
+    .enable      (read2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (select2_clk)
+  );
+
+  always_ff @(posedge select0_clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      select0[w] <= (read0_address == 5'(w));
+    end
+  end
+
+  always_ff @(posedge select1_clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      select1[w] <= (read1_address == 5'(w));
+    end
+  end
+
+  always_ff @(posedge select2_clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      select2[w] <= (read2_address == 5'(w));
+    end
+  end
+
+  // AND-OR TREES
+  always_comb begin
+    read0_data = '0;
+    read1_data = '0;
+    read2_data = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      read0_data = read0_data | ({40{select0[w]}} & word_q[w]);
+      read1_data = read1_data | ({40{select1[w]}} & word_q[w]);
+      read2_data = read2_data | ({40{select2[w]}} & word_q[w]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+// Behavioural model of the kit's scan clock gate for Verilator.
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
