@@ -1,0 +1,361 @@
+// Chain entry: corner-turn read scheduling, vector buffer, leakage weight and issue into tile 0.
+module chain_entry
+  import whitener_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [1:0]       half_full,
+  input  logic [1:0][8:0]  half_bins,
+  input  logic [1:0][7:0]  half_leak_first,
+  input  logic [1:0][4:0]  half_leak_count,
+  input  logic [1:0][15:0] half_lambda,
+  input  logic [1:0][15:0] half_weight,
+  input  logic [1:0][1:0]  half_profile,
+  output logic [1:0]       half_release,
+
+  output logic             read_request,
+  output logic [8:0]       read_address,
+  output logic [6:0]       read_tag,
+  input  logic             read_grant,
+  input  logic             transport_valid,
+  input  logic [6:0]       transport_tag,
+  input  logic [383:0]     transport_data,
+
+  input  logic             progress_valid,
+  input  logic [1:0]       progress_profile,
+  input  logic [15:0]      progress_lambda,
+
+  output logic             target_valid,      // oldest chirp whose marker is still to come
+  output logic [1:0]       target_profile,
+  output logic [15:0]      target_lambda,
+  output logic             next_valid,        // chirp waiting for its marker
+  output logic [1:0]       next_profile,
+  output logic [15:0]      next_lambda,
+  input  logic             prepared,
+  input  logic             prepared_swap,
+  output logic             marker_issue,
+  output logic [8:0]       marker_bins,
+  output logic             busy,
+
+  output logic [39:0]      out_data,
+  output logic             out_valid,
+  output logic [2:0]       out_kind,
+  output logic             out_last,
+  input  logic             out_credit
+);
+
+  // CHIRP START
+  logic       read_active_q;
+  logic       read_half_q;
+  logic       leak_phase_q;
+  logic       read_group_q;
+  logic       first_vector_q;
+  logic [8:0] read_bin_q;                     // next bin still to be read
+  logic [8:0] read_bins_q;
+  logic [8:0] leak_end_q;
+  logic [8:0] next_bins_q;
+  logic [15:0] next_weight_q;
+  logic       start;
+
+  assign start = !read_active_q && half_full[read_half_q] && !next_valid;
+
+  // PAIR SCHEDULE
+  // A read of {half, group, pair} returns channels 6g..6g+5 of bins 2m and
+  // 2m+1. Both reads of a pair land in the same one or two vector slots.
+  logic [8:0] pair_base;
+  logic [8:0] pair_next;
+  logic       low_use;
+  logic       high_use;
+  logic [1:0] need;
+  logic       pair_last;
+  logic [1:0] free_q;
+  logic [1:0] alloc_q;
+  logic [1:0] alloc_high;
+  logic       pair_low_use_q;
+  logic       pair_high_use_q;
+  logic [1:0] pair_low_slot_q;
+  logic [1:0] pair_high_slot_q;
+  logic       allocate;
+  logic       pair_done;
+
+  assign pair_base = {read_bin_q[8:1], 1'b0};
+  assign pair_next = pair_base + 9'd2;
+  assign low_use   = !leak_phase_q || !read_bin_q[0];
+  assign high_use  = !leak_phase_q || read_bin_q[0] || (read_bin_q + 9'd1 < leak_end_q);
+  assign need      = {1'b0, low_use} + {1'b0, high_use};
+  assign pair_last = leak_phase_q ? (pair_next >= leak_end_q) : (pair_next >= read_bins_q);
+
+  function automatic logic [1:0] slot_after(input logic [1:0] slot);
+    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  assign alloc_high = low_use ? slot_after(alloc_q) : alloc_q;
+
+  assign read_request = read_active_q && (read_group_q || free_q >= need);
+  assign read_address = {read_half_q, read_group_q, read_bin_q[7:1]};
+  assign read_tag     = read_group_q
+                      ? {1'b1, pair_low_use_q, pair_low_slot_q, pair_high_use_q, pair_high_slot_q}
+                      : {1'b0, low_use, alloc_q, high_use, alloc_high};
+  assign allocate     = read_grant && !read_group_q;
+  assign pair_done    = read_grant && read_group_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active_q  <= 1'b0;
+      read_half_q    <= 1'b0;
+      read_group_q   <= 1'b0;
+      leak_phase_q   <= 1'b0;
+      first_vector_q <= 1'b0;
+      half_release   <= 2'b00;
+    end else begin
+      half_release <= 2'b00;
+      if (start) begin
+        read_active_q  <= 1'b1;
+        leak_phase_q   <= half_leak_count[read_half_q] != 5'd0;
+        read_bin_q     <= (half_leak_count[read_half_q] != 5'd0) ? {1'b0, half_leak_first[read_half_q]} : 9'd0;
+        first_vector_q <= 1'b1;
+      end
+      if (allocate) begin
+        read_group_q   <= 1'b1;
+        first_vector_q <= 1'b0;
+      end
+      if (pair_done) begin
+        read_group_q <= 1'b0;
+        if (!pair_last) begin
+          read_bin_q <= pair_next;
+        end else if (leak_phase_q) begin
+          leak_phase_q <= 1'b0;
+          read_bin_q   <= 9'd0;
+        end else begin
+          read_active_q             <= 1'b0;
+          read_half_q               <= !read_half_q;
+          half_release[read_half_q] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_bins_q <= half_bins[read_half_q];
+      leak_end_q  <= {1'b0, half_leak_first[read_half_q]} + {4'd0, half_leak_count[read_half_q]};
+    end
+    if (allocate) begin
+      pair_low_use_q   <= low_use;
+      pair_high_use_q  <= high_use;
+      pair_low_slot_q  <= alloc_q;
+      pair_high_slot_q <= alloc_high;
+    end
+  end
+
+  // HANDOFF TO THE SWAP ENGINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (start) begin
+      next_valid <= 1'b1;
+    end else if (marker_issue) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      next_profile  <= half_profile[read_half_q];
+      next_lambda   <= half_lambda[read_half_q];
+      next_bins_q   <= half_bins[read_half_q];
+      next_weight_q <= half_weight[read_half_q];
+    end
+  end
+
+  // The engine prepares the oldest chirp whose marker is still to come, as
+  // soon as its first beat is in, so that a profile swap is ready in time.
+  logic target_half;
+
+  assign target_half = read_active_q ? !read_half_q : read_half_q;
+
+  always_comb begin
+    target_valid   = 1'b1;
+    target_profile = next_profile;
+    target_lambda  = next_lambda;
+    if (!next_valid) begin
+      if (half_full[target_half]) begin
+        target_profile = half_profile[target_half];
+        target_lambda  = half_lambda[target_half];
+      end else begin
+        target_valid   = progress_valid;
+        target_profile = progress_profile;
+        target_lambda  = progress_lambda;
+      end
+    end
+  end
+
+  assign marker_bins = next_bins_q;
+  assign busy        = read_active_q || next_valid;
+
+  // VECTOR BUFFER
+  // Three vector slots of 12 samples (36 samples), used as a ring.
+  logic [31:0] sample_q [3][12];
+  logic [2:0]  slot_ready_q;
+  logic [2:0]  slot_leak_q;
+  logic [2:0]  slot_marker_q;
+  logic        tag_group;
+  logic        tag_low_use;
+  logic [1:0]  tag_low_slot;
+  logic        tag_high_use;
+  logic [1:0]  tag_high_slot;
+
+  assign {tag_group, tag_low_use, tag_low_slot, tag_high_use, tag_high_slot} = transport_tag;
+
+  always_ff @(posedge clk) begin
+    if (transport_valid) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int macro = 0; macro < 6; macro++) begin
+          if (tag_low_use && tag_low_slot == slot[1:0]) begin
+            sample_q[slot][6 * tag_group + macro] <= transport_data[64 * macro +: 32];
+          end else if (tag_high_use && tag_high_slot == slot[1:0]) begin
+            sample_q[slot][6 * tag_group + macro] <= transport_data[64 * macro + 32 +: 32];
+          end
+        end
+      end
+    end
+  end
+
+  // SERIALIZER
+  logic [1:0] serial_slot_q;
+  logic [3:0] element_q;
+  localparam int CREDIT_WIDTH = $clog2(LINK_DEPTH + 1);
+
+  logic [CREDIT_WIDTH-1:0] credits_q;
+  logic       marker_vector;
+  logic       issue;
+  logic       vector_end;
+
+  assign marker_vector = slot_marker_q[serial_slot_q] && element_q == 4'd0;
+  assign issue         = slot_ready_q[serial_slot_q] && credits_q != '0 && (!marker_vector || prepared);
+  assign vector_end    = issue && element_q == 4'd11;
+  assign marker_issue  = issue && marker_vector;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q       <= 2'd0;
+      free_q        <= 2'd3;
+      serial_slot_q <= 2'd0;
+      element_q     <= 4'd0;
+      slot_ready_q  <= 3'b000;
+    end else begin
+      if (allocate) begin
+        alloc_q <= low_use && high_use ? slot_after(slot_after(alloc_q)) : slot_after(alloc_q);
+      end
+      free_q <= free_q - (allocate ? need : 2'd0) + {1'b0, vector_end};
+
+      for (int slot = 0; slot < 3; slot++) begin
+        if (transport_valid && tag_group
+            && ((tag_low_use && tag_low_slot == slot[1:0]) || (tag_high_use && tag_high_slot == slot[1:0]))) begin
+          slot_ready_q[slot] <= 1'b1;
+        end else if (vector_end && serial_slot_q == slot[1:0]) begin
+          slot_ready_q[slot] <= 1'b0;
+        end
+      end
+
+      if (vector_end) begin
+        element_q     <= 4'd0;
+        serial_slot_q <= slot_after(serial_slot_q);
+      end else if (issue) begin
+        element_q <= element_q + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      if (low_use) begin
+        slot_leak_q[alloc_q]   <= leak_phase_q;
+        slot_marker_q[alloc_q] <= first_vector_q;
+      end
+      if (high_use) begin
+        slot_leak_q[alloc_high]   <= leak_phase_q;
+        slot_marker_q[alloc_high] <= first_vector_q && !low_use;
+      end
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_q <= CREDIT_WIDTH'(LINK_DEPTH);
+    end else begin
+      credits_q <= credits_q - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(out_credit);
+    end
+  end
+
+  // WEIGHT PIPELINE
+  // Leakage samples are multiplied by the chirp's weight, product and
+  // rounding in separate stages. Whitening samples only gain sign bits.
+  logic [15:0] weight_q;
+  logic        stage1_valid_q;
+  logic [31:0] stage1_sample_q;
+  logic [2:0]  stage1_kind_q;
+  logic        stage1_last_q;
+  logic        stage2_valid_q;
+  logic [31:0] stage2_sample_q;
+  logic [2:0]  stage2_kind_q;
+  logic        stage2_last_q;
+  logic signed [32:0] product_i_q;
+  logic signed [32:0] product_q_q;
+
+  always_ff @(posedge clk) begin
+    if (marker_issue) begin
+      weight_q <= next_weight_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid_q <= 1'b0;
+      stage2_valid_q <= 1'b0;
+      out_valid      <= 1'b0;
+    end else begin
+      stage1_valid_q <= issue;
+      stage2_valid_q <= stage1_valid_q;
+      out_valid      <= stage2_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_sample_q <= sample_q[serial_slot_q][element_q];
+    stage1_kind_q   <= {marker_vector && prepared_swap, marker_vector, slot_leak_q[serial_slot_q]};
+    stage1_last_q   <= element_q == 4'd11;
+
+    stage2_sample_q <= stage1_sample_q;
+    stage2_kind_q   <= stage1_kind_q;
+    stage2_last_q   <= stage1_last_q;
+    product_i_q     <= $signed(stage1_sample_q[15:0]) * $signed({1'b0, weight_q});
+    product_q_q     <= $signed(stage1_sample_q[31:16]) * $signed({1'b0, weight_q});
+
+    out_kind <= stage2_kind_q;
+    out_last <= stage2_last_q;
+    if (stage2_kind_q[0]) begin
+      out_data <= {weight_round(product_q_q), weight_round(product_i_q)};
+    end else begin
+      out_data <= {{4{stage2_sample_q[31]}}, stage2_sample_q[31:16], {4{stage2_sample_q[15]}}, stage2_sample_q[15:0]};
+    end
+  end
+
+  // Round half to even by 2^16. The result is within 16 bits, so it never
+  // needs the saturation of the 20-bit element.
+  function automatic logic [19:0] weight_round(input logic signed [32:0] product);
+    logic signed [16:0] quotient;
+    logic        [15:0] remainder;
+    logic signed [16:0] rounded;
+    quotient  = product[32:16];
+    remainder = product[15:0];
+    rounded   = quotient;
+    if (remainder > 16'h8000 || (remainder == 16'h8000 && quotient[0])) begin
+      rounded = quotient + 17'sd1;
+    end
+    return {{3{rounded[16]}}, rounded};
+  endfunction
+
+endmodule

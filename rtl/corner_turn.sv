@@ -1,0 +1,94 @@
+// Corner-turn access to macros CT0 to CT5, read capture and transport stage.
+module corner_turn #(
+  parameter int TAG_WIDTH = 7
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  write_valid,
+  input  logic [2:0]            write_macro,
+  input  logic [8:0]            write_address,
+  input  logic [63:0]           write_data,
+
+  input  logic                  read_request,
+  input  logic [8:0]            read_address,
+  input  logic [TAG_WIDTH-1:0]  read_tag,
+  output logic                  read_grant,
+
+  output logic [5:0]            ct_enable,
+  output logic [5:0]            ct_write,
+  output logic [5:0][8:0]       ct_address,
+  output logic [63:0]           ct_write_data,
+  input  logic [5:0][63:0]      ct_read_data,
+
+  output logic                  transport_valid,
+  output logic [TAG_WIDTH-1:0]  transport_tag,
+  output logic [383:0]          transport_data
+);
+
+  // MACRO INPUT REGISTERS
+  // A write never waits: it comes at most every second cycle, and a read of
+  // all six macros takes the next free cycle instead.
+  assign read_grant = read_request && !write_valid;
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 6; macro++) begin
+      if (!rst_n) begin
+        ct_enable[macro] <= 1'b0;
+        ct_write[macro]  <= 1'b0;
+      end else begin
+        ct_enable[macro] <= write_valid ? (write_macro == macro[2:0]) : read_request;
+        ct_write[macro]  <= write_valid;
+      end
+      ct_address[macro] <= write_valid ? write_address : read_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      ct_write_data <= write_data;
+    end
+  end
+
+  // READ PIPELINE
+  logic                 issue_valid_q;
+  logic [TAG_WIDTH-1:0] issue_tag_q;
+  logic                 access_valid_q;
+  logic [TAG_WIDTH-1:0] access_tag_q;
+  logic                 capture_valid_q;
+  logic [TAG_WIDTH-1:0] capture_tag_q;
+  logic [383:0]         ct_capture_q;
+  logic [383:0]         ct_transport_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid_q   <= 1'b0;
+      access_valid_q  <= 1'b0;
+      capture_valid_q <= 1'b0;
+      transport_valid <= 1'b0;
+    end else begin
+      issue_valid_q   <= read_grant;
+      access_valid_q  <= issue_valid_q;
+      capture_valid_q <= access_valid_q;
+      transport_valid <= capture_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_tag_q   <= read_tag;
+    access_tag_q  <= issue_tag_q;
+    capture_tag_q <= access_tag_q;
+    transport_tag <= capture_tag_q;
+  end
+
+  // Capture beside the macros, then one transport stage to the chain entry.
+  // Both stages load every cycle to save an enable mux on 768 flops; the
+  // macros only change their outputs on a read.
+  always_ff @(posedge clk) begin
+    ct_capture_q   <= ct_read_data;
+    ct_transport_q <= ct_capture_q;
+  end
+
+  assign transport_data = ct_transport_q;
+
+endmodule

@@ -1,0 +1,64 @@
+// Output stream registers, chirp completion and chirp count.
+module stream_out (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        beat_valid,
+  input  logic [39:0] beat_data,
+  input  logic        beat_last,
+  output logic        beat_ready,
+
+  output logic [39:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  output logic        m_axis_tlast,
+  input  logic        m_axis_tready,
+
+  input  logic        marker_issue,
+  output logic        chain_busy,             // a chirp is between its marker and its last beat
+  output logic        chirp_done,             // held two cycles for cfg_clk
+  output logic [15:0] chirp_count
+);
+
+  // OUTPUT REGISTERS
+  assign beat_ready = !m_axis_tvalid || m_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (beat_ready) begin
+      m_axis_tvalid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_ready) begin
+      m_axis_tdata <= beat_data;
+      m_axis_tlast <= beat_last;
+    end
+  end
+
+  // CHIRP COMPLETION
+  logic       done;
+  logic [1:0] done_q;
+  logic [2:0] in_chain_q;
+
+  assign done = m_axis_tvalid && m_axis_tready && m_axis_tlast;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q      <= 2'b00;
+      chirp_count <= 16'd0;
+      in_chain_q  <= 3'd0;
+    end else begin
+      done_q     <= {done_q[0], done};
+      in_chain_q <= in_chain_q + {2'd0, marker_issue} - {2'd0, done};
+      if (done) begin
+        chirp_count <= chirp_count + 16'd1;
+      end
+    end
+  end
+
+  assign chirp_done = |done_q;
+  assign chain_busy = in_chain_q != 3'd0;
+
+endmodule
