@@ -9,7 +9,7 @@ module boundary_unit
   input  logic                start_valid,
   input  logic                start_scale,    // 1: scale x by the reciprocal, 0: update
   input  logic                start_row,      // 0: forward row, 1: return row
-  input  logic [3:0]          start_tag,      // returned with the result
+  input  logic [SLOT_W-1:0]   start_tag,      // returned with the result
   input  logic [39:0]         diag_word,      // {shift, mant, r_kk}
   input  logic [LINK_W-1:0]   start_x,
   input  logic [LAMBDA_W-1:0] start_lambda,
@@ -18,7 +18,7 @@ module boundary_unit
   output logic                update_soon,    // write back two cycles ahead
   output logic                update_valid,
   output logic                update_row,
-  output logic [3:0]          update_tag,
+  output logic [SLOT_W-1:0]   update_tag,
   output logic [ENTRY_W-1:0]  update_diag,
   output logic [MANT_W-1:0]   update_mant,
   output logic [SHIFT_W-1:0]  update_shift,
@@ -29,7 +29,7 @@ module boundary_unit
   // SCALED ELEMENT, CYCLE 4
   output logic                scale_valid,
   output logic                scale_row,
-  output logic [3:0]          scale_tag,
+  output logic [SLOT_W-1:0]   scale_tag,
   output logic [LINK_W-1:0]   scale_y
 );
 
@@ -80,7 +80,7 @@ module boundary_unit
   logic                        start_update;
   logic [LAST_CYCLE:1]         cycle;          // one-hot, cycle of the update in flight
   logic                        row;
-  logic [3:0]                  tag;
+  logic [SLOT_W-1:0]           tag;
   logic signed [ELEM_W-1:0]    x_i;
   logic signed [ELEM_W-1:0]    x_q;
 
@@ -106,7 +106,7 @@ module boundary_unit
   // SCALE PIPELINE
   logic                        scale_stage [1:3];
   logic                        scale_row_q [1:3];
-  logic [3:0]                  scale_tag_q [1:3];
+  logic [SLOT_W-1:0]           scale_tag_q [1:3];
   logic [5:0]                  scale_amount;
   logic [5:0]                  scale_amount_q;   // follows the product
 
@@ -120,7 +120,9 @@ module boundary_unit
     end
   end
 
-  // A stored shift below Y_FRAC is taken as no shift
+  // A reciprocal written through the factor port with a shift below Y_FRAC
+  // is outside the arithmetic. It is scaled as if its shift were Y_FRAC, so
+  // y is x*mant saturated. The update recursion never produces one.
   always_ff @(posedge clk) begin
     scale_row_q[1] <= start_row;
     scale_tag_q[1] <= start_tag;

@@ -2,7 +2,7 @@
 module result_queue
   import whitener_pkg::*;
 #(
-  parameter int DEPTH = 12   // covers the 11 cycles from pop to departure
+  parameter int DEPTH = QUEUE_DEPTH
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -10,7 +10,7 @@ module result_queue
 
   // ALLOCATION AT THE ROW INPUT
   output logic              space,
-  output logic [3:0]        tail,
+  output logic [SLOT_W-1:0] tail,
   input  logic              alloc_valid,
   input  logic              alloc_ready,      // passed element or leakage zero
   input  logic [LINK_W-1:0] alloc_data,
@@ -19,10 +19,10 @@ module result_queue
 
   // RESULTS
   input  logic              fill0_valid,
-  input  logic [3:0]        fill0_slot,
+  input  logic [SLOT_W-1:0] fill0_slot,
   input  logic [LINK_W-1:0] fill0_data,
   input  logic              fill1_valid,
-  input  logic [3:0]        fill1_slot,
+  input  logic [SLOT_W-1:0] fill1_slot,
   input  logic [LINK_W-1:0] fill1_data,
 
   // LINK OUTPUT
@@ -33,17 +33,21 @@ module result_queue
   input  logic              out_credit
 );
 
-  logic [3:0]        head;
-  logic [4:0]        count;
-  logic [4:0]        credits;
-  logic [DEPTH-1:0]  ready;
-  logic [LINK_W-1:0] data [DEPTH];
-  logic [3:0]        meta [DEPTH];   // {last, kind}
-  logic              send;
-  logic [4:0]        credits_after_send;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int CREDIT_W = $clog2(LINK_DEPTH + 1);
 
-  function automatic logic [3:0] next_slot(input logic [3:0] slot);
-    return (slot == 4'(DEPTH - 1)) ? 4'd0 : slot + 4'd1;
+  logic [SLOT_W-1:0]   head;
+  logic [COUNT_W-1:0]  count;
+  logic [COUNT_W-1:0]  count_next;
+  logic [CREDIT_W-1:0] credits;
+  logic [DEPTH-1:0]    ready;
+  logic [LINK_W-1:0]   data [DEPTH];
+  logic [3:0]          meta [DEPTH];   // {last, kind}
+  logic                send;
+  logic [CREDIT_W-1:0] credits_after_send;
+
+  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] slot);
+    return (slot == SLOT_W'(DEPTH - 1)) ? '0 : slot + SLOT_W'(1);
   endfunction
 
   // STORAGE
@@ -56,9 +60,9 @@ module result_queue
     logic [3:0] meta_q;
     logic [LINK_W-1:0] data_q;
 
-    assign alloc_hit = alloc_valid && tail == 4'(e);
-    assign fill0_hit = fill0_valid && fill0_slot == 4'(e);
-    assign fill1_hit = fill1_valid && fill1_slot == 4'(e);
+    assign alloc_hit = alloc_valid && tail == SLOT_W'(e);
+    assign fill0_hit = fill0_valid && fill0_slot == SLOT_W'(e);
+    assign fill1_hit = fill1_valid && fill1_slot == SLOT_W'(e);
 
     clock_gate u_meta_gate (
       .clk         (clk),
@@ -98,24 +102,25 @@ module result_queue
         ready[e] <= alloc_ready;
       end else if (fill0_hit || fill1_hit) begin
         ready[e] <= 1'b1;
-      end else if (send && head == 4'(e)) begin
+      end else if (send && head == SLOT_W'(e)) begin
         ready[e] <= 1'b0;
       end
     end
   end
 
   // POINTERS AND CREDITS
-  assign send = (count != 5'd0) && ready[head] && (credits != 5'd0);
+  assign send = (count != '0) && ready[head] && (credits != '0);
+  assign count_next = count + COUNT_W'(alloc_valid) - COUNT_W'(send);
 
   // The link credit only selects between precomputed counts
-  assign credits_after_send = credits - 5'(send);
+  assign credits_after_send = credits - CREDIT_W'(send);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
       head <= '0;
       count <= '0;
-      credits <= 5'(LINK_DEPTH);
+      credits <= CREDIT_W'(LINK_DEPTH);
       space <= 1'b1;
     end else begin
       if (alloc_valid) begin
@@ -124,9 +129,9 @@ module result_queue
       if (send) begin
         head <= next_slot(head);
       end
-      count <= count + 5'(alloc_valid) - 5'(send);
-      credits <= out_credit ? credits_after_send + 5'd1 : credits_after_send;
-      space <= (count + 5'(alloc_valid) - 5'(send)) < 5'(DEPTH);
+      count <= count_next;
+      credits <= out_credit ? credits_after_send + CREDIT_W'(1) : credits_after_send;
+      space <= count_next < COUNT_W'(DEPTH);
     end
   end
 
@@ -149,10 +154,10 @@ module result_queue
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(alloc_valid && count == 5'(DEPTH)));
+      no_overflow: assert (!(alloc_valid && count == COUNT_W'(DEPTH)));
       fill0_pending: assert (!(fill0_valid && ready[fill0_slot]));
       fill1_pending: assert (!(fill1_valid && ready[fill1_slot]));
-      credit_limit: assert (credits <= 5'(LINK_DEPTH));
+      credit_limit: assert (credits <= CREDIT_W'(LINK_DEPTH));
     end
   end
 

@@ -1,4 +1,4 @@
-// Rotation tile holding forward row t and return row 11-t of the factor.
+// Rotation tile holding forward row t and return row CHANNELS-1-t of the factor.
 module rotation_tile
   import whitener_pkg::*;
 (
@@ -50,10 +50,10 @@ module rotation_tile
   assign scan_out = '0;
 
   // CHAIN INPUT FIFOS
-  logic [1:0]             head_valid;
-  logic [1:0][LINK_W+3:0] head_word;
-  logic [1:0]             pop;
-  logic [4:0]             return_level;
+  logic [1:0]                  head_valid;
+  logic [1:0][LINK_W+3:0]      head_word;
+  logic [1:0]                  pop;
+  logic [$clog2(LINK_DEPTH):0] return_level;
 
   element_fifo u_fwd_fifo (
     .clk        (clk),
@@ -91,7 +91,7 @@ module rotation_tile
 
   // RESULT QUEUES AND CHAIN OUTPUTS
   logic [1:0]             queue_space;
-  logic [1:0][3:0]        queue_tail;
+  logic [1:0][SLOT_W-1:0] queue_tail;
   logic [1:0]             alloc_valid;
   logic [1:0]             alloc_ready;
   logic [1:0][LINK_W-1:0] alloc_data;
@@ -102,7 +102,7 @@ module rotation_tile
   logic [LINK_W-1:0]      element_x;
   logic                   scale_valid;
   logic                   scale_row;
-  logic [3:0]             scale_tag;
+  logic [SLOT_W-1:0]      scale_tag;
   logic [LINK_W-1:0]      scale_y;
 
   result_queue u_fwd_queue (
@@ -117,7 +117,7 @@ module rotation_tile
     .alloc_kind  (alloc_kind[0]),
     .alloc_last  (alloc_last[0]),
     .fill0_valid (element_valid && !element_tag[ROT_TAG_W-1]),
-    .fill0_slot  (element_tag[3:0]),
+    .fill0_slot  (element_tag[SLOT_W-1:0]),
     .fill0_data  (element_x),
     .fill1_valid (scale_valid && !scale_row),
     .fill1_slot  (scale_tag),
@@ -141,7 +141,7 @@ module rotation_tile
     .alloc_kind  (alloc_kind[1]),
     .alloc_last  (alloc_last[1]),
     .fill0_valid (element_valid && element_tag[ROT_TAG_W-1]),
-    .fill0_slot  (element_tag[3:0]),
+    .fill0_slot  (element_tag[SLOT_W-1:0]),
     .fill0_data  (element_x),
     .fill1_valid (scale_valid && scale_row),
     .fill1_slot  (scale_tag),
@@ -154,23 +154,23 @@ module rotation_tile
   );
 
   // REGISTER FILE
-  logic        read0_enable;
-  logic [4:0]  read0_address;
-  logic [39:0] read0_data;
-  logic        read1_enable;
-  logic [4:0]  read1_address;
-  logic [39:0] read1_data;
-  logic        read2_enable;
-  logic [4:0]  read2_address;
-  logic [39:0] read2_data;
-  logic        write0_enable;
-  logic [4:0]  write0_address;
-  logic [1:0]  write0_field;
-  logic [39:0] write0_data;
-  logic        write1_enable;
-  logic [4:0]  write1_address;
-  logic [1:0]  write1_field;
-  logic [39:0] write1_data;
+  logic              read0_enable;
+  logic [WORD_W-1:0] read0_address;
+  logic [39:0]       read0_data;
+  logic              read1_enable;
+  logic [WORD_W-1:0] read1_address;
+  logic [39:0]       read1_data;
+  logic              read2_enable;
+  logic [WORD_W-1:0] read2_address;
+  logic [39:0]       read2_data;
+  logic              write0_enable;
+  logic [WORD_W-1:0] write0_address;
+  logic [1:0]        write0_field;
+  logic [39:0]       write0_data;
+  logic              write1_enable;
+  logic [WORD_W-1:0] write1_address;
+  logic [1:0]        write1_field;
+  logic [39:0]       write1_data;
 
   tile_regfile u_regfile (
     .clk            (clk),
@@ -198,14 +198,14 @@ module rotation_tile
   logic                boundary_valid;
   logic                boundary_scale;
   logic                boundary_row;
-  logic [3:0]          boundary_tag;
+  logic [SLOT_W-1:0]   boundary_tag;
   logic [39:0]         boundary_diag;
   logic [LINK_W-1:0]   boundary_x;
   logic [LAMBDA_W-1:0] boundary_lambda;
   logic                update_soon;
   logic                update_valid;
   logic                update_row;
-  logic [3:0]          update_tag;
+  logic [SLOT_W-1:0]   update_tag;
   logic [ENTRY_W-1:0]  update_diag;
   logic [MANT_W-1:0]   update_mant;
   logic [SHIFT_W-1:0]  update_shift;

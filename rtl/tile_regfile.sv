@@ -2,41 +2,40 @@
 module tile_regfile
   import whitener_pkg::*;
 (
-  input  logic        clk,
-  input  logic        scan_en,
+  input  logic              clk,
+  input  logic              scan_en,
 
   // READ PORTS
   // The address is given one cycle before the data is used, so that the
   // one-hot select is a flop and the read itself is an AND-OR tree.
-  input  logic        read0_enable,
-  input  logic [4:0]  read0_address,
-  output logic [39:0] read0_data,
-  input  logic        read1_enable,
-  input  logic [4:0]  read1_address,
-  output logic [39:0] read1_data,
-  input  logic        read2_enable,
-  input  logic [4:0]  read2_address,
-  output logic [39:0] read2_data,
+  input  logic              read0_enable,
+  input  logic [WORD_W-1:0] read0_address,
+  output logic [39:0]       read0_data,
+  input  logic              read1_enable,
+  input  logic [WORD_W-1:0] read1_address,
+  output logic [39:0]       read1_data,
+  input  logic              read2_enable,
+  input  logic [WORD_W-1:0] read2_address,
+  output logic [39:0]       read2_data,
 
   // WRITE PORTS
   // field[0] writes the entry, field[1] the reciprocal of a diagonal word
-  input  logic        write0_enable,
-  input  logic [4:0]  write0_address,
-  input  logic [1:0]  write0_field,
-  input  logic [39:0] write0_data,
-  input  logic        write1_enable,
-  input  logic [4:0]  write1_address,
-  input  logic [1:0]  write1_field,
-  input  logic [39:0] write1_data
+  input  logic              write0_enable,
+  input  logic [WORD_W-1:0] write0_address,
+  input  logic [1:0]        write0_field,
+  input  logic [39:0]       write0_data,
+  input  logic              write1_enable,
+  input  logic [WORD_W-1:0] write1_address,
+  input  logic [1:0]        write1_field,
+  input  logic [39:0]       write1_data
 );
 
-  // Word bank*13 + slot. Slot 0 holds the forward diagonal and slot 12 the
-  // return diagonal, each with its reciprocal in bits 39:18.
-  localparam int SLOTS = 13;
-  localparam int WORDS = 2 * SLOTS;
+  // Word bank*BANK_WORDS + slot. The first slot holds the forward diagonal
+  // and the last the return diagonal, each with its reciprocal in bits 39:18.
+  localparam int WORDS = 2 * BANK_WORDS;
 
   function automatic bit is_diagonal(int word);
-    return (word % SLOTS == 0) || (word % SLOTS == SLOTS - 1);
+    return (word % BANK_WORDS == 0) || (word % BANK_WORDS == BANK_WORDS - 1);
   endfunction
 
   logic [39:0] word_q [WORDS];
@@ -49,8 +48,8 @@ module tile_regfile
     logic entry_from0;
     logic entry_clk;
 
-    assign hit0 = write0_enable && write0_address == 5'(w);
-    assign hit1 = write1_enable && write1_address == 5'(w);
+    assign hit0 = write0_enable && write0_address == WORD_W'(w);
+    assign hit1 = write1_enable && write1_address == WORD_W'(w);
     assign entry_write = (hit0 && write0_field[0]) || (hit1 && write1_field[0]);
     assign entry_from0 = hit0 && write0_field[0];
 
@@ -130,19 +129,19 @@ module tile_regfile
 
   always_ff @(posedge select0_clk) begin
     for (int w = 0; w < WORDS; w++) begin
-      select0[w] <= (read0_address == 5'(w));
+      select0[w] <= (read0_address == WORD_W'(w));
     end
   end
 
   always_ff @(posedge select1_clk) begin
     for (int w = 0; w < WORDS; w++) begin
-      select1[w] <= (read1_address == 5'(w));
+      select1[w] <= (read1_address == WORD_W'(w));
     end
   end
 
   always_ff @(posedge select2_clk) begin
     for (int w = 0; w < WORDS; w++) begin
-      select2[w] <= (read2_address == 5'(w));
+      select2[w] <= (read2_address == WORD_W'(w));
     end
   end
 

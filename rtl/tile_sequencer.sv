@@ -7,14 +7,14 @@ module tile_sequencer
   input  logic [2:0]                  cfg_tile,
 
   // CHAIN INPUTS, ROW 0 FORWARD AND ROW 1 RETURN
-  input  logic [4:0]                  return_level,   // return FIFO occupancy
+  input  logic [$clog2(LINK_DEPTH):0] return_level,   // return FIFO occupancy
   input  logic [1:0]                  head_valid,
   input  logic [1:0][LINK_W+3:0]      head_word,      // {last, kind, data}
   output logic [1:0]                  pop,
 
   // RESULT QUEUES
   input  logic [1:0]                  queue_space,
-  input  logic [1:0][3:0]             queue_tail,
+  input  logic [1:0][SLOT_W-1:0]      queue_tail,
   output logic [1:0]                  alloc_valid,
   output logic [1:0]                  alloc_ready,
   output logic [1:0][LINK_W-1:0]      alloc_data,
@@ -23,20 +23,20 @@ module tile_sequencer
 
   // REGISTER FILE
   output logic                        read0_enable,
-  output logic [4:0]                  read0_address,
+  output logic [WORD_W-1:0]           read0_address,
   input  logic [39:0]                 read0_data,
   output logic                        read1_enable,
-  output logic [4:0]                  read1_address,
+  output logic [WORD_W-1:0]           read1_address,
   input  logic [39:0]                 read1_data,
   output logic                        read2_enable,
-  output logic [4:0]                  read2_address,
+  output logic [WORD_W-1:0]           read2_address,
   input  logic [39:0]                 read2_data,
   output logic                        write0_enable,
-  output logic [4:0]                  write0_address,
+  output logic [WORD_W-1:0]           write0_address,
   output logic [1:0]                  write0_field,
   output logic [39:0]                 write0_data,
   output logic                        write1_enable,
-  output logic [4:0]                  write1_address,
+  output logic [WORD_W-1:0]           write1_address,
   output logic [1:0]                  write1_field,
   output logic [39:0]                 write1_data,
 
@@ -44,14 +44,14 @@ module tile_sequencer
   output logic                        boundary_valid,
   output logic                        boundary_scale,
   output logic                        boundary_row,
-  output logic [3:0]                  boundary_tag,
+  output logic [SLOT_W-1:0]           boundary_tag,
   output logic [39:0]                 boundary_diag,
   output logic [LINK_W-1:0]           boundary_x,
   output logic [LAMBDA_W-1:0]         boundary_lambda,
   input  logic                        update_soon,
   input  logic                        update_valid,
   input  logic                        update_row,
-  input  logic [3:0]                  update_tag,
+  input  logic [SLOT_W-1:0]           update_tag,
   input  logic [ENTRY_W-1:0]          update_diag,
   input  logic [MANT_W-1:0]           update_mant,
   input  logic [SHIFT_W-1:0]          update_shift,
@@ -91,7 +91,6 @@ module tile_sequencer
   output logic [FAC_W-1:0]            fac_rdata
 );
 
-  localparam int SLOTS = 13;
   localparam int LAST_ROW = CHANNELS - 1;
 
   // Row operations carried through the row pipeline
@@ -107,36 +106,33 @@ module tile_sequencer
   localparam logic [2:0] ROW_COEF_WAIT = 3'd3;
   localparam logic [2:0] ROW_ROTATE    = 3'd4;
 
-  // Offsets from the pop, in cycles, at which a rotation cycle starts
-  localparam int OFFSET_A = 4;
-  localparam int OFFSET_W = 6;
-  localparam int STAGES = 6;
+  localparam int STAGES = OFFSET_W;
   localparam int UPDATE_GAP = 13;
-  localparam int RETURN_BACKLOG = 12;   // return priority from this FIFO level
-  localparam int RETURN_DRAINED = 4;    // back to forward priority
+  localparam int RETURN_BACKLOG = CHANNELS;       // return priority from this FIFO level
+  localparam int RETURN_DRAINED = CHANNELS / 3;   // back to forward priority
 
   typedef struct packed {
     logic              valid;
     logic [1:0]        op;
-    logic [4:0]        word;
+    logic [WORD_W-1:0] word;
     logic              bank;
-    logic [3:0]        slot;    // result queue entry
+    logic [SLOT_W-1:0] slot;    // result queue entry
     logic [LINK_W-1:0] x;
   } stage_t;
 
   // CONFIGURATION
   logic [2:0]        tile_q;
-  logic [3:0]        row_index [2];
+  logic [INDEX_W-1:0] row_index [2];
 
   always_ff @(posedge clk) begin
     tile_q <= cfg_tile;
   end
 
-  assign row_index[0] = {1'b0, tile_q};
-  assign row_index[1] = 4'(LAST_ROW) - {1'b0, tile_q};
+  assign row_index[0] = INDEX_W'(tile_q);
+  assign row_index[1] = INDEX_W'(LAST_ROW) - INDEX_W'(tile_q);
 
   // ROW STATE
-  logic [3:0]          position [2];
+  logic [INDEX_W-1:0]  position [2];
   logic [1:0]          bank;
   logic [2:0]          state [2];
   logic [LAMBDA_W-1:0] lambda [2];
@@ -168,7 +164,7 @@ module tile_sequencer
   logic [2:0]          head_kind [2];
   logic                head_last [2];
   logic                head_bank [2];
-  logic [4:0]          head_word_address [2];
+  logic [WORD_W-1:0]   head_word_address [2];
   logic                want_pass [2];
   logic                want_diag_u [2];
   logic                want_diag_w [2];
@@ -188,7 +184,7 @@ module tile_sequencer
     logic later;
     logic leakage;
     logic swap;
-    logic [3:0] slot;
+    logic [INDEX_W-1:0] slot;
     logic ready;
 
     assign head_data[r] = head_word[r][LINK_W-1:0];
@@ -205,13 +201,14 @@ module tile_sequencer
     // The marker's own element already uses the swapped bank
     assign head_bank[r] = bank[r] ^ swap;
 
-    // Forward entries from slot 0 up, return entries from slot 12 down
+    // Forward entries from slot 0 up, return entries from the last slot down
     if (r == 0) begin : g_forward
-      assign slot = position[r] - {1'b0, tile_q};
+      assign slot = position[r] - INDEX_W'(tile_q);
     end else begin : g_return
-      assign slot = 4'(2 * LAST_ROW + 1) - {1'b0, tile_q} - position[r];
+      assign slot = INDEX_W'(2 * LAST_ROW + 1) - INDEX_W'(tile_q) - position[r];
     end
-    assign head_word_address[r] = head_bank[r] ? 5'(SLOTS) + 5'(slot) : 5'(slot);
+    assign head_word_address[r] = head_bank[r] ? WORD_W'(BANK_WORDS) + WORD_W'(slot)
+                                               : WORD_W'(slot);
 
     assign want_pass[r] = ready && earlier;
     assign want_diag_u[r] = ready && diagonal && leakage && state[r] == ROW_STREAM
@@ -234,9 +231,9 @@ module tile_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_first <= 1'b0;
-    end else if (return_level >= 5'(RETURN_BACKLOG)) begin
+    end else if (return_level >= RETURN_BACKLOG) begin
       return_first <= 1'b1;
-    end else if (return_level <= 5'(RETURN_DRAINED)) begin
+    end else if (return_level <= RETURN_DRAINED) begin
       return_first <= 1'b0;
     end
   end
@@ -336,7 +333,7 @@ module tile_sequencer
         coef_start[r] <= 1'b0;
       end else begin
         if (pop[r]) begin
-          position[r] <= head_last[r] ? 4'd0 : position[r] + 4'd1;
+          position[r] <= head_last[r] ? '0 : position[r] + INDEX_W'(1);
         end
         if (marker) begin
           bank[r] <= head_bank[r];
@@ -350,7 +347,7 @@ module tile_sequencer
           end
           ROW_BOUNDARY: begin
             if (update_valid && update_row == 1'(r)) begin
-              state[r] <= (row_index[r] == 4'(LAST_ROW)) ? ROW_STREAM : ROW_COEF;
+              state[r] <= (row_index[r] == INDEX_W'(LAST_ROW)) ? ROW_STREAM : ROW_COEF;
             end
           end
           ROW_COEF: begin
@@ -437,8 +434,8 @@ module tile_sequencer
 
   assign read1_enable = take_diag_u[0] || take_diag_w[0] || take_diag_u[1] || take_diag_w[1];
   assign read1_address = (take_diag_u[0] || take_diag_w[0])
-                         ? (head_bank[0] ? 5'(SLOTS) : 5'd0)
-                         : (head_bank[1] ? 5'(2 * SLOTS - 1) : 5'(SLOTS - 1));
+                         ? (head_bank[0] ? WORD_W'(BANK_WORDS) : WORD_W'(0))
+                         : (head_bank[1] ? WORD_W'(2 * BANK_WORDS - 1) : WORD_W'(BANK_WORDS - 1));
 
   always_comb begin
     logic is_diag0;
@@ -451,7 +448,7 @@ module tile_sequencer
 
   assign boundary_scale = stage[diag_row][1].op == OP_DIAG_W;
   assign boundary_row = diag_row;
-  assign boundary_tag = boundary_scale ? stage[diag_row][1].slot : {3'd0, stage[diag_row][1].bank};
+  assign boundary_tag = boundary_scale ? stage[diag_row][1].slot : SLOT_W'(stage[diag_row][1].bank);
   assign boundary_diag = read1_data;
   assign boundary_x = stage[diag_row][1].x;
   assign boundary_lambda = lambda[diag_row];
@@ -506,7 +503,7 @@ module tile_sequencer
       if (coef_start[r]) begin
         rotation_op = ROT_K;
         row = 1'(r);
-        rotation_tag = {1'(r), 9'd0};
+        rotation_tag = {1'(r), (ROT_TAG_W-1)'(0)};
       end
     end
 
@@ -536,7 +533,7 @@ module tile_sequencer
 
   // WRITE BACK OF ROTATED ENTRIES
   assign write0_enable = entry_valid;
-  assign write0_address = entry_tag[8:4];
+  assign write0_address = entry_tag[SLOT_W +: WORD_W];
   assign write0_field = 2'b01;
   assign write0_data = {4'd0, entry_r};
 
@@ -549,10 +546,10 @@ module tile_sequencer
   logic [3:0]        request_addr;
   logic [FAC_W-1:0]  request_wdata;
   logic              request_row;
-  logic [3:0]        request_slot;
+  logic [INDEX_W-1:0] request_slot;
   logic              request_recip;
   logic              request_entry;
-  logic [4:0]        request_word;
+  logic [WORD_W-1:0] request_word;
   logic              fac_write_now;
   logic              response_valid;
   logic [1:0]        response_format;
@@ -582,30 +579,32 @@ module tile_sequencer
     request_entry = 1'b0;
     request_recip = 1'b0;
     request_row = 1'b0;
-    request_slot = 4'd0;
+    request_slot = '0;
     if (request_addr <= 4'(LAST_ROW) - {1'b0, tile_q}) begin
       request_entry = 1'b1;
-      request_slot = request_addr;
-    end else if (request_addr <= 4'(LAST_ROW + 1)) begin
+      request_slot = INDEX_W'(request_addr);
+    end else if (request_addr <= 4'(CHANNELS)) begin
       request_entry = 1'b1;
       request_row = 1'b1;
-      request_slot = 4'(2 * LAST_ROW + 2) - {1'b0, tile_q} - request_addr;
+      request_slot = INDEX_W'(2 * CHANNELS) - INDEX_W'(tile_q) - INDEX_W'(request_addr);
     end else if (request_addr == 4'(FAC_FWD_RECIP)) begin
       request_recip = 1'b1;
     end else if (request_addr == 4'(FAC_RET_RECIP)) begin
       request_recip = 1'b1;
       request_row = 1'b1;
-      request_slot = 4'(SLOTS - 1);
+      request_slot = INDEX_W'(BANK_WORDS - 1);
     end
   end
 
   // Software reaches only the standby bank
-  assign request_word = bank[request_row] ? 5'(request_slot) : 5'(SLOTS) + 5'(request_slot);
+  assign request_word = bank[request_row] ? WORD_W'(request_slot)
+                                          : WORD_W'(BANK_WORDS) + WORD_W'(request_slot);
   assign fac_write_now = request_valid && request_write && (request_entry || request_recip);
 
   assign write1_enable = update_valid || fac_write_now;
   assign write1_address = update_valid
-                          ? (update_tag[0] ? 5'(SLOTS) : 5'd0) + (update_row ? 5'(SLOTS - 1) : 5'd0)
+                          ? (update_tag[0] ? WORD_W'(BANK_WORDS) : WORD_W'(0))
+                            + (update_row ? WORD_W'(BANK_WORDS - 1) : WORD_W'(0))
                           : request_word;
   assign write1_field = update_valid ? 2'b11 : {request_recip, request_entry};
   assign write1_data = update_valid ? {update_shift, update_mant, update_diag}
@@ -634,7 +633,8 @@ module tile_sequencer
   always_ff @(posedge clk) begin
     if (request_recip) begin
       response_format <= FORMAT_RECIP;
-    end else if (request_entry && (request_slot == 4'd0 || request_slot == 4'(SLOTS - 1))) begin
+    end else if (request_entry
+                 && (request_slot == '0 || request_slot == INDEX_W'(BANK_WORDS - 1))) begin
       response_format <= FORMAT_DIAG;
     end else if (request_entry) begin
       response_format <= FORMAT_ENTRY;

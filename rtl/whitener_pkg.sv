@@ -2,9 +2,14 @@
 package whitener_pkg;
 
   // CHAIN
-  localparam int CHANNELS   = 12;
+  localparam int CHANNELS   = 8;
   localparam int TILES      = CHANNELS / 2;
-  localparam int LINK_DEPTH = 16;     // element FIFO entries and sender credits per link
+  localparam int BANK_WORDS = CHANNELS + 1;   // entries of a tile's two rows in one bank
+
+  // Element FIFO entries and sender credits per link. A return FIFO must hold
+  // a vector of backlog and the credit loop on top. One entry less gave gaps in
+  // the chain test at 8 channels, and 12 entries at 12 channels did too.
+  localparam int LINK_DEPTH = CHANNELS + 4;
 
   // FORMATS
   localparam int SAMPLE_W   = 16;
@@ -27,9 +32,21 @@ package whitener_pkg;
   localparam int KIND_SWAP    = 2;
 
   // FACTOR PORT ADDRESSES
-  localparam int FAC_FWD_RECIP  = 13;
-  localparam int FAC_RET_RECIP  = 14;
+  localparam int FAC_FWD_RECIP  = CHANNELS + 1;
+  localparam int FAC_RET_RECIP  = CHANNELS + 2;
   localparam int FAC_LAMBDA     = 15;
+
+  // TILE PIPELINE
+  localparam int OFFSET_A         = 4;   // pop to rotation cycle A
+  localparam int OFFSET_W         = 6;   // pop to a substitution, and to rotation cycle C
+  localparam int ROTATION_LATENCY = 4;   // rotation unit operation to its result register
+
+  // A result leaves its queue two cycles after the rotation unit delivers it,
+  // so one element a cycle needs an entry for every cycle from pop to departure.
+  localparam int QUEUE_DEPTH = OFFSET_W + ROTATION_LATENCY + 2;
+  localparam int SLOT_W      = $clog2(QUEUE_DEPTH);
+  localparam int WORD_W      = $clog2(2 * BANK_WORDS);   // register file word address
+  localparam int INDEX_W     = $clog2(CHANNELS + 1);     // element and row numbers
 
   // ROTATION UNIT OPERATIONS
   localparam logic [2:0] ROT_NONE = 3'd0;
@@ -39,7 +56,7 @@ package whitener_pkg;
   localparam logic [2:0] ROT_W    = 3'd4;   // r*y for whitening
   localparam logic [2:0] ROT_K    = 3'd5;   // c*lambda, s*lambda
 
-  localparam int ROT_TAG_W = 10;
+  localparam int ROT_TAG_W = 1 + WORD_W + SLOT_W;   // {row, word, slot}
 
   // ROUNDING
   // Round half to even after an arithmetic right shift by a constant.
@@ -72,5 +89,8 @@ package whitener_pkg;
     end
     return value;
   endfunction
+
+  // TOP
+  localparam int SCAN_CHAINS = 5 * TILES + 8;   // five chains a tile, then the top's own eight
 
 endpackage

@@ -1,8 +1,16 @@
 ROOT := $(abspath ../..)
-BUILD ?= $(ROOT)/build/tile
 RTL := $(ROOT)/rtl
 PYTHON ?= python3
 VERILATOR ?= verilator
+
+# CHANNEL COUNT AND LINK DEPTH
+# Both default to the package. The benches always compile a copy of the
+# package with the given values put in, so that either can be tried alone.
+CHANNELS ?= $(shell sed -n 's/^ *localparam int CHANNELS *= *\([0-9]*\);.*/\1/p' $(RTL)/whitener_pkg.sv)
+LINK_DEPTH ?= package
+BUILD ?= $(ROOT)/build/tile/c$(CHANNELS)-d$(LINK_DEPTH)
+LAST_TILE := $(shell expr $(CHANNELS) / 2 - 1)
+OTHER_CHANNELS := $(if $(filter 8,$(CHANNELS)),12,8)
 
 JOBS ?= 3
 
@@ -10,7 +18,7 @@ JOBS ?= 3
 VFLAGS := --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-LATCH \
           -Wno-MULTIDRIVEN -I$(RTL)
 
-PACKAGE := $(RTL)/whitener_pkg.sv
+PACKAGE := $(BUILD)/whitener_pkg.sv
 BOUNDARY_RTL := $(PACKAGE) $(RTL)/seed_table.sv $(RTL)/boundary_unit.sv
 ROTATION_RTL := $(PACKAGE) $(RTL)/rotation_unit.sv
 TILE_RTL := $(BOUNDARY_RTL) $(RTL)/rotation_unit.sv $(RTL)/tile_regfile.sv \
@@ -25,6 +33,14 @@ endef
 .PHONY: all boundary rotation regfile tile chain bad-input seed-table
 
 all: seed-table boundary rotation regfile tile chain
+
+$(PACKAGE): $(RTL)/whitener_pkg.sv
+	mkdir -p $(@D)
+	sed -e 's/^\( *localparam int CHANNELS *= *\)[0-9]*;/\1$(CHANNELS);/' \
+	    $(if $(filter-out package,$(LINK_DEPTH)),-e 's/^\( *localparam int LINK_DEPTH *= *\)[^;]*;/\1$(LINK_DEPTH);/') \
+	    $< > $@
+	grep -q "localparam int CHANNELS *= *$(CHANNELS);" $@
+	$(if $(filter-out package,$(LINK_DEPTH)),grep -q "localparam int LINK_DEPTH *= *$(LINK_DEPTH);" $@)
 
 # The committed table must match the model
 seed-table:
@@ -60,55 +76,50 @@ regfile: $(BUILD)/regfile/Vtb_regfile
 	$(call run_bench,$<,$(BUILD)/regfile/run.log,REGFILE)
 
 # WHOLE TILE
-# Every tile position with its own return source, and tile 5 with the return
-# chain fed from its forward output through one register, as at the turn.
-# Half of the runs add random stalls on the links.
-TILE_RUNS := open0 open1 open2 open3 open4 open5 loop5 loop5-stall
+# Every tile position with its own return source, and the last tile with the
+# return chain fed from its forward output through one register, as at the
+# turn. Even tiles and one loop run add random stalls on the links.
+TILE_INDICES := $(shell seq 0 $(LAST_TILE))
+OPEN_RUNS := $(addprefix tile-open,$(TILE_INDICES))
 
-open0_GENERATOR := --tile 0 --seed 11
-open0_BENCH := +tile=0 +stall
-open1_GENERATOR := --tile 1 --seed 12
-open1_BENCH := +tile=1
-open2_GENERATOR := --tile 2 --seed 13
-open2_BENCH := +tile=2 +stall
-open3_GENERATOR := --tile 3 --seed 14
-open3_BENCH := +tile=3
-open4_GENERATOR := --tile 4 --seed 15
-open4_BENCH := +tile=4 +stall
-open5_GENERATOR := --tile 5 --seed 16
-open5_BENCH := +tile=5
-loop5_GENERATOR := --tile 5 --seed 17 --loop
-loop5_BENCH := +tile=5 +loop
-loop5-stall_GENERATOR := --tile 5 --seed 18 --loop
-loop5-stall_BENCH := +tile=5 +loop +stall
+.PHONY: $(OPEN_RUNS) tile-loop tile-loop-stall
 
-.PHONY: $(addprefix tile-,$(TILE_RUNS))
+tile: $(OPEN_RUNS) tile-loop tile-loop-stall
 
-tile: $(addprefix tile-,$(TILE_RUNS))
+$(OPEN_RUNS): tile-open%: $(BUILD)/tile/Vtb_tile
+	$(PYTHON) gen_vectors.py tile $(BUILD)/tile/open$* --channels $(CHANNELS) --tile $* --seed 1$*
+	$(call run_bench,$< +vectors=$(BUILD)/tile/open$* +tile=$* $(if $(filter 0 2 4,$*),+stall),$(BUILD)/tile/open$*.log,TILE)
 
-$(addprefix tile-,$(TILE_RUNS)): tile-%: $(BUILD)/tile/Vtb_tile
-	$(PYTHON) gen_vectors.py tile $(BUILD)/tile/$* $($*_GENERATOR)
-	$(call run_bench,$< +vectors=$(BUILD)/tile/$* $($*_BENCH),$(BUILD)/tile/$*.log,TILE)
+tile-loop: $(BUILD)/tile/Vtb_tile
+	$(PYTHON) gen_vectors.py tile $(BUILD)/tile/loop --channels $(CHANNELS) --seed 17 --loop
+	$(call run_bench,$< +vectors=$(BUILD)/tile/loop +tile=$(LAST_TILE) +loop,$(BUILD)/tile/loop.log,TILE)
+
+tile-loop-stall: $(BUILD)/tile/Vtb_tile
+	$(PYTHON) gen_vectors.py tile $(BUILD)/tile/loop-stall --channels $(CHANNELS) --seed 18 --loop
+	$(call run_bench,$< +vectors=$(BUILD)/tile/loop-stall +tile=$(LAST_TILE) +loop +stall,$(BUILD)/tile/loop-stall.log,TILE)
 
 # WHOLE CHAIN
-# Six tiles linked as in the top, with profile swaps, lambda changes, steady
+# All tiles linked as in the top, with profile swaps, lambda changes, steady
 # whitening and back-to-back leakage vectors
 CHAIN_SEEDS := 1 2 3
 
 chain: $(addprefix chain-,$(CHAIN_SEEDS))
 
 $(addprefix chain-,$(CHAIN_SEEDS)): chain-%: $(BUILD)/chain/Vtb_chain
-	$(PYTHON) gen_vectors.py chain $(BUILD)/chain/seed$* --seed $* --chirps 8
+	$(PYTHON) gen_vectors.py chain $(BUILD)/chain/seed$* --channels $(CHANNELS) --seed $* --chirps 8
 	$(call run_bench,$< +vectors=$(BUILD)/chain/seed$*,$(BUILD)/chain/seed$*.log,CHAIN)
 
-# The benches must fail on a wrong expectation
+# The benches must fail on a wrong expectation and on vectors made for the
+# other channel count
 bad-input: $(BUILD)/boundary/Vtb_boundary $(BUILD)/rotation/Vtb_rotation $(BUILD)/tile/Vtb_tile \
            $(BUILD)/chain/Vtb_chain
 	$(PYTHON) gen_vectors.py boundary $(BUILD)/bad/boundary --corrupt
 	$(PYTHON) gen_vectors.py rotation $(BUILD)/bad/rotation --corrupt --count 500
-	$(PYTHON) gen_vectors.py tile $(BUILD)/bad/tile --corrupt --loop --chirps 2
+	$(PYTHON) gen_vectors.py tile $(BUILD)/bad/tile --channels $(CHANNELS) --corrupt --loop --chirps 2
+	$(PYTHON) gen_vectors.py tile $(BUILD)/bad/tile-channels --channels $(OTHER_CHANNELS) --loop --chirps 2
 	$(BUILD)/boundary/Vtb_boundary +vectors=$(BUILD)/bad/boundary | grep "BOUNDARY FAIL"
 	$(BUILD)/rotation/Vtb_rotation +vectors=$(BUILD)/bad/rotation | grep "ROTATION FAIL"
-	$(PYTHON) gen_vectors.py chain $(BUILD)/bad/chain --corrupt --chirps 2
-	$(BUILD)/tile/Vtb_tile +vectors=$(BUILD)/bad/tile +tile=5 +loop | grep "TILE FAIL"
+	$(PYTHON) gen_vectors.py chain $(BUILD)/bad/chain --channels $(CHANNELS) --corrupt --chirps 2
+	$(BUILD)/tile/Vtb_tile +vectors=$(BUILD)/bad/tile +tile=$(LAST_TILE) +loop | grep "TILE FAIL"
+	$(BUILD)/tile/Vtb_tile +vectors=$(BUILD)/bad/tile-channels +tile=$(LAST_TILE) +loop | grep "TILE FAIL"
 	$(BUILD)/chain/Vtb_chain +vectors=$(BUILD)/bad/chain | grep "CHAIN FAIL"

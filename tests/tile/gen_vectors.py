@@ -7,6 +7,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 import arith  # noqa: E402
 
+CHANNELS = 12   # set from --channels
+
 
 def field(value, width):
     return value & ((1 << width) - 1)
@@ -159,7 +161,7 @@ def rotation_cases(rng, count):
 class Row:
     def __init__(self, k):
         self.k = k
-        self.entries = [[(0, 0)] * (12 - k) for _ in range(2)]
+        self.entries = [[(0, 0)] * (CHANNELS - k) for _ in range(2)]
         self.recips = [(0x8000, 15), (0x8000, 15)]
         self.active = 0
         self.lam = 0
@@ -177,13 +179,13 @@ class Row:
             entries[0] = (r_new, 0)
             self.recips[self.active] = (mant, shift)
             c_lam, s_lam = arith.row_coefficients(c, s, self.lam)
-            for j in range(k + 1, 12):
+            for j in range(k + 1, CHANNELS):
                 entries[j - k], out[j] = arith.rotate(entries[j - k], vector[j], c, s, c_lam, s_lam)
             out[k] = (0, 0)
         else:
             y = arith.scale(vector[k], *self.recips[self.active])
             out[k] = y
-            for j in range(k + 1, 12):
+            for j in range(k + 1, CHANNELS):
                 out[j] = arith.substitute(vector[j], entries[j - k], y)
         return out
 
@@ -198,7 +200,7 @@ def random_element(rng):
 
 
 def random_vector(rng):
-    return [random_element(rng) for _ in range(12)]
+    return [random_element(rng) for _ in range(CHANNELS)]
 
 
 class TileCase:
@@ -211,7 +213,7 @@ class TileCase:
         self.rng = rng
         self.tile = tile
         self.loop = loop
-        self.rows = [Row(tile), Row(11 - tile)]
+        self.rows = [Row(tile), Row(CHANNELS - 1 - tile)]
         self.staged_lambda = 0
         self.commands = []
         self.fwd_in = []
@@ -225,7 +227,7 @@ class TileCase:
 
     # FACTOR PORT
     def address_of(self, row, index):
-        return index if row == 0 else 12 - self.tile + index
+        return index if row == 0 else CHANNELS - self.tile + index
 
     def fac_write(self, address, data):
         self.command(self.FAC_WRITE, (address << 36) | field(data, 36))
@@ -254,15 +256,15 @@ class TileCase:
         self.command(self.FAC_READ, (address << 36) | expected)
 
     def decode(self, address):
-        if address <= 11 - self.tile:
+        if address <= CHANNELS - 1 - self.tile:
             return 0, address, False
-        if address <= 12:
-            return 1, address - (12 - self.tile), False
-        return address - 13, 0, True
+        if address <= CHANNELS:
+            return 1, address - (CHANNELS - self.tile), False
+        return address - (CHANNELS + 1), 0, True
 
     def load_profile(self, delta_shift=None):
         """Write both rows of the standby bank, random or delta*I."""
-        for address in range(13):
+        for address in range(CHANNELS + 1):
             row, index, _ = self.decode(address)
             if delta_shift is not None:
                 value = (1 << delta_shift, 0) if index == 0 else (0, 0)
@@ -272,7 +274,7 @@ class TileCase:
                 bits = self.rng.randint(4, 18)
                 value = (signed_random(self.rng, bits), signed_random(self.rng, bits))
             self.fac_write(address, pack([(value[0], 18), (value[1], 18)]))
-        for address in (13, 14):
+        for address in (CHANNELS + 1, CHANNELS + 2):
             if delta_shift is not None:
                 mant, shift = arith.initial_reciprocal(delta_shift)
             else:
@@ -280,28 +282,28 @@ class TileCase:
             self.fac_write(address, (shift << 16) | mant)
 
     def read_profile(self):
-        for address in range(15):
+        for address in range(CHANNELS + 3):
             self.fac_read(address)
 
     # STREAMS
     def segment(self, vectors):
         """vectors: list of (kind of the vector, marker bits) sent on both chains."""
         for leakage, marker in vectors:
-            kinds = [leakage | marker] + [leakage] * 11
+            kinds = [leakage | marker] + [leakage] * (CHANNELS - 1)
             forward = random_vector(self.rng)
-            self.fwd_in += [element_word(forward[j], kinds[j], j == 11) for j in range(12)]
+            self.fwd_in += [element_word(forward[j], kinds[j], j == CHANNELS - 1) for j in range(CHANNELS)]
             middle = self.rows[0].process(forward, kinds, self.staged_lambda)
-            self.fwd_out += [element_word(middle[j], kinds[j], j == 11) for j in range(12)]
+            self.fwd_out += [element_word(middle[j], kinds[j], j == CHANNELS - 1) for j in range(CHANNELS)]
             returning = middle if self.loop else random_vector(self.rng)
             if not self.loop:
-                self.ret_in += [element_word(returning[j], kinds[j], j == 11) for j in range(12)]
+                self.ret_in += [element_word(returning[j], kinds[j], j == CHANNELS - 1) for j in range(CHANNELS)]
             result = self.rows[1].process(returning, kinds, self.staged_lambda)
-            self.ret_out += [element_word(result[j], kinds[j], j == 11) for j in range(12)]
+            self.ret_out += [element_word(result[j], kinds[j], j == CHANNELS - 1) for j in range(CHANNELS)]
             if marker:
                 self.markers += 1
-        self.command(self.SEND_FWD, 12 * len(vectors))
+        self.command(self.SEND_FWD, CHANNELS * len(vectors))
         if not self.loop:
-            self.command(self.SEND_RET, 12 * len(vectors))
+            self.command(self.SEND_RET, CHANNELS * len(vectors))
 
     def chirp(self, leakage_count, whitening_count, swap):
         marker = 6 if swap else 2
@@ -338,17 +340,18 @@ def tile_case(rng, tile, loop, chirps):
             kinds = [(rng.randint(0, 1), 0) for _ in range(rng.randint(2, 10))]
             case.segment(kinds)
 
-    # Steady whitening for the throughput check
-    case.command(case.WAIT_MARKERS, case.markers)
+    # Steady whitening for the throughput check. Both chains start empty, since
+    # in the chain the return row never runs a segment behind the forward row.
+    case.command(case.WAIT_DRAIN, len(case.ret_out))
     first = len(case.ret_out)
     # The window leaves out the start and the vectors that the following
     # leakage vectors hold up
-    case.command(case.MEASURE, ((first + 240) << 20) | (30 * 12))
+    case.command(case.MEASURE, ((first + 20 * CHANNELS) << 20) | (30 * CHANNELS))
     case.segment([(0, 0)] * 60)
 
     # Back-to-back leakage vectors for the update cost per vector
     first = len(case.ret_out)
-    case.command(case.MEASURE_LEAKAGE, ((first + 48) << 20) | (12 * 12))
+    case.command(case.MEASURE_LEAKAGE, ((first + 4 * CHANNELS) << 20) | (12 * CHANNELS))
     case.segment([(1, 0)] * 16)
     case.command(case.WAIT_DRAIN, 0)
     case.command(case.WAIT_MARKERS, case.markers)
@@ -358,15 +361,15 @@ def tile_case(rng, tile, loop, chirps):
 
 # WHOLE CHAIN
 class ChainCase(TileCase):
-    """Six tiles as the top connects them, checked at tile 0's return output."""
+    """The tiles as the top connects them, checked at tile 0's return output."""
 
     def __init__(self, rng):
         super().__init__(rng, 0, True)
-        self.chain = [Row(k) for k in range(12)]
+        self.chain = [Row(k) for k in range(CHANNELS)]
         self.target = 0
 
     def tile_rows(self, tile):
-        return [self.chain[tile], self.chain[11 - tile]]
+        return [self.chain[tile], self.chain[CHANNELS - 1 - tile]]
 
     def fac_write(self, address, data):
         self.tile = self.target
@@ -381,21 +384,21 @@ class ChainCase(TileCase):
         self.commands[-1] |= self.target << 40
 
     def all_tiles(self, action):
-        for tile in range(6):
+        for tile in range(CHANNELS // 2):
             self.target = tile
             action()
 
     def segment(self, vectors):
         for leakage, marker in vectors:
-            kinds = [leakage | marker] + [leakage] * 11
+            kinds = [leakage | marker] + [leakage] * (CHANNELS - 1)
             vector = random_vector(self.rng)
-            self.fwd_in += [element_word(vector[j], kinds[j], j == 11) for j in range(12)]
+            self.fwd_in += [element_word(vector[j], kinds[j], j == CHANNELS - 1) for j in range(CHANNELS)]
             for row in self.chain:
                 vector = row.process(vector, kinds, self.staged_lambda)
-            self.ret_out += [element_word(vector[j], kinds[j], j == 11) for j in range(12)]
+            self.ret_out += [element_word(vector[j], kinds[j], j == CHANNELS - 1) for j in range(CHANNELS)]
             if marker:
                 self.markers += 1
-        self.command(self.SEND_FWD, 12 * len(vectors))
+        self.command(self.SEND_FWD, CHANNELS * len(vectors))
 
 
 def chain_case(rng, chirps):
@@ -423,10 +426,10 @@ def chain_case(rng, chirps):
     # the start and the vectors that the first leakage vectors hold up.
     case.command(case.WAIT_MARKERS, case.markers)
     first = len(case.ret_out)
-    case.command(case.MEASURE, ((first + 360) << 20) | (12 * 100))
+    case.command(case.MEASURE, ((first + 30 * CHANNELS) << 20) | (100 * CHANNELS))
     case.segment([(0, 0)] * 180)
     first = len(case.ret_out)
-    case.command(case.MEASURE_LEAKAGE, ((first + 96) << 20) | (12 * 16))
+    case.command(case.MEASURE_LEAKAGE, ((first + 8 * CHANNELS) << 20) | (16 * CHANNELS))
     case.segment([(1, 0)] * 24)
     case.command(case.WAIT_DRAIN, 0)
     return case
@@ -435,7 +438,8 @@ def chain_case(rng, chirps):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("unit", choices=["boundary", "rotation", "tile", "chain"])
-    parser.add_argument("--tile", type=int, default=5)
+    parser.add_argument("--channels", type=int, choices=[8, 12], default=12)
+    parser.add_argument("--tile", type=int, help="tile index, the last tile if not given")
     parser.add_argument("--loop", action="store_true",
                         help="feed the return chain from the forward output")
     parser.add_argument("--chirps", type=int, default=12)
@@ -445,6 +449,10 @@ def main():
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit, to see the testbench fail")
     arguments = parser.parse_args()
+    global CHANNELS
+    CHANNELS = arguments.channels
+    if arguments.tile is None:
+        arguments.tile = CHANNELS // 2 - 1
     rng = random.Random(arguments.seed)
     directory = pathlib.Path(arguments.directory)
     directory.mkdir(parents=True, exist_ok=True)
@@ -467,7 +475,8 @@ def main():
         for name in ("fwd_in", "ret_in", "fwd_out", "ret_out"):
             write_hex(directory / f"{name}.hex", getattr(case, name) or [0], 44)
         (directory / "counts").write_text(
-            f"{len(case.fwd_in)} {len(case.ret_in)} {len(case.fwd_out)} {len(case.ret_out)}\n")
+            f"{len(case.fwd_in)} {len(case.ret_in)} {len(case.fwd_out)} {len(case.ret_out)}"
+            f" {CHANNELS}\n")
         return
 
     for name, (stimulus, expected) in outputs.items():

@@ -1,10 +1,9 @@
-// Testbench of six rotation tiles linked as in the top, against the model.
+// Testbench of the rotation tiles linked as in the top, against the model.
 module tb_chain;
   import whitener_pkg::*;
 
   localparam int MAX_ELEMENTS = 65536;
   localparam int MAX_COMMANDS = 8192;
-  localparam int TILES_IN_CHAIN = 6;
 
   localparam int SEND_FWD = 1;
   localparam int FAC_WRITE = 3;
@@ -33,18 +32,18 @@ module tb_chain;
     logic              last;
   } link_t;
 
-  link_t fwd_in [TILES_IN_CHAIN];
-  link_t fwd_out [TILES_IN_CHAIN];
-  link_t ret_in [TILES_IN_CHAIN];
-  link_t ret_out [TILES_IN_CHAIN];
-  logic  fwd_in_credit [TILES_IN_CHAIN];
-  logic  fwd_out_credit [TILES_IN_CHAIN];
-  logic  ret_in_credit [TILES_IN_CHAIN];
-  logic  ret_out_credit [TILES_IN_CHAIN];
-  logic  fac_valid [TILES_IN_CHAIN];
-  logic  fac_ready [TILES_IN_CHAIN];
-  logic  fac_rvalid [TILES_IN_CHAIN];
-  logic [FAC_W-1:0] fac_rdata [TILES_IN_CHAIN];
+  link_t fwd_in [TILES];
+  link_t fwd_out [TILES];
+  link_t ret_in [TILES];
+  link_t ret_out [TILES];
+  logic  fwd_in_credit [TILES];
+  logic  fwd_out_credit [TILES];
+  logic  ret_in_credit [TILES];
+  logic  ret_out_credit [TILES];
+  logic  fac_valid [TILES];
+  logic  fac_ready [TILES];
+  logic  fac_rvalid [TILES];
+  logic [FAC_W-1:0] fac_rdata [TILES];
   logic              fac_write;
   logic [3:0]        fac_addr;
   logic [FAC_W-1:0]  fac_wdata;
@@ -52,7 +51,7 @@ module tb_chain;
   logic  source_credit;
   logic  sink_credit;
 
-  for (genvar t = 0; t < TILES_IN_CHAIN; t++) begin : g_tile
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic [4:0] scan_out;
 
     rotation_tile u_tile (
@@ -104,7 +103,7 @@ module tb_chain;
         ret_in[t - 1] <= rst_n ? ret_out[t] : '0;
         ret_out_credit[t] <= rst_n && ret_in_credit[t - 1];
       end
-      if (t == TILES_IN_CHAIN - 1) begin
+      if (t == TILES - 1) begin
         ret_in[t] <= rst_n ? fwd_out[t] : '0;
         fwd_out_credit[t] <= rst_n && ret_in_credit[t];
       end
@@ -120,6 +119,7 @@ module tb_chain;
   int fwd_in_count;
   int ret_out_count;
   int unused_count;
+  int channels;
   int errors = 0;
   int released = 0;
   int sent = 0;
@@ -187,7 +187,7 @@ module tb_chain;
   logic [FAC_W-1:0] fac_expected [$];
 
   always @(posedge clk) begin
-    for (int t = 0; t < TILES_IN_CHAIN; t++) begin
+    for (int t = 0; t < TILES; t++) begin
       if (rst_n && fac_rvalid[t]) begin
         if (fac_expected.size() == 0 || fac_rdata[t] !== fac_expected[0]) begin
           errors++;
@@ -235,14 +235,17 @@ module tb_chain;
     if (handle == 0) begin
       $fatal(1, "cannot open %s/counts", directory);
     end
-    void'($fscanf(handle, "%d %d %d %d", fwd_in_count, unused_count, unused_count,
-                  ret_out_count));
+    void'($fscanf(handle, "%d %d %d %d %d", fwd_in_count, unused_count, unused_count,
+                  ret_out_count, channels));
     $fclose(handle);
+    if (channels != CHANNELS) begin
+      $fatal(1, "CHAIN FAIL vectors for %0d channels, package has %0d", channels, CHANNELS);
+    end
     $readmemh({directory, "/commands.hex"}, commands);
     $readmemh({directory, "/fwd_in.hex"}, fwd_in_mem);
     $readmemh({directory, "/ret_out.hex"}, ret_out_mem);
 
-    for (int t = 0; t < TILES_IN_CHAIN; t++) begin
+    for (int t = 0; t < TILES; t++) begin
       fac_valid[t] = 1'b0;
     end
     fac_write = 1'b0;
@@ -292,8 +295,9 @@ module tb_chain;
           $display("gap after exit element %0d (cycle %0d)", i, arrival[i]);
         end
       end
-      for (int i = leakage_first; i + 12 < leakage_first + leakage_count; i += 12) begin
-        worst = (arrival[i + 12] - arrival[i] > worst) ? arrival[i + 12] - arrival[i] : worst;
+      for (int i = leakage_first; i + CHANNELS < leakage_first + leakage_count; i += CHANNELS) begin
+        worst = (arrival[i + CHANNELS] - arrival[i] > worst)
+                ? arrival[i + CHANNELS] - arrival[i] : worst;
       end
       $display("steady whitening: %0d elements at the exit, %0d gaps", measure_count, gaps);
       $display("back-to-back leakage: at most %0d cycles a vector at the exit", worst);

@@ -1,7 +1,8 @@
 // Random test of tile_regfile against a plain array of its words.
 module tb_regfile;
+  import whitener_pkg::*;
 
-  localparam int WORDS = 26;
+  localparam int WORDS = 2 * BANK_WORDS;
   localparam int CYCLES = 20000;
 
   logic clk = 1'b0;
@@ -9,28 +10,28 @@ module tb_regfile;
 
   always #5 clk = ~clk;
 
-  logic        read0_enable;
-  logic [4:0]  read0_address;
-  logic [39:0] read0_data;
-  logic        read1_enable;
-  logic [4:0]  read1_address;
-  logic [39:0] read1_data;
-  logic        read2_enable;
-  logic [4:0]  read2_address;
-  logic [39:0] read2_data;
-  logic        write0_enable;
-  logic [4:0]  write0_address;
-  logic [1:0]  write0_field;
-  logic [39:0] write0_data;
-  logic        write1_enable;
-  logic [4:0]  write1_address;
-  logic [1:0]  write1_field;
-  logic [39:0] write1_data;
+  logic              read0_enable;
+  logic [WORD_W-1:0] read0_address;
+  logic [39:0]       read0_data;
+  logic              read1_enable;
+  logic [WORD_W-1:0] read1_address;
+  logic [39:0]       read1_data;
+  logic              read2_enable;
+  logic [WORD_W-1:0] read2_address;
+  logic [39:0]       read2_data;
+  logic              write0_enable;
+  logic [WORD_W-1:0] write0_address;
+  logic [1:0]        write0_field;
+  logic [39:0]       write0_data;
+  logic              write1_enable;
+  logic [WORD_W-1:0] write1_address;
+  logic [1:0]        write1_field;
+  logic [39:0]       write1_data;
 
   tile_regfile dut (.*);
 
   // REFERENCE
-  // Diagonal words (slots 0 and 12 of each bank) keep the entry in bits 17:0
+  // Diagonal words (first and last slot of each bank) keep the entry in bits 17:0
   // and the reciprocal in bits 39:18, the others a 36-bit entry.
   logic [39:0] model [WORDS];
   logic [39:0] expected [3];
@@ -39,7 +40,7 @@ module tb_regfile;
   int checked = 0;
 
   function automatic bit diagonal(int word);
-    return (word % 13 == 0) || (word % 13 == 12);
+    return (word % BANK_WORDS == 0) || (word % BANK_WORDS == BANK_WORDS - 1);
   endfunction
 
   function automatic logic [39:0] merge(int word, logic [39:0] old, logic [1:0] field,
@@ -63,9 +64,9 @@ module tb_regfile;
   function automatic logic [39:0] written(int word);
     logic [39:0] result;
     logic [1:0] field0;
-    field0 = (write0_enable && write0_address == 5'(word)) ? write0_field : 2'b00;
+    field0 = (write0_enable && write0_address == WORD_W'(word)) ? write0_field : 2'b00;
     result = merge(word, model[word], field0, write0_data);
-    if (write1_enable && write1_address == 5'(word)) begin
+    if (write1_enable && write1_address == WORD_W'(word)) begin
       result = merge(word, result, write1_field & ~field0, write1_data);
     end
     return result;
@@ -85,7 +86,7 @@ module tb_regfile;
     for (int w = 0; w < WORDS; w++) begin
       @(negedge clk);
       write1_enable = 1'b1;
-      write1_address = 5'(w);
+      write1_address = WORD_W'(w);
       write1_field = 2'b11;
       write1_data = '0;
     end
@@ -117,13 +118,13 @@ module tb_regfile;
       read0_enable = $urandom % 4 != 0;
       read1_enable = $urandom % 4 != 0;
       read2_enable = $urandom % 4 != 0;
-      read0_address = 5'($urandom % WORDS);
-      read1_address = 5'($urandom % WORDS);
-      read2_address = 5'($urandom % WORDS);
+      read0_address = WORD_W'($urandom % WORDS);
+      read1_address = WORD_W'($urandom % WORDS);
+      read2_address = WORD_W'($urandom % WORDS);
       write0_enable = $urandom % 2;
       write1_enable = $urandom % 2;
-      write0_address = 5'($urandom % WORDS);
-      write1_address = 5'($urandom % WORDS);
+      write0_address = WORD_W'($urandom % WORDS);
+      write1_address = WORD_W'($urandom % WORDS);
       write0_field = 2'($urandom);
       write1_field = 2'($urandom);
       write0_data = {$urandom, $urandom};

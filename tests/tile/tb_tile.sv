@@ -63,7 +63,7 @@ module tb_tile;
 
   // RUN OPTIONS
   string directory;
-  int tile = 5;
+  int tile = TILES - 1;
   bit loop = 0;
   bit stall = 0;
   bit measuring = 0;
@@ -77,6 +77,7 @@ module tb_tile;
   int ret_in_count;
   int fwd_out_count;
   int ret_out_count;
+  int channels;
   int errors = 0;
 
   function automatic bit chance(int percent);
@@ -306,9 +307,12 @@ module tb_tile;
     if (handle == 0) begin
       $fatal(1, "cannot open %s/counts", directory);
     end
-    void'($fscanf(handle, "%d %d %d %d", fwd_in_count, ret_in_count, fwd_out_count,
-                  ret_out_count));
+    void'($fscanf(handle, "%d %d %d %d %d", fwd_in_count, ret_in_count, fwd_out_count,
+                  ret_out_count, channels));
     $fclose(handle);
+    if (channels != CHANNELS) begin
+      $fatal(1, "TILE FAIL vectors for %0d channels, package has %0d", channels, CHANNELS);
+    end
     $readmemh({directory, "/commands.hex"}, commands);
     $readmemh({directory, "/fwd_in.hex"}, fwd_in_mem);
     $readmemh({directory, "/ret_in.hex"}, ret_in_mem);
@@ -337,7 +341,10 @@ module tb_tile;
           end
         end
         WAIT_DRAIN: begin
-          while (fwd_received < fwd_out_count || ret_received < ret_out_count) begin
+          // Up to a given element count, or everything if none is given
+          automatic int fwd_target = (command[31:0] != 0) ? int'(command[31:0]) : fwd_out_count;
+          automatic int ret_target = (command[31:0] != 0) ? int'(command[31:0]) : ret_out_count;
+          while (fwd_received < fwd_target || ret_received < ret_target) begin
             @(posedge clk);
           end
         end
@@ -374,11 +381,11 @@ module tb_tile;
     begin
       automatic longint fwd_worst = 0;
       automatic longint ret_worst = 0;
-      for (int i = leakage_first; i + 12 < leakage_first + leakage_count; i += 12) begin
-        fwd_worst = (fwd_arrival[i + 12] - fwd_arrival[i] > fwd_worst)
-                    ? fwd_arrival[i + 12] - fwd_arrival[i] : fwd_worst;
-        ret_worst = (ret_arrival[i + 12] - ret_arrival[i] > ret_worst)
-                    ? ret_arrival[i + 12] - ret_arrival[i] : ret_worst;
+      for (int i = leakage_first; i + CHANNELS < leakage_first + leakage_count; i += CHANNELS) begin
+        fwd_worst = (fwd_arrival[i + CHANNELS] - fwd_arrival[i] > fwd_worst)
+                    ? fwd_arrival[i + CHANNELS] - fwd_arrival[i] : fwd_worst;
+        ret_worst = (ret_arrival[i + CHANNELS] - ret_arrival[i] > ret_worst)
+                    ? ret_arrival[i + CHANNELS] - ret_arrival[i] : ret_worst;
       end
       $display("back-to-back leakage: at most %0d cycles a vector on fwd_out, %0d on ret_out",
                fwd_worst, ret_worst);
