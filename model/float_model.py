@@ -10,7 +10,7 @@ class FloatFactor:
         self.r = np.eye(CHANNELS, dtype=complex) * float(1 << delta_shift)
 
     def update(self, x, lam):
-        """Rotate one weighted leakage vector x (complex, 12) into the rows."""
+        """Rotate one weighted leakage vector x (complex, CHANNELS) into the rows."""
         x = np.array(x, dtype=complex)
         r = self.r
         for k in range(CHANNELS):
@@ -28,7 +28,7 @@ class FloatFactor:
             x[k] = 0.0
 
     def whiten(self, x):
-        """Solve R^T y = x by forward substitution. x may be (12,) or (12, bins)."""
+        """Solve R^T y = x by forward substitution. x is (CHANNELS,) or (CHANNELS, bins)."""
         x = np.array(x, dtype=complex)
         shape = x.shape
         x = x.reshape(CHANNELS, -1)
@@ -49,7 +49,7 @@ class FloatWhitener:
         self.factors = [FloatFactor(delta_shift) for _ in range(PROFILES)]
 
     def run_chirp(self, settings: ChirpSettings, vectors):
-        """vectors: complex array (bins, 12). Returns y * 2**12, shape (bins, 12)."""
+        """vectors: complex array (bins, CHANNELS). Returns y * 2**12 in the same shape."""
         vectors = np.asarray(vectors, dtype=complex)
         factor = self.factors[settings.profile]
         lam = settings.lam / 65536.0

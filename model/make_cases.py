@@ -123,7 +123,7 @@ def case_extremes(rng):
     chirp = settings(256, 240, 16, 1)
     chirps.append((chirp, radar_chirp(rng, matrices[1], chirp)))
 
-    # Leakage repeats one full-scale vector, so rows 1..11 keep a small diagonal
+    # Leakage repeats one full-scale vector, so every row after row 0 keeps a small diagonal
     # and the full-scale whitening vectors saturate.
     chirp = settings(64, 0, 16, 2)
     samples = full_scale(rng, 64)
@@ -231,7 +231,9 @@ def main(names, directory=CASE_DIR):
     directory.mkdir(parents=True, exist_ok=True)
     for name in names or CASES:
         seed, build = CASES[name]
-        delta_shift, chirps = build(np.random.default_rng(seed))
+        # The legacy RandomState is used because its stream is frozen across numpy
+        # releases, and the cases must not change when numpy is upgraded.
+        delta_shift, chirps = build(np.random.RandomState(seed))
         write_case(directory, name, delta_shift, chirps)
 
 

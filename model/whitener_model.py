@@ -3,7 +3,8 @@ from dataclasses import dataclass
 
 import arith
 
-CHANNELS = 12
+CHANNELS = 8
+TILES = CHANNELS // 2
 PROFILES = 4
 SAMPLE_W = 16
 
@@ -64,7 +65,7 @@ def unpack_output(word):
 
 
 def bin_vectors(words, bins):
-    """Channel-major chirp words to one 12-element vector per bin."""
+    """Channel-major chirp words to one vector per bin."""
     if len(words) != CHANNELS * bins:
         raise ValueError(f"{len(words)} samples for a chirp of {bins} bins")
     samples = [unpack_sample(word) for word in words]
@@ -95,7 +96,7 @@ class Factor:
         return self.offdiag[k][j - k - 1]
 
     def update(self, x, lam):
-        """Rotate one weighted leakage vector into rows 0..11 in order."""
+        """Rotate one weighted leakage vector into the rows in order."""
         x = list(x)
         boundary_update = arith.boundary_update
         row_coefficients = arith.row_coefficients
@@ -112,7 +113,7 @@ class Factor:
             x[k] = (0, 0)
 
     def whiten(self, x):
-        """Forward substitution of one vector, returns y_0..y_11."""
+        """Forward substitution of one vector, returns y in channel order."""
         x = list(x)
         scale = arith.scale
         substitute = arith.substitute
@@ -128,6 +129,51 @@ class Factor:
         return y
 
 
+# FACTOR PORT AND FACTOR STORE
+FORWARD_RECIPROCAL = CHANNELS + 1   # factor addresses of a tile
+RETURN_RECIPROCAL = CHANNELS + 2
+STAGED_LAMBDA = 15
+FS_PROFILE_WORDS = 128
+FS_TILE_WORDS = 16
+
+
+def pack_entry(entry):
+    mask = (1 << arith.ENTRY_W) - 1
+    return ((entry[1] & mask) << arith.ENTRY_W) | (entry[0] & mask)
+
+
+def pack_reciprocal(reciprocal):
+    mant, shift = reciprocal
+    return (shift << 16) | mant
+
+
+def tile_words(factor, tile):
+    """Factor port words of one tile's forward and return rows, by factor address."""
+    forward = tile
+    back = CHANNELS - 1 - tile
+    words = {}
+    for i in range(CHANNELS - tile):
+        words[i] = pack_entry(factor.entry(forward, forward + i))
+    for i in range(tile + 1):
+        words[CHANNELS - tile + i] = pack_entry(factor.entry(back, back + i))
+    words[FORWARD_RECIPROCAL] = pack_reciprocal(factor.reciprocal[forward])
+    words[RETURN_RECIPROCAL] = pack_reciprocal(factor.reciprocal[back])
+    return words
+
+
+def factor_store_words(factors):
+    """Factor store image of every profile, by FS word address.
+
+    FS matches it after an initialization, and for a profile once that
+    profile has been unloaded after its last chirp. A profile that is still
+    in the tiles' active banks is newer than its FS words.
+    """
+    return {profile * FS_PROFILE_WORDS + tile * FS_TILE_WORDS + address: word
+            for profile, factor in enumerate(factors)
+            for tile in range(TILES)
+            for address, word in tile_words(factor, tile).items()}
+
+
 # WHOLE BLOCK
 class WhitenerModel:
     def __init__(self, delta_shift=8):
@@ -141,7 +187,7 @@ class WhitenerModel:
         """Leakage updates, then whitening of every bin.
 
         vectors[b][c] is the 16-bit sample of channel c in bin b as (I, Q).
-        Returns BINS whitened vectors, each y_0..y_11.
+        Returns BINS whitened vectors in bin order.
         """
         settings.check()
         if len(vectors) != settings.bins:

@@ -40,6 +40,15 @@ def test_case_matches_model(name):
 
 
 def test_cases_are_current(tmp_path):
+    """The committed cases are exactly what make_cases.py writes now.
+
+    The input samples depend on numpy beyond the model itself. They come from
+    the legacy RandomState, whose stream numpy keeps frozen across releases,
+    and from floating-point mixing (QR, matrix products) rounded to whole
+    LSBs, so a numpy or LAPACK build that moves a sample across a rounding
+    boundary would fail this test while test_case_matches_model still passes.
+    The expected outputs are pure integer arithmetic and never depend on numpy.
+    """
     make_cases.main([], tmp_path)
     for name in make_cases.CASES:
         for suffix in ("cmd", "out"):

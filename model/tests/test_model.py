@@ -5,8 +5,10 @@ import pytest
 
 import arith
 from float_model import FloatFactor, FloatWhitener
-from whitener_model import (CHANNELS, ChirpSettings, Factor, WhitenerModel, frame_chirps,
-                            pack_output, pack_sample, unpack_output, unpack_sample, weight_for)
+from whitener_model import (CHANNELS, FORWARD_RECIPROCAL, RETURN_RECIPROCAL, STAGED_LAMBDA,
+                            TILES, ChirpSettings, Factor, WhitenerModel, factor_store_words,
+                            frame_chirps, pack_entry, pack_output, pack_reciprocal, pack_sample,
+                            sign_extend, tile_words, unpack_output, unpack_sample, weight_for)
 
 
 def random_vector(rng, level):
@@ -145,6 +147,64 @@ def test_chirps_of_one_profile_continue():
         for b in range(4, 12):
             factor.update([arith.weight(e, 0x169B) for e in vectors[b]], 0xFF00)
     assert last == [factor.whiten(vector) for vector in chirps[1]]
+
+
+# FACTOR PORT AND FACTOR STORE
+def test_entry_and_reciprocal_words():
+    assert pack_entry((1, -1)) == (0x3FFFF << 18) | 1
+    assert pack_entry((-131072, 131071)) == (0x1FFFF << 18) | 0x20000
+    assert pack_reciprocal((0x8000, 23)) == 0x178000
+    assert pack_reciprocal((0xFFFF, 63)) == 0x3FFFFF
+
+
+def test_tile_words_hold_every_entry_once():
+    # every entry gets its own value, so a word can be traced back to its row and column
+    factor = Factor(0)
+    factor.diag = [100 * k + k for k in range(CHANNELS)]
+    factor.offdiag = [[(100 * k + j, -(100 * k + j)) for j in range(k + 1, CHANNELS)]
+                      for k in range(CHANNELS)]
+    factor.reciprocal = [(0x8000 + k, k) for k in range(CHANNELS)]
+
+    placed = []
+    for tile in range(TILES):
+        words = tile_words(factor, tile)
+        assert sorted(words) == list(range(CHANNELS + 3))
+        assert STAGED_LAMBDA not in words
+        entries = [divmod(sign_extend(words[address], 18), 100) for address in range(CHANNELS + 1)]
+        forward, back = entries[:CHANNELS - tile], entries[CHANNELS - tile:]
+        assert forward == [(tile, tile + i) for i in range(CHANNELS - tile)]
+        assert back == [(CHANNELS - 1 - tile, CHANNELS - 1 - tile + i) for i in range(tile + 1)]
+        assert words[FORWARD_RECIPROCAL] == (tile << 16) | (0x8000 + tile)
+        assert words[RETURN_RECIPROCAL] == ((CHANNELS - 1 - tile) << 16) | (0x8000 + CHANNELS - 1 - tile)
+        placed += entries
+    assert sorted(placed) == [(k, j) for k in range(CHANNELS) for j in range(k, CHANNELS)]
+
+
+def test_factor_port_addresses_at_eight_channels():
+    if CHANNELS != 8:
+        pytest.fail("factor port table below is written for 8 channels")
+    factor = Factor(4)
+    factor.offdiag = [[(k, j) for j in range(k + 1, CHANNELS)] for k in range(CHANNELS)]
+    words = tile_words(factor, 2)
+    assert words[0] == pack_entry((16, 0))          # r_22
+    assert words[5] == pack_entry((2, 7))           # r_27
+    assert words[6] == pack_entry((16, 0))          # r_55
+    assert words[8] == pack_entry((5, 7))           # r_57
+    assert (FORWARD_RECIPROCAL, RETURN_RECIPROCAL, STAGED_LAMBDA) == (9, 10, 15)
+
+
+def test_factor_store_after_initialization():
+    words = factor_store_words(WhitenerModel(8).factors)
+    assert len(words) == 4 * TILES * (CHANNELS + 3)
+    for address, word in words.items():
+        profile, tile, index = address // 128, address % 128 // 16, address % 16
+        assert profile < 4 and tile < TILES and index <= RETURN_RECIPROCAL
+        if index in (FORWARD_RECIPROCAL, RETURN_RECIPROCAL):
+            assert word == (23 << 16) | 0x8000
+        elif index in (0, CHANNELS - tile):
+            assert word == 0x100
+        else:
+            assert word == 0
 
 
 # FLOATING-POINT TWIN

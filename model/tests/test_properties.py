@@ -1,8 +1,9 @@
 import numpy as np
 import pytest
 
+import arith
 from float_model import FloatFactor, FloatWhitener
-from whitener_model import CHANNELS, ChirpSettings, WhitenerModel, weight_for
+from whitener_model import CHANNELS, ChirpSettings, Factor, WhitenerModel, weight_for
 
 LAMBDA = 0xFFBE         # 0.999, about 1000 vectors of memory
 LEVEL = 16000.0         # rms of the strongest channel in input LSBs
@@ -110,7 +111,7 @@ def test_exact_model_whitens_leakage(name):
 @pytest.mark.xfail(strict=True, reason=(
     "Factor entries are whole input LSBs. The weakest channel has r_kk of about 16 LSB, "
     "where lambda*r_kk rounds back to r_kk and |w*x|^2 adds less than one LSB, "
-    "so its diagonal stops tracking the leakage."))
+    "so its diagonal stops tracking the leakage. Whitened condition number about 32."))
 def test_exact_model_whitens_spread():
     assert exact_condition("spread") < 2.0
 
@@ -160,3 +161,53 @@ def test_diagonal_tracks_leakage_level(sigma):
 def test_unweighted_leakage_saturates():
     _, peak, _ = stationary_run(20000.0, 0xFFFF, 12)
     assert peak == (1 << 17) - 1
+
+
+# USABLE LAMBDA RANGE
+def diagonal_tracking(lam, sigma, seed=1):
+    """White stationary leakage of sigma LSB rms per channel into the bit-exact factor and the twin.
+
+    Returns the rms relative deviation of the bit-exact diagonal from the
+    twin's over every row, and rms(r_00) / rms(x_0), both after settling.
+    """
+    rng = np.random.default_rng(seed)
+    weight = weight_for(lam)
+    memory = 1.0 / (1.0 - (lam / 65536.0) ** 2)
+    settle = int(8 * memory) + 200
+    exact = Factor(8)
+    twin = FloatFactor(8)
+    deviation = []
+    diagonal_power = []
+    input_power = []
+    for index in range(2 * settle):
+        x = (rng.standard_normal(CHANNELS) + 1j * rng.standard_normal(CHANNELS)) * sigma / np.sqrt(2.0)
+        x = np.round(x.real) + 1j * np.round(x.imag)
+        exact.update([arith.weight(element, weight) for element in as_vectors([x])[0]], lam)
+        twin.update(x * weight / 65536.0, lam / 65536.0)
+        if index >= settle:
+            diagonal = np.array(exact.diag, dtype=float)
+            deviation.append(diagonal / twin.r.diagonal().real - 1.0)
+            diagonal_power.append(diagonal[0] ** 2)
+            input_power.append(abs(x[0]) ** 2)
+    return np.sqrt(np.mean(np.square(deviation))), np.sqrt(np.mean(diagonal_power) / np.mean(input_power))
+
+
+def range_points(*points):
+    return [pytest.param(lam, sigma, id=f"{lam:#06x}-{sigma}") for lam, sigma in points]
+
+
+# The decay lambda*r_kk is rounded to whole LSBs, so the diagonal follows the leakage
+# only while (1 - lambda) * sigma spans several LSBs. The usable range is LAMBDA up to
+# 0xFF00 with sigma of 1500 LSB or more, and smaller sigma at smaller LAMBDA.
+@pytest.mark.parametrize("lam, sigma", range_points(
+    (0x8000, 1500), (0xC000, 300), (0xF800, 300), (0xFE00, 700), (0xFF00, 1500), (0xFF00, 20000)))
+def test_lambda_range(lam, sigma):
+    deviation, ratio = diagonal_tracking(lam, sigma)
+    assert deviation < 0.025, f"diagonal {deviation:.4f} rms from the twin"
+    assert abs(ratio - 1.0) < 0.03, f"r_00 / sigma {ratio:.4f}"
+
+
+@pytest.mark.parametrize("lam, sigma", range_points((0xFF40, 1500), (0xFFE0, 1500)))
+def test_lambda_beyond_range(lam, sigma):
+    deviation, _ = diagonal_tracking(lam, sigma)
+    assert deviation > 0.025, f"diagonal {deviation:.4f} rms from the twin"
