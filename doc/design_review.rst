@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and got only
+the requirements and the plan. They worked concrete cases through it and reported only
+faults they could show. Findings R1 to R13 come from that review, and S1 to S6 are the cases
+of the second review. The plan and the interface specification carry every fix below.
+
+Three items are still open. S4 has a rule in the plan but its check has not run, the 60 dB
+test of S2 fails in the bit-exact model for a reason other than the reciprocal, and
+boundary_unit has not yet been shown to meet 8.5 ns on its own (R6). Several other covers
+have not run yet, as the table says.
+
+Testbench runs are named by their test (``+test=``), model tests by their function in
+model/tests/, and the tile's unit benches are those in tests/tile/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 28 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - The update rotates x in as the row xᵀ, so RᴴR tracks the conjugate covariance, but
+       whitening used x_j − conj(r_kj)·y_k. For two channels with C = [[1, 0.9j],
+       [−0.9j, 1]] and λ = 0.999 the outputs differed 18.7 times in power and correlated at
+       0.97. The bit-exact testbench cannot see it, since model and RTL share the error.
+     - Whitening solves Rᵀy = x, that is x_j − r_kj·y_k with no conjugate.
+     - test_twin_whitens_leakage and test_exact_model_whitens_leakage (condition number of
+       the whitened covariance under 2), test_conjugated_whitening_fails.
+   * - R2
+     - Serious
+     - One bypass register per chain stalls the credits behind a computed element, so the
+       period becomes 15 to 16 cycles a vector against 12.
+     - An element FIFO of LINK_DEPTH at each chain input and an in-order result queue per
+       row, so passed elements never wait behind computed ones.
+     - tb_tile (gaps on fwd_out and ret_out in steady whitening, with the return chain fed
+       through a one-register loop), and the testbench runs workload and no_leakage.
+   * - R3
+     - Serious
+     - BINS written from 256 to 128 while chirp k+1 is written: some unit reads that chirp
+       with the other count and 192 bins go missing or stale ones are whitened. Split writes
+       can place leakage bins past the last bin.
+     - Staged settings with CTRL.COMMIT, latched with tuser into a descriptor per
+       corner-turn half at the first accepted beat. Commits out of range are refused with
+       COMMIT_ERR.
+     - Testbench run commits (each setting committed at every cycle around a chirp
+       boundary, alone and as split pairs, with BINS 64 and 66), and the refused commits of
+       run registers.
+   * - R4
+     - Serious
+     - A marker as an element of its own makes a chirp 12·BINS + 1 cycles, 769 against a
+       budget of 768 at BINS 64.
+     - The marker rides on the kind field of element 0.
+     - Testbench run no_leakage on l0_b64 and l0_b256, 40 chirps each with a profile change
+       on every chirp.
+   * - R5
+     - Serious
+     - cfg_rst_n alone falls within the reset tree's skew of the clk edge that latches a
+       chirp's settings, so some bits are captured reset and some not. No timing check or
+       zero-delay simulation sees this.
+     - Each domain enters and leaves reset on an edge of its own clock through reset_sync,
+       and the interface specification names the edges.
+     - Testbench runs resets (each reset alone and both together in mid-traffic, at the
+       minimum length, an access in the first cycle after) and reset_latch (every clk cycle
+       around a settings latch).
+   * - R6
+     - Serious
+     - A 16 × 18 product with rounding and saturation takes about 7.5 ns at the slow corner
+       against about 7.1 ns, so every product needs two stages, and the recursion as planned
+       took 20 cycles.
+     - A cycle table of 13 cycles on two multipliers with registered operands, every product
+       at two stages, normalization merged with the table read.
+     - The recursion-bound assertion of boundary_unit in every testbench run with leakage,
+       tb_boundary, and boundary_unit synthesized alone and timed at the slow corner. That
+       run gave −0.975 ns on the RTL of 17:10 (run record "boundary_unit alone at the slow
+       corner"), and the unit has been rewritten since, so it is open.
+   * - R7
+     - Serious
+     - The chip's divider adds 0.13 to 0.20 ns to cfg_clk at the fast corner against 0.05 ns
+       of hold uncertainty. In test mode a divider that still divides gives cfg_clk 80 ns.
+     - The integration notes give a window for cfg_clk against clk and require the divider
+       bypassed in test mode. Both modes' SDC apply the window by set_clock_latency -source.
+     - Sign-off hold at the fast corner in both modes, and the scan shift simulation with
+       cfg_clk at 40 ns (neither run yet).
+   * - R8
+     - Minor
+     - A 24-sample chain entry buffer leaves about 6 cycles for a corner-turn read, and a
+       second transport stage would cost a cycle in 24.
+     - 36 samples as three vector slots, so a read pair has a whole vector time (12 cycles)
+       against its 8 to 9.
+     - Testbench runs workload and stalls (random stalls on both streams, long
+       back-pressure on m_axis).
+   * - R9
+     - Minor
+     - The 384-bit read runs up to about 4.9 mm, not 3.2 mm, and needs about 1,900
+       repeaters that the top's cell count left out.
+     - Metal5 for the long run, one transport stage and a second only if placed timing
+       asks, repeaters counted in the top. With CT4 at the east end of the north strip the
+       run is now about 5.5 mm (plan, Corner-turn read).
+     - Placed timing of the transport paths at the slow corner, the routed length, and the
+       top's cell count after repair (not yet run).
+   * - R10
+     - Minor
+     - 3,800 scan flops of 63.5 µm² and 15 to 20% for tree and repair make a tile sized at
+       60% after scan route at 69 to 72%.
+     - Tile planned at 680 × 1,020 µm and top at 4,700 × 1,850 µm, outline fixed at RTL
+       freeze from the area after scan times 1.2, 5 chains a tile.
+     - The first synthesis with scan, scripts/check_floorplan.py in CI, and the routed
+       utilization.
+   * - R11
+     - Minor
+     - A Metal5-only tile grid runs parallel to the Metal1 rails and meets them only where
+       a strap lies over one.
+     - Sparse upright Metal4 straps.
+     - Sign-off grid and IR drop checks of the tile.
+   * - R12
+     - Minor
+     - The macros' inputs need 0.85 to 1.05 ns of hold at the slow corner, so with balanced
+       clocks each of 532 inputs needs one or two delay cells.
+     - Macros clocked about 0.7 ns ahead of their flops, which the negative setup limits
+       allow and which the read path gains.
+     - Sign-off hold at the macro inputs after the clock tree at both corners, and the count
+       of hold cells in the run record (not yet run).
+   * - R13
+     - Minor
+     - Storing a beside r_kk changes the low bits of the recursion against its formula and
+       adds a word per row to the banks and the factor store.
+     - a is not stored. The model and the cycle table are fixed together.
+     - The bit-exact testbench runs and tb_boundary against the model.
+   * - S1
+     - Serious
+     - Two consecutive chirps of one profile: the swap engine skips the preload, yet a marker
+       that always swaps puts the second chirp on a standby bank that holds another factor.
+     - A marker without a swap (kind[2] = 0) for a repeated profile. The model keeps one
+       factor per profile.
+     - Testbench run stalls on case leak_b64 (profiles 0, 0, 0, 1, 1, 0, 0, 0), and
+       test_chirps_of_one_profile_continue.
+   * - S2
+     - Serious
+     - A reciprocal without an exponent cannot hold diagonals 60 dB apart. In Q0.16,
+       1/20,000 is 3.3 LSB, an error of up to 15%.
+     - Reciprocal stored as a 16-bit mantissa with a 6-bit shift in the banks, the factor
+       port and the factor store. Open for the weakest rows: entries are whole input LSBs,
+       so a diagonal under about 128 LSB stops tracking at λ = 0xFF00 (plan, Dynamic range).
+     - Testbench run cases on case spread (bit-exact), and test_twin_whitens_leakage on the
+       spread covariance. test_exact_model_whitens_spread is kept as an expected failure for
+       the reason in the fix column.
+   * - S3
+     - Serious
+     - Asynchronous reset pins driven from the other domain's synchronizer put recovery and
+       removal arcs between clk and cfg_clk that no ordinary path covers.
+     - Every flop has a synchronous reset through D or none, so every reset path is an
+       ordinary timed path.
+     - Sign-off crossing check and the timing of reset paths in both modes (not yet run),
+       and the testbench runs resets and reset_latch.
+   * - S4
+     - Serious, open
+     - Counted from the clk pin, as the chip sees it, s_axis_tready has 8.5 − 5.5 − 0.255 ≈
+       2.75 ns. On a tree balanced over the whole top, near 2 ns, clock-to-Q and the output
+       buffer leave no margin.
+     - The plan's rule: the stream port registers stand beside the west pins and take an
+       early clock branch of at most 1.5 ns at the slow corner, and the integration notes
+       state it.
+     - Sign-off port budget and port-register checks after the top's clock tree, not yet
+       run.
+   * - S5
+     - Serious
+     - Without the weight √(1 − λ²) a stationary leakage of amplitude σ drives the diagonal
+       to σ/√(1 − λ²), 11.3σ at λ = 0xFF00, which saturates the entries near σ = 11,600.
+     - Leakage elements are scaled by WEIGHT at the chain entry. WEIGHT is committed and
+       latched with LAMBDA.
+     - test_diagonal_tracks_leakage_level (σ up to 20,000, no saturation),
+       test_unweighted_leakage_saturates, and every bit-exact testbench run with leakage.
+   * - S6
+     - Serious
+     - After rst_n in the middle of a chirp the block counts beats from the first beat after
+       reset and stays out of step with the source for good.
+     - Early tlast discards the partial chirp, a missing tlast discards up to the next
+       tlast, and both set FRAME_ERR.
+     - Testbench run registers (early and missing tlast, next chirp bit-exact), the rst_n
+       part of run resets, and test_framing_early_tlast and test_framing_missing_tlast.

@@ -1,0 +1,142 @@
+==================================================
+Cholet-QRD leakage whitener: integration notes
+==================================================
+
+The whitener is delivered as one hard block (level whitener, about 4,700 × 1,850 µm) with
+its six rotation tiles and seven SRAMs inside. These notes give what the chip must provide
+at the block's pins for the block's own sign-off to hold there. The ports and registers are
+in the interface specification.
+
+
+Clocks
+======
+
+clk is the 117.6 MHz main clock (8.5 ns). cfg_clk comes from the chip's divide-by-2 on clk
+and must rise with every other rising edge of clk, since the block has no synchronizers on
+the paths between the two and times them as ordinary synchronous paths.
+
+- Phase window: at the block's pins, every rising edge of cfg_clk follows the rising edge of
+  clk that it pairs with by 0 to 0.3 ns, at every corner. The divider adds 0.13 to 0.20 ns
+  at the fast corner, which this window covers. Both modes' SDC apply it as a source
+  latency of 0 (min) to 0.3 ns (max) on cfg_clk.
+- Test mode: the chip must bypass its divider while test_mode is high, so that cfg_clk
+  carries the 40 ns shift clock on the same edges as clk, within the same window. A divider
+  that keeps dividing would give cfg_clk 80 ns and the chains that cross between the two
+  clocks through lockup latches would shift wrongly.
+- Capture cycles in test mode are timed as func.
+
+Both clocks are timed with a driver of sg13g2_buf_8 at the pin. The clock pins sit at the
+centre of the south edge.
+
+
+Port timing
+===========
+
+The block's constraints use these external delays. Each counts from the mean clock arrival
+at the block's port registers, and every minimum is 0 ns.
+
+==================================  =========  ================  ================
+Ports                               Clock      Input delay max   Output delay max
+==================================  =========  ================  ================
+s_axis_* (range FFT)                clk        5.5 ns            5.5 ns
+m_axis_* (Doppler stage)            clk        4.25 ns           4.25 ns
+s_axil_*, irq                       cfg_clk    7.7 ns            7.7 ns
+rst_n                               clk        4.25 ns
+cfg_rst_n                           cfg_clk    8.5 ns
+scan_en, test_mode, scan_in,        clk        50% of the        50% of the
+scan_out                                       period            period
+==================================  =========  ================  ================
+
+Inputs are driven by sg13g2_buf_4 and outputs carry 20 fF.
+
+The stream port registers (s_axis, s_axis_tready and m_axis, in the west column beside the
+pins) are clocked from an early branch of the block's tree. Their insertion delay from the
+clk pin is at most 1.5 ns at the slow corner, so the budgets above hold also when counted
+from the clk pin, and the chip can clock the block's clk pin in phase with the range FFT's
+and the Doppler stage's registers. This figure is planned. It will be measured after the
+top's clock tree and given here with the timing views.
+
+
+Resets
+======
+
+rst_n resets the clk domain and cfg_rst_n the register file on cfg_clk. Either may be
+asserted alone or both together, at any time. Each passes two flops of its own clock before
+it acts, so the chip needs no reset synchronizer of its own.
+
+=========  =========================  ===========================================
+Reset      Minimum low time           Why
+=========  =========================  ===========================================
+rst_n      4 clk cycles (34 ns)       Every flop of the clk domain is reset on at
+                                      least 4 clk edges, and the cfg domain sees
+                                      the clk domain in reset on at least 2 of its
+                                      own edges.
+cfg_rst_n  4 cfg_clk cycles (68 ns)   Every register of the cfg domain is reset on
+                                      at least 4 cfg_clk edges, and the clk domain
+                                      sees it on at least 8 of its own.
+=========  =========================  ===========================================
+
+After rst_n is released the block initializes its factor store and holds s_axis_tready low
+until that is done, about 365 clk cycles. In test mode the reset synchronizers are
+bypassed, and the tester holds both resets released while the chains shift.
+
+
+Scan
+====
+
+There are 38 chains, each with its own scan_in and scan_out pin: chain 5t + c is chain c of
+tile t (t = 0 to 5, c = 0 to 4), and chains 30 to 37 are the top's own. No chain is longer
+than 1,000 flops. Shift runs at 40 ns on both clocks with scan_en and test_mode high.
+
+
+Supply
+======
+
+The block's grid uses Metal5 and TopMetal1. TopMetal2 is left free over the whole block for
+the chip's supply.
+
+- The top's TopMetal1 straps run north to south over the whole block, VDD and VSS
+  alternating, and cross the tiles' Metal5 supply pins and the macro grids' Metal5 straps.
+- The chip's TopMetal2 straps must run east to west across the block and cross every
+  TopMetal1 strap, with straps of one net at most 250 µm apart. Each crossing needs a
+  TopVia2 array. The block's static IR drop is analysed with the supply fed at exactly
+  those crossings.
+- TopMetal2 lines wider than 5 µm that run side by side for more than 50 µm need 5 µm
+  between them (TM2.bR), in the chip's straps and rings too.
+
+The 3% static drop per rail is split into 1.5% inside a tile and 1.5% in the top, from the
+crossings to the tiles' Metal5 pins and to every cell and macro of the top. The pitch comes
+from the drop along a TopMetal1 strap between two crossings P apart, which is::
+
+    ΔV = J · S · (R□ / W) · P² / 8
+
+for a current density J drawn over a strap pitch S, with R□ = 0.021 Ω for TopMetal1 and
+strap width W. The top's TopMetal1 straps are 4.0 µm wide at a pitch of 72.96 µm for each
+net. At a planned 50 mW/mm² (4 × 10⁻⁸ A/µm² at 1.2 V, about twice the average we expect),
+a pitch of 250 µm gives 0.12 mV, under 1% of the top's 18 mV, and leaves the rest to
+Metal5, the via stacks and the macro grids. Fed only at its north and south edges, the drop
+along TopMetal1 alone would be about 6.6 mV. The power and drop figures are planned, and
+the sign-off IR drop check with the workload's activity will measure them.
+
+
+Tile insertion delay
+====================
+
+Inside the block the top's tree takes each tile's clock pin as a sink whose insertion delay
+is the one in the tile's timing view at that corner, so that the flops in the tiles and the
+link stages of the top are clocked together. The tile's port budgets count from the mean
+clock arrival at its registers and hold at the top only under that balance.
+
+We allow at most 1.5 ns of insertion delay in the tile at the slow corner. The top's tree
+reaches the tile pins that much before its own flops, so a later tile makes the whole main
+tree later by the same amount and widens its skew to the early branch of the stream port
+registers. The figure is planned, and the tile's clock tree run will measure it. Flat timing
+across the hierarchy checks the result.
+
+
+Hand-off views
+==============
+
+The block is handed off as GDS, LEF, Liberty at the slow, typical and fast corners, the
+netlist, SPEF and SDC for the modes func and shift. make builds them from the repository's
+own checkout.

@@ -1,0 +1,704 @@
+=================================
+Cholet-QRD leakage whitener: plan
+=================================
+
+The whitener sits between the range FFT and the Doppler stage of the 77 GHz MIMO radar
+sensor. Transmitter leakage and bumper reflections colour the noise across the 12 virtual
+channels. We keep an upper-triangular factor R of the leakage covariance, update it by
+complex Givens rotations from leakage-only range bins with a forgetting factor λ, and whiten
+every range bin x by forward substitution through R.
+
+A leakage vector x is rotated into R as the row xᵀ, so RᴴR tracks the conjugate of the
+covariance. Whitening therefore solves Rᵀy = x, and y has the identity as its covariance.
+The leakage bins of a chirp update R before any bin of that same chirp is whitened.
+
+The 12-row triangular array is folded onto six identical tiles. Tile t holds row t (its
+forward row) and row 11−t (its return row), 13 entries in all, so every tile carries the
+same work. A vector passes rows 0 to 5 forward through tiles 0 to 5, turns at the east edge
+of tile 5, and passes rows 6 to 11 back through tiles 5 to 0. Tile 0 takes every vector in
+and gives every result out, so both streams sit on the west edge beside it.
+
+==============  ===============  ====================  ==========================
+Level           Module           Instances             Planned standard cells
+==============  ===============  ====================  ==========================
+rotation_tile   rotation_tile    u_tile0 to u_tile5    17,000 each
+whitener        whitener         1                     14,000 of its own,
+                                                       about 116,000 placed in all
+==============  ===============  ====================  ==========================
+
+The tile is hardened once and placed six times. The top also holds seven 512x64 SRAMs:
+six for the corner turn (u_ct0 to u_ct5) and one factor store (u_fs).
+
+The channel count is the package parameter CHANNELS. It is 12. Eight channels on four
+tiles remain possible if the first synthesis calls for it, but that build is not tested.
+
+
+Arithmetic
+==========
+
+The model in ``model/arith.py`` is the definition of every bit, and the testbench compares
+the RTL with it beat for beat. This section states in words and formulas what it computes.
+
+Formats
+-------
+
+=====================================  =================  ===========================
+Quantity                               Width (per part)   Value
+=====================================  =================  ===========================
+Input sample I, Q                      16 signed          input LSB
+Element in flight x (I, Q)             20 signed          input LSB
+Whitened element y (I, Q)              20 signed          2⁻¹² (Y_FRAC = 12)
+Factor entry r_kj (I, Q)               18 signed          input LSB
+Diagonal reciprocal                    16 + 6 unsigned    mant / 2^shift
+c, s, cλ, sλ                           16 signed          2⁻¹⁵
+λ and the leakage weight w             16 unsigned        2⁻¹⁶
+=====================================  =================  ===========================
+
+Diagonal entries are real and never negative, and their Q part is 0. The reciprocal keeps
+a mantissa in [2¹⁵, 2¹⁶) with its own shift, so that rows whose diagonals differ by 60 dB
+keep 16 significant bits each.
+
+Two operators are used throughout:
+
+- ``rne(v, n)`` is v / 2ⁿ rounded to the nearest integer, ties to even (``rne(v, 0) = v``).
+- ``satW(v)`` clamps v to the signed W-bit range [−2^(W−1), 2^(W−1) − 1].
+
+Every product is rounded and saturated on its own before it enters a sum, and every sum is
+saturated to the width of its destination.
+
+Leakage weight
+--------------
+
+Every element of a leakage vector is scaled at the chain entry, before row 0, by
+w = √(1 − λ²)::
+
+    x ← sat20(rne(x · w, 16))        for the I and the Q part
+
+Software writes WEIGHT together with LAMBDA, and both are committed and latched together.
+Without the weight a stationary leakage of amplitude σ drives the diagonal to
+σ / √(1 − λ²), which is 11.3σ at the reset λ of 0xFF00 (0.9961), and the 18-bit entries
+saturate near σ = 11,600. With the weight the diagonal settles near σ.
+
+Boundary update
+---------------
+
+Row k is updated by the leakage element x_k = (x_I, x_Q) with its diagonal r = r_kk. The
+boundary unit computes the new diagonal r', the reciprocal (mant, shift) and the
+coefficients c and s:
+
+1. ``p = sat18(rne(λ · r, 16))``
+2. ``a = p² + x_I² + x_Q²``, exact and below 2⁴⁰.
+3. If a = 0, the result is r' = 0, mant = 0xFFFF, shift = 16, c = 2¹⁵ − 1 and s = 0, and
+   the steps below are skipped.
+4. Normalize by an even shift: ``n = 20 − ceil(bitlength(a) / 2)`` and ``a_n = a · 2^(2n)``,
+   so a_n lies in [2³⁸, 2⁴⁰) and m = a_n / 2⁴⁰ in [0.25, 1).
+5. Read the seed table at index ``a_n[39:33]`` (32 to 127) for u0 and h.
+6. One Newton step: ``mh = rne(a_n[39:24] · h, 14)``, ``u1 = 3 · u0 − mh``, and
+   ``mant = min(max(u1, 2¹⁵), 2¹⁶ − 1)``. The shift is ``35 − n``.
+7. ``r' = sat18(rne(a_n[39:22] · mant, 13 + n))``
+8. ``c = sat16(rne(p · mant, shift − 15))`` and, for each part,
+   ``s = sat16(rne(x · mant, shift − 15))``.
+
+The reciprocal approximates 1/√a = 1/r', so c = λr/r' and s = x_k/r'. The shift runs from
+16 to 35 for an updated diagonal and from 15 to 31 for the initial one, and fits 6 bits.
+
+The seed table has 96 entries. Entry i is taken at the centre of its bin,
+m_c = (i + 0.5) / 128:
+
+- u0 ≈ m_c^(−1/2) in Q2.14, between 16,416 and 32,515.
+- h ≈ m_c^(−3/2) / 2 in Q3.13, between 4,120 and 32,015.
+
+Each is first rounded to 2⁻²⁴ (h to 2⁻²³) and then by ``rne`` to its 16 bits, exactly as
+``arith.SEED_TABLE`` does. Read as Q.15, 3·u0 is 1.5·u0, and mh is m·u0³/2, so step 6 is the
+Newton step u1 = u0 (3 − m u0²) / 2 for 1/√m. The RTL copy of the table is generated from
+the model by a committed script.
+
+Row coefficients and rotation
+-----------------------------
+
+After the recursion the row forms, once per update::
+
+    cλ = sat16(rne(c · λ, 16))        sλ = sat16(rne(s · λ, 16))  (each part)
+
+For every j > k the rotation unit updates the entry r = r_kj and the element x = x_j. Each
+product is ``q(coef, v) = sat20(rne(coef · v, 15))``, four per cycle:
+
+=======  =============================================================
+Cycle    Products
+=======  =============================================================
+A        A0 = q(cλ, r_I), A1 = q(cλ, r_Q), A2 = q(c, x_I), A3 = q(c, x_Q)
+B        B0 = q(s_I, x_I), B1 = q(s_Q, x_Q), B2 = q(s_I, x_Q), B3 = q(s_Q, x_I)
+C        C0 = q(sλ_I, r_I), C1 = q(sλ_Q, r_Q), C2 = q(sλ_I, r_Q), C3 = q(sλ_Q, r_I)
+=======  =============================================================
+
+::
+
+    r'_I = sat18(A0 + B0 + B1)          r'_Q = sat18(A1 + B2 − B3)
+    x'_I = sat20(A2 − (C0 − C1))        x'_Q = sat20(A3 − (C2 + C3))
+
+which is r' = cλ·r + s̄·x and x' = c·x − sλ·r. Element k leaves row k as 0 in both parts,
+and elements j < k pass the row unchanged.
+
+Whitening
+---------
+
+Row k scales its own element in the boundary unit and substitutes into the later ones in
+the rotation unit::
+
+    y_k = sat20(rne(x_k · mant, shift − 12))                 (each part)
+    P0 = r_I·y_I   P1 = r_Q·y_Q   P2 = r_I·y_Q   P3 = r_Q·y_I   each sat20(rne(·, 12))
+    x'_I = sat20(x_I − (P0 − P1))       x'_Q = sat20(x_Q − (P2 + P3))
+
+There is no conjugate, since R tracks the conjugate covariance. Elements j < k pass
+unchanged, and y_k leaves row k in place of x_k.
+
+Initial factor
+--------------
+
+Every profile starts as δ·I with δ = 2^DELTA_SHIFT (0 to 16). Its diagonal entries are δ,
+its off-diagonal entries 0 and its reciprocals (0x8000, 15 + DELTA_SHIFT). This holds after
+rst_n and after CTRL.INIT.
+
+Dynamic range
+-------------
+
+Entries are whole input LSBs, which bounds the range of leakage levels that a diagonal can
+follow. Write λ = 1 − ε (ε = 2⁻⁸ at the reset value 0xFF00). A stationary diagonal r moves
+by about ε·r per update, both in the decay λ·r and in the growth from the weighted element,
+since the squared weighted element adds about 2ε·r² to r². Below r = 1/(2ε), 128 LSB at
+0xFF00, that step rounds away and the diagonal stays where it is. With 16-bit samples a
+leakage amplitude is at most about 46,000 LSB, so at λ = 0xFF00 the rows follow a spread of
+about 51 dB between channels. A smaller λ lowers the floor, to 8 LSB (75 dB) at 0xF000.
+
+The model tests keep a 60 dB spread as an expected failure for this reason. The
+floating-point twin passes it.
+
+Boundary unit schedule
+----------------------
+
+In this kit a 16 × 18 product with rounding and saturation takes about 7.5 ns at the slow
+corner, against about 7.1 ns between flops once uncertainty, clock-to-Q, setup and OCV are
+taken from the 8.5 ns. Every product therefore takes two register stages. boundary_unit has
+two multipliers (A and B), each fed from operand registers loaded a cycle ahead, so that no
+selection sits in front of a multiplier. A multiplier leaves two partial products on the
+halves of its second operand, and the logic that uses the product adds them together with
+its rounding in the next stage.
+
+From the diagonal read to the write-back of r', the reciprocal and c and s the recursion may
+take at most 14 cycles. The table gives the work of each cycle after the read (cycle 0),
+with its result registered at the end of the cycle:
+
+=======  ==========================================================================
+Cycle    Work
+=======  ==========================================================================
+1        A: x_I·x_I, B: λ·r
+2        p = sat18(rne(λ·r, 16)), A: x_Q·x_Q
+3        x_I² + x_Q², A: p·p
+4        a = p² + x_I² + x_Q²
+5        leading-zero count of a, half shift n
+6        normalizing shift, seed-table read, a_n[39:22]
+7        B: a_n[39:24]·h
+8        mh = rne(a_n[39:24]·h, 14)
+9        u1 = 3·u0 − mh, clamped to mant
+10       A: a_n[39:22]·mant, B: p·mant
+11       shifts by 13 + n and by shift − 15 (= 20 − n), keeping the half and sticky
+         bits, A: x_I·mant, B: x_Q·mant
+12       rounding and saturation of r' and c, shift of x·mant by 20 − n
+13       rounding and saturation of s, write-back of r', (mant, shift), c and s, or the
+         fixed result for a = 0
+=======  ==========================================================================
+
+That is 13 cycles, one under the limit. One update is in flight at a time. boundary_unit
+asserts the bound, and the testbench runs leakage vectors back to back so that the
+assertion is exercised. cλ and sλ then take one slot of the rotation unit (three products).
+
+The whitening scale y_k takes both multipliers in the cycle after its start, is shifted in
+the next and rounded in the one after, so y_k is ready 4 cycles after its read. Multiplier
+A is busy with an update in its cycles 1, 2, 3, 10 and 11 and multiplier B in 1, 7, 10 and
+11, so the sequencer never starts a scale 0, 1, 2, 6, 9 or 10 cycles after an update.
+
+Storing a beside r_kk would change the low bits of the recursion against the formula above
+and add a word per row to both banks and to the factor store, so a is not stored.
+
+
+Rotation tile
+=============
+
+The tile (rotation_tile) contains these units:
+
+- element_fifo, one at each chain input (u_fwd_fifo, u_ret_fifo), LINK_DEPTH entries.
+- tile_sequencer (u_sequencer), which takes elements from both FIFOs, schedules both rows on
+  the common units, loads λ and swaps banks at chirp markers, and serves the factor port.
+- tile_regfile (u_regfile), a flip-flop register file with 3 read and 2 write ports. It
+  holds both banks (active and standby) of both rows, 2 × 13 words. A diagonal word keeps
+  the 18-bit real diagonal and its 22-bit reciprocal, an off-diagonal word the 36-bit entry.
+  Every word sits behind a clock_gate instance enabled by its own write, and a word written
+  in cycle n reads back in cycle n+1. A read port takes one cycle from its address, through
+  a one-hot select flop and an AND-OR tree, to its data.
+- boundary_unit (u_boundary), the recursion and the scaling y_k.
+- rotation_unit (u_rotation), four real multipliers of up to 18 × 20 bits with rounding and
+  saturation, one complex multiply-accumulate per cycle.
+- result_queue, one per row (u_fwd_queue, u_ret_queue), 12 entries with the chain's output
+  register and its credit counter.
+
+Read port 1 feeds the boundary unit, read port 0 the rotation unit and read port 2 the
+factor port. Write port 0 takes rotated entries and write port 1 the boundary write-back or
+a factor port write. The element FIFOs and result queues are clock-gated per entry like the
+register file.
+
+Element order
+-------------
+
+Every element popped from a FIFO takes the next entry of its row's result queue. An element
+that the row only passes (j < k), and element k of a leakage vector, which leaves as 0,
+fill their entry at once. Computed elements fill theirs when the rotation unit or the
+boundary unit returns them. The queue sends its head as soon as it is filled and a credit
+is held, so elements leave in the order they came, at one per cycle.
+
+Work per vector
+---------------
+
+While whitening, tile t computes 11 − t substitutions for its forward row and t for its
+return row, 11 rotation-unit cycles in a 12-cycle vector period, plus two scalings in the
+boundary unit. Results leave through the result queues and are not written back.
+
+A leakage update costs 3 rotation cycles per off-diagonal entry, 3 × 11 = 33 for the tile,
+and one coefficient cycle per row. With the two recursions and no overlap at all that is
+14 + 1 + 3(11 − t) + 14 + 1 + 3t = 63 cycles, within the allowance of 64 per leakage vector.
+
+Two rows on one rotation unit
+-----------------------------
+
+Delaying the forward chain at tile t also delays the return chain at tile t by the same
+amount once the vector has gone round the loop, so a phase conflict between the two rows is
+resolved in favour of the forward row and the return row waits. The return FIFO then
+settles at a fixed occupancy.
+
+After a run of leakage vectors the return row can be left a whole vector behind, and
+forward priority alone would keep it there while the chain runs short of credits. A return
+FIFO that holds 12 elements or more therefore takes priority until it has drained to 4.
+
+Link FIFO depth
+---------------
+
+A credit spent by a sender comes back after six cycles. In that time the element leaves the
+sender's output register, crosses the top's link stage, is written into the receiver's FIFO,
+is popped, the credit pulse leaves a flop of the receiver, crosses the top's credit stage
+and reaches the sender's counter. Six credits therefore sustain one element per cycle.
+LINK_DEPTH is 16, which leaves 10 entries for the return chain's settled offset and for the
+elements that queue behind a boundary recursion. A leakage vector may stall its sender,
+which is within its 64-cycle allowance.
+
+
+Top
+===
+
+Units, in the order the data passes them:
+
+- stream_in (u_stream_in): the s_axis pin registers in the west column, the chirp framing
+  and tlast rules, the chirp descriptors, and packing of two samples into a 64-bit word.
+- corner_turn (u_corner_turn) with macros CT0 to CT5 (u_ct0 to u_ct5): the macro input
+  registers, the read pipeline, the 384-bit capture register beside the macro pins
+  (ct_capture_q) and the transport stage to the chain entry (ct_transport_q).
+- chain_entry (u_chain_entry): the read schedule, a 36-sample vector buffer, the leakage
+  weight multiply (product and rounding in two stages), the chirp marker, and the credit-
+  driven serializer into tile 0.
+- link_stage: one register stage per link and direction, data forward and credit back. It
+  sits at the west edge of tile 0 (u_link_entry, u_link_exit), in the channels between tiles
+  (g_forward[t].u_link into tile t, g_return[t].u_link into the return input of tile t) and
+  on the turn at the east edge of tile 5 (u_link_turn). A tile port therefore sees only a
+  short wire to a flop of the top.
+- rotation_tile, six times (u_tile0 to u_tile5), with cfg_tile tied to the index.
+- chain_exit (u_chain_exit): the receiver FIFO (LINK_DEPTH) on the return output of tile 0.
+  It drops leakage elements, places tlast from each chirp's BINS, and reports the marker
+  leaving row 11.
+- stream_out (u_stream_out): the m_axis output registers in the west column, CHIRP_DONE and
+  the chirp count.
+- factor_store (u_factor_store) with macro FS (u_fs): the swap engine on the factor bus,
+  initialization of all four profiles, and software reads.
+- axil_regs (u_axil_regs): the AXI4-Lite slave on cfg_clk, the registers and irq.
+- reset_sync for rst_n on clk (u_reset_clk) and for cfg_rst_n on cfg_clk (u_reset_cfg).
+
+The wrappers are sram_512x64 (RM_IHPSG13_1P_512x64_c2_bm_bist, BIST inputs low,
+A_DLY high, full-word writes), clock_gate (sg13g2_slgcp_1) and reset_sync.
+
+Corner turn
+-----------
+
+Input is channel-major and the chain wants bin-major vectors. Sample (channel c, bin b) of
+the chirp in half h goes to macro c mod 6 at address {h, c div 6, b div 2}, in half b mod 2
+of the 64-bit word. A macro is written at most every second cycle, once its write buffer
+holds both bins of a pair. One read of all six macros at {h, g, m} returns channels 6g to
+6g+5 at bins 2m and 2m+1, so two reads give two whole vectors. Reads take 2 cycles in 24.
+A write always goes first, and since writes come at most every second cycle a read waits
+at most one cycle for a free one.
+
+The buffer holds two chirps of up to 256 bins. Half h uses addresses 256h to 256h + 255.
+
+Chain entry buffer
+------------------
+
+The chain entry buffer holds 36 samples as three vector slots of 12, used as a ring. A pair
+of reads (groups 0 and 1 of one bin pair) fills two slots, so the pair is allocated once two
+slots are free, which is in the cycle after a vector has been sent. The third slot then
+feeds the link for 12 cycles while the pair is read. The group 0 read leaves its request
+register in the cycle after the allocation and the group 1 read two cycles later. Each then
+passes the macro input registers, the macro, the capture register (ct_capture_q), the
+transport stage (ct_transport_q) and the slot write, so the second slot is ready 8 cycles
+after the allocation, or 9 when a write takes the macros first. That leaves about 3 cycles in
+hand, and a second transport stage would take one of them. With two slots (24 samples) the
+pair could only be read once the link had run dry.
+
+Chirp descriptor and order
+--------------------------
+
+At the first accepted beat of a chirp, stream_in latches the committed settings (BINS,
+LEAK_FIRST, LEAK_COUNT, LAMBDA and WEIGHT) and s_axis_tuser into the descriptor of the
+corner-turn half that the chirp fills. DELTA_SHIFT is read only by an initialization. Every
+later use of the chirp's settings (write side, chain entry, weight, swap engine, λ staging)
+takes that descriptor, so no chirp ever sees two sets, however the registers are written.
+
+A bin's vector is complete only when the chirp's last sample is written. The chain entry
+then sends the L = LEAK_COUNT leakage vectors (bins LEAK_FIRST to LEAK_FIRST + L − 1,
+weighted) followed by all BINS bins as whitening vectors. The first element of the first
+vector carries the chirp marker in its kind field, so the marker costs no link cycle. The
+next chirp is written into the other half meanwhile, and the input stalls only when both
+halves are full. With L = 0 the chain runs at exactly 12 cycles per vector across chirp
+boundaries.
+
+Profiles and the swap engine
+----------------------------
+
+s_axis_tuser[1:0] on the first beat selects one of four profiles. FS holds the factor of
+each profile at word p·128 + t·16 + i, where i is the tile's factor address (0 to 14). That
+is 90 words a profile and 360 in all. The model keeps one factor per profile.
+
+The swap engine prepares the oldest chirp whose marker is still to come, from the moment
+its first beat is in. It writes the chirp's λ into the staged λ of every tile and, if the
+profile differs from the one in the active banks, reads the new profile from FS into the
+standby banks of every tile over the factor ports. If the chirp is then discarded by the
+tlast rules, the preparation no longer matches the chirp at the entry and is made again.
+
+The marker may enter tile 0 only once its chirp is prepared. For a new profile it carries a
+swap (kind[2] = 1), and each row swaps its banks as the marker passes, so rows on either
+side of it use their own chirp's factor. Once the marker has left row 11 (ret_out of tile
+0), the engine unloads the standby banks into the old profile's slot in FS. It skips the
+unload when no leakage vector has updated those banks since they were loaded, since they
+then still equal their copy in FS. A swap costs no chain cycles.
+
+When the profile repeats, the engine only stages λ and the marker carries no swap
+(kind[1] = 1, kind[2] = 0). The rows keep their active banks, so the second chirp continues
+from the factor that the first left behind. The first marker after rst_n or CTRL.INIT
+always swaps, since the active banks then hold no valid factor.
+
+The engine starts to prepare a chirp only once the previous marker has left row 11 and the
+unload is done, which keeps the two rules of the factor port (see the interface
+specification). The factor bus carries one command at a time, three cycles each, so
+preparing takes about 290 cycles (6 λ words and 90 factor words) and an unload about 270.
+The unload, the preparation and the marker's own passage through the 12 rows must together
+stay within the chirp's budget of 12·BINS + 64·L cycles, or the marker waits and the chirp
+overruns it. Without leakage the unload is skipped and the shortest budget is 768 cycles,
+which the testbench run no_leakage on case l0_b64 checks with a profile change on every
+chirp. The tightest case is a profile change on every chirp with BINS 64 and a small L,
+where the unload comes back and the budget grows by only 64 cycles per leakage bin. No case
+covers it yet.
+
+Flow control
+------------
+
+Every link is credit-based, counted in elements. A stall at m_axis reaches the chain entry
+one link at a time, and no signal spans more than one link.
+
+
+Throughput
+==========
+
+Each link carries 12 elements per vector and one element per cycle, so whitening runs at one
+vector per 12 cycles, matching one input sample per cycle. A leakage vector costs at most 64
+cycles per tile and the tiles work on different vectors at once, so the chain accepts one
+leakage vector every 64 cycles. In steady state, with the source always valid and the sink
+always ready, a chirp therefore takes at most 12·BINS + 64·L cycles from its first accepted
+sample to the next chirp's.
+
+=====  =====  =============  ============
+BINS   L      Budget cycles  At 117.6 MHz
+=====  =====  =============  ============
+64     0      768            6.5 µs
+64     16     1,792          15.2 µs
+256    0      3,072          26.1 µs
+256    8      3,584          30.5 µs
+256    16     4,096          34.8 µs
+=====  =====  =============  ============
+
+The workload run of the testbench prints ``FIGURE chirp_cycles N`` and
+``FIGURE chirp_budget_cycles N``, and the locked limits hold their ratio at 1 or less.
+
+
+Clocks, resets and modes
+========================
+
+- clk runs at 117.6 MHz (8.5 ns). cfg_clk, at 58.8 MHz, comes from the chip's divider and
+  rises with every other rising edge of clk. The SDC declares cfg_clk at its own port in
+  phase with clk, with the divider's delay as a source latency window (see the integration
+  notes), so every crossing is an ordinary synchronous path and there are no synchronizers
+  on data.
+- A cfg_clk signal is stable for two clk cycles, so clk logic that reacts to a cfg pulse
+  detects it once, by a toggle or an edge against a clk copy. A clk event that the cfg side
+  must see is held for two clk cycles or recorded as a toggle.
+- Modes: func (clk 8.5 ns, cfg_clk 17.0 ns) and shift (both clocks 40 ns, scan_en and
+  test_mode high). Capture is timed as func.
+- Setup is closed at slow_1p08V_125C and hold also at fast_1p32V_m40C, with 0.255 ns setup
+  and 0.05 ns hold uncertainty and 5% OCV on cells and nets.
+- Every flop has a synchronous reset through D or none. Each domain enters and leaves reset
+  through its own reset_sync, so a reset of one domain alone never changes a flop between
+  the timed edges of the other, and every path between clk and cfg_clk, reset included, is
+  an ordinary timed path.
+- Full scan: clock gates take scan_en on their test enable, and test_mode bypasses the reset
+  synchronizers. Each tile has 5 chains and the top 8 of its own, 38 in all, none over
+  1,000 flops. clk and cfg_clk flops share a chain only through a lockup latch.
+
+Clock tree
+----------
+
+The top's tree balances the flops of clk, and cfg_clk's tree is balanced to it. There are
+three planned exceptions:
+
+- Tile clock pins. The top tree takes each tile's clock pin as a sink whose insertion delay
+  is the one in the tile's timing model, so tile flops and top flops are balanced. The
+  allowance is in the integration notes, and flat timing checks the result.
+- SRAM clock pins are clocked about 0.7 ns ahead of their flops (see Timing plan).
+- The stream port registers (the s_axis, s_axis_tready and m_axis flops in the west column)
+  take an early branch from the clk root with at most 1.5 ns of insertion delay at the slow
+  corner. This is the rule of this plan for the s_axis_tready budget (see Timing plan).
+
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is a rectangle 1.5 times as tall as it is wide, at 60% utilization of the routed
+tile. Of its 17,000 cells about 3,800 are flops, and every one becomes a scan flop
+(sg13g2_sdfrbpq_1, 63.5 µm², since the kit has no scan flop without a reset pin):
+
+- Scan flops: 3,800 × 63.5 ≈ 241,000 µm².
+- Logic: 13,200 cells at about 7.8 µm² on average ≈ 103,000 µm².
+- After scan about 344,000 µm² (289,000 µm² before, with plain flops of 49 µm²), and about
+  1.2 times that, 410,000 µm², once the clock tree and repair are in.
+- At 60%: 683,000 µm². With a height of 1.5 times the width that gives 675 × 1,012 µm, so we
+  plan a core of 680.16 × 1,020.6 µm (1,417 sites by 270 rows). With a margin of 4.8 µm at
+  the sides for the pins and the ends of the straps, the die is 689.76 × 1,028.16 µm.
+
+The outline is fixed at RTL freeze from the measured area after scan times about 1.2, or
+from the routed area once there is one.
+
+The first synthesis of the tile (run record "First synthesis of rotation_tile") measured
+59,280 logic cells, 3.5 times the plan and over the limit of 51,000 synthesized cells, and
+833,944 µm² before scan. Until the area comes down, the flow places the tile in a core of
+1,116.48 × 1,674.54 µm sized by the same rule, which makes the top about 7,320 × 2,500 µm.
+The outline of this section remains the plan.
+
+The pins fwd_in and ret_out sit on the west edge at the same heights as fwd_out and ret_in
+on the east edge, so links run straight across the channels, 92 pins on each side edge.
+Clock, reset, configuration, factor port and scan (97 pins) are on the south edge. The tile
+routes Metal1 to Metal4. Its grid has Metal5 straps across, which also carry its supply
+pins, and sparse upright Metal4 straps, since Metal5 runs parallel to the Metal1 rails.
+Inside, the register file sits between the boundary unit and the rotation unit.
+
+Top
+---
+
+The top is about 4,700 × 1,850 µm (2.5:1). From south to north:
+
+- South band, 150 µm: axil_regs under the west column and tile 0, the per-tile
+  configuration, the factor bus, resets and scan.
+- Tiles in one row, u_tile0 to u_tile5 from west to east, all R0, with 40 µm channels for
+  the link stages: 6 × 690 + 5 × 40 = 4,340 µm. The west column, 250 µm between the west
+  edge and tile 0, holds stream_in, stream_out, chain_entry and chain_exit.
+- A 200 µm band for corner_turn control, the capture registers and the 384-bit read bus to
+  the chain entry.
+- Second strip at the east end: FS against the east edge and CT5 40 µm west of it, pins
+  facing south.
+- An 80 µm channel for the north strip's pins and capture registers. The north strip's nets
+  above the second strip leave westward through it.
+- North strip along the north edge: CT0 to CT4 from west to east, pins facing south, spread
+  evenly over the width (5 × 784.5 = 3,922 µm of macros).
+
+The width is 250 + 4,340 µm and 110 µm at the east end for the top's own scan ports, 4,700
+µm in all. The height is 150 + 1,028 + 200 + 2 × 191.3 + 80 µm and a margin of 10 µm, 1,851
+µm in all. Tile origins and channels are whole sites and rows, so that the tiles' pins stay
+on the top's tracks.
+
+Each channel holds two link stages, 2 × 46 flops or about 5,800 µm² in 40 × 1,028 µm, 14%
+of it. The stream pins (80) are on the west edge beside tile 0, the output below the height
+of its link pins and the input above. The two clocks are at the centre of the south edge,
+the AXI4-Lite pins at its west end, each tile's scan ports right under the tile's own, and
+the top's own chains and the test controls in the east margin.
+
+Layers and power
+----------------
+
+The top routes to Metal5, with its grid on Metal5 and TopMetal1, and leaves TopMetal2 to the
+chip's supply. Metal5 straps cross the macros' Metal4 supply pins, and vertical TopMetal1
+straps cross the tiles' Metal5 pins. The 3% static IR drop per rail is split as 1.5% in the
+tile and 1.5% in the top. The top is fed where the chip's TopMetal2 straps cross its
+TopMetal1 straps, at the pitch given in the integration notes.
+
+
+Timing plan
+===========
+
+Tile ports
+----------
+
+Every tile output leaves a flop and every input reaches a flop through at most a gate or
+two. The tile's budgets give the outside 60% of the period, 5.1 ns, each way, and like every
+port budget they count from the mean clock arrival at the tile's registers:
+
+- Inside, an output has 8.5 − 5.1 − 0.255 ≈ 3.1 ns for clock-to-Q (about 0.5 ns) and its
+  buffer to the pin, and an input the same for a gate or two and setup.
+- Outside, the top's link stage sits in the 40 µm channel, so a hop takes about 0.6 ns of
+  its 5.1 ns.
+
+Both hold only if the top clocks its link stages together with the tile's registers, so the
+top's tree takes each tile's clock pin as a sink with the tile's own insertion delay (see
+Clock tree).
+
+Register file
+-------------
+
+Two read ports feed the rotation unit and the boundary unit every cycle, and the 14-cycle
+recursion leaves no room to stage them deeper. Each port, the factor port's third one too,
+therefore has one cycle from its registered one-hot select through an AND-OR tree of 26
+words to the operand register. The register file is kept as a module of its own, so that
+its area and its worst read-port slack per corner can be reported.
+
+Range FFT port
+--------------
+
+The FFT drives unregistered from its output SRAM, so s_axis inputs arrive 5.5 ns after the
+clock and s_axis_tready must arrive 5.5 ns before the next edge. The input flops stand in
+the west column beside the pins, and s_axis_tready leaves a flop there too.
+
+Sign-off counts the port budgets from the mean clock arrival at the port registers, which
+leaves s_axis_tready 8.5 − 5.5 − 0.255 ≈ 2.75 ns for clock-to-Q (about 0.5 ns), the output
+buffer and wire (about 0.25 ns) and the port registers' spread. The chip, however, clocks
+the FFT from its own tree, and sees the same budget from our clk pin. Counted from the pin,
+the insertion delay to the tready flop plus 5% OCV must fit as well, which leaves it about
+1.85 ns. A tree balanced over the whole top, on tile pins 2 mm from the clock pins and with
+the macro advance, is expected near 2 ns.
+
+The rule of this plan is therefore that the stream port registers (s_axis, s_axis_tready
+and m_axis) take an early branch from the clk root with at most 1.5 ns of insertion delay
+at the slow corner. The budget then holds from the pin with about 0.35 ns to spare, and the
+integration notes state the figure. Counted from the pin, the same insertion delay is the
+hold requirement of the s_axis inputs, whose minimum external delay is 0, so the early
+branch keeps that small too. It costs the same skew on paths from the main tree into these
+flops. The port budget check of sign-off after the top's clock tree will measure this, and
+has not run yet.
+
+Doppler and AXI4-Lite ports
+---------------------------
+
+m_axis has 8.5 − 4.25 − 0.255 ≈ 4.0 ns for its outputs, and the AXI4-Lite ports
+17.0 − 7.7 − 0.255 ≈ 9.0 ns on cfg_clk. Both are registered beside their pins.
+
+Macro reads and clock advance
+-----------------------------
+
+The macros give data about 6.4 to 6.7 ns after their clock at the slow corner, and their
+address and data inputs need 0.85 to 1.05 ns of hold there (0.3 to 0.4 ns at the fast
+corner), while their setup limits on those inputs are negative. With balanced clocks each of
+the 532 functional inputs of the seven macros (76 each) would need one or two delay cells.
+We clock the macros about 0.7 ns ahead of their flops instead:
+
+- Hold at a macro input: 1.05 + 0.05 − 0.7 = 0.4 ns, met by clock-to-Q and wire alone.
+- Read: the capture register beside the pins sees data at 6.7 − 0.7 = 6.0 ns and has about
+  2 ns left, against 1.3 ns with balanced clocks.
+- Write enables and chip enables have positive setup (up to about 1 ns), which the 0.7 ns
+  advance still leaves well inside the period.
+
+Corner-turn read
+----------------
+
+With the north strip spread over the width, CT4 stands at the east end, and its far pins are
+about 4.5 mm east of the chain entry and 1 mm north of it, 5.5 mm of Manhattan length. On
+buffered Metal5 (0.68 Ω/µm against 1.54 on Metal3) that is about 0.7 ns/mm, or 3.9 ns.
+One transport cycle leaves about 7.3 ns after clock-to-Q, setup, uncertainty and OCV, so the
+read fits with about 3.4 ns to spare. A second transport stage goes in only if placed timing
+asks for it, and the chain entry buffer hides it. With about one repeater per millimetre,
+the 64 bits of each macro at its own distance need some 1,300 cells, which count in the
+top's size.
+
+
+Planned figures
+===============
+
+Most figures below are planned. The measured column holds what a run has given so far, and
+the last column names the run that measures or will measure each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - Figure
+     - Planned
+     - Measured
+     - Run
+   * - Tile logic cells, synthesized
+     - 17,000
+     - 59,280 (RTL of 16:52)
+     - tile synthesis (make tile-synth)
+   * - Tile area before scan
+     - 289,000 µm²
+     - 833,944 µm² (RTL of 16:52), 659,597 µm² (RTL of 17:10)
+     - tile synthesis
+   * - Top cells of its own
+     - 14,000
+     - not yet run
+     - top synthesis (make top-synth)
+   * - Tile utilization, routed
+     - 60%
+     - not yet run
+     - tile route, floorplan check in CI
+   * - Boundary recursion at 8.5 ns
+     - 13 cycles, positive slack at the slow corner
+     - −0.975 ns at the slow corner without wires (RTL of 17:10)
+     - boundary_unit alone (make boundary-synth), assertions in the testbench
+   * - Tile insertion delay, slow corner
+     - at most 1.5 ns
+     - not yet run
+     - tile clock tree
+   * - Stream port insertion delay, slow corner
+     - at most 1.5 ns
+     - not yet run
+     - port budget check after the top's clock tree
+   * - Macro clock advance
+     - 0.7 ns
+     - not yet run
+     - top clock tree, hold at the macro inputs
+   * - 384-bit read, routed length and delay
+     - 5.5 mm, 3.9 ns
+     - not yet run
+     - top placement and route at the slow corner
+   * - Swap (unload, preparation and marker passage)
+     - within 12·BINS + 64·L cycles
+     - not yet run
+     - testbench run no_leakage on l0_b64
+   * - chirp_cycles / chirp_budget_cycles
+     - at most 1
+     - not yet run
+     - testbench run workload
+   * - Static IR drop, tile and top
+     - 1.5% each
+     - not yet run
+     - sign-off IR drop with the workload's activity
+
+
+Names
+=====
+
+These names are fixed and the locked limits use them: levels whitener and rotation_tile,
+clocks clk and cfg_clk, modes func and shift, and the port prefixes of the interface
+specification.

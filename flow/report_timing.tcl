@@ -1,0 +1,74 @@
+# Slow corner only, so that no generated clock mixes corners.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_db $::env(ODB)
+foreach lib [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : {}}]] {
+  read_liberty $lib
+}
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isPlaced]} {
+    set placed 1
+    break
+  }
+}
+if {$placed} {
+  estimate_parasitics -placement
+}
+
+set report [open $::env(REPORT) w]
+puts $report "level $::env(LEVEL)"
+puts $report "parasitics [expr {$placed ? {placement estimate} : {none (netlist)}}]"
+# The timer returns seconds.
+puts $report "setup_wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
+puts $report "setup_tns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
+puts $report "hold_wns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+puts $report "endpoints_failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]"
+
+# WORST PATHS
+# One line per endpoint: slack, start, end, the number of cells that are not
+# buffers or inverters, all cells, and each cell's delay with its wire. The
+# launching flop counts in neither number, its clock to output is the first
+# delay.
+set lines {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+  set depth 0
+  set cells 0
+  set stages {}
+  set previous {}
+  set points [get_property $path points]
+  set launch [expr {![get_property [get_property [lindex $points 0] pin] is_port]}]
+  foreach point $points {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      if {$previous eq {}} {
+        set previous $arrival
+      }
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$previous ne {}} {
+      lappend stages "[string map {sg13g2_ {}} $cell]:[format %.2f [expr {$arrival - $previous}]]"
+    }
+    set previous $arrival
+    incr cells
+    if {![regexp {_(buf|inv|dly|dlygate)} $cell]} {
+      incr depth
+    }
+  }
+  lappend lines [format "%.3f %s %s %d %d %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [expr {$depth - $launch}] [expr {$cells - $launch}] [join $stages " "]]
+}
+puts $report "\nslack start end logic_depth cells stage_delays"
+puts $report [join [lsort -real -index 0 $lines] \n]
+close $report
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout cap slew input_pins} -digits 3 > [file rootname $::env(REPORT)]_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> [file rootname $::env(REPORT)]_paths.rpt
+
+puts [exec cat $::env(REPORT)]

@@ -1,0 +1,58 @@
+include = "signoff/rotation_tile.limits.toml"
+design = "designs/rotation_tile.json"
+
+[files]
+synth = "build/rotation_tile/synth.v"
+odb = "build/rotation_tile/final.odb"
+gds = "build/rotation_tile/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rotation_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rotation_tile.sdc"]
+
+# MACROS
+# The tile holds no SRAM, but the top's RTL around it in the bench does.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# PORT BUDGETS
+# The links and the factor port run between a top flop in the channel and a
+# tile flop, and the top's side takes 60% of the period.
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["fwd_*", "ret_*", "fac_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the five chains after synthesis, and the RTL ties scan_out low"
+
+# STATIC INPUTS
+[[crossing]]
+scheme = "static"
+from = ["cfg_tile"]
+reason = "the tile index is tied to a constant at the top and never changes"
