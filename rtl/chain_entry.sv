@@ -4,6 +4,7 @@ module chain_entry
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [1:0]       half_full,
   input  logic [1:0][8:0]  half_bins,
@@ -14,10 +15,9 @@ module chain_entry
   input  logic [1:0][1:0]  half_profile,
   output logic [1:0]       half_release,
 
-  output logic             read_request,
+  output logic             read_valid,
   output logic [8:0]       read_address,
   output logic [6:0]       read_tag,
-  input  logic             read_grant,
   input  logic             transport_valid,
   input  logic [6:0]       transport_tag,
   input  logic [383:0]     transport_data,
@@ -36,6 +36,7 @@ module chain_entry
   input  logic             prepared_swap,
   output logic             marker_issue,
   output logic [8:0]       marker_bins,
+  output logic             marker_leak,       // the chirp updates the factor
   output logic             busy,
 
   output logic [39:0]      out_data,
@@ -56,6 +57,7 @@ module chain_entry
   logic [8:0] leak_end_q;
   logic [8:0] next_bins_q;
   logic [15:0] next_weight_q;
+  logic        next_leak_q;
   logic       start;
 
   assign start = !read_active_q && half_full[read_half_q] && !next_valid;
@@ -63,19 +65,21 @@ module chain_entry
   // PAIR SCHEDULE
   // A read of {half, group, pair} returns channels 6g..6g+5 of bins 2m and
   // 2m+1. Both reads of a pair land in the same one or two vector slots.
+  localparam int SLOTS = 3;
   logic [8:0] pair_base;
   logic [8:0] pair_next;
   logic       low_use;
   logic       high_use;
   logic [1:0] need;
   logic       pair_last;
-  logic [1:0] free_q;
+  logic [2:0] free_q;
   logic [1:0] alloc_q;
   logic [1:0] alloc_high;
   logic       pair_low_use_q;
   logic       pair_high_use_q;
   logic [1:0] pair_low_slot_q;
   logic [1:0] pair_high_slot_q;
+  logic       read_go;
   logic       allocate;
   logic       pair_done;
 
@@ -87,18 +91,34 @@ module chain_entry
   assign pair_last = leak_phase_q ? (pair_next >= leak_end_q) : (pair_next >= read_bins_q);
 
   function automatic logic [1:0] slot_after(input logic [1:0] slot);
-    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
   assign alloc_high = low_use ? slot_after(alloc_q) : alloc_q;
 
-  assign read_request = read_active_q && (read_group_q || free_q >= need);
-  assign read_address = {read_half_q, read_group_q, read_bin_q[7:1]};
-  assign read_tag     = read_group_q
-                      ? {1'b1, pair_low_use_q, pair_low_slot_q, pair_high_use_q, pair_high_slot_q}
-                      : {1'b0, low_use, alloc_q, high_use, alloc_high};
-  assign allocate     = read_grant && !read_group_q;
-  assign pair_done    = read_grant && read_group_q;
+  // The request leaves a flop and is held for two cycles, because the
+  // corner turn lets a colliding write go first and takes the read one
+  // cycle later from the same request register.
+  assign read_go   = read_active_q && !read_valid && (read_group_q || free_q >= {1'b0, need});
+  assign allocate  = read_go && !read_group_q;
+  assign pair_done = read_go && read_group_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      read_address <= {read_half_q, read_group_q, read_bin_q[7:1]};
+      read_tag     <= read_group_q
+                    ? {1'b1, pair_low_use_q, pair_low_slot_q, pair_high_use_q, pair_high_slot_q}
+                    : {1'b0, low_use, alloc_q, high_use, alloc_high};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,11 +156,27 @@ module chain_entry
     end
   end
 
+  // Chirp settings, loaded once a chirp
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    read_bins_q   <= half_bins[read_half_q];
+    leak_end_q    <= {1'b0, half_leak_first[read_half_q]} + {4'd0, half_leak_count[read_half_q]};
+    next_profile  <= half_profile[read_half_q];
+    next_lambda   <= half_lambda[read_half_q];
+    next_bins_q   <= half_bins[read_half_q];
+    next_weight_q <= half_weight[read_half_q];
+    next_leak_q   <= half_leak_count[read_half_q] != 5'd0;
+  end
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      read_bins_q <= half_bins[read_half_q];
-      leak_end_q  <= {1'b0, half_leak_first[read_half_q]} + {4'd0, half_leak_count[read_half_q]};
-    end
     if (allocate) begin
       pair_low_use_q   <= low_use;
       pair_high_use_q  <= high_use;
@@ -157,15 +193,6 @@ module chain_entry
       next_valid <= 1'b1;
     end else if (marker_issue) begin
       next_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      next_profile  <= half_profile[read_half_q];
-      next_lambda   <= half_lambda[read_half_q];
-      next_bins_q   <= half_bins[read_half_q];
-      next_weight_q <= half_weight[read_half_q];
     end
   end
 
@@ -192,14 +219,20 @@ module chain_entry
   end
 
   assign marker_bins = next_bins_q;
+  assign marker_leak = next_leak_q;
   assign busy        = read_active_q || next_valid;
 
   // VECTOR BUFFER
-  // Three vector slots of 12 samples (36 samples), used as a ring.
-  logic [31:0] sample_q [3][12];
-  logic [2:0]  slot_ready_q;
-  logic [2:0]  slot_leak_q;
-  logic [2:0]  slot_marker_q;
+  // Three vector slots used as a ring. A pair read lands about ten cycles
+  // after two slots free up, inside the two vectors still to be sent, so
+  // three slots keep one element a cycle. Each slot and read group sits
+  // behind its own clock gate instead of a load multiplexer on every flop.
+  localparam int GROUPS = (CHANNELS + 5) / 6;
+
+  logic [31:0] sample [SLOTS][CHANNELS];
+  logic [SLOTS-1:0] slot_ready_q;
+  logic [SLOTS-1:0] slot_leak_q;
+  logic [SLOTS-1:0] slot_marker_q;
   logic        tag_group;
   logic        tag_low_use;
   logic [1:0]  tag_low_slot;
@@ -208,49 +241,69 @@ module chain_entry
 
   assign {tag_group, tag_low_use, tag_low_slot, tag_high_use, tag_high_slot} = transport_tag;
 
-  always_ff @(posedge clk) begin
-    if (transport_valid) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        for (int macro = 0; macro < 6; macro++) begin
-          if (tag_low_use && tag_low_slot == slot[1:0]) begin
-            sample_q[slot][6 * tag_group + macro] <= transport_data[64 * macro +: 32];
-          end else if (tag_high_use && tag_high_slot == slot[1:0]) begin
-            sample_q[slot][6 * tag_group + macro] <= transport_data[64 * macro + 32 +: 32];
-          end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic low_hit;
+    logic high_hit;
+
+    assign low_hit  = tag_low_use && tag_low_slot == 2'(slot);
+    assign high_hit = tag_high_use && tag_high_slot == 2'(slot);
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int WIDTH = (CHANNELS - 6 * group < 6) ? CHANNELS - 6 * group : 6;
+
+      logic                   group_clk;
+      logic [WIDTH-1:0][31:0] group_q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (transport_valid && tag_group == 1'(group) && (low_hit || high_hit)),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        for (int macro = 0; macro < WIDTH; macro++) begin
+          group_q[macro] <= low_hit ? transport_data[64 * macro +: 32] : transport_data[64 * macro + 32 +: 32];
         end
+      end
+
+      for (genvar macro = 0; macro < WIDTH; macro++) begin : g_sample
+        assign sample[slot][6 * group + macro] = group_q[macro];
       end
     end
   end
 
   // SERIALIZER
-  logic [1:0] serial_slot_q;
-  logic [3:0] element_q;
-  localparam int CREDIT_WIDTH = $clog2(LINK_DEPTH + 1);
+  localparam int CREDIT_WIDTH  = $clog2(LINK_DEPTH + 1);
+  localparam int ELEMENT_WIDTH = $clog2(CHANNELS);
+
+  logic [1:0]               serial_slot_q;
+  logic [ELEMENT_WIDTH-1:0] element_q;
 
   logic [CREDIT_WIDTH-1:0] credits_q;
   logic       marker_vector;
   logic       issue;
   logic       vector_end;
 
-  assign marker_vector = slot_marker_q[serial_slot_q] && element_q == 4'd0;
+  assign marker_vector = slot_marker_q[serial_slot_q] && element_q == '0;
   assign issue         = slot_ready_q[serial_slot_q] && credits_q != '0 && (!marker_vector || prepared);
-  assign vector_end    = issue && element_q == 4'd11;
+  assign vector_end    = issue && element_q == ELEMENT_WIDTH'(CHANNELS - 1);
   assign marker_issue  = issue && marker_vector;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_q       <= 2'd0;
-      free_q        <= 2'd3;
+      free_q        <= 3'(SLOTS);
       serial_slot_q <= 2'd0;
-      element_q     <= 4'd0;
-      slot_ready_q  <= 3'b000;
+      element_q     <= '0;
+      slot_ready_q  <= '0;
     end else begin
       if (allocate) begin
         alloc_q <= low_use && high_use ? slot_after(slot_after(alloc_q)) : slot_after(alloc_q);
       end
-      free_q <= free_q - (allocate ? need : 2'd0) + {1'b0, vector_end};
+      free_q <= free_q - (allocate ? {1'b0, need} : 3'd0) + {2'd0, vector_end};
 
-      for (int slot = 0; slot < 3; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         if (transport_valid && tag_group
             && ((tag_low_use && tag_low_slot == slot[1:0]) || (tag_high_use && tag_high_slot == slot[1:0]))) begin
           slot_ready_q[slot] <= 1'b1;
@@ -260,10 +313,10 @@ module chain_entry
       end
 
       if (vector_end) begin
-        element_q     <= 4'd0;
+        element_q     <= '0;
         serial_slot_q <= slot_after(serial_slot_q);
       end else if (issue) begin
-        element_q <= element_q + 4'd1;
+        element_q <= element_q + 1'b1;
       end
     end
   end
@@ -305,10 +358,17 @@ module chain_entry
   logic signed [32:0] product_i_q;
   logic signed [32:0] product_q_q;
 
-  always_ff @(posedge clk) begin
-    if (marker_issue) begin
-      weight_q <= next_weight_q;
-    end
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (marker_issue),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_q <= next_weight_q;
   end
 
   always_ff @(posedge clk) begin
@@ -324,9 +384,9 @@ module chain_entry
   end
 
   always_ff @(posedge clk) begin
-    stage1_sample_q <= sample_q[serial_slot_q][element_q];
+    stage1_sample_q <= sample[serial_slot_q][element_q];
     stage1_kind_q   <= {marker_vector && prepared_swap, marker_vector, slot_leak_q[serial_slot_q]};
-    stage1_last_q   <= element_q == 4'd11;
+    stage1_last_q   <= element_q == ELEMENT_WIDTH'(CHANNELS - 1);
 
     stage2_sample_q <= stage1_sample_q;
     stage2_kind_q   <= stage1_kind_q;

@@ -4,6 +4,7 @@ module chain_exit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [39:0] in_data,
   input  logic        in_valid,
@@ -13,7 +14,7 @@ module chain_exit
 
   input  logic        marker_issue,
   input  logic [8:0]  marker_bins,
-  output logic        marker_exit,            // marker has left row 11
+  output logic        marker_exit,            // marker has left the last row
 
   output logic        beat_valid,
   output logic [39:0] beat_data,
@@ -24,9 +25,7 @@ module chain_exit
   localparam int POINTER_WIDTH = $clog2(LINK_DEPTH);
 
   // ELEMENT FIFO
-  logic [39:0]            fifo_data_q [LINK_DEPTH];
-  logic [1:0]             fifo_kind_q [LINK_DEPTH];  // swap bit not needed here
-  logic                   fifo_last_q [LINK_DEPTH];
+  logic [42:0]            fifo_word [LINK_DEPTH];    // {kind[1:0], last, data}, swap bit not needed here
   logic [POINTER_WIDTH-1:0] write_pointer_q;
   logic [POINTER_WIDTH-1:0] read_pointer_q;
   logic [POINTER_WIDTH:0]   count_q;
@@ -39,16 +38,25 @@ module chain_exit
     return (pointer == POINTER_WIDTH'(LINK_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  assign head_data = fifo_data_q[read_pointer_q];
-  assign head_kind = fifo_kind_q[read_pointer_q];
-  assign head_last = fifo_last_q[read_pointer_q];
+  assign {head_kind, head_last, head_data} = fifo_word[read_pointer_q];
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      fifo_data_q[write_pointer_q] <= in_data;
-      fifo_kind_q[write_pointer_q] <= in_kind[1:0];
-      fifo_last_q[write_pointer_q] <= in_last;
+  // One clock gate per entry instead of a load multiplexer on every flop
+  for (genvar entry = 0; entry < LINK_DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [42:0] word_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && write_pointer_q == POINTER_WIDTH'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= {in_kind[1:0], in_last, in_data};
     end
+
+    assign fifo_word[entry] = word_q;
   end
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
 // Corner-turn access to macros CT0 to CT5, read capture and transport stage.
-module corner_turn #(
+module corner_turn
+  import whitener_pkg::*;
+#(
   parameter int TAG_WIDTH = 7
 ) (
   input  logic                  clk,
@@ -10,10 +12,9 @@ module corner_turn #(
   input  logic [8:0]            write_address,
   input  logic [63:0]           write_data,
 
-  input  logic                  read_request,
+  input  logic                  read_valid,        // one-cycle pulse, address and tag held a cycle longer
   input  logic [8:0]            read_address,
   input  logic [TAG_WIDTH-1:0]  read_tag,
-  output logic                  read_grant,
 
   output logic [5:0]            ct_enable,
   output logic [5:0]            ct_write,
@@ -27,27 +28,41 @@ module corner_turn #(
 );
 
   // MACRO INPUT REGISTERS
-  // A write never waits: it comes at most every second cycle, and a read of
-  // all six macros takes the next free cycle instead.
-  assign read_grant = read_request && !write_valid;
+  // A write never waits: it comes at most every second cycle, and a read
+  // that meets it is taken on the next cycle from the held request.
+  logic read_waiting_q;
+  logic read_now;
+  logic read_group;
 
+  assign read_now   = (read_valid || read_waiting_q) && !write_valid;
+  assign read_group = read_address[7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_waiting_q <= 1'b0;
+    end else begin
+      read_waiting_q <= read_valid && write_valid;
+    end
+  end
+
+  // Group 1 holds channels 6 and up, so only those macros are read.
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 6; macro++) begin
       if (!rst_n) begin
         ct_enable[macro] <= 1'b0;
         ct_write[macro]  <= 1'b0;
       end else begin
-        ct_enable[macro] <= write_valid ? (write_macro == macro[2:0]) : read_request;
+        ct_enable[macro] <= write_valid ? (write_macro == macro[2:0])
+                                        : read_now && (!read_group || macro < CHANNELS - 6);
         ct_write[macro]  <= write_valid;
       end
       ct_address[macro] <= write_valid ? write_address : read_address;
     end
   end
 
+  // Write data is loaded every cycle, the macro only takes it with ct_write
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      ct_write_data <= write_data;
-    end
+    ct_write_data <= write_data;
   end
 
   // READ PIPELINE
@@ -67,7 +82,7 @@ module corner_turn #(
       capture_valid_q <= 1'b0;
       transport_valid <= 1'b0;
     end else begin
-      issue_valid_q   <= read_grant;
+      issue_valid_q   <= read_now;
       access_valid_q  <= issue_valid_q;
       capture_valid_q <= access_valid_q;
       transport_valid <= capture_valid_q;
@@ -79,6 +94,17 @@ module corner_turn #(
     access_tag_q  <= issue_tag_q;
     capture_tag_q <= access_tag_q;
     transport_tag <= capture_tag_q;
+  end
+
+  // CHECKS
+  logic write_valid_q;
+
+  always_ff @(posedge clk) begin
+    write_valid_q <= rst_n && write_valid;
+    if (rst_n) begin
+      assert (!(write_valid && write_valid_q));
+      assert (!(read_valid && read_waiting_q));
+    end
   end
 
   // Capture beside the macros, then one transport stage to the chain entry.

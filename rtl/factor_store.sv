@@ -4,6 +4,7 @@ module factor_store
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   output logic             fs_enable,
   output logic             fs_write,
@@ -11,13 +12,13 @@ module factor_store
   output logic [63:0]      fs_write_data,
   input  logic [63:0]      fs_read_data,
 
-  output logic [5:0]       fac_valid,
-  output logic             fac_write,
-  output logic [3:0]       fac_addr,
-  output logic [35:0]      fac_wdata,
-  input  logic [5:0]       fac_ready,
-  input  logic [5:0]       fac_rvalid,
-  input  logic [5:0][35:0] fac_rdata,
+  output logic [TILES-1:0]       fac_valid,
+  output logic                   fac_write,
+  output logic [3:0]             fac_addr,
+  output logic [35:0]            fac_wdata,
+  input  logic [TILES-1:0]       fac_ready,
+  input  logic [TILES-1:0]       fac_rvalid,
+  input  logic [TILES-1:0][35:0] fac_rdata,
 
   input  logic             target_valid,
   input  logic [1:0]       target_profile,
@@ -28,6 +29,7 @@ module factor_store
   output logic             prepared,          // standby banks and lambda ready for the next marker
   output logic             prepared_swap,
   input  logic             marker_issue,
+  input  logic             marker_leak,
   input  logic             marker_exit,
 
   input  logic [4:0]       delta_shift,       // committed, cfg_clk
@@ -66,6 +68,7 @@ module factor_store
   logic [1:0] markers_q;                      // markers between the entry and the exit
   logic       active_valid_q;
   logic [1:0] active_profile_q;
+  logic       active_dirty_q;                 // a leakage vector has updated the active bank
   logic       force_swap_q;
   logic       unload_pending_q;
   logic [1:0] unload_profile_q;
@@ -81,18 +84,24 @@ module factor_store
   // the chirp at the entry and is made again.
   assign prepared = prepared_q && next_valid && next_profile == prep_profile_q && next_lambda == prep_lambda_q;
 
-  // FAC COMMAND REGISTER
-  logic       command_busy;
-  logic       command_free;
+  localparam logic [3:0] LAST_INDEX = 4'(FAC_RET_RECIP);
 
-  assign command_busy = |fac_valid;
-  assign command_free = !command_busy || |(fac_valid & fac_ready);
+  // FAC COMMAND
+  // One command at a time on the shared bus. The issue pulse, each tile's
+  // valid and the taken flags are all registered, so fac_ready never
+  // reaches the engine in the same cycle. A command takes three cycles.
+  logic [TILES-1:0] post_q;
+  logic [TILES-1:0] taken_q;
+  logic             command_busy_q;
+  logic             command_free;
+
+  assign command_free = !command_busy_q || |taken_q;
 
   // PRELOAD QUEUE
   // Holds lambda words and words read from FS on their way to the tiles.
-  logic [2:0]  queue_tile_q [4];
-  logic [3:0]  queue_addr_q [4];
-  logic [35:0] queue_data_q [4];
+  logic [2:0]  queue_tile [4];
+  logic [3:0]  queue_addr [4];
+  logic [35:0] queue_data [4];
   logic [1:0]  queue_write_q;
   logic [1:0]  queue_read_q;
   logic [2:0]  queue_count_q;
@@ -156,12 +165,16 @@ module factor_store
 
       if (marker_issue) begin
         prepared_q <= 1'b0;
+        // A bank that no leakage vector has touched still equals its FS copy
         if (prepared_swap) begin
-          unload_pending_q <= active_valid_q;
+          unload_pending_q <= active_valid_q && active_dirty_q;
           unload_profile_q <= active_profile_q;
           active_profile_q <= prep_profile_q;
           active_valid_q   <= 1'b1;
+          active_dirty_q   <= marker_leak;
           force_swap_q     <= 1'b0;
+        end else begin
+          active_dirty_q <= active_dirty_q || marker_leak;
         end
       end
 
@@ -193,7 +206,7 @@ module factor_store
 
         // Every profile to delta*I, one FS word a cycle
         INIT: begin
-          if (index_q == 4'd14) begin
+          if (index_q == LAST_INDEX) begin
             index_q <= 4'd0;
             if (last_tile) begin
               tile_q    <= 3'd0;
@@ -217,13 +230,13 @@ module factor_store
         UNLOAD: begin
           if (!issue_done_q && command_free) begin
             index_q <= index_q + 4'd1;
-            if (index_q == 4'd14) begin
+            if (index_q == LAST_INDEX) begin
               issue_done_q <= 1'b1;
             end
           end
           if (response_valid_q) begin
             response_q <= response_q + 4'd1;
-            if (response_q == 4'd14) begin
+            if (response_q == LAST_INDEX) begin
               response_q   <= 4'd0;
               index_q      <= 4'd0;
               issue_done_q <= 1'b0;
@@ -253,7 +266,7 @@ module factor_store
 
         PRELOAD: begin
           if (room) begin
-            if (index_q == 4'd14) begin
+            if (index_q == LAST_INDEX) begin
               index_q <= 4'd0;
               if (last_tile) begin
                 state_q <= DRAIN;
@@ -267,7 +280,7 @@ module factor_store
         end
 
         DRAIN: begin
-          if (queue_count_q == 3'd0 && !issue_valid_q && !access_valid_q && !command_busy) begin
+          if (queue_count_q == 3'd0 && !issue_valid_q && !access_valid_q && !command_busy_q) begin
             prepared_q <= 1'b1;
             state_q    <= IDLE;
           end
@@ -297,8 +310,8 @@ module factor_store
   logic        init_diagonal;
   logic        init_reciprocal;
 
-  assign init_diagonal   = index_q == 4'd0 || index_q == 4'd12 - {1'b0, tile_q};
-  assign init_reciprocal = index_q == 4'd13 || index_q == 4'd14;
+  assign init_diagonal   = index_q == 4'd0 || index_q == 4'(CHANNELS) - {1'b0, tile_q};
+  assign init_reciprocal = index_q == 4'(FAC_FWD_RECIP) || index_q == 4'(FAC_RET_RECIP);
 
   always_comb begin
     init_word = 36'd0;
@@ -319,13 +332,20 @@ module factor_store
     end
   end
 
+  // Only the low 36 bits of an FS word are ever written, the rest reads as 0
+  logic [35:0] fs_word_q;
+
+  always_ff @(posedge clk) begin
+    fs_word_q <= (state_q == INIT) ? init_word : response_data_q;
+  end
+
+  assign fs_write_data = {28'd0, fs_word_q};
+
   always_ff @(posedge clk) begin
     if (state_q == INIT) begin
-      fs_address    <= {profile_q, tile_q, index_q};
-      fs_write_data <= {28'd0, init_word};
+      fs_address <= {profile_q, tile_q, index_q};
     end else if (state_q == UNLOAD) begin
-      fs_address    <= {unload_profile_q, tile_q, response_q};
-      fs_write_data <= {28'd0, response_data_q};
+      fs_address <= {unload_profile_q, tile_q, response_q};
     end else if (state_q == SOFTWARE) begin
       fs_address <= read_address;
     end else begin
@@ -349,11 +369,15 @@ module factor_store
     access_index_q    <= issue_index_q;
   end
 
+  logic [35:0] read_word_q;
+
   always_ff @(posedge clk) begin
     if (access_valid_q && access_software_q) begin
-      read_data <= fs_read_data;
+      read_word_q <= fs_read_data[35:0];
     end
   end
+
+  assign read_data = {28'd0, read_word_q};
 
   // QUEUE
   always_comb begin
@@ -366,19 +390,35 @@ module factor_store
     end else if (state_q == STAGE && room) begin
       queue_push      = 1'b1;
       queue_push_tile = tile_q;
-      queue_push_addr = 4'd15;
+      queue_push_addr = 4'(FAC_LAMBDA);
       queue_push_data = {20'd0, prep_lambda_q};
     end
   end
 
   assign queue_pop = queue_count_q != 3'd0 && command_free && state_q != UNLOAD;
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_tile_q[queue_write_q] <= queue_push_tile;
-      queue_addr_q[queue_write_q] <= queue_push_addr;
-      queue_data_q[queue_write_q] <= queue_push_data;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [2:0]  entry_tile_q;
+    logic [3:0]  entry_addr_q;
+    logic [35:0] entry_data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write_q == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_tile_q <= queue_push_tile;
+      entry_addr_q <= queue_push_addr;
+      entry_data_q <= queue_push_data;
     end
+
+    assign queue_tile[entry] = entry_tile_q;
+    assign queue_addr[entry] = entry_addr_q;
+    assign queue_data[entry] = entry_data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -404,26 +444,42 @@ module factor_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fac_valid <= 6'd0;
-    end else if (unload_issue) begin
-      fac_valid <= 6'(1) << tile_q;
-    end else if (queue_pop) begin
-      fac_valid <= 6'(1) << queue_tile_q[queue_read_q];
-    end else if (command_free) begin
-      fac_valid <= 6'd0;
+      post_q         <= '0;
+      fac_valid      <= '0;
+      taken_q        <= '0;
+      command_busy_q <= 1'b0;
+    end else begin
+      if (unload_issue) begin
+        post_q <= TILES'(1) << tile_q;
+      end else if (queue_pop) begin
+        post_q <= TILES'(1) << queue_tile[queue_read_q];
+      end else begin
+        post_q <= '0;
+      end
+      fac_valid <= post_q | (fac_valid & ~fac_ready);
+      taken_q   <= fac_valid & fac_ready;
+      if (unload_issue || queue_pop) begin
+        command_busy_q <= 1'b1;
+      end else if (|taken_q) begin
+        command_busy_q <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (unload_issue) begin
-      fac_write <= 1'b0;
-      fac_addr  <= index_q;
-      fac_wdata <= 36'd0;
-    end else if (queue_pop) begin
-      fac_write <= 1'b1;
-      fac_addr  <= queue_addr_q[queue_read_q];
-      fac_wdata <= queue_data_q[queue_read_q];
-    end
+  // The tile ignores fac_wdata on a read, so it is left as it comes
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (unload_issue || queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    fac_write <= !unload_issue;
+    fac_addr  <= unload_issue ? index_q : queue_addr[queue_read_q];
+    fac_wdata <= queue_data[queue_read_q];
   end
 
 endmodule

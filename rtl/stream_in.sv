@@ -1,7 +1,10 @@
 // Input stream registers, chirp framing and sample packing for the corner turn.
-module stream_in (
+module stream_in
+  import whitener_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [31:0]      s_axis_tdata,
   input  logic             s_axis_tvalid,
@@ -97,11 +100,14 @@ module stream_in (
   logic       beat_group;
   logic [7:0] beat_bin;
 
+  localparam logic [2:0] LAST_MACRO = 3'((CHANNELS - 1) % 6);
+  localparam logic       LAST_GROUP = 1'((CHANNELS - 1) / 6);
+
   assign first      = !in_chirp_q && !discard_q;
   assign beat_macro = first ? 3'd0 : macro_q;
   assign beat_group = first ? 1'b0 : group_q;
   assign beat_bin   = first ? 8'd0 : bin_q;
-  assign final_beat = !first && (macro_q == 3'd5) && group_q && ({1'b0, bin_q} == chirp_bins_q - 9'd1);
+  assign final_beat = !first && macro_q == LAST_MACRO && group_q == LAST_GROUP && ({1'b0, bin_q} == chirp_bins_q - 9'd1);
 
   always_comb begin
     keep         = 1'b0;
@@ -171,15 +177,22 @@ module stream_in (
   end
 
   // Settings snapshot, taken one edge after the first beat was accepted
-  always_ff @(posedge clk) begin
-    if (beat_valid && first) begin
-      chirp_bins_q       <= committed_bins;
-      chirp_leak_first_q <= committed_leak_first;
-      chirp_leak_count_q <= committed_leak_count;
-      chirp_lambda_q     <= committed_lambda;
-      chirp_weight_q     <= committed_weight;
-      chirp_profile_q    <= pin_user;
-    end
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (beat_valid && first),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    chirp_bins_q       <= committed_bins;
+    chirp_leak_first_q <= committed_leak_first;
+    chirp_leak_count_q <= committed_leak_count;
+    chirp_lambda_q     <= committed_lambda;
+    chirp_weight_q     <= committed_weight;
+    chirp_profile_q    <= pin_user;
   end
 
   assign progress_valid   = in_chirp_q;
@@ -212,16 +225,23 @@ module stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      hold_data_q  <= pin_data;
-      hold_first_q <= first;
-      hold_end_q   <= chirp_end;
-      hold_half_q  <= parse_half_q;
-      hold_macro_q <= beat_macro;
-      hold_group_q <= beat_group;
-      hold_bin_q   <= beat_bin;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (keep),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data_q  <= pin_data;
+    hold_first_q <= first;
+    hold_end_q   <= chirp_end;
+    hold_half_q  <= parse_half_q;
+    hold_macro_q <= beat_macro;
+    hold_group_q <= beat_group;
+    hold_bin_q   <= beat_bin;
   end
 
   // TREADY
@@ -243,11 +263,25 @@ module stream_in (
 
   // PACKING AND HALVES
   logic [31:0] low_sample_q;
+  logic        low_clk;
+  logic        write_clk;
 
-  always_ff @(posedge clk) begin
-    if (hold_take && !hold_bin_q[0]) begin
-      low_sample_q <= hold_data_q;
-    end
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (hold_take && !hold_bin_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (hold_take && hold_bin_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_sample_q <= hold_data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -258,12 +292,10 @@ module stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_take && hold_bin_q[0]) begin
-      write_macro   <= hold_macro_q;
-      write_address <= {hold_half_q, hold_group_q, hold_bin_q[7:1]};
-      write_data    <= {hold_data_q, low_sample_q};
-    end
+  always_ff @(posedge write_clk) begin
+    write_macro   <= hold_macro_q;
+    write_address <= {hold_half_q, hold_group_q, hold_bin_q[7:1]};
+    write_data    <= {hold_data_q, low_sample_q};
   end
 
   always_ff @(posedge clk) begin
@@ -278,16 +310,23 @@ module stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      if (hold_take && hold_end_q && hold_half_q == half[0]) begin
-        half_bins[half]       <= chirp_bins_q;
-        half_leak_first[half] <= chirp_leak_first_q;
-        half_leak_count[half] <= chirp_leak_count_q;
-        half_lambda[half]     <= chirp_lambda_q;
-        half_weight[half]     <= chirp_weight_q;
-        half_profile[half]    <= chirp_profile_q;
-      end
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic half_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_take && hold_end_q && hold_half_q == 1'(half)),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      half_bins[half]       <= chirp_bins_q;
+      half_leak_first[half] <= chirp_leak_first_q;
+      half_leak_count[half] <= chirp_leak_count_q;
+      half_lambda[half]     <= chirp_lambda_q;
+      half_weight[half]     <= chirp_weight_q;
+      half_profile[half]    <= chirp_profile_q;
     end
   end
 

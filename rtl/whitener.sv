@@ -1,5 +1,7 @@
-// Leakage whitener top: streams, corner turn, factor store, registers and six rotation tiles.
-module whitener (
+// Leakage whitener top: streams, corner turn, factor store, registers and the rotation tiles.
+module whitener
+  import whitener_pkg::*;
+(
   input  logic        clk,
   input  logic        cfg_clk,
   input  logic        rst_n,
@@ -37,8 +39,8 @@ module whitener (
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [37:0] scan_in,
-  output logic [37:0] scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // RESETS
@@ -140,6 +142,7 @@ module whitener (
   stream_in u_stream_in (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
+    .scan_en              (scan_en),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tlast         (s_axis_tlast),
@@ -170,10 +173,9 @@ module whitener (
   );
 
   // CORNER TURN
-  logic            read_request;
+  logic            read_valid;
   logic [8:0]      read_address;
   logic [6:0]      read_tag;
-  logic            read_grant;
   logic            transport_valid;
   logic [6:0]      transport_tag;
   logic [383:0]    transport_data;
@@ -192,10 +194,9 @@ module whitener (
     .write_macro     (write_macro),
     .write_address   (write_address),
     .write_data      (write_data),
-    .read_request    (read_request),
+    .read_valid      (read_valid),
     .read_address    (read_address),
     .read_tag        (read_tag),
-    .read_grant      (read_grant),
     .ct_enable       (ct_enable),
     .ct_write        (ct_write),
     .ct_address      (ct_address),
@@ -271,6 +272,7 @@ module whitener (
   logic        prepared_swap;
   logic        marker_issue;
   logic [8:0]  marker_bins;
+  logic        marker_leak;
   logic        marker_exit;
   logic [39:0] entry_data;
   logic        entry_valid;
@@ -281,6 +283,7 @@ module whitener (
   chain_entry u_chain_entry (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .half_full       (half_full),
     .half_bins       (half_bins),
     .half_leak_first (half_leak_first),
@@ -289,10 +292,9 @@ module whitener (
     .half_weight     (half_weight),
     .half_profile    (half_profile),
     .half_release    (half_release),
-    .read_request    (read_request),
+    .read_valid      (read_valid),
     .read_address    (read_address),
     .read_tag        (read_tag),
-    .read_grant      (read_grant),
     .transport_valid (transport_valid),
     .transport_tag   (transport_tag),
     .transport_data  (transport_data),
@@ -309,6 +311,7 @@ module whitener (
     .prepared_swap   (prepared_swap),
     .marker_issue    (marker_issue),
     .marker_bins     (marker_bins),
+    .marker_leak     (marker_leak),
     .busy            (entry_busy),
     .out_data        (entry_data),
     .out_valid       (entry_valid),
@@ -323,17 +326,18 @@ module whitener (
   logic [8:0]       fs_address;
   logic [63:0]      fs_write_data;
   logic [63:0]      fs_read_word;
-  logic [5:0]       fac_valid;
-  logic             fac_write;
-  logic [3:0]       fac_addr;
-  logic [35:0]      fac_wdata;
-  logic [5:0]       fac_ready;
-  logic [5:0]       fac_rvalid;
-  logic [5:0][35:0] fac_rdata;
+  logic [TILES-1:0]       fac_valid;
+  logic                   fac_write;
+  logic [3:0]             fac_addr;
+  logic [35:0]            fac_wdata;
+  logic [TILES-1:0]       fac_ready;
+  logic [TILES-1:0]       fac_rvalid;
+  logic [TILES-1:0][35:0] fac_rdata;
 
   factor_store u_factor_store (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .fs_enable       (fs_enable),
     .fs_write        (fs_write),
     .fs_address      (fs_address),
@@ -355,6 +359,7 @@ module whitener (
     .prepared        (prepared),
     .prepared_swap   (prepared_swap),
     .marker_issue    (marker_issue),
+    .marker_leak     (marker_leak),
     .marker_exit     (marker_exit),
     .delta_shift     (committed_delta_shift),
     .init_request    (init_request),
@@ -378,32 +383,32 @@ module whitener (
 
   // CHAIN LINKS
   // Forward link t feeds tile t, return link t feeds tile t's return input.
-  // One register stage each way on every link, the turn at tile 5 included.
-  logic [5:0][39:0] fwd_in_data;
-  logic [5:0]       fwd_in_valid;
-  logic [5:0][2:0]  fwd_in_kind;
-  logic [5:0]       fwd_in_last;
-  logic [5:0]       fwd_in_credit;
-  logic [5:0][39:0] fwd_out_data;
-  logic [5:0]       fwd_out_valid;
-  logic [5:0][2:0]  fwd_out_kind;
-  logic [5:0]       fwd_out_last;
-  logic [5:0]       fwd_out_credit;
-  logic [5:0][39:0] ret_in_data;
-  logic [5:0]       ret_in_valid;
-  logic [5:0][2:0]  ret_in_kind;
-  logic [5:0]       ret_in_last;
-  logic [5:0]       ret_in_credit;
-  logic [5:0][39:0] ret_out_data;
-  logic [5:0]       ret_out_valid;
-  logic [5:0][2:0]  ret_out_kind;
-  logic [5:0]       ret_out_last;
-  logic [5:0]       ret_out_credit;
-  logic [39:0]      exit_data;
-  logic             exit_valid;
-  logic [2:0]       exit_kind;
-  logic             exit_last;
-  logic             exit_credit;
+  // One register stage each way on every link, the turn at the last tile included.
+  logic [TILES-1:0][39:0] fwd_in_data;
+  logic [TILES-1:0]       fwd_in_valid;
+  logic [TILES-1:0][2:0]  fwd_in_kind;
+  logic [TILES-1:0]       fwd_in_last;
+  logic [TILES-1:0]       fwd_in_credit;
+  logic [TILES-1:0][39:0] fwd_out_data;
+  logic [TILES-1:0]       fwd_out_valid;
+  logic [TILES-1:0][2:0]  fwd_out_kind;
+  logic [TILES-1:0]       fwd_out_last;
+  logic [TILES-1:0]       fwd_out_credit;
+  logic [TILES-1:0][39:0] ret_in_data;
+  logic [TILES-1:0]       ret_in_valid;
+  logic [TILES-1:0][2:0]  ret_in_kind;
+  logic [TILES-1:0]       ret_in_last;
+  logic [TILES-1:0]       ret_in_credit;
+  logic [TILES-1:0][39:0] ret_out_data;
+  logic [TILES-1:0]       ret_out_valid;
+  logic [TILES-1:0][2:0]  ret_out_kind;
+  logic [TILES-1:0]       ret_out_last;
+  logic [TILES-1:0]       ret_out_credit;
+  logic [39:0]            exit_data;
+  logic                   exit_valid;
+  logic [2:0]             exit_kind;
+  logic                   exit_last;
+  logic                   exit_credit;
 
   link_stage u_link_entry (
     .clk        (clk),
@@ -420,7 +425,7 @@ module whitener (
     .out_credit (fwd_in_credit[0])
   );
 
-  for (genvar tile = 1; tile < 6; tile++) begin : g_forward
+  for (genvar tile = 1; tile < TILES; tile++) begin : g_forward
     link_stage u_link (
       .clk        (clk),
       .rst_n      (clk_rst_n),
@@ -440,19 +445,19 @@ module whitener (
   link_stage u_link_turn (
     .clk        (clk),
     .rst_n      (clk_rst_n),
-    .in_data    (fwd_out_data[5]),
-    .in_valid   (fwd_out_valid[5]),
-    .in_kind    (fwd_out_kind[5]),
-    .in_last    (fwd_out_last[5]),
-    .in_credit  (fwd_out_credit[5]),
-    .out_data   (ret_in_data[5]),
-    .out_valid  (ret_in_valid[5]),
-    .out_kind   (ret_in_kind[5]),
-    .out_last   (ret_in_last[5]),
-    .out_credit (ret_in_credit[5])
+    .in_data    (fwd_out_data[TILES - 1]),
+    .in_valid   (fwd_out_valid[TILES - 1]),
+    .in_kind    (fwd_out_kind[TILES - 1]),
+    .in_last    (fwd_out_last[TILES - 1]),
+    .in_credit  (fwd_out_credit[TILES - 1]),
+    .out_data   (ret_in_data[TILES - 1]),
+    .out_valid  (ret_in_valid[TILES - 1]),
+    .out_kind   (ret_in_kind[TILES - 1]),
+    .out_last   (ret_in_last[TILES - 1]),
+    .out_credit (ret_in_credit[TILES - 1])
   );
 
-  for (genvar tile = 0; tile < 5; tile++) begin : g_return
+  for (genvar tile = 0; tile < TILES - 1; tile++) begin : g_return
     link_stage u_link (
       .clk        (clk),
       .rst_n      (clk_rst_n),
@@ -519,8 +524,8 @@ module whitener (
     .fac_rdata      (fac_rdata[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[4:0]),
-    .scan_out       (scan_out[4:0])
+    .scan_in        (scan_in[0 +: 5]),
+    .scan_out       (scan_out[0 +: 5])
   );
 
   rotation_tile u_tile1 (
@@ -556,8 +561,8 @@ module whitener (
     .fac_rdata      (fac_rdata[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[9:5]),
-    .scan_out       (scan_out[9:5])
+    .scan_in        (scan_in[5 +: 5]),
+    .scan_out       (scan_out[5 +: 5])
   );
 
   rotation_tile u_tile2 (
@@ -593,8 +598,8 @@ module whitener (
     .fac_rdata      (fac_rdata[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[14:10]),
-    .scan_out       (scan_out[14:10])
+    .scan_in        (scan_in[10 +: 5]),
+    .scan_out       (scan_out[10 +: 5])
   );
 
   rotation_tile u_tile3 (
@@ -630,86 +635,53 @@ module whitener (
     .fac_rdata      (fac_rdata[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[19:15]),
-    .scan_out       (scan_out[19:15])
+    .scan_in        (scan_in[15 +: 5]),
+    .scan_out       (scan_out[15 +: 5])
   );
 
-  rotation_tile u_tile4 (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .fwd_in_data    (fwd_in_data[4]),
-    .fwd_in_valid   (fwd_in_valid[4]),
-    .fwd_in_kind    (fwd_in_kind[4]),
-    .fwd_in_last    (fwd_in_last[4]),
-    .fwd_in_credit  (fwd_in_credit[4]),
-    .fwd_out_data   (fwd_out_data[4]),
-    .fwd_out_valid  (fwd_out_valid[4]),
-    .fwd_out_kind   (fwd_out_kind[4]),
-    .fwd_out_last   (fwd_out_last[4]),
-    .fwd_out_credit (fwd_out_credit[4]),
-    .ret_in_data    (ret_in_data[4]),
-    .ret_in_valid   (ret_in_valid[4]),
-    .ret_in_kind    (ret_in_kind[4]),
-    .ret_in_last    (ret_in_last[4]),
-    .ret_in_credit  (ret_in_credit[4]),
-    .ret_out_data   (ret_out_data[4]),
-    .ret_out_valid  (ret_out_valid[4]),
-    .ret_out_kind   (ret_out_kind[4]),
-    .ret_out_last   (ret_out_last[4]),
-    .ret_out_credit (ret_out_credit[4]),
-    .cfg_tile       (3'd4),
-    .fac_valid      (fac_valid[4]),
-    .fac_write      (fac_write),
-    .fac_addr       (fac_addr),
-    .fac_wdata      (fac_wdata),
-    .fac_ready      (fac_ready[4]),
-    .fac_rvalid     (fac_rvalid[4]),
-    .fac_rdata      (fac_rdata[4]),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in[24:20]),
-    .scan_out       (scan_out[24:20])
-  );
-
-  rotation_tile u_tile5 (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .fwd_in_data    (fwd_in_data[5]),
-    .fwd_in_valid   (fwd_in_valid[5]),
-    .fwd_in_kind    (fwd_in_kind[5]),
-    .fwd_in_last    (fwd_in_last[5]),
-    .fwd_in_credit  (fwd_in_credit[5]),
-    .fwd_out_data   (fwd_out_data[5]),
-    .fwd_out_valid  (fwd_out_valid[5]),
-    .fwd_out_kind   (fwd_out_kind[5]),
-    .fwd_out_last   (fwd_out_last[5]),
-    .fwd_out_credit (fwd_out_credit[5]),
-    .ret_in_data    (ret_in_data[5]),
-    .ret_in_valid   (ret_in_valid[5]),
-    .ret_in_kind    (ret_in_kind[5]),
-    .ret_in_last    (ret_in_last[5]),
-    .ret_in_credit  (ret_in_credit[5]),
-    .ret_out_data   (ret_out_data[5]),
-    .ret_out_valid  (ret_out_valid[5]),
-    .ret_out_kind   (ret_out_kind[5]),
-    .ret_out_last   (ret_out_last[5]),
-    .ret_out_credit (ret_out_credit[5]),
-    .cfg_tile       (3'd5),
-    .fac_valid      (fac_valid[5]),
-    .fac_write      (fac_write),
-    .fac_addr       (fac_addr),
-    .fac_wdata      (fac_wdata),
-    .fac_ready      (fac_ready[5]),
-    .fac_rvalid     (fac_rvalid[5]),
-    .fac_rdata      (fac_rdata[5]),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in[29:25]),
-    .scan_out       (scan_out[29:25])
-  );
+  // Tiles beyond the fourth exist only at 12 channels. The first four are
+  // written out so that their instance names stay flat for the flow.
+  for (genvar tile = 4; tile < TILES; tile++) begin : g_tile
+    rotation_tile u_tile (
+      .clk            (clk),
+      .rst_n          (clk_rst_n),
+      .fwd_in_data    (fwd_in_data[tile]),
+      .fwd_in_valid   (fwd_in_valid[tile]),
+      .fwd_in_kind    (fwd_in_kind[tile]),
+      .fwd_in_last    (fwd_in_last[tile]),
+      .fwd_in_credit  (fwd_in_credit[tile]),
+      .fwd_out_data   (fwd_out_data[tile]),
+      .fwd_out_valid  (fwd_out_valid[tile]),
+      .fwd_out_kind   (fwd_out_kind[tile]),
+      .fwd_out_last   (fwd_out_last[tile]),
+      .fwd_out_credit (fwd_out_credit[tile]),
+      .ret_in_data    (ret_in_data[tile]),
+      .ret_in_valid   (ret_in_valid[tile]),
+      .ret_in_kind    (ret_in_kind[tile]),
+      .ret_in_last    (ret_in_last[tile]),
+      .ret_in_credit  (ret_in_credit[tile]),
+      .ret_out_data   (ret_out_data[tile]),
+      .ret_out_valid  (ret_out_valid[tile]),
+      .ret_out_kind   (ret_out_kind[tile]),
+      .ret_out_last   (ret_out_last[tile]),
+      .ret_out_credit (ret_out_credit[tile]),
+      .cfg_tile       (3'(tile)),
+      .fac_valid      (fac_valid[tile]),
+      .fac_write      (fac_write),
+      .fac_addr       (fac_addr),
+      .fac_wdata      (fac_wdata),
+      .fac_ready      (fac_ready[tile]),
+      .fac_rvalid     (fac_rvalid[tile]),
+      .fac_rdata      (fac_rdata[tile]),
+      .scan_en        (scan_en),
+      .test_mode      (test_mode),
+      .scan_in        (scan_in[5 * tile +: 5]),
+      .scan_out       (scan_out[5 * tile +: 5])
+    );
+  end
 
   // Top chains are stitched by the flow
-  assign scan_out[37:30] = 8'd0;
+  assign scan_out[SCAN_CHAINS-1:5*TILES] = '0;
 
   // CHAIN EXIT AND OUTPUT STREAM
   logic        beat_valid;
@@ -720,6 +692,7 @@ module whitener (
   chain_exit u_chain_exit (
     .clk          (clk),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en),
     .in_data      (exit_data),
     .in_valid     (exit_valid),
     .in_kind      (exit_kind),
