@@ -42,8 +42,8 @@ module rotation_tile
   // SCAN
   input  logic              scan_en,
   input  logic              test_mode,
-  input  logic [4:0]        scan_in,
-  output logic [4:0]        scan_out
+  input  logic [TILE_SCAN_CHAINS-1:0] scan_in,
+  output logic [TILE_SCAN_CHAINS-1:0] scan_out
 );
 
   // Chains are stitched by the flow

@@ -524,8 +524,8 @@ module whitener
     .fac_rdata      (fac_rdata[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[0 +: 5]),
-    .scan_out       (scan_out[0 +: 5])
+    .scan_in        (scan_in[0 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[0 +: TILE_SCAN_CHAINS])
   );
 
   rotation_tile u_tile1 (
@@ -561,8 +561,8 @@ module whitener
     .fac_rdata      (fac_rdata[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[5 +: 5]),
-    .scan_out       (scan_out[5 +: 5])
+    .scan_in        (scan_in[TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rotation_tile u_tile2 (
@@ -598,8 +598,8 @@ module whitener
     .fac_rdata      (fac_rdata[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[10 +: 5]),
-    .scan_out       (scan_out[10 +: 5])
+    .scan_in        (scan_in[2 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[2 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rotation_tile u_tile3 (
@@ -635,8 +635,8 @@ module whitener
     .fac_rdata      (fac_rdata[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[15 +: 5]),
-    .scan_out       (scan_out[15 +: 5])
+    .scan_in        (scan_in[3 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[3 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   // Tiles beyond the fourth exist only at 12 channels. The first four are
@@ -675,13 +675,13 @@ module whitener
       .fac_rdata      (fac_rdata[tile]),
       .scan_en        (scan_en),
       .test_mode      (test_mode),
-      .scan_in        (scan_in[5 * tile +: 5]),
-      .scan_out       (scan_out[5 * tile +: 5])
+      .scan_in        (scan_in[tile * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+      .scan_out       (scan_out[tile * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
     );
   end
 
   // Top chains are stitched by the flow
-  assign scan_out[SCAN_CHAINS-1:5*TILES] = '0;
+  assign scan_out[SCAN_CHAINS-1:TILE_SCAN_CHAINS*TILES] = '0;
 
   // CHAIN EXIT AND OUTPUT STREAM
   logic        beat_valid;
