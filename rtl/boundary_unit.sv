@@ -56,13 +56,8 @@ module boundary_unit
     return {quotient[47:0], half, sticky};
   endfunction
 
-  function automatic logic signed [47:0] round_up(input logic [49:0] parts);
-    logic signed [47:0] quotient;
-    quotient = parts[49:2];
-    if (parts[1] && (parts[0] || quotient[0])) begin
-      quotient = quotient + 48'sd1;
-    end
-    return quotient;
+  function automatic logic increment_of(input logic [49:0] parts);
+    return parts[1] && (parts[0] || parts[2]);
   endfunction
 
   function automatic logic [5:0] leading_zeros(input logic [39:0] value);
@@ -230,7 +225,11 @@ module boundary_unit
   logic [39:0]                 square_sum;
   logic [39:0]                 a;
 
-  assign p_rounded = ENTRY_W'(saturate(round_half_even(48'(product_b), LAMBDA_FRAC), ENTRY_W));
+  // p needs no saturation, because lambda is below one and lambda*r always
+  // fits the entry width. Leaving it out shortens the path into the p^2
+  // operands.
+  assign p_rounded = ENTRY_W'((48'(product_b) >>> LAMBDA_FRAC)
+                              + 48'(round_increment(48'(product_b), LAMBDA_FRAC)));
 
   always_ff @(posedge clk) begin
     if (cycle[2]) begin
@@ -307,8 +306,10 @@ module boundary_unit
   logic [5:0]                  amount_b;
   logic [49:0]                 parts_a;
   logic [49:0]                 parts_b;
-  logic signed [47:0]          rounded_a;
-  logic signed [47:0]          rounded_b;
+  logic signed [47:0]          quotient_a;
+  logic signed [47:0]          quotient_b;
+  logic                        increment_a;
+  logic                        increment_b;
 
   always_comb begin
     if (scale_stage[2]) begin
@@ -328,8 +329,10 @@ module boundary_unit
     parts_b <= shift_right(48'(product_b), amount_b);
   end
 
-  assign rounded_a = round_up(parts_a);
-  assign rounded_b = round_up(parts_b);
+  assign quotient_a = parts_a[49:2];
+  assign quotient_b = parts_b[49:2];
+  assign increment_a = increment_of(parts_a);
+  assign increment_b = increment_of(parts_b);
 
   // RESULTS
   logic [ENTRY_W-1:0]          diag_new;
@@ -339,12 +342,12 @@ module boundary_unit
 
   always_ff @(posedge clk) begin
     if (cycle[12]) begin
-      diag_new <= ENTRY_W'(saturate(rounded_a, ENTRY_W));
-      c <= COEF_W'(saturate(rounded_b, COEF_W));
+      diag_new <= ENTRY_W'(round_saturate(quotient_a, increment_a, ENTRY_W));
+      c <= COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
     end
     if (scale_stage[3]) begin
-      y_i <= ELEM_W'(saturate(rounded_a, ELEM_W));
-      y_q <= ELEM_W'(saturate(rounded_b, ELEM_W));
+      y_i <= ELEM_W'(round_saturate(quotient_a, increment_a, ELEM_W));
+      y_q <= ELEM_W'(round_saturate(quotient_b, increment_b, ELEM_W));
     end
   end
 
@@ -373,8 +376,8 @@ module boundary_unit
   assign update_mant = zero ? 16'hffff : mant;
   assign update_shift = zero ? 6'd16 : 6'd35 - 6'(half_shift);
   assign update_c = zero ? 16'h7fff : c;
-  assign update_s_i = zero ? '0 : COEF_W'(saturate(rounded_a, COEF_W));
-  assign update_s_q = zero ? '0 : COEF_W'(saturate(rounded_b, COEF_W));
+  assign update_s_i = zero ? '0 : COEF_W'(round_saturate(quotient_a, increment_a, COEF_W));
+  assign update_s_q = zero ? '0 : COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
 
   // RECURSION BOUND
   // The age of the update in flight counts from the cycle of the diagonal read

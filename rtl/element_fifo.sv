@@ -3,7 +3,8 @@ module element_fifo
   import whitener_pkg::*;
 #(
   parameter int DEPTH = LINK_DEPTH,
-  parameter int WIDTH = LINK_W + 4
+  parameter int WIDTH = LINK_W + 4,
+  parameter int FLAG_W = 4              // top bits of the head word from a register
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -71,14 +72,35 @@ module element_fifo
     end
   end
 
+  // HEAD FLAGS
+  // The sequencer arbitrates on {last, kind} of the head, so these bits leave
+  // a register that follows the read pointer instead of the entry
+  // multiplexer. A word written in the cycle it becomes the head is taken
+  // from the input.
+  logic [POINTER_W-1:0] read_next;
+  logic [FLAG_W-1:0]    flags_here;
+  logic [FLAG_W-1:0]    flags_next;
+  logic [FLAG_W-1:0]    head_flags;
+
+  assign read_next = next_entry(read_pointer);
+  assign flags_here = (in_valid && write_pointer == read_pointer) ? in_data[WIDTH-1 -: FLAG_W]
+                                                                  : entry[read_pointer][WIDTH-1 -: FLAG_W];
+  assign flags_next = (in_valid && write_pointer == read_next) ? in_data[WIDTH-1 -: FLAG_W]
+                                                               : entry[read_next][WIDTH-1 -: FLAG_W];
+
+  always_ff @(posedge clk) begin
+    head_flags <= pop ? flags_next : flags_here;
+  end
+
   assign level = count;
   assign head_valid = (count != '0);
-  assign head_data = entry[read_pointer];
+  assign head_data = {head_flags, entry[read_pointer][WIDTH-FLAG_W-1:0]};
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       no_overflow: assert (!(in_valid && count == (POINTER_W+1)'(DEPTH)));
       no_underflow: assert (!(pop && count == '0));
+      head_flags_follow: assert (count == '0 || head_flags == entry[read_pointer][WIDTH-1 -: FLAG_W]);
     end
   end
 

@@ -49,6 +49,16 @@ module rotation_tile
   // Chains are stitched by the flow
   assign scan_out = '0;
 
+  // LOCAL RESET
+  // rst_n is registered once, so that its port budget covers a single flop
+  // and the reset tree inside the tile has a whole cycle. The tile enters and
+  // leaves reset one cycle after the top.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // CHAIN INPUT FIFOS
   logic [1:0]                  head_valid;
   logic [1:0][LINK_W+3:0]      head_word;
@@ -57,7 +67,7 @@ module rotation_tile
 
   element_fifo u_fwd_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (fwd_in_valid),
     .in_data    ({fwd_in_last, fwd_in_kind, fwd_in_data}),
@@ -69,7 +79,7 @@ module rotation_tile
 
   element_fifo u_ret_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (ret_in_valid),
     .in_data    ({ret_in_last, ret_in_kind, ret_in_data}),
@@ -80,7 +90,7 @@ module rotation_tile
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fwd_in_credit <= 1'b0;
       ret_in_credit <= 1'b0;
     end else begin
@@ -107,7 +117,7 @@ module rotation_tile
 
   result_queue u_fwd_queue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .space       (queue_space[0]),
     .tail        (queue_tail[0]),
@@ -131,7 +141,7 @@ module rotation_tile
 
   result_queue u_ret_queue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .space       (queue_space[1]),
     .tail        (queue_tail[1]),
@@ -215,7 +225,7 @@ module rotation_tile
 
   boundary_unit u_boundary (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .start_valid  (boundary_valid),
     .start_scale  (boundary_scale),
     .start_row    (boundary_row),
@@ -260,7 +270,7 @@ module rotation_tile
 
   rotation_unit u_rotation (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .op_code      (rotation_op),
     .op_tag     (rotation_tag),
     .op_r       (rotation_r),
@@ -286,7 +296,7 @@ module rotation_tile
   // SEQUENCER
   tile_sequencer u_sequencer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cfg_tile        (cfg_tile),
     .return_level    (return_level),
     .head_valid      (head_valid),

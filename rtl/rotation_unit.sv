@@ -172,7 +172,6 @@ module rotation_unit
   // ROUNDING AND SATURATION
   logic [2:0]                   rounded_op;
   logic [ROT_TAG_W-1:0]         rounded_tag;
-  logic [LINK_W-1:0]            rounded_x;
   logic signed [ELEM_W-1:0]     rounded [4];
 
   always_ff @(posedge clk) begin
@@ -186,7 +185,8 @@ module rotation_unit
   // Every product is first aligned so that one rounding circuit serves the
   // three fraction widths (12, 15 and 16 bits).
   logic signed [47:0]           aligned [4];
-  logic signed [47:0]           rounded_full [4];
+  logic signed [47:0]           quotient [4];
+  logic                         increment [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -195,18 +195,18 @@ module rotation_unit
         ROT_K: aligned[i] = 48'(product[i]);
         default: aligned[i] = 48'(product[i]) <<< (LAMBDA_FRAC - 15);
       endcase
-      rounded_full[i] = round_half_even(aligned[i], LAMBDA_FRAC);
+      quotient[i] = aligned[i] >>> LAMBDA_FRAC;
+      increment[i] = round_increment(aligned[i], LAMBDA_FRAC);
     end
   end
 
   always_ff @(posedge clk) begin
     rounded_tag <= product_tag;
-    rounded_x <= product_x;
     for (int i = 0; i < 4; i++) begin
       if (product_op == ROT_K) begin
-        rounded[i] <= ELEM_W'(saturate(rounded_full[i], COEF_W));
+        rounded[i] <= ELEM_W'(round_saturate(quotient[i], increment[i], COEF_W));
       end else begin
-        rounded[i] <= ELEM_W'(saturate(rounded_full[i], ELEM_W));
+        rounded[i] <= ELEM_W'(round_saturate(quotient[i], increment[i], ELEM_W));
       end
     end
   end
@@ -214,8 +214,6 @@ module rotation_unit
   // ACCUMULATION
   logic signed [ELEM_W-1:0]     acc_r_i;
   logic signed [ELEM_W-1:0]     acc_r_q;
-  logic signed [ELEM_W-1:0]     acc_x_i;
-  logic signed [ELEM_W-1:0]     acc_x_q;
   logic signed [ELEM_W+1:0]     sum_r_i;
   logic signed [ELEM_W+1:0]     sum_r_q;
   logic signed [ELEM_W+1:0]     sum_x_i;
@@ -227,14 +225,22 @@ module rotation_unit
     if (rounded_op == ROT_A) begin
       acc_r_i <= rounded[0];
       acc_r_q <= rounded[1];
-      acc_x_i <= rounded[2];
-      acc_x_q <= rounded[3];
     end
   end
 
-  // Whitening subtracts from x itself, the rotation from c*x of cycle A
-  assign base_x_i = (rounded_op == ROT_W) ? $signed(rounded_x[ELEM_W-1:0]) : acc_x_i;
-  assign base_x_q = (rounded_op == ROT_W) ? $signed(rounded_x[LINK_W-1:ELEM_W]) : acc_x_q;
+  // Whitening subtracts from x itself, the rotation from c*x of cycle A.
+  // The choice is registered a cycle early, so that no select sits in front
+  // of the final adders. C comes two cycles after A and W never falls
+  // between them, so the value of A is still held when C uses it.
+  always_ff @(posedge clk) begin
+    if (product_op == ROT_W) begin
+      base_x_i <= $signed(product_x[ELEM_W-1:0]);
+      base_x_q <= $signed(product_x[LINK_W-1:ELEM_W]);
+    end else if (rounded_op == ROT_A) begin
+      base_x_i <= rounded[2];
+      base_x_q <= rounded[3];
+    end
+  end
 
   assign sum_r_i = 22'(acc_r_i) + 22'(rounded[0]) + 22'(rounded[1]);
   assign sum_r_q = 22'(acc_r_q) + 22'(rounded[2]) - 22'(rounded[3]);

@@ -99,7 +99,7 @@ package whitener_pkg;
 
   // Saturation of quotient + increment. The limits are compared with the
   // quotient itself, so that the test does not wait for the carry of the
-  // increment. This cut more than a nanosecond from every rounding stage.
+  // increment.
   function automatic logic signed [47:0] round_saturate(input logic signed [47:0] quotient,
                                                         input logic increment,
                                                         input int width);
@@ -117,7 +117,7 @@ package whitener_pkg;
   endfunction
 
   // SCAN
-  // No chain may exceed 1,000 flops, and a tile has about 5,600
+  // A tile has about 5,600 flops and a chain may hold at most 1,000
   localparam int TILE_SCAN_CHAINS = 6;
 
   // TOP

@@ -52,7 +52,7 @@ module tb_chain;
   logic  sink_credit;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    logic [4:0] scan_out;
+    logic [TILE_SCAN_CHAINS-1:0] scan_out;
 
     rotation_tile u_tile (
       .clk            (clk),
@@ -87,7 +87,7 @@ module tb_chain;
       .fac_rdata      (fac_rdata[t]),
       .scan_en        (1'b0),
       .test_mode      (1'b0),
-      .scan_in        (5'd0),
+      .scan_in        ('0),
       .scan_out       (scan_out)
     );
 

@@ -56,8 +56,8 @@ module tb_tile;
   logic [FAC_W-1:0]  fac_rdata;
   logic              scan_en = 1'b0;
   logic              test_mode = 1'b0;
-  logic [4:0]        scan_in = '0;
-  logic [4:0]        scan_out;
+  logic [TILE_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [TILE_SCAN_CHAINS-1:0] scan_out;
 
   rotation_tile dut (.*);
 
