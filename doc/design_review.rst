@@ -8,12 +8,17 @@ faults they could show. Findings R1 to R13 come from that review, and S1 to S6 a
 of the second review. The plan and the interface specification carry every fix below.
 
 Three items are still open. S4 has a rule in the plan but its check has not run, the 60 dB
-test of S2 fails in the bit-exact model for a reason other than the reciprocal, and
-boundary_unit has not yet been shown to meet 8.5 ns on its own (R6). Several other covers
-have not run yet, as the table says.
+test of S2 fails in the bit-exact model for a reason other than the reciprocal, which the
+plan lists as a known limit, and boundary_unit has not yet been shown to meet 8.5 ns (R6).
+Several other covers have not run yet, as the table says.
+
+The review worked on the plan at 12 channels. CHANNELS has since been set to 8 by the
+plan's own rule after the first synthesis, and the fixes below are stated for 8 channels
+where the figures differ. That change has not been reviewed on its own.
 
 Testbench runs are named by their test (``+test=``), model tests by their function in
-model/tests/, and the tile's unit benches are those in tests/tile/.
+model/tests/, the tile's unit benches by their make target in tests/tile/, and flow runs
+by their name in runs/runs.csv.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +41,13 @@ model/tests/, and the tile's unit benches are those in tests/tile/.
    * - R2
      - Serious
      - One bypass register per chain stalls the credits behind a computed element, so the
-       period becomes 15 to 16 cycles a vector against 12.
+       period becomes 15 to 16 cycles a vector against 12 (at 12 channels).
      - An element FIFO of LINK_DEPTH at each chain input and an in-order result queue per
        row, so passed elements never wait behind computed ones.
-     - tb_tile (gaps on fwd_out and ret_out in steady whitening, with the return chain fed
-       through a one-register loop), and the testbench runs workload and no_leakage.
+     - tests/tile make tile-loop (the last tile with its forward output looped into its
+       return input, gaps on fwd_out and ret_out counted in steady whitening) and make chain
+       (all four tiles), which also set LINK_DEPTH to 12, and the testbench runs workload
+       and no_leakage.
    * - R3
      - Serious
      - BINS written from 256 to 128 while chirp k+1 is written: some unit reads that chirp
@@ -49,13 +56,13 @@ model/tests/, and the tile's unit benches are those in tests/tile/.
      - Staged settings with CTRL.COMMIT, latched with tuser into a descriptor per
        corner-turn half at the first accepted beat. Commits out of range are refused with
        COMMIT_ERR.
-     - Testbench run commits (each setting committed at every cycle around a chirp
-       boundary, alone and as split pairs, with BINS 64 and 66), and the refused commits of
-       run registers.
+     - Testbench run commits (a COMMIT at every clk cycle from 3 before to 2 after a
+       chirp's first beat, and split pairs around it, with sets of BINS 66 and 64), and the
+       refused commits of run registers.
    * - R4
      - Serious
      - A marker as an element of its own makes a chirp 12·BINS + 1 cycles, 769 against a
-       budget of 768 at BINS 64.
+       budget of 768 at BINS 64 and 12 channels (513 against 512 at 8).
      - The marker rides on the kind field of element 0.
      - Testbench run no_leakage on l0_b64 and l0_b256, 40 chirps each with a profile change
        on every chirp.
@@ -66,9 +73,10 @@ model/tests/, and the tile's unit benches are those in tests/tile/.
        zero-delay simulation sees this.
      - Each domain enters and leaves reset on an edge of its own clock through reset_sync,
        and the interface specification names the edges.
-     - Testbench runs resets (each reset alone and both together in mid-traffic, at the
-       minimum length, an access in the first cycle after) and reset_latch (every clk cycle
-       around a settings latch).
+     - Testbench runs resets (each reset alone and both together in mid-traffic, at both
+       phases of cfg_clk, at the minimum length, a register read in the first cfg_clk cycle
+       after) and reset_latch (cfg_rst_n at every clk cycle from 7 before to 1 after a
+       chirp's first beat).
    * - R6
      - Serious
      - A 16 × 18 product with rounding and saturation takes about 7.5 ns at the slow corner
@@ -77,42 +85,49 @@ model/tests/, and the tile's unit benches are those in tests/tile/.
      - A cycle table of 13 cycles on two multipliers with registered operands, every product
        at two stages, normalization merged with the table read.
      - The recursion-bound assertion of boundary_unit in every testbench run with leakage,
-       tb_boundary, and boundary_unit synthesized alone and timed at the slow corner. That
-       run gave −0.975 ns on the RTL of 17:10 (run record "boundary_unit alone at the slow
-       corner"), and the unit has been rewritten since, so it is open.
+       tests/tile make boundary, and the timing of the unit alone and in the placed tile.
+       boundary_2 gave −0.975 ns alone and tile_place_1 −2.433 ns placed, both at 12
+       channels on RTL that has been rewritten since, so it is open. **Placeholder:** the
+       placed slack at 8 channels is to come from tile_place_2.
    * - R7
      - Serious
      - The chip's divider adds 0.13 to 0.20 ns to cfg_clk at the fast corner against 0.05 ns
        of hold uncertainty. In test mode a divider that still divides gives cfg_clk 80 ns.
      - The integration notes give a window for cfg_clk against clk and require the divider
-       bypassed in test mode. Both modes' SDC apply the window by set_clock_latency -source.
+       bypassed in test mode. Both modes' SDC declare cfg_clk on its own port and apply the
+       window by set_clock_latency -source.
      - Sign-off hold at the fast corner in both modes, and the scan shift simulation with
        cfg_clk at 40 ns (neither run yet).
    * - R8
      - Minor
      - A 24-sample chain entry buffer leaves about 6 cycles for a corner-turn read, and a
        second transport stage would cost a cycle in 24.
-     - 36 samples as three vector slots, so a read pair has a whole vector time (12 cycles)
-       against its 8 to 9.
-     - Testbench runs workload and stalls (random stalls on both streams, long
-       back-pressure on m_axis).
+     - Three vector slots as a ring, so a read pair has a whole vector time. That was 12
+       cycles against 8 to 9 at 12 channels (36 samples) and is 8 cycles, with no margin, at
+       8 channels (24 samples). A further register on the read path needs a fourth slot
+       (plan, Chain entry buffer).
+     - Testbench runs no_leakage (every chirp after the first two within 8·BINS), workload
+       and stalls (random stalls on both streams, long back-pressure on m_axis).
    * - R9
      - Minor
      - The 384-bit read runs up to about 4.9 mm, not 3.2 mm, and needs about 1,900
        repeaters that the top's cell count left out.
      - Metal5 for the long run, one transport stage and a second only if placed timing
-       asks, repeaters counted in the top. With CT4 at the east end of the north strip the
-       run is now about 5.5 mm (plan, Corner-turn read).
+       asks, repeaters counted in the top. With four tiles and the north strip packed
+       toward the west the run is about 4.7 mm and 950 repeaters (plan, Corner-turn
+       read).
      - Placed timing of the transport paths at the slow corner, the routed length, and the
        top's cell count after repair (not yet run).
    * - R10
      - Minor
      - 3,800 scan flops of 63.5 µm² and 15 to 20% for tree and repair make a tile sized at
        60% after scan route at 69 to 72%.
-     - Tile planned at 680 × 1,020 µm and top at 4,700 × 1,850 µm, outline fixed at RTL
-       freeze from the area after scan times 1.2, 5 chains a tile.
-     - The first synthesis with scan, scripts/check_floorplan.py in CI, and the routed
-       utilization.
+     - Outline fixed at RTL freeze from the area after scan times 1.2. At 8 channels the
+       tile's core is 925.92 × 1,391.04 µm (from tile_synth_4) and the top about 4,220 ×
+       2,220 µm. A tile has 5,600 flops in 6 chains.
+     - scripts/check_floorplan.py in CI and the routed utilization. tile_place_1 placed 47%
+       at 12 channels in a larger outline. **Placeholder:** utilization at 8 channels from
+       tile_place_2.
    * - R11
      - Minor
      - A Metal5-only tile grid runs parallel to the Metal1 rails and meets them only where
@@ -132,7 +147,7 @@ model/tests/, and the tile's unit benches are those in tests/tile/.
      - Storing a beside r_kk changes the low bits of the recursion against its formula and
        adds a word per row to the banks and the factor store.
      - a is not stored. The model and the cycle table are fixed together.
-     - The bit-exact testbench runs and tb_boundary against the model.
+     - The bit-exact testbench runs and tests/tile make boundary against the model.
    * - S1
      - Serious
      - Two consecutive chirps of one profile: the swap engine skips the preload, yet a marker
@@ -148,9 +163,11 @@ model/tests/, and the tile's unit benches are those in tests/tile/.
      - Reciprocal stored as a 16-bit mantissa with a 6-bit shift in the banks, the factor
        port and the factor store. Open for the weakest rows: entries are whole input LSBs,
        so a diagonal under about 128 LSB stops tracking at λ = 0xFF00 (plan, Dynamic range).
-     - Testbench run cases on case spread (bit-exact), and test_twin_whitens_leakage on the
-       spread covariance. test_exact_model_whitens_spread is kept as an expected failure for
-       the reason in the fix column.
+       A known limit: LAMBDA up to 0xFF00 with leakage of at least 1500 LSB rms.
+     - Testbench run cases on case spread (bit-exact), test_twin_whitens_leakage on the
+       spread covariance, and test_lambda_range and test_lambda_beyond_range for the usable
+       range. test_exact_model_whitens_spread is kept as an expected failure (condition
+       number 32.4 at 8 channels) for the reason in the fix column.
    * - S3
      - Serious
      - Asynchronous reset pins driven from the other domain's synchronizer put recovery and

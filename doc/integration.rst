@@ -2,10 +2,13 @@
 Cholet-QRD leakage whitener: integration notes
 ==================================================
 
-The whitener is delivered as one hard block (level whitener, about 4,700 × 1,850 µm) with
-its six rotation tiles and seven SRAMs inside. These notes give what the chip must provide
-at the block's pins for the block's own sign-off to hold there. The ports and registers are
-in the interface specification.
+The whitener is delivered as one hard block (level whitener, planned at about 4,220 ×
+2,220 µm) with its four rotation tiles and seven SRAMs inside. These notes give what the
+chip must provide at the block's pins for the block's own sign-off to hold there. The ports
+and registers are in the interface specification.
+
+**Placeholder:** the block's outline as floorplanned around the 8-channel tile is still to
+come from the run top_place_1.
 
 
 Clocks
@@ -17,8 +20,10 @@ the paths between the two and times them as ordinary synchronous paths.
 
 - Phase window: at the block's pins, every rising edge of cfg_clk follows the rising edge of
   clk that it pairs with by 0 to 0.3 ns, at every corner. The divider adds 0.13 to 0.20 ns
-  at the fast corner, which this window covers. Both modes' SDC apply it as a source
-  latency of 0 (min) to 0.3 ns (max) on cfg_clk.
+  at the fast corner, which this window covers. The block's SDC declares cfg_clk as a clock
+  on its own port, in phase with clk, and applies the window in both modes as a source
+  latency of 0 (min) to 0.3 ns (max). The block's timing views therefore hold only when the
+  chip keeps cfg_clk inside this window.
 - Test mode: the chip must bypass its divider while test_mode is high, so that cfg_clk
   carries the 40 ns shift clock on the same edges as clk, within the same window. A divider
   that keeps dividing would give cfg_clk 80 ns and the chains that cross between the two
@@ -77,15 +82,15 @@ cfg_rst_n  4 cfg_clk cycles (68 ns)   Every register of the cfg domain is reset 
 =========  =========================  ===========================================
 
 After rst_n is released the block initializes its factor store and holds s_axis_tready low
-until that is done, about 365 clk cycles. In test mode the reset synchronizers are
+until that is done, about 180 clk cycles. In test mode the reset synchronizers are
 bypassed, and the tester holds both resets released while the chains shift.
 
 
 Scan
 ====
 
-There are 38 chains, each with its own scan_in and scan_out pin: chain 5t + c is chain c of
-tile t (t = 0 to 5, c = 0 to 4), and chains 30 to 37 are the top's own. No chain is longer
+There are 32 chains, each with its own scan_in and scan_out pin: chain 6t + c is chain c of
+tile t (t = 0 to 3, c = 0 to 5), and chains 24 to 31 are the top's own. No chain is longer
 than 1,000 flops. Shift runs at 40 ns on both clocks with scan_en and test_mode high.
 
 
@@ -115,8 +120,9 @@ strap width W. The top's TopMetal1 straps are 4.0 µm wide at a pitch of 72.96 �
 net. At a planned 50 mW/mm² (4 × 10⁻⁸ A/µm² at 1.2 V, about twice the average we expect),
 a pitch of 250 µm gives 0.12 mV, under 1% of the top's 18 mV, and leaves the rest to
 Metal5, the via stacks and the macro grids. Fed only at its north and south edges, the drop
-along TopMetal1 alone would be about 6.6 mV. The power and drop figures are planned, and
-the sign-off IR drop check with the workload's activity will measure them.
+along TopMetal1 alone would be about 9.4 mV over the 2,220 µm height. The power and drop
+figures are planned, and the sign-off IR drop check with the workload's activity will
+measure them.
 
 
 Tile insertion delay

@@ -3,9 +3,9 @@ Cholet-QRD leakage whitener: interface
 =======================================
 
 The whitener (module whitener) takes range-FFT samples on an AXI4-Stream slave, whitens
-every range bin across the 12 virtual channels, and gives the whitened bins on an
+every range bin across the 8 virtual channels, and gives the whitened bins on an
 AXI4-Stream master. Software sets it up through an AXI4-Lite slave. The hardened
-rotation_tile, placed six times inside it, has its own ports, specified in the second half
+rotation_tile, placed four times inside it, has its own ports, specified in the second half
 so that the tile can be verified where it stands. The arithmetic is that of the plan
 (section Arithmetic), and every output bit must match the model.
 
@@ -53,11 +53,11 @@ s_axil_rready      in   1      cfg_clk    south
 irq                out  1      cfg_clk    south  interrupt, active high, level
 scan_en            in   1                 south  scan shift enable, clock gate test enable
 test_mode          in   1                 south  bypasses the reset synchronizers
-scan_in            in   38                south  scan chain inputs
-scan_out           out  38                south  scan chain outputs
+scan_in            in   32                south  scan chain inputs
+scan_out           out  32                south  scan chain outputs
 =================  ===  =====  =========  =====  ==============================================
 
-Scan chain index 5t + c (c = 0 to 4) belongs to tile t and indices 30 to 37 to the top.
+Scan chain index 6t + c (c = 0 to 5) belongs to tile t and indices 24 to 31 to the top.
 The chains are stitched by the flow, so scan_out is tied to 0 in the RTL and the testbench
 sees 0 on it.
 
@@ -65,7 +65,7 @@ sees 0 on it.
 Sample stream in
 ================
 
-A chirp is 12·BINS beats in channel-major order: channel c = 0 to 11 and, within a channel,
+A chirp is 8·BINS beats in channel-major order: channel c = 0 to 7 and, within a channel,
 bins b = 0 to BINS − 1. Each beat is one sample, I in tdata[15:0] and Q in tdata[31:16],
 two's complement. tuser[1:0] on the first beat selects the profile (0 to 3), and tuser is
 ignored on every other beat. tlast is high on the last beat, and only there.
@@ -84,7 +84,7 @@ never reaches the chain, produces no output and does not count in CHIRPS.
 
 - Early tlast: tlast on a beat before the chirp's last beat. The partial chirp is discarded,
   and the next beat is the first beat of a new chirp.
-- Missing tlast: the chirp's last beat (beat 12·BINS) without tlast. The chirp is discarded
+- Missing tlast: the chirp's last beat (beat 8·BINS) without tlast. The chirp is discarded
   together with every later beat up to and including the next beat with tlast. The beat
   after that starts a new chirp.
 
@@ -97,7 +97,7 @@ Whitened stream out
 ===================
 
 For each chirp the whitener gives BINS whitened vectors in bin order b = 0 to BINS − 1,
-leakage bins included, each as 12 beats y_0 to y_11. tdata holds I in [19:0] and Q in
+leakage bins included, each as 8 beats y_0 to y_7. tdata holds I in [19:0] and Q in
 [39:20], two's complement with 12 fractional bits. tlast is high on the last beat of the
 chirp, and only there. Leakage vectors produce no output.
 
@@ -198,11 +198,13 @@ Factor store reads
 
 FS_DATA_LO and FS_DATA_HI read the 64-bit factor store word at FS_ADDR. Each of the two
 reads the word afresh, so a pair of reads can straddle a write by the swap engine. Profile
-p, tile t and tile factor address i (see Factor port) is word p·128 + t·16 + i. An entry
+p, tile t and tile factor address i (see Factor port) is word p·128 + t·16 + i, with t
+from 0 to 3 and i from 0 to 10, 176 words in all. No other word is ever written, and those
+read an undefined value. An entry
 word is {Q[17:0], I[17:0]} in bits [35:0] and a reciprocal word {shift[5:0], mant[15:0]} in
 bits [21:0], with the upper bits 0. The read is served only while the swap engine is idle,
 so rvalid comes later when it meets an initialization, an unload, λ staging or a preload.
-An initialization or an unload that is due (its marker has left row 11) goes before a
+An initialization or an unload that is due (its marker has left row 7) goes before a
 waiting read, so the read returns the word as they wrote it. An unload that is not yet due
 does not hold the read, which then returns the word from before that unload. A profile that
 is in the tiles' active banks is only in FS as it was when it was last unloaded.
@@ -253,8 +255,8 @@ normally from H + 2. The ports of the table below hold their reset values from E
      - s_axis_tready 0, m_axis_tvalid 0
      - awready, wready, arready, bvalid, rvalid and irq 0
    * - After release
-     - the factor store initializes all four profiles (360 words, one per cycle) with the
-       committed DELTA_SHIFT, and s_axis_tready stays low until that is done, about 365
+     - the factor store initializes all four profiles (176 words, one per cycle) with the
+       committed DELTA_SHIFT, and s_axis_tready stays low until that is done, about 180
        clk cycles after H
      - awready, wready and arready rise on edge H + 2
    * - Minimum low time
@@ -281,7 +283,7 @@ rst_n                 in   1      south  synchronous reset, active low
 fwd_in_data           in   40     west   element {Q[19:0], I[19:0]}
 fwd_in_valid          in   1      west
 fwd_in_kind           in   3      west   vector kind, see Links
-fwd_in_last           in   1      west   element 11 of a vector
+fwd_in_last           in   1      west   element 7 of a vector
 fwd_in_credit         out  1      west   one pulse per element removed
 fwd_out_data          out  40     east
 fwd_out_valid         out  1      east
@@ -298,7 +300,7 @@ ret_out_valid         out  1      west
 ret_out_kind          out  3      west
 ret_out_last          out  1      west
 ret_out_credit        in   1      west
-cfg_tile              in   3      south  tile index t, 0 to 5, tied at the top
+cfg_tile              in   3      south  tile index t, 0 to 3, tied at the top
 fac_valid             in   1      south  factor port request
 fac_write             in   1      south  1 write, 0 read
 fac_addr              in   4      south  factor address, see Factor port
@@ -308,8 +310,8 @@ fac_rvalid            out  1      south  read data valid, one pulse per read
 fac_rdata             out  36     south
 scan_en               in   1      south
 test_mode             in   1      south
-scan_in               in   5      south
-scan_out              out  5      south  tied 0 in the RTL
+scan_in               in   6      south
+scan_out              out  6      south  tied 0 in the RTL
 ====================  ===  =====  =====  ================================================
 
 Every tile output leaves a flop, and every input reaches a flop through at most a gate or
@@ -318,9 +320,9 @@ two.
 Links
 -----
 
-Tile t holds row t on its forward chain (fwd_in to fwd_out) and row 11 − t on its return
-chain (ret_in to ret_out). A vector is 12 elements, sent at most one per cycle in channel
-order j = 0 to 11, with last on element 11. An element is transferred on a clk edge with
+Tile t holds row t on its forward chain (fwd_in to fwd_out) and row 7 − t on its return
+chain (ret_in to ret_out). A vector is 8 elements, sent at most one per cycle in channel
+order j = 0 to 7, with last on element 7. An element is transferred on a clk edge with
 valid high. The kind field is:
 
 .. list-table::
@@ -330,7 +332,7 @@ valid high. The kind field is:
    * - Bit
      - Meaning
    * - kind[0]
-     - 1 for a leakage (update) vector and 0 for a whitening vector, the same on all 12
+     - 1 for a leakage (update) vector and 0 for a whitening vector, the same on all 8
        elements.
    * - kind[1]
      - Chirp marker, only on element 0 of the first vector of a chirp. Each row loads its λ
@@ -347,7 +349,7 @@ whitening vector replaces x_k by y_k and substitutes into the later elements. In
 elements j < k leave unchanged, and elements leave in the order they came.
 
 Flow control is by credits, counted in elements. Every receiver has an element FIFO of
-LINK_DEPTH (16) entries and pulses its credit output once, for one cycle, for each element
+LINK_DEPTH (12) entries and pulses its credit output once, for one cycle, for each element
 it removes. Every sender starts with LINK_DEPTH credits after reset, sends only while it
 holds one, and gets one back for each pulse on its credit input. The top puts exactly one
 register stage on every link signal, data and credit, in each direction. A tile fed at one
@@ -367,25 +369,30 @@ port.
 ===============  ==================================================  =======================
 fac_addr         Word                                                fac_wdata, fac_rdata
 ===============  ==================================================  =======================
-0 to 11 − t      forward row entry r_t,t+i at i = fac_addr           {Q[17:0], I[17:0]}
+0 to 7 − t       forward row entry r_t,t+i at i = fac_addr           {Q[17:0], I[17:0]}
                  (i = 0 is the diagonal)
-12 − t to 12     return row entry r_11−t,11−t+i at                   {Q[17:0], I[17:0]}
-                 i = fac_addr − (12 − t), i = 0 to t
-13               forward row reciprocal                              {14'b0, shift, mant}
-14               return row reciprocal                               {14'b0, shift, mant}
+8 − t to 8       return row entry r_7−t,7−t+i at                     {Q[17:0], I[17:0]}
+                 i = fac_addr − (8 − t), i = 0 to t
+9                forward row reciprocal                              {14'b0, shift, mant}
+10               return row reciprocal                               {14'b0, shift, mant}
+11 to 14         unused
 15               staged λ, write only                                [15:0]
 ===============  ==================================================  =======================
 
-A read of address 15 returns 0. A diagonal entry keeps only its I part, so a read of a
-diagonal returns Q = 0. The staged λ is loaded into each row as the next marker element
-passes it. After reset both banks of both rows are undefined. The first marker after reset
-always carries a swap, so no vector ever uses an undefined bank.
+Reads of addresses 11 to 15 return 0, and writes to 11 to 14 are ignored. A reciprocal
+written over the port must have a shift of at least 12, since the scaling of y_k shifts by
+shift − 12. The tile does not check it.
+
+A diagonal entry keeps only its I part, so a read of a diagonal returns Q = 0. The staged λ
+is loaded into each row as the next marker element passes it. After reset both banks of
+both rows are undefined. The first marker after reset always carries a swap, so no vector
+ever uses an undefined bank.
 
 The top keeps two rules that the tile does not check:
 
 - It never accesses a row's standby bank while a marker with a swap is between the chain
   entry and that row.
-- It never writes the staged λ while a marker is between the chain entry and row 11.
+- It never writes the staged λ while a marker is between the chain entry and row 7.
 
 
 Collisions
@@ -445,8 +452,8 @@ says the order is free, either outcome is correct and the testbench must accept 
    * - Tile: forward and return row on the rotation unit or the boundary unit in the same
        cycle
      - The forward row goes first and the return chain waits in its FIFO, unless the return
-       FIFO holds 12 elements or more. The return row then goes first until its FIFO has
-       drained to 4.
+       FIFO holds 8 elements (CHANNELS) or more. The return row then goes first until its
+       FIFO has drained to 2 (CHANNELS/3).
    * - Tile: boundary write-back and a factor port write
      - The write-back goes first. fac_ready is low in the cycle before it, so the two never
        meet. Rotated entries and factor port reads use ports of their own.

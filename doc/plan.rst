@@ -3,34 +3,57 @@ Cholet-QRD leakage whitener: plan
 =================================
 
 The whitener sits between the range FFT and the Doppler stage of the 77 GHz MIMO radar
-sensor. Transmitter leakage and bumper reflections colour the noise across the 12 virtual
-channels. We keep an upper-triangular factor R of the leakage covariance, update it by
-complex Givens rotations from leakage-only range bins with a forgetting factor λ, and whiten
-every range bin x by forward substitution through R.
+sensor. Transmitter leakage and bumper reflections colour the noise across the 8 virtual
+channels that the block takes. We keep an upper-triangular factor R of the leakage
+covariance, update it by complex Givens rotations from leakage-only range bins with a
+forgetting factor λ, and whiten every range bin x by forward substitution through R.
 
 A leakage vector x is rotated into R as the row xᵀ, so RᴴR tracks the conjugate of the
 covariance. Whitening therefore solves Rᵀy = x, and y has the identity as its covariance.
 The leakage bins of a chirp update R before any bin of that same chirp is whitened.
 
-The 12-row triangular array is folded onto six identical tiles. Tile t holds row t (its
-forward row) and row 11−t (its return row), 13 entries in all, so every tile carries the
-same work. A vector passes rows 0 to 5 forward through tiles 0 to 5, turns at the east edge
-of tile 5, and passes rows 6 to 11 back through tiles 5 to 0. Tile 0 takes every vector in
+The 8-row triangular array is folded onto four identical tiles. Tile t holds row t (its
+forward row) and row 7−t (its return row), 9 entries in all, so every tile carries the
+same work. A vector passes rows 0 to 3 forward through tiles 0 to 3, turns at the east edge
+of tile 3, and passes rows 4 to 7 back through tiles 3 to 0. Tile 0 takes every vector in
 and gives every result out, so both streams sit on the west edge beside it.
 
-==============  ===============  ====================  ==========================
-Level           Module           Instances             Planned standard cells
-==============  ===============  ====================  ==========================
-rotation_tile   rotation_tile    u_tile0 to u_tile5    17,000 each
-whitener        whitener         1                     14,000 of its own,
-                                                       about 116,000 placed in all
-==============  ===============  ====================  ==========================
+==============  ===============  ====================  ==============  ===============
+Level           Module           Instances             Planned cells   Synthesized
+==============  ===============  ====================  ==============  ===============
+rotation_tile   rotation_tile    u_tile0 to u_tile3    17,000 each     32,565 each
+whitener        whitener         1                     14,000 own      11,762 own
+all                                                    about 116,000   about 142,000
+==============  ===============  ====================  ==============  ===============
 
-The tile is hardened once and placed six times. The top also holds seven 512x64 SRAMs:
+The tile count is that of run tile_synth_4 (runs.csv), on the RTL of 19:09. The top's own
+count is that of the top RTL author's synthesis of the RTL of 19:03, which has no run record
+yet.
+
+The tile is hardened once and placed four times. The top also holds seven 512x64 SRAMs:
 six for the corner turn (u_ct0 to u_ct5) and one factor store (u_fs).
 
-The channel count is the package parameter CHANNELS. It is 12. Eight channels on four
-tiles remain possible if the first synthesis calls for it, but that build is not tested.
+Channel count
+-------------
+
+The channel count is the package parameter CHANNELS, and it is 8. The plan left it at 12 or
+8, whichever brought the total nearer 116,000 cells after the first synthesis of the tile.
+That synthesis used Booth multipliers, Kogge-Stone carry chains and ABC mapping at 8.5 ns,
+and counted logic cells without buffers:
+
+========  =====  ============  ==============
+CHANNELS  Tiles  Cells a tile  Tiles and top
+========  =====  ============  ==============
+12        6      35,491        about 228,000
+8         4      33,118        about 151,000
+========  =====  ============  ==============
+
+A tile hardly shrinks at 8 channels, because its boundary unit, rotation unit and sequencer
+do not depend on the channel count and only the register file and the queues do. The
+number of tiles decides the total, and 8 channels is the nearer of the two. The tile is
+still about twice the 17,000 cells of this plan and under the limit of 51,000 synthesized
+cells. The top's own count at the decision, about 18,300, has since fallen to 11,762. Every
+figure in this plan is for 8 channels unless it says otherwise.
 
 
 Arithmetic
@@ -101,6 +124,8 @@ coefficients c and s:
 
 The reciprocal approximates 1/√a = 1/r', so c = λr/r' and s = x_k/r'. The shift runs from
 16 to 35 for an updated diagonal and from 15 to 31 for the initial one, and fits 6 bits.
+The scaling of y_k shifts by shift − 12, so a reciprocal with a shift below 12 cannot be
+used (see the interface specification, Factor port).
 
 The seed table has 96 entries. Entry i is taken at the centre of its bin,
 m_c = (i + 0.5) / 128:
@@ -170,8 +195,14 @@ since the squared weighted element adds about 2ε·r² to r². Below r = 1/(2ε)
 leakage amplitude is at most about 46,000 LSB, so at λ = 0xFF00 the rows follow a spread of
 about 51 dB between channels. A smaller λ lowers the floor, to 8 LSB (75 dB) at 0xF000.
 
-The model tests keep a 60 dB spread as an expected failure for this reason. The
-floating-point twin passes it.
+This is a known limit of the design. The usable range, as the model tests state it
+(test_lambda_range and test_lambda_beyond_range), is LAMBDA up to 0xFF00 with leakage of at
+least 1500 LSB rms per channel, where every diagonal stays within 2.5% rms of the
+floating-point twin. Weaker leakage can be followed at a smaller λ (300 LSB at 0xF800).
+Above 0xFF00 (0xFF40 and 0xFFE0 at 1500 LSB) the diagonals drift from the twin. The 60 dB
+spread case is kept as an expected failure (test_exact_model_whitens_spread). Its whitened
+covariance has a condition number of 32.4 at 8 channels against a limit of 2, while the
+twin passes it.
 
 Boundary unit schedule
 ----------------------
@@ -230,7 +261,7 @@ The tile (rotation_tile) contains these units:
 - tile_sequencer (u_sequencer), which takes elements from both FIFOs, schedules both rows on
   the common units, loads λ and swaps banks at chirp markers, and serves the factor port.
 - tile_regfile (u_regfile), a flip-flop register file with 3 read and 2 write ports. It
-  holds both banks (active and standby) of both rows, 2 × 13 words. A diagonal word keeps
+  holds both banks (active and standby) of both rows, 2 × 9 words. A diagonal word keeps
   the 18-bit real diagonal and its 22-bit reciprocal, an off-diagonal word the 36-bit entry.
   Every word sits behind a clock_gate instance enabled by its own write, and a word written
   in cycle n reads back in cycle n+1. A read port takes one cycle from its address, through
@@ -258,13 +289,13 @@ is held, so elements leave in the order they came, at one per cycle.
 Work per vector
 ---------------
 
-While whitening, tile t computes 11 − t substitutions for its forward row and t for its
-return row, 11 rotation-unit cycles in a 12-cycle vector period, plus two scalings in the
+While whitening, tile t computes 7 − t substitutions for its forward row and t for its
+return row, 7 rotation-unit cycles in an 8-cycle vector period, plus two scalings in the
 boundary unit. Results leave through the result queues and are not written back.
 
-A leakage update costs 3 rotation cycles per off-diagonal entry, 3 × 11 = 33 for the tile,
+A leakage update costs 3 rotation cycles per off-diagonal entry, 3 × 7 = 21 for the tile,
 and one coefficient cycle per row. With the two recursions and no overlap at all that is
-14 + 1 + 3(11 − t) + 14 + 1 + 3t = 63 cycles, within the allowance of 64 per leakage vector.
+14 + 1 + 3(7 − t) + 14 + 1 + 3t = 51 cycles, within the allowance of 64 per leakage vector.
 
 Two rows on one rotation unit
 -----------------------------
@@ -274,9 +305,12 @@ amount once the vector has gone round the loop, so a phase conflict between the 
 resolved in favour of the forward row and the return row waits. The return FIFO then
 settles at a fixed occupancy.
 
-After a run of leakage vectors the return row can be left a whole vector behind, and
-forward priority alone would keep it there while the chain runs short of credits. A return
-FIFO that holds 12 elements or more therefore takes priority until it has drained to 4.
+After a run of leakage vectors the return row can be left a whole vector behind. Forward
+priority alone would keep it there, with the return FIFO holding the backlog and the sender
+of the return chain short of credits, so that the chain never caught up. The sequencer
+therefore gives the return row priority once its FIFO holds CHANNELS (8) elements, a whole
+vector, and keeps it until the FIFO has drained to CHANNELS/3 (2). The hysteresis stops the
+priority from flipping on every element while the backlog drains.
 
 Link FIFO depth
 ---------------
@@ -285,9 +319,14 @@ A credit spent by a sender comes back after six cycles. In that time the element
 sender's output register, crosses the top's link stage, is written into the receiver's FIFO,
 is popped, the credit pulse leaves a flop of the receiver, crosses the top's credit stage
 and reaches the sender's counter. Six credits therefore sustain one element per cycle.
-LINK_DEPTH is 16, which leaves 10 entries for the return chain's settled offset and for the
-elements that queue behind a boundary recursion. A leakage vector may stall its sender,
-which is within its 64-cycle allowance.
+
+A return FIFO must also hold the vector of backlog at which the return row takes priority,
+so LINK_DEPTH is CHANNELS + 4, 12 entries. We chose it from the tile's own benches rather
+than from this count alone. With 8 and 10 entries the last tile, with its forward output
+looped back into its return input (make tile-loop in tests/tile), left gaps in steady
+whitening, and with 11 entries the four-tile chain bench (make chain) did. 12 entries gave
+none in either. A leakage vector may stall its sender, which is within its 64-cycle
+allowance.
 
 
 Top
@@ -300,18 +339,18 @@ Units, in the order the data passes them:
 - corner_turn (u_corner_turn) with macros CT0 to CT5 (u_ct0 to u_ct5): the macro input
   registers, the read pipeline, the 384-bit capture register beside the macro pins
   (ct_capture_q) and the transport stage to the chain entry (ct_transport_q).
-- chain_entry (u_chain_entry): the read schedule, a 36-sample vector buffer, the leakage
+- chain_entry (u_chain_entry): the read schedule, a vector buffer of three slots, the leakage
   weight multiply (product and rounding in two stages), the chirp marker, and the credit-
   driven serializer into tile 0.
 - link_stage: one register stage per link and direction, data forward and credit back. It
   sits at the west edge of tile 0 (u_link_entry, u_link_exit), in the channels between tiles
   (g_forward[t].u_link into tile t, g_return[t].u_link into the return input of tile t) and
-  on the turn at the east edge of tile 5 (u_link_turn). A tile port therefore sees only a
+  on the turn at the east edge of tile 3 (u_link_turn). A tile port therefore sees only a
   short wire to a flop of the top.
-- rotation_tile, six times (u_tile0 to u_tile5), with cfg_tile tied to the index.
+- rotation_tile, four times (u_tile0 to u_tile3), with cfg_tile tied to the index.
 - chain_exit (u_chain_exit): the receiver FIFO (LINK_DEPTH) on the return output of tile 0.
   It drops leakage elements, places tlast from each chirp's BINS, and reports the marker
-  leaving row 11.
+  leaving row 7.
 - stream_out (u_stream_out): the m_axis output registers in the west column, CHIRP_DONE and
   the chirp count.
 - factor_store (u_factor_store) with macro FS (u_fs): the swap engine on the factor bus,
@@ -328,26 +367,31 @@ Corner turn
 Input is channel-major and the chain wants bin-major vectors. Sample (channel c, bin b) of
 the chirp in half h goes to macro c mod 6 at address {h, c div 6, b div 2}, in half b mod 2
 of the 64-bit word. A macro is written at most every second cycle, once its write buffer
-holds both bins of a pair. One read of all six macros at {h, g, m} returns channels 6g to
-6g+5 at bins 2m and 2m+1, so two reads give two whole vectors. Reads take 2 cycles in 24.
-A write always goes first, and since writes come at most every second cycle a read waits
-at most one cycle for a free one.
+holds both bins of a pair. One read at {h, g, m} returns channels 6g to 6g+5 at bins 2m and
+2m+1, so two reads give two whole vectors. Group 1 holds only channels 6 and 7, in macros 0
+and 1, and its read enables only those two. Reads take 2 cycles in 16. A write always goes
+first, and since writes come at most every second cycle a read waits at most one cycle for
+a free one.
 
 The buffer holds two chirps of up to 256 bins. Half h uses addresses 256h to 256h + 255.
 
 Chain entry buffer
 ------------------
 
-The chain entry buffer holds 36 samples as three vector slots of 12, used as a ring. A pair
-of reads (groups 0 and 1 of one bin pair) fills two slots, so the pair is allocated once two
-slots are free, which is in the cycle after a vector has been sent. The third slot then
-feeds the link for 12 cycles while the pair is read. The group 0 read leaves its request
-register in the cycle after the allocation and the group 1 read two cycles later. Each then
-passes the macro input registers, the macro, the capture register (ct_capture_q), the
-transport stage (ct_transport_q) and the slot write, so the second slot is ready 8 cycles
-after the allocation, or 9 when a write takes the macros first. That leaves about 3 cycles in
-hand, and a second transport stage would take one of them. With two slots (24 samples) the
-pair could only be read once the link had run dry.
+The chain entry buffer holds vector slots of CHANNELS samples, used as a ring. A pair of
+reads (groups 0 and 1 of one bin pair) fills two slots, so the pair is allocated once two
+slots are free, which is in the cycle after a vector has been sent. The group 0 read leaves
+its request register in the cycle after the allocation and the group 1 read two cycles
+later. Each then passes the macro input registers, the macro, the capture register
+(ct_capture_q), the transport stage (ct_transport_q) and the slot write, so the pair's
+first vector is complete about 8 cycles after the allocation.
+
+The buffer has three slots (24 samples). The slot that is not part of the pair must cover
+that time, and it queues one vector, 8 cycles at 8 channels. That is just enough, and the
+testbench run no_leakage checks it at one vector per 8 cycles. At 12 channels the same
+vector lasted 12 cycles and left about 3 cycles in hand. There is no margin now, so a second
+transport stage, or any other register added on the read path, needs a fourth slot
+(32 samples), which queues a second vector.
 
 Chirp descriptor and order
 --------------------------
@@ -363,15 +407,15 @@ then sends the L = LEAK_COUNT leakage vectors (bins LEAK_FIRST to LEAK_FIRST + L
 weighted) followed by all BINS bins as whitening vectors. The first element of the first
 vector carries the chirp marker in its kind field, so the marker costs no link cycle. The
 next chirp is written into the other half meanwhile, and the input stalls only when both
-halves are full. With L = 0 the chain runs at exactly 12 cycles per vector across chirp
+halves are full. With L = 0 the chain runs at exactly 8 cycles per vector across chirp
 boundaries.
 
 Profiles and the swap engine
 ----------------------------
 
 s_axis_tuser[1:0] on the first beat selects one of four profiles. FS holds the factor of
-each profile at word p·128 + t·16 + i, where i is the tile's factor address (0 to 14). That
-is 90 words a profile and 360 in all. The model keeps one factor per profile.
+each profile at word p·128 + t·16 + i, where i is the tile's factor address (0 to 10). That
+is 11 words a tile, 44 a profile and 176 in all. The model keeps one factor per profile.
 
 The swap engine prepares the oldest chirp whose marker is still to come, from the moment
 its first beat is in. It writes the chirp's λ into the staged λ of every tile and, if the
@@ -381,7 +425,7 @@ tlast rules, the preparation no longer matches the chirp at the entry and is mad
 
 The marker may enter tile 0 only once its chirp is prepared. For a new profile it carries a
 swap (kind[2] = 1), and each row swaps its banks as the marker passes, so rows on either
-side of it use their own chirp's factor. Once the marker has left row 11 (ret_out of tile
+side of it use their own chirp's factor. Once the marker has left row 7 (ret_out of tile
 0), the engine unloads the standby banks into the old profile's slot in FS. It skips the
 unload when no leakage vector has updated those banks since they were loaded, since they
 then still equal their copy in FS. A swap costs no chain cycles.
@@ -391,13 +435,13 @@ When the profile repeats, the engine only stages λ and the marker carries no sw
 from the factor that the first left behind. The first marker after rst_n or CTRL.INIT
 always swaps, since the active banks then hold no valid factor.
 
-The engine starts to prepare a chirp only once the previous marker has left row 11 and the
+The engine starts to prepare a chirp only once the previous marker has left row 7 and the
 unload is done, which keeps the two rules of the factor port (see the interface
 specification). The factor bus carries one command at a time, three cycles each, so
-preparing takes about 290 cycles (6 λ words and 90 factor words) and an unload about 270.
-The unload, the preparation and the marker's own passage through the 12 rows must together
-stay within the chirp's budget of 12·BINS + 64·L cycles, or the marker waits and the chirp
-overruns it. Without leakage the unload is skipped and the shortest budget is 768 cycles,
+preparing takes about 145 cycles (4 λ words and 44 factor words) and an unload about 135.
+The unload, the preparation and the marker's own passage through the 8 rows must together
+stay within the chirp's budget of 8·BINS + 64·L cycles, or the marker waits and the chirp
+overruns it. Without leakage the unload is skipped and the shortest budget is 512 cycles,
 which the testbench run no_leakage on case l0_b64 checks with a profile change on every
 chirp. The tightest case is a profile change on every chirp with BINS 64 and a small L,
 where the unload comes back and the budget grows by only 64 cycles per leakage bin. No case
@@ -413,21 +457,21 @@ one link at a time, and no signal spans more than one link.
 Throughput
 ==========
 
-Each link carries 12 elements per vector and one element per cycle, so whitening runs at one
-vector per 12 cycles, matching one input sample per cycle. A leakage vector costs at most 64
+Each link carries 8 elements per vector and one element per cycle, so whitening runs at one
+vector per 8 cycles, matching one input sample per cycle. A leakage vector costs at most 64
 cycles per tile and the tiles work on different vectors at once, so the chain accepts one
 leakage vector every 64 cycles. In steady state, with the source always valid and the sink
-always ready, a chirp therefore takes at most 12·BINS + 64·L cycles from its first accepted
+always ready, a chirp therefore takes at most 8·BINS + 64·L cycles from its first accepted
 sample to the next chirp's.
 
 =====  =====  =============  ============
 BINS   L      Budget cycles  At 117.6 MHz
 =====  =====  =============  ============
-64     0      768            6.5 µs
-64     16     1,792          15.2 µs
-256    0      3,072          26.1 µs
-256    8      3,584          30.5 µs
-256    16     4,096          34.8 µs
+64     0      512            4.4 µs
+64     16     1,536          13.1 µs
+256    0      2,048          17.4 µs
+256    8      2,560          21.8 µs
+256    16     3,072          26.1 µs
 =====  =====  =============  ============
 
 The workload run of the testbench prints ``FIGURE chirp_cycles N`` and
@@ -438,10 +482,8 @@ Clocks, resets and modes
 ========================
 
 - clk runs at 117.6 MHz (8.5 ns). cfg_clk, at 58.8 MHz, comes from the chip's divider and
-  rises with every other rising edge of clk. The SDC declares cfg_clk at its own port in
-  phase with clk, with the divider's delay as a source latency window (see the integration
-  notes), so every crossing is an ordinary synchronous path and there are no synchronizers
-  on data.
+  rises with every other rising edge of clk. Every crossing is an ordinary synchronous path
+  (see cfg_clk constraint below), and there are no synchronizers on data.
 - A cfg_clk signal is stable for two clk cycles, so clk logic that reacts to a cfg pulse
   detects it once, by a toggle or an edge against a clk copy. A clk event that the cfg side
   must see is held for two clk cycles or recorded as a toggle.
@@ -454,8 +496,28 @@ Clocks, resets and modes
   the timed edges of the other, and every path between clk and cfg_clk, reset included, is
   an ordinary timed path.
 - Full scan: clock gates take scan_en on their test enable, and test_mode bypasses the reset
-  synchronizers. Each tile has 5 chains and the top 8 of its own, 38 in all, none over
+  synchronizers. Each tile has 6 chains and the top 8 of its own, 32 in all, none over
   1,000 flops. clk and cfg_clk flops share a chain only through a lockup latch.
+
+Scan chains
+-----------
+
+A tile at 8 channels has about 5,600 flops, so 6 chains of about 930 flops each stay under
+the limit of 1,000. Five chains, as first planned for 3,800 flops, would not. The top's own
+flops, about 4,800 at 12 channels and fewer at 8, take 8 chains of at most about 600.
+Chain c of tile t is brought to its own pair of top ports at index 6t + c (0 to 23), and
+the top's chains are at 24 to 31.
+
+cfg_clk constraint
+------------------
+
+Both modes declare cfg_clk with create_clock on its own port (17.0 ns in func, 40 ns in
+shift), in phase with clk. The divider's delay enters as set_clock_latency -source with a
+minimum of 0 and a maximum of 0.3 ns, which is the window of the integration notes, and
+sign-off times clk and cfg_clk together as related clocks. We do not declare cfg_clk as a
+generated clock of clk for two reasons. Sign-off's SDC check rejects a source latency on a
+generated clock, and the block has no path from the clk port to the cfg_clk port that a
+generated clock could follow, since the divider is outside it.
 
 Clock tree
 ----------
@@ -479,29 +541,28 @@ Tile
 ----
 
 The tile is a rectangle 1.5 times as tall as it is wide, at 60% utilization of the routed
-tile. Of its 17,000 cells about 3,800 are flops, and every one becomes a scan flop
-(sg13g2_sdfrbpq_1, 63.5 µm², since the kit has no scan flop without a reset pin):
+tile. The flow's first synthesis at 8 channels (tile_synth_4, RTL of 19:03) gave 33,292
+cells and 561,281 µm² before scan, of which 5,600 are flops. Every flop becomes a scan flop
+(sg13g2_sdfrbpq_1, 63.5 µm² against 49 µm², since the kit has no scan flop without a reset
+pin):
 
-- Scan flops: 3,800 × 63.5 ≈ 241,000 µm².
-- Logic: 13,200 cells at about 7.8 µm² on average ≈ 103,000 µm².
-- After scan about 344,000 µm² (289,000 µm² before, with plain flops of 49 µm²), and about
-  1.2 times that, 410,000 µm², once the clock tree and repair are in.
-- At 60%: 683,000 µm². With a height of 1.5 times the width that gives 675 × 1,012 µm, so we
-  plan a core of 680.16 × 1,020.6 µm (1,417 sites by 270 rows). With a margin of 4.8 µm at
-  the sides for the pins and the ends of the straps, the die is 689.76 × 1,028.16 µm.
+- Scan adds 5,600 × 14.5 ≈ 81,000 µm², so the cells take about 643,000 µm².
+- About 1.2 times that, 771,000 µm², once the clock tree and repair are in.
+- At 60%: 1,285,000 µm². With a height of 1.5 times the width that gives 926 × 1,388 µm,
+  and the flow places a core of 925.92 × 1,391.04 µm (1,929 sites by 368 rows). With a
+  margin of 4.8 µm at the sides and one row at the top and bottom for the pins and the ends
+  of the straps, the die is 935.52 × 1,398.60 µm.
 
-The outline is fixed at RTL freeze from the measured area after scan times about 1.2, or
-from the routed area once there is one.
-
-The first synthesis of the tile (run record "First synthesis of rotation_tile") measured
-59,280 logic cells, 3.5 times the plan and over the limit of 51,000 synthesized cells, and
-833,944 µm² before scan. Until the area comes down, the flow places the tile in a core of
-1,116.48 × 1,674.54 µm sized by the same rule, which makes the top about 7,320 × 2,500 µm.
-The outline of this section remains the plan.
+The RTL of 19:09 synthesized 0.5% smaller (32,565 cells, 558,518 µm²), so the outline
+stands. It is fixed at RTL freeze from the measured area after scan times about 1.2, or from
+the routed area once there is one. **Placeholder:** the utilization after placement at 8
+channels is still to come from the run tile_place_2 (make tile-place, due about 20:30). The
+earlier runs at 12 channels (tile_synth_1 to tile_synth_3, tile_place_1) used a larger
+outline and are superseded.
 
 The pins fwd_in and ret_out sit on the west edge at the same heights as fwd_out and ret_in
 on the east edge, so links run straight across the channels, 92 pins on each side edge.
-Clock, reset, configuration, factor port and scan (97 pins) are on the south edge. The tile
+Clock, reset, configuration, factor port and scan (99 pins) are on the south edge. The tile
 routes Metal1 to Metal4. Its grid has Metal5 straps across, which also carry its supply
 pins, and sparse upright Metal4 straps, since Metal5 runs parallel to the Metal1 rails.
 Inside, the register file sits between the boundary unit and the rotation unit.
@@ -509,28 +570,35 @@ Inside, the register file sits between the boundary unit and the rotation unit.
 Top
 ---
 
-The top is about 4,700 × 1,850 µm (2.5:1). From south to north:
+The top is about 4,220 × 2,220 µm. From south to north:
 
 - South band, 150 µm: axil_regs under the west column and tile 0, the per-tile
   configuration, the factor bus, resets and scan.
-- Tiles in one row, u_tile0 to u_tile5 from west to east, all R0, with 40 µm channels for
-  the link stages: 6 × 690 + 5 × 40 = 4,340 µm. The west column, 250 µm between the west
+- Tiles in one row, u_tile0 to u_tile3 from west to east, all R0, with 40 µm channels for
+  the link stages: 4 × 935.5 + 3 × 40 = 3,863 µm. The west column, 250 µm between the west
   edge and tile 0, holds stream_in, stream_out, chain_entry and chain_exit.
 - A 200 µm band for corner_turn control, the capture registers and the 384-bit read bus to
   the chain entry.
-- Second strip at the east end: FS against the east edge and CT5 40 µm west of it, pins
-  facing south.
+- Second strip, pins facing south: CT5 at its west end under CT0, and FS over the middle
+  of the tile row. The 384-bit read then stays short, and the factor bus, which reaches all
+  four tiles, is shortest from the middle.
 - An 80 µm channel for the north strip's pins and capture registers. The north strip's nets
-  above the second strip leave westward through it.
-- North strip along the north edge: CT0 to CT4 from west to east, pins facing south, spread
-  evenly over the width (5 × 784.5 = 3,922 µm of macros).
+  above the second strip leave through it.
+- North strip along the north edge: CT0 to CT4 from west to east, pins facing south, packed
+  from the west end 20 µm apart, so that the 384-bit read to the chain entry in the west
+  column stays short (5 × 784.5 = 3,922 µm of macros).
 
-The width is 250 + 4,340 µm and 110 µm at the east end for the top's own scan ports, 4,700
-µm in all. The height is 150 + 1,028 + 200 + 2 × 191.3 + 80 µm and a margin of 10 µm, 1,851
-µm in all. Tile origins and channels are whole sites and rows, so that the tiles' pins stay
-on the top's tracks.
+The width is 250 + 3,863 µm and 110 µm at the east end for the top's own scan ports, about
+4,220 µm in all. The height is 150 + 1,399 + 200 + 2 × 191.3 + 80 µm and a margin of 10 µm,
+about 2,220 µm in all. Tile origins and channels are whole sites and rows, so that the
+tiles' pins stay on the top's tracks.
 
-Each channel holds two link stages, 2 × 46 flops or about 5,800 µm² in 40 × 1,028 µm, 14%
+That is 1.9:1 rather than the 2.5:1 first planned, because four taller tiles make a shorter
+and higher row. Stretching the top to 2.5:1 would add only empty area. **Placeholder:** the
+top's outline as floorplanned around the 8-channel tile is still to come from the run
+top_place_1 (make top-place, due about 20:30).
+
+Each channel holds two link stages, 2 × 46 flops or about 5,800 µm² in 40 × 1,399 µm, 10%
 of it. The stream pins (80) are on the west edge beside tile 0, the output below the height
 of its link pins and the input above. The two clocks are at the centre of the south edge,
 the AXI4-Lite pins at its west end, each tile's scan ports right under the tile's own, and
@@ -570,7 +638,7 @@ Register file
 
 Two read ports feed the rotation unit and the boundary unit every cycle, and the 14-cycle
 recursion leaves no room to stage them deeper. Each port, the factor port's third one too,
-therefore has one cycle from its registered one-hot select through an AND-OR tree of 26
+therefore has one cycle from its registered one-hot select through an AND-OR tree of 18
 words to the operand register. The register file is kept as a module of its own, so that
 its area and its worst read-port slack per corner can be reported.
 
@@ -622,50 +690,62 @@ We clock the macros about 0.7 ns ahead of their flops instead:
 Corner-turn read
 ----------------
 
-With the north strip spread over the width, CT4 stands at the east end, and its far pins are
-about 4.5 mm east of the chain entry and 1 mm north of it, 5.5 mm of Manhattan length. On
-buffered Metal5 (0.68 Ω/µm against 1.54 on Metal3) that is about 0.7 ns/mm, or 3.9 ns.
-One transport cycle leaves about 7.3 ns after clock-to-Q, setup, uncertainty and OCV, so the
-read fits with about 3.4 ns to spare. A second transport stage goes in only if placed timing
-asks for it, and the chain entry buffer hides it. With about one repeater per millimetre,
-the 64 bits of each macro at its own distance need some 1,300 cells, which count in the
-top's size.
+CT4 is the farthest macro, at the east end of the packed north strip. Its far pins are
+about 3.9 mm east of the chain entry and 0.8 mm north of it, 4.7 mm of Manhattan length. On
+buffered Metal5 (0.68 Ω/µm against 1.54 on Metal3) that is about 0.7 ns/mm, or 3.3 ns. One
+transport cycle leaves about 7.3 ns after clock-to-Q, setup, uncertainty and OCV, so the read
+fits with about 4 ns to spare. A second transport stage goes in only if placed timing asks for it, and
+the chain entry buffer hides it (see Chain entry buffer). With about one repeater per
+millimetre, the 64 bits of each macro at its own distance need some 950 cells, which count
+in the top's size.
 
 
 Planned figures
 ===============
 
 Most figures below are planned. The measured column holds what a run has given so far, and
-the last column names the run that measures or will measure each figure.
+the last column names the run in runs.csv that measured or will measure each figure. Runs
+at 12 channels are marked as such. Rows marked **Placeholder** wait for the runs of both
+levels at 8 channels that are under way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 25 30
+   :widths: 28 17 27 28
 
    * - Figure
      - Planned
      - Measured
      - Run
-   * - Tile logic cells, synthesized
+   * - Tile cells, synthesized
      - 17,000
-     - 59,280 (RTL of 16:52)
-     - tile synthesis (make tile-synth)
+     - 32,565, of which 5,600 flops (RTL of 19:09)
+     - tile_synth_4 (make tile-synth)
    * - Tile area before scan
-     - 289,000 µm²
-     - 833,944 µm² (RTL of 16:52), 659,597 µm² (RTL of 17:10)
-     - tile synthesis
-   * - Top cells of its own
-     - 14,000
-     - not yet run
-     - top synthesis (make top-synth)
+     - 289,000 µm² at 12 channels
+     - 558,518 µm² (RTL of 19:09)
+     - tile_synth_4
+   * - Tile setup WNS after placement, slow corner
+     - positive
+     - −2.433 ns at 12 channels, in boundary_unit (tile_place_1). **Placeholder:** WNS at 8
+       channels.
+     - tile_place_2 (make tile-place)
    * - Tile utilization, routed
      - 60%
-     - not yet run
+     - 47% placed at 12 channels in the larger outline (tile_place_1)
      - tile route, floorplan check in CI
+   * - Top cells of its own
+     - 14,000
+     - 11,762 in the top RTL author's synthesis (RTL of 19:03), 21,053 logic cells at 12
+       channels (top_synth_1). **Placeholder:** the flow's count at 8 channels.
+     - top_synth_2 (make top-synth)
+   * - Top setup WNS after placement, slow corner
+     - positive
+     - **Placeholder:** no placed top yet.
+     - top_place_1 (make top-place)
    * - Boundary recursion at 8.5 ns
      - 13 cycles, positive slack at the slow corner
-     - −0.975 ns at the slow corner without wires (RTL of 17:10)
-     - boundary_unit alone (make boundary-synth), assertions in the testbench
+     - −0.975 ns alone without wires, on RTL rewritten since (boundary_2)
+     - boundary_unit alone (make boundary-synth), tile_place_2, assertions in the testbench
    * - Tile insertion delay, slow corner
      - at most 1.5 ns
      - not yet run
@@ -679,22 +759,21 @@ the last column names the run that measures or will measure each figure.
      - not yet run
      - top clock tree, hold at the macro inputs
    * - 384-bit read, routed length and delay
-     - 5.5 mm, 3.9 ns
+     - 4.7 mm, 3.3 ns
      - not yet run
      - top placement and route at the slow corner
    * - Swap (unload, preparation and marker passage)
-     - within 12·BINS + 64·L cycles
-     - not yet run
+     - within 8·BINS + 64·L cycles
+     - not yet run at 8 channels
      - testbench run no_leakage on l0_b64
    * - chirp_cycles / chirp_budget_cycles
      - at most 1
-     - not yet run
+     - 3,617 / 3,584 = 1.009 at 12 channels, not yet run at 8
      - testbench run workload
    * - Static IR drop, tile and top
      - 1.5% each
      - not yet run
      - sign-off IR drop with the workload's activity
-
 
 Names
 =====
