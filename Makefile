@@ -6,18 +6,21 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: help synth place tile-synth tile-floorplan tile-place tile-abstract top-synth top-floorplan top-place boundary-synth clean-tile clean-top
+.PHONY: help synth place tile-synth tile-floorplan tile-gpl tile-place tile-abstract top-synth top-floorplan top-gpl top-place boundary-synth clean-tile clean-top
 
 help:
 	@echo "make synth            synthesise both levels"
 	@echo "make place            place both levels, tile first"
 	@echo "make tile-synth       rotation_tile netlist: build/rotation_tile/synth.v"
 	@echo "make tile-floorplan   rotation_tile outline, pins, scan flops, grid: build/rotation_tile/floorplan.odb"
+	@echo "make tile-gpl         rotation_tile global placement and its checks: build/rotation_tile/gpl.odb"
 	@echo "make tile-place       rotation_tile placed with timing repair: build/rotation_tile/placed.odb"
-	@echo "make tile-abstract    rotation_tile LEF for the top: build/rotation_tile/rotation_tile.lef"
+	@echo "make tile-abstract    rotation_tile LEF and slow, fast and typical Liberty for the top"
 	@echo "make top-synth        whitener netlist: build/whitener/synth.v"
 	@echo "make top-floorplan    whitener outline, macros, pins, scan flops, grid: build/whitener/floorplan.odb"
+	@echo "make top-gpl          whitener global placement and its checks: build/whitener/gpl.odb"
 	@echo "make top-place        whitener placed with timing repair: build/whitener/placed.odb"
+	@echo "make images           pictures of both placed levels: runs/*_placed.png"
 	@echo "make boundary-synth   boundary_unit alone, timed at the slow corner: build/boundary_unit/timing.rpt"
 
 synth: tile-synth top-synth
@@ -34,16 +37,29 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
+# PLACEMENT CHECKS
+# Supplies, macros, endpoints and, once legalised, cells. Constraints that
+# match nothing are only warnings in the timer, so the log is searched.
+define check_place
+	STAGE=$(1) ODB=$< SDC=$(word 2,$^) $(2) $(OPENROAD) -no_init -threads 1 -exit flow/check_place.tcl > $@.new 2>&1 || (cat $@.new; exit 1)
+	@if grep -E 'STA-036[0-9]' $@.new; then echo "CHECK FAIL constraints that match nothing"; exit 1; fi
+	mv $@.new $@
+endef
+
 SYNTH_FLOW = flow/config.mk flow/synth.tcl flow/rtl_files.py
-FLOORPLAN_FLOW = flow/layout.mk flow/tracks.tcl flow/fastroute.tcl flow/pin_util.tcl flow/scan_replace.tcl
-PLACE_FLOW = flow/scan_stitch.tcl flow/place_repair.tcl
+FLOORPLAN_FLOW = flow/layout.mk flow/tracks.tcl flow/fastroute.tcl flow/pin_util.tcl flow/scan_ports.tcl flow/scan_replace.tcl
+GPL_FLOW = flow/scan_stitch.tcl
+PLACE_FLOW = flow/place_repair.tcl
+ABSTRACT_CORNERS = slow fast typ
 
 # ROTATION TILE
+# The flow's make gets one job, as it is given dependent steps on one
+# command line and would run them side by side under a parallel make.
 TILE = build/rotation_tile
 TILE_RESULTS = $(TILE)/results/ihp-sg13g2/rotation_tile/base
 TILE_RTL = $(shell flow/rtl_files.py rtl rotation_tile)
 TILE_SDC = $(firstword $(wildcard constraints/rotation_tile.sdc) build/flow/rotation_tile.sdc)
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rotation_tile/config.mk WORK_HOME=$(CURDIR)/$(TILE) NUM_CORES=$(TILE_THREADS)
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rotation_tile/config.mk WORK_HOME=$(CURDIR)/$(TILE) NUM_CORES=$(TILE_THREADS)
 
 $(TILE)/stamps/synth.sha: $(TILE_RTL) $(TILE_SDC) $(SYNTH_FLOW) flow/rotation_tile/config.mk
 	$(stamp)
@@ -51,7 +67,10 @@ $(TILE)/stamps/synth.sha: $(TILE_RTL) $(TILE_SDC) $(SYNTH_FLOW) flow/rotation_ti
 $(TILE)/stamps/floorplan.sha: $(TILE)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/rotation_tile/config.mk flow/rotation_tile/floorplan.mk flow/rotation_tile/pins.tcl flow/rotation_tile/pdn.tcl
 	$(stamp)
 
-$(TILE)/stamps/place.sha: $(TILE)/floorplan.odb $(TILE_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(PLACE_FLOW) flow/rotation_tile/config.mk flow/rotation_tile/floorplan.mk flow/rotation_tile/place.mk
+$(TILE)/stamps/gpl.sha: $(TILE)/floorplan.odb $(TILE_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/rotation_tile/config.mk flow/rotation_tile/floorplan.mk flow/rotation_tile/place.mk
+	$(stamp)
+
+$(TILE)/stamps/place.sha: $(TILE)/gpl.odb $(PLACE_FLOW)
 	$(stamp)
 
 $(TILE)/synth.v: $(TILE)/stamps/synth.sha
@@ -64,27 +83,44 @@ $(TILE)/floorplan.odb: $(TILE)/stamps/floorplan.sha
 	$(TILE_ORFS) do-1_synth do-floorplan
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/2_floorplan.odb $@
 
-$(TILE)/placed.odb: $(TILE)/stamps/place.sha
+$(TILE)/gpl.odb: $(TILE)/stamps/gpl.sha
 	$(TILE_ORFS) clean_place
-	$(TILE_ORFS) do-place
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -sf $(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb $@
+
+$(TILE)/placed.odb: $(TILE)/stamps/place.sha
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/3_place.odb $@
 
 $(TILE)/place_timing.rpt: $(TILE)/placed.odb flow/report_timing.tcl
 	LEVEL=rotation_tile ODB=$< SDC=$(TILE_RESULTS)/3_place.sdc REPORT=$@ \
 	  $(OPENROAD) -no_init -threads $(TILE_THREADS) -exit flow/report_timing.tcl > $(TILE)/place_timing.log
 
-$(TILE)/check_place.log: $(TILE)/placed.odb $(TILE_SDC) flow/check_place.tcl
-	ODB=$< SDC=$(TILE_SDC) $(OPENROAD) -no_init -threads 1 -exit flow/check_place.tcl > $@.new 2>&1 || (cat $@.new; exit 1)
-	@if grep -E 'STA-036[0-9]' $@.new; then echo "CHECK FAIL constraints that match nothing"; exit 1; fi
-	mv $@.new $@
+$(TILE)/check_gpl.log: $(TILE)/gpl.odb $(TILE_SDC) flow/check_place.tcl
+	$(call check_place,global,)
 
-$(TILE)/rotation_tile.lef: $(TILE)/floorplan.odb flow/write_abstract.tcl
-	ODB=$< LEF=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl
+$(TILE)/check_place.log: $(TILE)/placed.odb $(TILE_SDC) flow/check_place.tcl
+	$(call check_place,detailed,)
+
+# ABSTRACT
+# Each corner's view is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock to output. The
+# SDC loses its driving cells first, or every arc of the view would carry
+# the clock port's driver as well.
+$(TILE)/abstract.sdc: $(TILE_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TILE)/rotation_tile_%.lib: $(TILE)/placed.odb $(TILE)/abstract.sdc flow/write_abstract.tcl
+	CORNER=$* ODB=$< SDC=$(TILE)/abstract.sdc LIB=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_$*.log
+
+$(TILE)/rotation_tile.lef: $(TILE)/placed.odb flow/write_abstract.tcl
+	ODB=$< LEF=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_lef.log
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
+tile-gpl: $(TILE)/gpl.odb $(TILE)/check_gpl.log
 tile-place: $(TILE)/placed.odb $(TILE)/place_timing.rpt $(TILE)/check_place.log
-tile-abstract: $(TILE)/rotation_tile.lef
+tile-abstract: $(TILE)/rotation_tile.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TILE)/rotation_tile_$(corner).lib)
 
 clean-tile:
 	rm -rf $(TILE)
@@ -94,9 +130,9 @@ TOP = build/whitener
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/base
 TOP_RTL = $(shell flow/rtl_files.py rtl whitener)
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-TOP_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(wildcard $(TILE)/rotation_tile_slow.lib)"
+TOP_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(TILE)/rotation_tile_slow.lib"
 TOP_SDC = $(firstword $(wildcard constraints/whitener.sdc) build/flow/whitener.sdc)
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS)
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS)
 
 $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/config.mk
 	$(stamp)
@@ -104,7 +140,10 @@ $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/confi
 $(TOP)/stamps/floorplan.sha: $(TOP)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/pins.tcl flow/whitener/pdn.tcl flow/whitener/macros.tcl $(TILE)/rotation_tile.lef
 	$(stamp)
 
-$(TOP)/stamps/place.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(PLACE_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk
+$(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib
+	$(stamp)
+
+$(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW)
 	$(stamp)
 
 $(TOP)/synth.v: $(TOP)/stamps/synth.sha
@@ -117,22 +156,28 @@ $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.sha
 	$(TOP_ORFS) do-1_synth do-floorplan
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb $@
 
-$(TOP)/placed.odb: $(TOP)/stamps/place.sha
+$(TOP)/gpl.odb: $(TOP)/stamps/gpl.sha
 	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) do-place
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -sf $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb $@
+
+$(TOP)/placed.odb: $(TOP)/stamps/place.sha
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/3_place.odb $@
 
 $(TOP)/place_timing.rpt: $(TOP)/placed.odb flow/report_timing.tcl
 	LEVEL=whitener ODB=$< SDC=$(TOP_RESULTS)/3_place.sdc REPORT=$@ $(TOP_LIBS) \
 	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/report_timing.tcl > $(TOP)/place_timing.log
 
+$(TOP)/check_gpl.log: $(TOP)/gpl.odb $(TOP_SDC) flow/check_place.tcl
+	$(call check_place,global,$(TOP_LIBS))
+
 $(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl
-	ODB=$< SDC=$(TOP_SDC) $(TOP_LIBS) $(OPENROAD) -no_init -threads 1 -exit flow/check_place.tcl > $@.new 2>&1 || (cat $@.new; exit 1)
-	@if grep -E 'STA-036[0-9]' $@.new; then echo "CHECK FAIL constraints that match nothing"; exit 1; fi
-	mv $@.new $@
+	$(call check_place,detailed,$(TOP_LIBS))
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
+top-gpl: $(TOP)/gpl.odb $(TOP)/check_gpl.log
 top-place: $(TOP)/placed.odb $(TOP)/place_timing.rpt $(TOP)/check_place.log
 
 clean-top:
@@ -153,5 +198,21 @@ $(BOUNDARY)/timing.rpt: $(BOUNDARY)/stamps/synth.sha
 	  $(OPENROAD) -no_init -threads 1 -exit flow/report_timing.tcl | tee $(BOUNDARY)/timing.log
 
 boundary-synth: $(BOUNDARY)/timing.rpt
+
+# PICTURES
+# The placed levels are drawn from a DEF with the kit's layer colours.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+IMAGE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(CURDIR)/$(TILE)/rotation_tile.lef
+LYP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+build/%/placed.def: build/%/placed.odb flow/write_def.tcl
+	ODB=$< DEF=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_def.tcl > $@.log
+
+runs/%_placed.png: build/%/placed.def flow/layout_image.py $(TILE)/rotation_tile.lef
+	klayout -zz -r flow/layout_image.py -rd layout=$< -rd lefs="$(IMAGE_LEFS)" -rd lyp=$(LYP) -rd layer_map=$(LAYER_MAP) -rd out=$@
+
+.PHONY: images
+images: runs/rotation_tile_placed.png runs/whitener_placed.png
 
 -include mk/ci.mk

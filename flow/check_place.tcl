@@ -38,7 +38,10 @@ foreach inst $macros {
 }
 
 # CELLS
-if {[catch {check_placement} message]} {
+# Global placement leaves cells off the rows, so only a legalised
+# placement is checked cell by cell.
+set legalised [expr {![info exists ::env(STAGE)] || $::env(STAGE) ne "global"}]
+if {$legalised && [catch {check_placement} message]} {
   lappend faults "illegal placement: $message"
 }
 
@@ -71,4 +74,4 @@ foreach fault [lrange $faults 0 19] {
 if {$faults ne {}} {
   utl::error FLW 931 "[llength $faults] placement checks failed."
 }
-puts "CHECK PASS supplies, macros, placement and endpoints"
+puts "CHECK PASS supplies, macros, [expr {$legalised ? {placement, } : {}}]endpoints"

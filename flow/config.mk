@@ -18,6 +18,5 @@ export SYNTH_HDL_FRONTEND = slang
 # written on different gated clocks into one cell that cannot be mapped.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
-export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_REPEATABLE_BUILD = 1

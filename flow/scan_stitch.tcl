@@ -1,8 +1,9 @@
 # Chains are stitched here, once global placement has given every scan flop
 # a location. Each clock gets its own chains in proportion to its flops, and
 # a chain runs up and down one vertical stripe of the core.
+source [file join [file dirname [info script]] scan_ports.tcl]
 set block [ord::get_db_block]
-set ports $::env(SCAN_PORTS)
+set ports [scan_chain_ports]
 set row_band [expr {4 * 3.78}]
 
 # SCAN FLOPS BY CLOCK
@@ -121,3 +122,7 @@ foreach chain $chains index $ports {
 }
 close $report
 utl::info FLW 913 "Stitched [llength $chains] scan chains of $total flops."
+
+# The port buffers that global placement adds have no supplies yet, and
+# nothing else connects them before detailed placement.
+global_connect

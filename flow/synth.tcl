@@ -15,11 +15,16 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
 }
 
 # COARSE
-synth -top $::env(DESIGN_NAME) -flatten -run :fine
+chformal -remove
+synth -top $::env(DESIGN_NAME) -flatten -booth -run :fine
+
+# Adders get parallel-prefix carries before the generic mapping would give
+# them ripple chains, which are too slow for the 40-bit sums at 8.5 ns.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
 
 # FINE
-synth -top $::env(DESIGN_NAME) -run fine:check
-chformal -remove
+synth -top $::env(DESIGN_NAME) -booth -run fine:check
 delete t:\$print
 opt -purge
 
@@ -34,8 +39,10 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 
 # LOGIC
+# ABC maps for delay against the clock period, not with the flow's area
+# script, which left the multipliers 2.4 ns slow after placement.
 setundef -zero
-abc {*}$abc_args
+abc {*}$lib_args {*}$lib_dont_use_args -D $clock_period
 splitnets
 opt_clean -purge
 

@@ -7,3 +7,10 @@ tile_place_1,rotation_tile,place,-2.433,-61.351,0.204,,,880889,9291c43+tree 17:1
 tile_synth_3,rotation_tile,synth,,,,,,660037,9291c43+tree 17:44
 top_synth_1,whitener,synth,,,,,,391430,9291c43+tree 17:43
 top_floorplan_1,whitener,floorplan,,,,,,,9291c43+tree 18:08
+tile_synth_4,rotation_tile,synth,,,,,,561281,0ea40cb+tree 19:03
+tile_synth_5,rotation_tile,synth,,,,,,558518,0ea40cb+tree 19:09
+tile_place_2,rotation_tile,place,-0.029,-0.035,0.223,0.194,,,0ea40cb+tree 19:09
+tile_synth_6,rotation_tile,synth,,,,,,555217,6246032+tree 19:35
+tile_place_3,rotation_tile,place,-0.100,-0.917,0.223,0.193,,714734,6246032+tree 19:35
+top_synth_2,whitener,synth,,,,,,1328278,6246032+tree 19:53
+top_place_1,whitener,place,-1.820,-176.411,-0.698,0.191,,6703718,6246032+tree 19:53

@@ -9,6 +9,8 @@ export DESIGN_NAME = whitener
 export DESIGN_NICKNAME = whitener
 
 # MACROS
+# Synthesis keeps the tile a black box and runs without its timing views.
+# Placement depends on them in the Makefile, so it never runs without.
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_DIR)/rotation_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(wildcard $(TILE_DIR)/rotation_tile_slow.lib)

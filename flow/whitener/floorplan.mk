@@ -1,13 +1,14 @@
 # OUTLINE
-# The die follows the tile's abstract: a 250 um west column, six tiles with
+# The die follows the tile's abstract: a 250 um west column, four tiles with
 # 40 um channels and a 110 um east margin, and from south to north a 150 um
 # band, the tiles, a 200 um band, the second SRAM strip, an 80 um channel and
 # the north strip. Tile origins and channels are whole sites and rows, so
 # that the tiles' pins stay on the top's tracks.
+export TILE_COUNT = 4
 export TILE_ORIGIN = 250.08 151.2
 export TILE_CHANNEL = 40.32
-TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_DIR)/rotation_tile.lef 2>/dev/null)
-DIE_SIZE := $(shell awk 'BEGIN {w = 250 + 6 * $(word 1,$(TILE_SIZE)) + 5 * $(TILE_CHANNEL) + 110; h = 150 + $(word 2,$(TILE_SIZE)) + 200 + 2 * 191.34 + 80 + 10; printf "%.2f %.2f", int(w / 0.48) * 0.48, int(h / 3.78) * 3.78}')
+TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_DIR)/rotation_tile.lef)
+DIE_SIZE := $(shell awk 'BEGIN {w = 250 + $(TILE_COUNT) * $(word 1,$(TILE_SIZE)) + ($(TILE_COUNT) - 1) * $(TILE_CHANNEL) + 110; h = 150 + $(word 2,$(TILE_SIZE)) + 200 + 2 * 191.34 + 80 + 10; printf "%.2f %.2f", int(w / 0.48) * 0.48, int(h / 3.78) * 3.78}')
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = 9.6 7.56 $(shell awk 'BEGIN {print $(word 1,$(DIE_SIZE)) - 9.6, $(word 2,$(DIE_SIZE)) - 7.56}')
 export MAX_ROUTING_LAYER = Metal5
@@ -20,5 +21,4 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
-export SCAN_PORTS = 30 31 32 33 34 35 36 37
 export SCAN_NOT_LAST = *u_reset_*stage*0*

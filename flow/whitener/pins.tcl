@@ -36,21 +36,24 @@ place_row [concat $axil irq] 20.16 0 $south_pitch 0
 # Each tile chain's ports stand right under the tile's own scan pins, so
 # they share an x and run straight up. The top's own chains and the test
 # controls take the east margin.
-for {set t 0} {$t < 6} {incr t} {
+source [file join [file dirname [file dirname [info script]]] scan_ports.tcl]
+set tile_chains [llength [lsearch -all [lmap mterm [$tile getMTerms] {$mterm getName}] {scan_in\[*\]}]]
+set tile_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] rotation_tile]]
+for {set t 0} {$t < $tile_count} {incr t} {
   set tile_x [expr {$tile_x0 + $t * ($tile_width + $channel)}]
-  for {set c 0} {$c < 5} {incr c} {
+  for {set c 0} {$c < $tile_chains} {incr c} {
     foreach name {scan_in scan_out} {
       set mterm [$tile findMTerm "$name\[$c\]"]
       set x [expr {$tile_x + [ord::dbu_to_microns [[$mterm getBBox] xCenter]]}]
-      place_row "$name\[[expr {5 * $t + $c}]\]" $x 0 $south_pitch 0
+      place_row "$name\[[expr {$tile_chains * $t + $c}]\]" $x 0 $south_pitch 0
     }
   }
 }
 set own {}
-foreach index $::env(SCAN_PORTS) {
+foreach index [scan_chain_ports] {
   lappend own "scan_in\[$index\]" "scan_out\[$index\]"
 }
-set east_x [expr {$tile_x0 + 6 * $tile_width + 5 * $channel + 10}]
+set east_x [expr {$tile_x0 + $tile_count * $tile_width + ($tile_count - 1) * $channel + 10}]
 place_row [concat scan_en test_mode $own] [expr {round($east_x / 0.48) * 0.48}] 0 $south_pitch 0
 
 check_pins_placed
