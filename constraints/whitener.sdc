@@ -19,10 +19,13 @@ if {$sdc_mode eq "shift"} {
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # cfg_clk comes from the chip's divider on clk, which test mode bypasses, and
-# rises with every other clk edge. The block holds no path from clk to cfg_clk
-# that a generated clock could follow, so cfg_clk is declared on its own port.
-# The divider's delay, 0 to 0.3 ns after clk at the pins as the integration
-# notes give it, enters as a source latency window.
+# rises with every other clk edge. It is declared on its own port for two
+# reasons. The block holds no path from the clk port to the cfg_clk port, so a
+# generated clock would have no master to reach. Sign-off also rejects a source
+# latency on a generated clock, and the divider's delay (0 to 0.3 ns after clk
+# at the pins) needs one as its window. The two clocks are still
+# timed against each other on every path, as one synchronous pair
+# (related_clocks in the sign-off configuration).
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_latency -source -min 0.0 [get_clocks cfg_clk]
 set_clock_latency -source -max 0.3 [get_clocks cfg_clk]

@@ -46,13 +46,14 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 32,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=no_leakage +case=l0_b64",
       "+test=no_leakage +case=l0_b256",
       "+test=stalls +case=leak_b64 +seed=1",
       "+test=registers",
+      "+test=collisions",
       "+test=commits",
       "+test=resets",
       "+test=reset_latch",

@@ -9,13 +9,14 @@ import odb
 
 # TARGETS
 CHAIN_FLOPS = 1000
-TILE_CHAINS = 5
+TILE_CHAINS = 6
 TOP_CHAINS = 8
-TILES = 6
+TILES = 4
 TILE_ASPECT = (1.4, 1.6)                # height over width, planned 1.5
-TOP_ASPECT = (2.3, 2.7)                 # width over height, planned 2.5
+TOP_ASPECT = (1.8, 2.0)                 # width over height, planned 1.9
 TILE_CHANNEL_UM = (20.0, 50.0)
 STRIP_GAP_UM = 80.0
+FS_OFFSET = 0.05                        # of the tile row's width, from its centre
 CLOCK_PIN_BAND = 0.1                    # of the die width, either side of the centre
 
 # The routed tile aims at 60%. The clock tree and timing repair still add 5 to
@@ -247,9 +248,13 @@ def check_macros(block, report):
     top_edge = max(inst.getBBox().yMax() for inst in north)
     along_north = all(top_edge - inst.getBBox().yMax() < um for inst in north) and core.yMax() - top_edge < 0.05 * core.dy()
     gap = microns(block, min(inst.getBBox().yMin() for inst in north) - max(inst.getBBox().yMax() for inst in second))
-    east_end = all(inst.getBBox().xMin() > (die.xMin() + die.xMax()) / 2 for inst in second)
-    report.item("sram_strips", along_north and east_end and gap >= STRIP_GAP_UM,
-                f"CT0 to CT4 along the north edge: {along_north}, CT5 and FS at the east end: {east_end}, "
+    second_ct, factor_store = srams["u_ct5"].getBBox(), srams["u_fs"].getBBox()
+    under_ct0 = abs(second_ct.xMin() - srams["u_ct0"].getBBox().xMin()) < um
+    row_left, row_right = tiles[0].getBBox().xMin(), tiles[-1].getBBox().xMax()
+    fs_offset = abs((factor_store.xMin() + factor_store.xMax()) / 2 - (row_left + row_right) / 2) / (row_right - row_left)
+    report.item("sram_strips", along_north and under_ct0 and fs_offset <= FS_OFFSET and gap >= STRIP_GAP_UM,
+                f"CT0 to CT4 along the north edge: {along_north}, CT5 under CT0: {under_ct0}, "
+                f"FS off the tile row's centre by {100 * fs_offset:.1f}% of its width (at most {100 * FS_OFFSET:g}%), "
                 f"gap between the strips {gap:.1f} um (at least {STRIP_GAP_UM:g})")
 
 

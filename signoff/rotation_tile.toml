@@ -49,7 +49,7 @@ load_ff = 20
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the five chains after synthesis, and the RTL ties scan_out low"
+reason = "the flow swaps in scan flops after synthesis and stitches them into six chains (scan_in[5:0] to scan_out[5:0]) of at most 1,000 flops, and the RTL ties scan_out low"
 
 # STATIC INPUTS
 [[crossing]]

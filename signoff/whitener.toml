@@ -32,7 +32,7 @@ lib = { slow = "build/rotation_tile/rotation_tile_slow.lib", typical = "build/ro
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after synthesis, and the RTL ties scan_out low"
+reason = "the flow swaps in scan flops after synthesis and stitches them, and the RTL ties scan_out low. Tile t chain c runs from scan_in[6t+c] to scan_out[6t+c], and the top's own eight chains use bits 24 to 31"
 
 # RESETS
 [[crossing]]
