@@ -2,15 +2,17 @@
 module whitener_tb;
 
   // CONSTANTS
-  localparam int CHANNELS = 12;
+  localparam int CHANNELS = whitener_pkg::CHANNELS;
+  localparam int TILES = whitener_pkg::TILES;
   localparam int COMMAND_DEPTH = 1 << 17;
   localparam int OUTPUT_DEPTH = 1 << 17;
   localparam int MAX_PLAN = 256;
   localparam logic [63:0] UNLOADED = 64'hDEAD_0000_0000_0000;
 
   // A chirp whose first beat is taken this many clk edges or more after the
-  // cfg_clk edge that accepted CTRL.COMMIT gets the new set.
-  localparam int COMMIT_LATENCY = 3;
+  // cfg_clk edge that accepted CTRL.COMMIT gets the new set. It is the edge
+  // that performs the write and raises s_axil_bvalid.
+  localparam int COMMIT_LATENCY = 2;
 
   // Chirps with bench-made samples run with LEAK_COUNT 0 on a profile that no
   // update has touched since its initialisation, so every row scales by
@@ -34,7 +36,14 @@ module whitener_tb;
 
   localparam int STATUS_COMMIT_ERR = 0;
   localparam int STATUS_FRAME_ERR  = 1;
+  localparam int STATUS_CHIRP_DONE = 2;
   localparam int STATUS_BUSY       = 8;
+
+  // Factor store words after initialisation with DELTA_SHIFT 8
+  localparam int FS_FORWARD_RECIPROCAL = CHANNELS + 1;
+  localparam int FS_LAST_TILE = 16 * (TILES - 1);
+  localparam logic [31:0] INITIAL_DIAGONAL = 32'h100;
+  localparam logic [31:0] INITIAL_RECIPROCAL = {10'b0, 6'd23, 16'h8000};
 
   // DESIGN
   logic        clk = 1'b0;
@@ -70,8 +79,8 @@ module whitener_tb;
   logic        irq;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [37:0] scan_in = '0;
-  logic [37:0] scan_out;
+  logic [whitener_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [whitener_pkg::SCAN_CHAINS-1:0] scan_out;
 
   whitener dut (
     .clk            (clk),
@@ -188,6 +197,8 @@ module whitener_tb;
     int tlast_beat;          // beat that carries tlast, -1 for none
     int output_bins;         // bins expected on m_axis, 0 for a discarded chirp
     int predict;             // settings chosen by the commit log when it starts
+    int bin_offset;          // bench-made samples come from bin + bin_offset
+    int unchecked;           // data not compared, for chirps with leakage
   } chirp_t;
 
   chirp_t case_plan [$];
@@ -233,6 +244,8 @@ module whitener_tb;
       chirp.tlast_beat = chirp.beats - 1;
       chirp.output_bins = chirp.settings.bin_count;
       chirp.predict = 0;
+      chirp.bin_offset = 0;
+      chirp.unchecked = 0;
       offset += 8 + chirp.beats;
       outputs += chirp.beats;
       if (offset > COMMAND_DEPTH || outputs > OUTPUT_DEPTH) begin
@@ -289,6 +302,8 @@ module whitener_tb;
     chirp.tlast_beat = chirp.beats - 1;
     chirp.output_bins = settings.bin_count;
     chirp.predict = 0;
+    chirp.bin_offset = 0;
+    chirp.unchecked = 0;
     return chirp;
   endfunction
 
@@ -302,7 +317,8 @@ module whitener_tb;
   function automatic logic [31:0] chirp_sample(chirp_t chirp, int beat);
     int bin_count;
     bin_count = chirp.settings.bin_count;
-    if (chirp.sample_base < 0) return generated_sample(chirp.seed, (beat / bin_count) % CHANNELS, beat % bin_count);
+    if (chirp.sample_base < 0)
+      return generated_sample(chirp.seed, (beat / bin_count) % CHANNELS, beat % bin_count + chirp.bin_offset);
     return command_words[chirp.sample_base + beat][31:0];
   endfunction
 
@@ -319,6 +335,10 @@ module whitener_tb;
   settings_t staged = DEFAULT_SETTINGS;           // bench copy of the staged registers
   int        commit_log_edge [$];
   settings_t commit_log_set [$];
+
+  function automatic logic [31:0] committed_word(int bin_count, int leak_first, int leak_count, int delta_shift);
+    return 32'(bin_count) | (32'(leak_first) << 9) | (32'(leak_count) << 17) | (32'(delta_shift) << 22);
+  endfunction
 
   function automatic bit settings_valid(settings_t settings);
     return settings.bin_count % 2 == 0 && settings.bin_count >= 64 && settings.bin_count <= 256 &&
@@ -346,6 +366,7 @@ module whitener_tb;
   logic [31:0]   axil_data [0:63];
   int            axil_write_edge [0:63];
   int            axil_read_edge [0:63];
+  int            axil_answer_edge [0:63];         // rvalid rose
 
   initial for (int i = 0; i < 64; i++) axil_finished[i] = -1;
 
@@ -389,6 +410,7 @@ module whitener_tb;
       axil_data[slot] = '0;
       axil_write_edge[slot] = 0;
       axil_read_edge[slot] = 0;
+      axil_answer_edge[slot] = 0;
       generation = cfg_generation;
       to_cfg_point();
       if (generation == cfg_generation) begin
@@ -422,6 +444,21 @@ module whitener_tb;
             end
           end
           if (ar_fire) axil_read_edge[slot] = cycle + 1;
+
+          // Responses rise on a cfg_clk edge, which is the clk edge before
+          // this point. A write is performed on the cfg_clk edge after both
+          // halves are in, and a register read is answered on the one after
+          // its address.
+          if (b_fire && b_pending && !aw_pending && !w_pending && cycle - 1 != axil_write_edge[slot] + 2)
+            fail($sformatf("write to 0x%03h accepted at edge %0d answered at edge %0d",
+                           request.address, axil_write_edge[slot], cycle - 1));
+          if (r_fire && r_pending && !ar_pending) begin
+            axil_answer_edge[slot] = cycle - 1;
+            if (request.read_address[11:2] != REG_FS_DATA_LO[11:2] && request.read_address[11:2] != REG_FS_DATA_HI[11:2] &&
+                cycle - 1 != axil_read_edge[slot] + 2)
+              fail($sformatf("read of 0x%03h accepted at edge %0d answered at edge %0d",
+                             request.read_address, axil_read_edge[slot], cycle - 1));
+          end
 
           to_cfg_point();
           if (generation != cfg_generation) break;
@@ -503,6 +540,16 @@ module whitener_tb;
     bit ok;
     axil_read(address, data, ok);
     if (!ok) fail($sformatf("read of 0x%03h lost", address));
+  endtask
+
+  // Read with the clk edges from address to answer
+  task automatic read_timed(input logic [11:0] address, output logic [31:0] data, output int latency);
+    int slot;
+    axil_access('{write: 1'b0, read: 1'b1, address: 12'h0, data: 32'h0, strobe: 4'h0,
+                  read_address: address, in_reset: 1'b0, id: 0}, slot);
+    data = axil_data[slot];
+    latency = axil_answer_edge[slot] - axil_read_edge[slot];
+    if (!axil_ok[slot]) fail($sformatf("read of 0x%03h lost", address));
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
@@ -695,6 +742,8 @@ module whitener_tb;
   int  sink_stall_percent = 0;
   int  sink_block_from = -1;                      // m_axis_tready low from here
   int  sink_block_to = -1;
+  bit  sink_hold_last = 1'b0;                     // last beat of a chirp waits
+  int  sink_release_cycle = 0;                    // for this cycle
   int  flush_cycle = -1;
   bit  held = 1'b0;
   logic [39:0] held_data = '0;
@@ -707,7 +756,7 @@ module whitener_tb;
     logic [63:0] word;
     bin = index / CHANNELS;
     channel = index % CHANNELS;
-    if (chirp.sample_base < 0) return generated_output(chirp.seed, channel, bin);
+    if (chirp.sample_base < 0) return generated_output(chirp.seed, channel, bin + chirp.bin_offset);
     word = checked_word(output_words[chirp.output_base + index], "output", chirp.output_base + index);
     return word[39:0];
   endfunction
@@ -723,6 +772,7 @@ module whitener_tb;
     end
 
     if (cycle >= sink_block_from && cycle < sink_block_to) m_axis_tready = 1'b0;
+    else if (sink_hold_last && m_axis_tvalid && m_axis_tlast && cycle < sink_release_cycle) m_axis_tready = 1'b0;
     else if (sink_stall_percent > 0) m_axis_tready = random_range(0, 99) >= sink_stall_percent;
     else m_axis_tready = 1'b1;
 
@@ -737,7 +787,7 @@ module whitener_tb;
         fail($sformatf("unexpected m_axis beat 0x%010h", m_axis_tdata));
       end else begin
         want = expected_beat(expected[0], output_beat);
-        if (m_axis_tdata !== want)
+        if (m_axis_tdata !== want && !expected[0].unchecked)
           fail($sformatf("output chirp %0d beat %0d (bin %0d, y%0d): 0x%010h, expected 0x%010h",
                          chirps_out, output_beat, output_beat / CHANNELS, output_beat % CHANNELS, m_axis_tdata, want));
         if (m_axis_tlast !== (output_beat == CHANNELS * expected[0].output_bins - 1))
@@ -763,8 +813,11 @@ module whitener_tb;
   int clk_quiet_to = -1;
   int cfg_quiet_from = -1;
   int cfg_quiet_to = -1;
+  bit watch_input_ready = 1'b0;
 
   always @(negedge clk) begin
+    if (watch_input_ready && s_axis_tvalid && s_axis_tready !== 1'b1)
+      fail("s_axis_tready low with a free corner-turn half during CTRL.INIT");
     if (cycle >= clk_quiet_from && cycle <= clk_quiet_to) begin
       if (s_axis_tready !== 1'b0) fail("s_axis_tready high during rst_n");
       if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during rst_n");
@@ -1011,7 +1064,7 @@ module whitener_tb;
     expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after initialisation");
     expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
     expect_register(REG_CHIRPS, 32'hFFFF_FFFF, 32'h0, "CHIRPS reset");
-    expect_register(REG_COMMITTED, 32'hFFFF_FFFF, 32'd256 | (32'd8 << 14), "COMMITTED reset");
+    expect_register(REG_COMMITTED, 32'hFFFF_FFFF, committed_word(256, 0, 0, 8), "COMMITTED reset");
     expect_register(REG_FS_ADDR, 32'hFFFF_FFFF, 32'h0, "FS_ADDR reset");
 
     // unmapped addresses read 0 and ignore writes
@@ -1044,14 +1097,16 @@ module whitener_tb;
 
     // FS_ADDR write against an FS_DATA read at one edge: the old address counts
     write_register(REG_FS_ADDR, 0);
-    axil_write_read(REG_FS_ADDR, 13, 4'hF, REG_FS_DATA_LO, data, write_edge, read_edge);
+    axil_write_read(REG_FS_ADDR, FS_FORWARD_RECIPROCAL, 4'hF, REG_FS_DATA_LO, data, write_edge, read_edge);
     if (write_edge != read_edge) fail($sformatf("FS_ADDR write and FS_DATA_LO read taken at edges %0d and %0d", write_edge, read_edge));
-    if (data != 32'h100) fail($sformatf("FS_DATA_LO read with the FS_ADDR write returned 0x%08h, not word 0", data));
-    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, {10'b0, 6'd23, 16'h8000}, "FS word 13 after initialisation");
-    expect_register(REG_FS_DATA_HI, 32'hFFFF_FFFF, 32'h0, "FS word 13, upper half");
-    write_register(REG_FS_ADDR, 128 * 3 + 16 * 5 + 7);
-    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, 32'h100, "FS diagonal of profile 3, tile 5, return row");
-    write_register(REG_FS_ADDR, 128 * 2 + 16 * 4 + 3);
+    if (data != INITIAL_DIAGONAL) fail($sformatf("FS_DATA_LO read with the FS_ADDR write returned 0x%08h, not word 0", data));
+    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, INITIAL_RECIPROCAL, "FS forward reciprocal after initialisation");
+    expect_register(REG_FS_DATA_HI, 32'hFFFF_FFFF, 32'h0, "FS forward reciprocal, upper half");
+    write_register(REG_FS_ADDR, 128 * 3 + FS_LAST_TILE + CHANNELS - (TILES - 1));
+    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, INITIAL_DIAGONAL, "FS diagonal of profile 3, last tile, return row");
+    write_register(REG_FS_ADDR, 128 * 3 + FS_LAST_TILE + CHANNELS + 2);
+    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, INITIAL_RECIPROCAL, "FS return reciprocal of profile 3, last tile");
+    write_register(REG_FS_ADDR, 128 * 2 + 16 + 3);
     expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, 32'h0, "FS off-diagonal entry of profile 2");
     write_register(REG_FS_ADDR, 0);
 
@@ -1066,10 +1121,24 @@ module whitener_tb;
     check_refused_commit(64, 0, 17, 8);
     check_refused_commit(64, 0, 0, 17);
 
-    // a good commit sets no error
+    // good commits set no error, and every field lands in COMMITTED
     write_register(REG_STATUS, 32'h7);
+    write_register(REG_BINS, 200);
+    write_register(REG_LEAK_FIRST, 184);
+    write_register(REG_LEAK_COUNT, 16);
+    write_register(REG_DELTA_SHIFT, 16);
+    write_register(REG_CTRL, 32'h1);
+    expect_register(REG_COMMITTED, 32'hFFFF_FFFF, committed_word(200, 184, 16, 16), "COMMITTED after a commit at the limits");
+    expect_register(REG_STATUS, 32'h1, 32'h0, "COMMIT_ERR after a commit at the limits");
+    write_register(REG_BINS, 64);
+    write_register(REG_LEAK_FIRST, 0);
+    write_register(REG_LEAK_COUNT, 0);
+    write_register(REG_DELTA_SHIFT, 8);
+    write_register(REG_CTRL, 32'h1);
+    staged = identity_settings(64);
+    committed = identity_settings(64);
     commit_settings(identity_settings(66), ok);
-    expect_register(REG_COMMITTED, 32'hFFFF_FFFF, 32'd66 | (32'd8 << 14), "COMMITTED after a good commit");
+    expect_register(REG_COMMITTED, 32'hFFFF_FFFF, committed_word(66, 0, 0, 8), "COMMITTED after a good commit");
     expect_register(REG_STATUS, 32'h1, 32'h0, "COMMIT_ERR after a good commit");
 
     // W1C, with a read at the edge of the clearing write
@@ -1099,20 +1168,31 @@ module whitener_tb;
     logic [31:0] first_value;
     logic [31:0] final_value;
     logic [31:0] seen [$];
+    int latency;
+    int quiet_latency;
+    int waited_new;
+    int waited_old;
     bit changed;
 
     // Case short updates profile 0 and then moves to profile 1, so the swap
     // unloads the updated profile 0 into FS word 0 while the bench reads it.
+    // A read that meets the unload waits for its end and must return the
+    // unloaded word, so every read slower than one at rest is counted.
     load_case("short");
     write_register(REG_FS_ADDR, 0);
     write_register(REG_IRQ_ENABLE, 32'h4);
+    read_timed(REG_FS_DATA_LO, data, quiet_latency);
     new_plan(case_plan);
     while (started < 2 && cycle < 100000) @(negedge clk);
     read_register(REG_FS_DATA_LO, first_value);
     seen.delete();
+    waited_new = 0;
+    waited_old = 0;
     while (chirps_out < 2 && cycle < 100000) begin
-      read_register(REG_FS_DATA_LO, data);
+      read_timed(REG_FS_DATA_LO, data, latency);
       seen.push_back(data);
+      if (latency > quiet_latency && data == first_value) waited_old++;
+      if (latency > quiet_latency && data != first_value) waited_new++;
     end
     wait_plan_done(20000, "case short with factor store reads");
     read_register(REG_FS_DATA_LO, final_value);
@@ -1123,9 +1203,11 @@ module whitener_tb;
       if (seen[i] == final_value) changed = 1'b1;
       else if (changed) fail("FS word 0 went back to its old value during the swap");
     end
-    if (first_value != 32'h100) fail($sformatf("FS word 0 read 0x%08h before the swap", first_value));
-    if (final_value == 32'h100) fail("FS word 0 unchanged after profile 0 was unloaded");
-    $display("FS word 0: 0x%08h before the swap, 0x%08h after, %0d reads in between", first_value, final_value, seen.size());
+    if (first_value != INITIAL_DIAGONAL) fail($sformatf("FS word 0 read 0x%08h before the swap", first_value));
+    if (final_value == INITIAL_DIAGONAL) fail("FS word 0 unchanged after profile 0 was unloaded");
+    if (waited_new == 0) fail("no FS_DATA_LO read waited for the unload and returned the unloaded word");
+    $display("FS word 0: 0x%08h before the swap, 0x%08h after, %0d reads in between, %0d and %0d of them waited (old, new), %0d edges at rest",
+             first_value, final_value, seen.size(), waited_old, waited_new, quiet_latency);
 
     expect_register(REG_CHIRPS, 32'hFFFF_FFFF, 32'd3, "CHIRPS after case short");
     expect_register(REG_STATUS, 32'h7, 32'h4, "STATUS after case short");
@@ -1144,7 +1226,7 @@ module whitener_tb;
       if (!data[STATUS_BUSY]) break;
     end
     if (data[STATUS_BUSY]) fail("BUSY still set long after CTRL.INIT");
-    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, 32'h100, "FS word 0 after CTRL.INIT");
+    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, INITIAL_DIAGONAL, "FS word 0 after CTRL.INIT");
     chirps.delete();
     chirps.push_back(generated_chirp(identity_settings(64), 1, 150));
     run_plan(chirps, 10000, "profile 1 after CTRL.INIT");
@@ -1214,6 +1296,239 @@ module whitener_tb;
     chirps.push_back(generated_chirp(identity_settings(64), 3, 111));
     run_plan(chirps, 10000, "frame errors");
     expect_register(REG_STATUS, 32'h2, 32'h0, "FRAME_ERR after a clean chirp");
+  endtask
+
+  // A STATUS event whose bit is set at a clk edge of the given phase: the
+  // first beat of a chirp with tlast on it, or the last output beat of a chirp.
+  // Returns the edge that takes that beat.
+  task automatic status_event(input int bit_index, input int phase, input int seed, output int event_edge);
+    chirp_t chirps [$];
+    chirp_t chirp;
+    int limit;
+
+    chirps.delete();
+    chirp = generated_chirp(identity_settings(64), 2, seed);
+    if (bit_index == STATUS_FRAME_ERR) begin
+      chirp.beats = 1;
+      chirp.tlast_beat = 0;
+      chirp.output_bins = 0;
+      gate_chirp = 0;
+      gate_beat = 0;
+      gate_cycle = 1 << 30;
+    end else begin
+      sink_hold_last = 1'b1;
+      sink_release_cycle = 1 << 30;
+    end
+    chirps.push_back(chirp);
+    new_plan(chirps);
+    plan_ready = 1;
+    keeper_index = 1;
+
+    if (bit_index == STATUS_CHIRP_DONE) begin
+      limit = cycle + 4 * CHANNELS * 64 + 2000;
+      while (!(m_axis_tvalid && m_axis_tlast && !m_axis_tready) && cycle < limit) @(negedge clk);
+      if (!(m_axis_tvalid && m_axis_tlast)) fail("last output beat never shown");
+    end
+    to_cfg_point();
+    event_edge = cycle + 20 + phase;
+    gate_cycle = event_edge - 1;
+    sink_release_cycle = event_edge - 1;
+  endtask
+
+  // A W1C of the bit and a read of STATUS, both at the edge that puts the
+  // write OFFSET clk edges from the set. The first of each series finds the
+  // set edge from irq, which follows STATUS one cfg_clk cycle later.
+  task automatic status_collision(input int bit_index, input int phase, input int offset, input bit calibrate,
+                                  inout int delay, input int seed);
+    logic [31:0] data;
+    logic [31:0] status;
+    int event_edge;
+    int access_edge;
+    int write_edge;
+    int read_edge;
+    int limit;
+    string what;
+
+    what = $sformatf("STATUS bit %0d set at a clk edge of phase %0d", bit_index, phase);
+    write_register(REG_STATUS, 32'h7);
+    write_register(REG_IRQ_ENABLE, 32'(1) << bit_index);
+    status_event(bit_index, phase, seed, event_edge);
+
+    if (calibrate) begin
+      limit = event_edge + 400;
+      while (irq !== 1'b1 && cycle < limit) @(negedge clk);
+      if (irq !== 1'b1) fail($sformatf("%s: irq never rose", what));
+      delay = cycle - 2 - event_edge;
+      $display("%s: beat taken at edge %0d, irq at edge %0d, so STATUS sets %0d edges after the beat",
+               what, event_edge, cycle, delay);
+      expect_register(REG_STATUS, 32'(1) << bit_index, 32'hFFFF_FFFF, what);
+    end else begin
+      access_edge = event_edge + delay - 2 + offset;
+      if (cycle > access_edge - 3) fail($sformatf("%s: too late for the access", what));
+      while (cycle < access_edge - 3) @(negedge clk);
+      axil_write_read(REG_STATUS, 32'(1) << bit_index, 4'hF, REG_STATUS, data, write_edge, read_edge);
+      if (write_edge != access_edge || read_edge != access_edge) begin
+        fail($sformatf("%s: W1C and read taken at edges %0d and %0d, planned for %0d", what, write_edge, read_edge, access_edge));
+      end else begin
+        if (data[bit_index] !== (offset > 0))
+          fail($sformatf("%s: read answered %0d edges from the set returned %b", what, offset, data[bit_index]));
+        read_register(REG_STATUS, status);
+        if (status[bit_index] !== (offset <= 0))
+          fail($sformatf("%s: W1C performed %0d edges from the set left the bit at %b", what, offset, status[bit_index]));
+        wait_cycles(4);
+        if (irq !== status[bit_index]) fail($sformatf("%s: irq %b with the bit at %b", what, irq, status[bit_index]));
+      end
+    end
+
+    limit = cycle + 3000;
+    while (driver_index < 1 && cycle < limit) @(negedge clk);
+    if (first_accept[0] != event_edge && bit_index == STATUS_FRAME_ERR)
+      fail($sformatf("%s: beat taken at edge %0d, planned for %0d", what, first_accept[0], event_edge));
+    gate_chirp = -1;
+    wait_plan_done(3000, what);
+    sink_hold_last = 1'b0;
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    write_register(REG_STATUS, 32'h7);
+  endtask
+
+  // CTRL.INIT in the last beats of a chirp's input. Input goes on into the
+  // free corner-turn half, the marker waits for the initialisation, and both
+  // chirps run from delta*I on profiles that case short has updated.
+  task automatic test_init_during_input();
+    chirp_t chirps [$];
+    logic [31:0] status;
+    int limit;
+    bit ok;
+
+    load_case("short");
+    run_plan(case_plan, 20000, "case short before CTRL.INIT");
+    chirps.delete();
+    chirps.push_back(generated_chirp(identity_settings(64), 0, 600));
+    chirps.push_back(generated_chirp(identity_settings(64), 1, 601));
+    chirps.push_back(generated_chirp(identity_settings(64), 0, 602));
+    new_plan(chirps);
+    limit = cycle + 20000;
+    while (!(driving && driver_index == 0 && beat >= chirps[0].beats - 64) && cycle < limit) @(negedge clk);
+    watch_input_ready = 1'b1;
+    write_register(REG_CTRL, 32'h2);
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_BUSY]) fail("BUSY clear just after CTRL.INIT");
+    while (driver_index < 2 && cycle < limit) @(negedge clk);
+    watch_input_ready = 1'b0;
+    if (driver_index < 2) fail("chirps after CTRL.INIT not taken");
+    wait_plan_done(20000, "chirps around CTRL.INIT");
+    write_register(REG_FS_ADDR, 0);
+    expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, INITIAL_DIAGONAL, "FS word 0 after CTRL.INIT in the input");
+  endtask
+
+  task automatic read_fs_word(input int address, output logic [63:0] word);
+    write_register(REG_FS_ADDR, address);
+    read_register(REG_FS_DATA_LO, word[31:0]);
+    read_register(REG_FS_DATA_HI, word[63:32]);
+  endtask
+
+  // Every word of two profiles, after both have been unloaded
+  task automatic compare_profiles(input int first, input int second, input string what);
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    int differ;
+    bit updated;
+
+    differ = 0;
+    updated = 1'b0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int index = 0; index <= CHANNELS + 2; index++) begin
+        read_fs_word(first * 128 + tile * 16 + index, first_word);
+        read_fs_word(second * 128 + tile * 16 + index, second_word);
+        if (first_word != second_word) begin
+          differ++;
+          if (differ <= 3)
+            fail($sformatf("%s: tile %0d word %0d reads 0x%016h in profile %0d and 0x%016h in profile %0d",
+                           what, tile, index, first_word, first, second_word, second));
+        end
+        if (tile == 0 && index == 0 && first_word != 64'(INITIAL_DIAGONAL)) updated = 1'b1;
+      end
+    end
+    if (!updated) fail($sformatf("%s: profile %0d still at delta*I", what, first));
+  endtask
+
+  // One leakage bin at an odd LEAK_FIRST must update the profile exactly as
+  // the same samples do at an even LEAK_FIRST
+  task automatic test_odd_leakage();
+    chirp_t chirps [$];
+    chirp_t chirp;
+    settings_t settings;
+
+    settings = identity_settings(64);
+    settings.leak_count = 1;
+    chirps.delete();
+    settings.leak_first = 5;
+    chirp = generated_chirp(settings, 1, 800);
+    chirp.unchecked = 1;
+    chirps.push_back(chirp);
+    settings.leak_first = 6;
+    chirp = generated_chirp(settings, 2, 800);
+    chirp.bin_offset = -1;
+    chirp.unchecked = 1;
+    chirps.push_back(chirp);
+    chirps.push_back(generated_chirp(identity_settings(64), 3, 802));
+    run_plan(chirps, 20000, "one leakage bin at LEAK_FIRST 5 and 6");
+    compare_profiles(1, 2, "one leakage bin at LEAK_FIRST 5 and 6");
+  endtask
+
+  // CTRL.INIT written again and again holds a chirp's marker while the next
+  // chirp, of another profile, fills the other corner-turn half. The held
+  // chirp must still update its own profile.
+  task automatic test_marker_held();
+    chirp_t chirps [$];
+    chirp_t chirp;
+    settings_t settings;
+    logic [63:0] word;
+    int limit;
+
+    settings = identity_settings(64);
+    settings.leak_count = 1;
+    settings.leak_first = 20;
+    chirps.delete();
+    chirp = generated_chirp(settings, 0, 900);
+    chirp.unchecked = 1;
+    chirps.push_back(chirp);
+    chirps.push_back(generated_chirp(identity_settings(64), 1, 901));
+    chirps.push_back(generated_chirp(identity_settings(64), 2, 902));
+    new_plan(chirps);
+    limit = cycle + 20000;
+    while (!(driving && driver_index == 0 && beat >= chirps[0].beats - 64) && cycle < limit) @(negedge clk);
+    while (driver_index < 2 && cycle < limit) begin
+      write_register(REG_CTRL, 32'h2);
+      wait_cycles(100);
+    end
+    wait_plan_done(20000, "chirps behind repeated CTRL.INIT");
+    read_fs_word(0, word);
+    if (word == 64'(INITIAL_DIAGONAL)) fail("profile 0 not updated by the chirp held behind CTRL.INIT");
+    read_fs_word(128, word);
+    if (word != 64'(INITIAL_DIAGONAL)) fail($sformatf("profile 1 word 0 reads 0x%016h after whitening alone", word));
+  endtask
+
+  task automatic test_collisions();
+    int delay [0:1];
+    int bit_index;
+    bit ok;
+
+    start_up(8);
+    commit_settings(identity_settings(64), ok);
+    keeper_idle();
+    for (int event_kind = 0; event_kind < 2; event_kind++) begin
+      bit_index = event_kind == 0 ? STATUS_FRAME_ERR : STATUS_CHIRP_DONE;
+      for (int phase = 0; phase < 2; phase++) begin
+        status_collision(bit_index, phase, 0, 1'b1, delay[phase], 700 + 10 * phase);
+        for (int offset = -2; offset <= 2; offset += 2)
+          status_collision(bit_index, phase, offset, 1'b0, delay[phase], 701 + 10 * phase + offset);
+      end
+    end
+    keeper_hold = 1'b0;
+    test_init_during_input();
+    test_odd_leakage();
+    test_marker_held();
   endtask
 
   // Commits around a chirp boundary. The two sets differ in BINS (66 and 64),
@@ -1395,17 +1710,40 @@ module whitener_tb;
       fail("first chirp after both resets started before its settings were committed");
   endtask
 
+  // In test mode rst_n bypasses its synchronizer and acts on the next edge
+  task automatic test_mode_reset();
+    logic [31:0] data;
+
+    wait_cycles(20);
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready low before the test-mode reset");
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (s_axis_tready !== 1'b0) fail("test mode: s_axis_tready high one edge after rst_n fell");
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_ready("after the test-mode reset");
+    read_register(REG_CHIRPS, data);
+    if (data != 32'd0) fail($sformatf("CHIRPS reads %0d after the test-mode reset", data));
+    load_case("short");
+    run_plan(case_plan, 20000, "case short after the test-mode reset");
+  endtask
+
   task automatic test_resets();
     start_up(8);
     for (int i = 0; i < 6; i++) begin
       if (i > 0) fresh_start();
       reset_in_traffic(i % 3, i / 3);
     end
+    test_mode_reset();
   endtask
 
   // cfg_rst_n at every clk cycle around a chirp's first beat. The chirp gets
-  // either its whole committed set (64 bin_count, output) or the whole default set
-  // (256 bin_count, so its 768 beats end in an early tlast: no output, FRAME_ERR).
+  // either its whole committed set (64 bins, output) or the whole default set
+  // (256 bins, so its beats end in an early tlast: no output, FRAME_ERR).
   task automatic test_reset_at_latch();
     chirp_t chirps [$];
     logic [31:0] status;
@@ -1531,6 +1869,8 @@ module whitener_tb;
       test_registers();
       test_factor_store();
       test_frames();
+    end else if (test_name == "collisions") begin
+      test_collisions();
     end else if (test_name == "commits") begin
       start_up(8);
       test_commits();
