@@ -132,6 +132,7 @@ TOP_RTL = $(shell flow/rtl_files.py rtl whitener)
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 TOP_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(TILE)/rotation_tile_slow.lib"
 TOP_SDC = $(firstword $(wildcard constraints/whitener.sdc) build/flow/whitener.sdc)
+TOP_VIEW = flow/whitener/place_view.tcl
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS)
 
 $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/config.mk
@@ -140,10 +141,10 @@ $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/confi
 $(TOP)/stamps/floorplan.sha: $(TOP)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/pins.tcl flow/whitener/pdn.tcl flow/whitener/macros.tcl $(TILE)/rotation_tile.lef
 	$(stamp)
 
-$(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib
+$(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TOP_VIEW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib
 	$(stamp)
 
-$(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW)
+$(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW) $(TOP_VIEW)
 	$(stamp)
 
 $(TOP)/synth.v: $(TOP)/stamps/synth.sha
@@ -165,15 +166,15 @@ $(TOP)/placed.odb: $(TOP)/stamps/place.sha
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/3_place.odb $@
 
-$(TOP)/place_timing.rpt: $(TOP)/placed.odb flow/report_timing.tcl
-	LEVEL=whitener ODB=$< SDC=$(TOP_RESULTS)/3_place.sdc REPORT=$@ $(TOP_LIBS) \
+$(TOP)/place_timing.rpt: $(TOP)/placed.odb flow/report_timing.tcl $(TOP_VIEW)
+	LEVEL=whitener ODB=$< SDC=$(TOP_RESULTS)/3_place.sdc VIEW=$(TOP_VIEW) REPORT=$@ $(TOP_LIBS) \
 	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/report_timing.tcl > $(TOP)/place_timing.log
 
-$(TOP)/check_gpl.log: $(TOP)/gpl.odb $(TOP_SDC) flow/check_place.tcl
-	$(call check_place,global,$(TOP_LIBS))
+$(TOP)/check_gpl.log: $(TOP)/gpl.odb $(TOP_SDC) flow/check_place.tcl $(TOP_VIEW)
+	$(call check_place,global,$(TOP_LIBS) VIEW=$(TOP_VIEW))
 
-$(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl
-	$(call check_place,detailed,$(TOP_LIBS))
+$(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl $(TOP_VIEW)
+	$(call check_place,detailed,$(TOP_LIBS) VIEW=$(TOP_VIEW))
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -200,17 +201,8 @@ $(BOUNDARY)/timing.rpt: $(BOUNDARY)/stamps/synth.sha
 boundary-synth: $(BOUNDARY)/timing.rpt
 
 # PICTURES
-# The placed levels are drawn from a DEF with the kit's layer colours.
-PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-IMAGE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(CURDIR)/$(TILE)/rotation_tile.lef
-LYP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-
-build/%/placed.def: build/%/placed.odb flow/write_def.tcl
-	ODB=$< DEF=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_def.tcl > $@.log
-
-runs/%_placed.png: build/%/placed.def flow/layout_image.py $(TILE)/rotation_tile.lef
-	klayout -zz -r flow/layout_image.py -rd layout=$< -rd lefs="$(IMAGE_LEFS)" -rd lyp=$(LYP) -rd layer_map=$(LAYER_MAP) -rd out=$@
+runs/%_placed.png: build/%/placed.odb flow/layout_image.py
+	$(OPENROAD) -python -threads 1 flow/layout_image.py $< $@ > build/$*/layout_image.log 2>&1 || (cat build/$*/layout_image.log; exit 1)
 
 .PHONY: images
 images: runs/rotation_tile_placed.png runs/whitener_placed.png

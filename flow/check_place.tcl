@@ -4,6 +4,9 @@ foreach lib [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib [expr {[inf
   read_liberty $lib
 }
 read_sdc $::env(SDC)
+if {[info exists ::env(VIEW)]} {
+  source $::env(VIEW)
+}
 set block [ord::get_db_block]
 set faults {}
 

@@ -344,17 +344,26 @@ module chain_entry
   end
 
   // WEIGHT PIPELINE
-  // Leakage samples are multiplied by the chirp's weight, product and
-  // rounding in separate stages. Whitening samples only gain sign bits.
+  // Leakage samples are multiplied by the chirp's weight in two halves of
+  // eight weight bits, summed in the next stage and rounded in the last.
+  // Whitening samples take the factor 2^16, so the same path returns them
+  // unchanged and no bypass registers are needed.
   logic [15:0] weight_q;
   logic        stage1_valid_q;
   logic [31:0] stage1_sample_q;
   logic [2:0]  stage1_kind_q;
   logic        stage1_last_q;
   logic        stage2_valid_q;
-  logic [31:0] stage2_sample_q;
   logic [2:0]  stage2_kind_q;
   logic        stage2_last_q;
+  logic        stage3_valid_q;
+  logic [2:0]  stage3_kind_q;
+  logic        stage3_last_q;
+  logic [16:0] factor;
+  logic signed [23:0] partial_low_i_q;
+  logic signed [23:0] partial_low_q_q;
+  logic signed [23:0] partial_high_i_q;
+  logic signed [23:0] partial_high_q_q;
   logic signed [32:0] product_i_q;
   logic signed [32:0] product_q_q;
 
@@ -375,32 +384,41 @@ module chain_entry
     if (!rst_n) begin
       stage1_valid_q <= 1'b0;
       stage2_valid_q <= 1'b0;
+      stage3_valid_q <= 1'b0;
       out_valid      <= 1'b0;
     end else begin
       stage1_valid_q <= issue;
       stage2_valid_q <= stage1_valid_q;
-      out_valid      <= stage2_valid_q;
+      stage3_valid_q <= stage2_valid_q;
+      out_valid      <= stage3_valid_q;
     end
   end
+
+  assign factor = stage1_kind_q[0] ? {1'b0, weight_q} : 17'h10000;
 
   always_ff @(posedge clk) begin
     stage1_sample_q <= sample[serial_slot_q][element_q];
     stage1_kind_q   <= {marker_vector && prepared_swap, marker_vector, slot_leak_q[serial_slot_q]};
     stage1_last_q   <= element_q == ELEMENT_WIDTH'(CHANNELS - 1);
 
-    stage2_sample_q <= stage1_sample_q;
-    stage2_kind_q   <= stage1_kind_q;
-    stage2_last_q   <= stage1_last_q;
-    product_i_q     <= $signed(stage1_sample_q[15:0]) * $signed({1'b0, weight_q});
-    product_q_q     <= $signed(stage1_sample_q[31:16]) * $signed({1'b0, weight_q});
+    // Partial products
+    stage2_kind_q    <= stage1_kind_q;
+    stage2_last_q    <= stage1_last_q;
+    partial_low_i_q  <= 24'($signed(stage1_sample_q[15:0]) * $signed({1'b0, factor[7:0]}));
+    partial_low_q_q  <= 24'($signed(stage1_sample_q[31:16]) * $signed({1'b0, factor[7:0]}));
+    partial_high_i_q <= 24'($signed(stage1_sample_q[15:0]) * $signed({1'b0, factor[16:8]}));
+    partial_high_q_q <= 24'($signed(stage1_sample_q[31:16]) * $signed({1'b0, factor[16:8]}));
 
-    out_kind <= stage2_kind_q;
-    out_last <= stage2_last_q;
-    if (stage2_kind_q[0]) begin
-      out_data <= {weight_round(product_q_q), weight_round(product_i_q)};
-    end else begin
-      out_data <= {{4{stage2_sample_q[31]}}, stage2_sample_q[31:16], {4{stage2_sample_q[15]}}, stage2_sample_q[15:0]};
-    end
+    // Sum
+    stage3_kind_q <= stage2_kind_q;
+    stage3_last_q <= stage2_last_q;
+    product_i_q   <= 33'(partial_low_i_q) + (33'(partial_high_i_q) <<< 8);
+    product_q_q   <= 33'(partial_low_q_q) + (33'(partial_high_q_q) <<< 8);
+
+    // Rounding
+    out_kind <= stage3_kind_q;
+    out_last <= stage3_last_q;
+    out_data <= {weight_round(product_q_q), weight_round(product_i_q)};
   end
 
   // Round half to even by 2^16. The result is within 16 bits, so it never

@@ -120,10 +120,14 @@ module factor_store
   logic        access_software_q;
   logic [2:0]  access_tile_q;
   logic [3:0]  access_index_q;
+  logic        capture_valid_q;
+  logic        capture_software_q;
+  logic [2:0]  capture_tile_q;
+  logic [3:0]  capture_index_q;
   logic        room;
   logic        fs_read;
 
-  assign room = ({1'b0, queue_count_q} + {3'd0, issue_valid_q} + {3'd0, access_valid_q}) < 4'd4;
+  assign room = ({1'b0, queue_count_q} + {3'd0, issue_valid_q} + {3'd0, access_valid_q} + {3'd0, capture_valid_q}) < 4'd4;
 
   // UNLOAD RESPONSES
   logic        response_valid_q;
@@ -138,7 +142,7 @@ module factor_store
   logic last_tile;
 
   assign last_tile = tile_q == 3'(TILES - 1);
-  assign fs_read   = (state_q == PRELOAD && room) || (state_q == SOFTWARE && !issue_valid_q && !access_valid_q && !issue_done_q);
+  assign fs_read   = (state_q == PRELOAD && room) || (state_q == SOFTWARE && !issue_valid_q && !access_valid_q && !capture_valid_q && !issue_done_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,7 +284,7 @@ module factor_store
         end
 
         DRAIN: begin
-          if (queue_count_q == 3'd0 && !issue_valid_q && !access_valid_q && !command_busy_q) begin
+          if (queue_count_q == 3'd0 && !issue_valid_q && !access_valid_q && !capture_valid_q && !command_busy_q) begin
             prepared_q <= 1'b1;
             state_q    <= IDLE;
           end
@@ -290,7 +294,7 @@ module factor_store
           if (fs_read) begin
             issue_done_q <= 1'b1;
           end
-          if (access_valid_q && access_software_q) begin
+          if (capture_valid_q && capture_software_q) begin
             read_ack <= 1'b1;
             state_q  <= IDLE;
           end
@@ -355,25 +359,39 @@ module factor_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_valid_q  <= 1'b0;
-      access_valid_q <= 1'b0;
+      issue_valid_q   <= 1'b0;
+      access_valid_q  <= 1'b0;
+      capture_valid_q <= 1'b0;
     end else begin
-      issue_valid_q  <= fs_read;
-      access_valid_q <= issue_valid_q;
+      issue_valid_q   <= fs_read;
+      access_valid_q  <= issue_valid_q;
+      capture_valid_q <= access_valid_q;
     end
-    issue_software_q  <= state_q == SOFTWARE;
-    issue_tile_q      <= tile_q;
-    issue_index_q     <= index_q;
-    access_software_q <= issue_software_q;
-    access_tile_q     <= issue_tile_q;
-    access_index_q    <= issue_index_q;
+    issue_software_q   <= state_q == SOFTWARE;
+    issue_tile_q       <= tile_q;
+    issue_index_q      <= index_q;
+    access_software_q  <= issue_software_q;
+    access_tile_q      <= issue_tile_q;
+    access_index_q     <= issue_index_q;
+    capture_software_q <= access_software_q;
+    capture_tile_q     <= access_tile_q;
+    capture_index_q    <= access_index_q;
+  end
+
+  // The macro output goes into one plain register and nowhere else, so the
+  // read path ends at a flop beside the macro. The queue and the software
+  // word load from that register one cycle later.
+  logic [35:0] fs_capture_q;
+
+  always_ff @(posedge clk) begin
+    fs_capture_q <= fs_read_data[35:0];
   end
 
   logic [35:0] read_word_q;
 
   always_ff @(posedge clk) begin
-    if (access_valid_q && access_software_q) begin
-      read_word_q <= fs_read_data[35:0];
+    if (capture_valid_q && capture_software_q) begin
+      read_word_q <= fs_capture_q;
     end
   end
 
@@ -382,10 +400,10 @@ module factor_store
   // QUEUE
   always_comb begin
     queue_push      = 1'b0;
-    queue_push_tile = access_tile_q;
-    queue_push_addr = access_index_q;
-    queue_push_data = fs_read_data[35:0];
-    if (access_valid_q && !access_software_q) begin
+    queue_push_tile = capture_tile_q;
+    queue_push_addr = capture_index_q;
+    queue_push_data = fs_capture_q;
+    if (capture_valid_q && !capture_software_q) begin
       queue_push = 1'b1;
     end else if (state_q == STAGE && room) begin
       queue_push      = 1'b1;

@@ -10,15 +10,15 @@ We ran the top-level bench and the mutants on the 8-channel RTL with the bench o
 Result
 ------
 
-====================================  ===============  ===============
+====================================  ================  ===============
 Figure                                First mutant run  Final
-====================================  ===============  ===============
+====================================  ================  ===============
 Bench runs passing                    10 of 10          10 of 10
 bench_chirp_cycles / budget           2472 / 2560       2472 / 2560
 Simulation time of all runs           12.3 s            12.3 s
 Mutants caught, all modules           26 of 30          28 of 30
 Mutants caught, control logic         19 of 20          19 of 20
-====================================  ===============  ===============
+====================================  ================  ===============
 
 Mutants 18 (reset in test mode) and 24 (an odd LEAK_FIRST) survived the first run. The bench
 now checks that a reset in test mode acts one edge after rst_n falls, and that one leakage

@@ -1,2 +1,0 @@
-read_db $::env(ODB)
-write_def $::env(DEF)
