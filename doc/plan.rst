@@ -340,7 +340,7 @@ Units, in the order the data passes them:
   registers, the read pipeline, the 384-bit capture register beside the macro pins
   (ct_capture_q) and the transport stage to the chain entry (ct_transport_q).
 - chain_entry (u_chain_entry): the read schedule, a vector buffer of three slots, the leakage
-  weight multiply (product and rounding in two stages), the chirp marker, and the credit-
+  weight multiply (two product stages, then rounding), the chirp marker, and the credit-
   driven serializer into tile 0.
 - link_stage: one register stage per link and direction, data forward and credit back. It
   sits at the west edge of tile 0 (u_link_entry, u_link_exit), in the channels between tiles
