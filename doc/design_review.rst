@@ -9,7 +9,7 @@ of the second review. The plan and the interface specification carry every fix b
 
 Three items are still open. S4 has a rule in the plan but its check has not run, the 60 dB
 test of S2 fails in the bit-exact model for a reason other than the reciprocal, which the
-plan lists as a known limit, and boundary_unit has not yet been shown to meet 8.5 ns (R6).
+plan lists as a known limit, and boundary_unit misses 8.5 ns by 0.100 ns in the placed tile (R6).
 Several other covers have not run yet, as the table says.
 
 The review worked on the plan at 12 channels. CHANNELS has since been set to 8 by the
@@ -87,8 +87,9 @@ by their name in runs/runs.csv.
      - The recursion-bound assertion of boundary_unit in every testbench run with leakage,
        tests/tile make boundary, and the timing of the unit alone and in the placed tile.
        boundary_2 gave −0.975 ns alone and tile_place_1 −2.433 ns placed, both at 12
-       channels on RTL that has been rewritten since, so it is open. **Placeholder:** the
-       placed slack at 8 channels is to come from tile_place_2.
+       channels on older RTL. At 8 channels the placed tile's worst path is in this unit,
+       −0.100 ns with ideal clocks (tile_place_3), within the 5% allowed at placement and
+       still open until the routed tile meets it.
    * - R7
      - Serious
      - The chip's divider adds 0.13 to 0.20 ns to cfg_clk at the fast corner against 0.05 ns
@@ -126,8 +127,8 @@ by their name in runs/runs.csv.
        tile's core is 925.92 × 1,391.04 µm (from tile_synth_4) and the top about 4,220 ×
        2,220 µm. A tile has 5,600 flops in 6 chains.
      - scripts/check_floorplan.py in CI and the routed utilization. tile_place_1 placed 47%
-       at 12 channels in a larger outline. **Placeholder:** utilization at 8 channels from
-       tile_place_2.
+       at 12 channels in a larger outline; tile_place_3 placed 56% at 8 channels, before
+       the clock tree and routing repair.
    * - R11
      - Minor
      - A Metal5-only tile grid runs parallel to the Metal1 rails and meets them only where

@@ -555,8 +555,8 @@ pin):
 
 The RTL of 19:09 synthesized 0.5% smaller (32,565 cells, 558,518 µm²), so the outline
 stands. It is fixed at RTL freeze from the measured area after scan times about 1.2, or from
-the routed area once there is one. **Placeholder:** the utilization after placement at 8
-channels is still to come from the run tile_place_2 (make tile-place, due about 20:30). The
+the routed area once there is one. The tile placed at 56% utilization (tile_place_3), and
+the clock tree and repair are expected to add the rest of the 60%. The
 earlier runs at 12 channels (tile_synth_1 to tile_synth_3, tile_place_1) used a larger
 outline and are superseded.
 
@@ -726,12 +726,12 @@ levels at 8 channels that are under way.
      - tile_synth_4
    * - Tile setup WNS after placement, slow corner
      - positive
-     - −2.433 ns at 12 channels, in boundary_unit (tile_place_1). **Placeholder:** WNS at 8
-       channels.
-     - tile_place_2 (make tile-place)
+     - −0.100 ns, TNS −0.92 ns, ideal clocks, in boundary_unit (tile_place_3); −2.433 ns
+       at 12 channels (tile_place_1)
+     - tile_place_3 (make tile-place)
    * - Tile utilization, routed
      - 60%
-     - 47% placed at 12 channels in the larger outline (tile_place_1)
+     - 56% placed (tile_place_3); 47% at 12 channels in the larger outline (tile_place_1)
      - tile route, floorplan check in CI
    * - Top cells of its own
      - 14,000
@@ -744,8 +744,9 @@ levels at 8 channels that are under way.
      - top_place_1 (make top-place)
    * - Boundary recursion at 8.5 ns
      - 13 cycles, positive slack at the slow corner
-     - −0.975 ns alone without wires, on RTL rewritten since (boundary_2)
-     - boundary_unit alone (make boundary-synth), tile_place_2, assertions in the testbench
+     - −0.975 ns alone without wires, on older RTL (boundary_2); −0.100 ns in the placed
+       tile (tile_place_3)
+     - boundary_unit alone (make boundary-synth), tile_place_3, assertions in the testbench
    * - Tile insertion delay, slow corner
      - at most 1.5 ns
      - not yet run
