@@ -14,3 +14,6 @@ tile_synth_6,rotation_tile,synth,,,,,,555217,6246032+tree 19:35
 tile_place_3,rotation_tile,place,-0.100,-0.917,0.223,0.193,,714734,6246032+tree 19:35
 top_synth_2,whitener,synth,,,,,,1328278,6246032+tree 19:53
 top_place_1,whitener,place,-1.820,-176.411,-0.698,0.191,,6703718,6246032+tree 19:53
+tile_place_4,rotation_tile,place,-0.100,-0.917,0.223,0.193,,714734,d617349+tree 20:40
+top_synth_3,whitener,synth,,,,,,1337154,f74bc01+tree 20:46
+top_place_2,whitener,place,-0.199,-0.320,-0.007,0.195,,6708771,f74bc01+tree 20:46
