@@ -7,8 +7,7 @@ The whitener is delivered as one hard block (level whitener, planned at about 4,
 chip must provide at the block's pins for the block's own sign-off to hold there. The ports
 and registers are in the interface specification.
 
-**Placeholder:** the block's outline as floorplanned around the 8-channel tile is still to
-come from the run top_place_1.
+The floorplanned block is 4,221.12 × 2,218.86 µm (runs top_place_1 and top_place_2).
 
 
 Clocks

@@ -594,9 +594,8 @@ about 2,220 µm in all. Tile origins and channels are whole sites and rows, so t
 tiles' pins stay on the top's tracks.
 
 That is 1.9:1 rather than the 2.5:1 first planned, because four taller tiles make a shorter
-and higher row. Stretching the top to 2.5:1 would add only empty area. **Placeholder:** the
-top's outline as floorplanned around the 8-channel tile is still to come from the run
-top_place_1 (make top-place, due about 20:30).
+and higher row. Stretching the top to 2.5:1 would add only empty area. The floorplanned die of runs
+top_place_1 and top_place_2 is 4,221.12 × 2,218.86 µm.
 
 Each channel holds two link stages, 2 × 46 flops or about 5,800 µm² in 40 × 1,399 µm, 10%
 of it. The stream pins (80) are on the west edge beside tile 0, the output below the height
@@ -705,8 +704,7 @@ Planned figures
 
 Most figures below are planned. The measured column holds what a run has given so far, and
 the last column names the run in runs.csv that measured or will measure each figure. Runs
-at 12 channels are marked as such. Rows marked **Placeholder** wait for the runs of both
-levels at 8 channels that are under way.
+at 12 channels are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -736,12 +734,14 @@ levels at 8 channels that are under way.
    * - Top cells of its own
      - 14,000
      - 11,762 in the top RTL author's synthesis (RTL of 19:03), 21,053 logic cells at 12
-       channels (top_synth_1). **Placeholder:** the flow's count at 8 channels.
-     - top_synth_2 (make top-synth)
+       channels (top_synth_1); 11,575 cells with 4,171 flops in the flow's synthesis of the
+       RTL of 20:46 (top_synth_3)
+     - top_synth_3 (make top-synth)
    * - Top setup WNS after placement, slow corner
      - positive
-     - **Placeholder:** no placed top yet.
-     - top_place_1 (make top-place)
+     - −0.199 ns, TNS −0.320 ns, ideal clocks with the macro clock advance modelled
+       (top_place_2); −1.820 ns before the placement view and the RTL fixes (top_place_1)
+     - top_place_2 (make top-place)
    * - Boundary recursion at 8.5 ns
      - 13 cycles, positive slack at the slow corner
      - −0.975 ns alone without wires, on older RTL (boundary_2); −0.100 ns in the placed
