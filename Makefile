@@ -110,17 +110,81 @@ $(TILE)/check_place.log: $(TILE)/placed.odb $(TILE_SDC) flow/check_place.tcl
 $(TILE)/abstract.sdc: $(TILE_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(TILE)/rotation_tile_%.lib: $(TILE)/placed.odb $(TILE)/abstract.sdc flow/write_abstract.tcl
-	CORNER=$* ODB=$< SDC=$(TILE)/abstract.sdc LIB=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_$*.log
+$(TILE)/rotation_tile_%.lib: $(TILE)/final.odb $(TILE)/abstract.sdc flow/write_abstract.tcl
+	CORNER=$* ODB=$< ROUTED=1 SDC=$(TILE)/abstract.sdc LIB=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_$*.log
 
-$(TILE)/rotation_tile.lef: $(TILE)/placed.odb flow/write_abstract.tcl
+$(TILE)/rotation_tile.lef: $(TILE)/final.odb flow/write_abstract.tcl
 	ODB=$< LEF=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_lef.log
+
+# CLOCK TREE, ROUTING AND FINISH
+# These stages read flow/rotation_tile/route.mk, which adds to the
+# placement configuration, so that a change here leaves placement standing.
+ROUTE_FLOW = flow/route.mk flow/cts_repair.tcl flow/fastroute.tcl
+TILE_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rotation_tile/route.mk WORK_HOME=$(CURDIR)/$(TILE) NUM_CORES=$(TILE_THREADS)
+
+$(TILE)/stamps/cts.sha: $(TILE)/placed.odb $(TILE_SDC) $(ROUTE_FLOW) flow/rotation_tile/route.mk
+	$(stamp)
+
+$(TILE)/stamps/grt.sha: $(TILE)/cts.odb
+	$(stamp)
+
+$(TILE)/stamps/route.sha: $(TILE)/grt.odb
+	$(stamp)
+
+$(TILE)/cts.odb: $(TILE)/stamps/cts.sha
+	$(TILE_ROUTE_ORFS) clean_cts
+	$(TILE_ROUTE_ORFS) do-4_1_cts do-4_cts
+	ln -sf $(CURDIR)/$(TILE_RESULTS)/4_cts.odb $@
+
+$(TILE)/grt.odb: $(TILE)/stamps/grt.sha
+	$(TILE_ROUTE_ORFS) clean_route
+	$(TILE_ROUTE_ORFS) do-5_1_grt
+	ln -sf $(CURDIR)/$(TILE_RESULTS)/5_1_grt.odb $@
+
+$(TILE)/routed.odb: $(TILE)/stamps/route.sha
+	$(TILE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	ln -sf $(CURDIR)/$(TILE_RESULTS)/6_final.odb $@
+
+# ECO
+# The routed database is copied into the flow's ECO variant, repaired on
+# extracted parasitics there, and finished again.
+TILE_ECO_RESULTS = $(TILE)/results/ihp-sg13g2/rotation_tile/eco
+
+$(TILE)/stamps/eco.sha: $(TILE)/routed.odb flow/eco.tcl
+	$(stamp)
+
+$(TILE)/final.odb: $(TILE)/stamps/eco.sha
+	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/
+	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
+	ln -sf $(CURDIR)/$(TILE_ECO_RESULTS)/6_final.odb $@
+
+$(TILE)/final.gds: $(TILE)/final.odb
+	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco do-gds
+	ln -sf $(CURDIR)/$(TILE_ECO_RESULTS)/6_final.gds $@
+
+$(TILE)/cts_timing.rpt: $(TILE)/cts.odb flow/report_timing.tcl
+	LEVEL=rotation_tile ODB=$< SDC=$(TILE_SDC) CLOCK_TREE=1 REPORT=$@ \
+	  $(OPENROAD) -no_init -threads $(TILE_THREADS) -exit flow/report_timing.tcl > $(TILE)/cts_timing.log
+
+$(TILE)/grt_timing.rpt: $(TILE)/grt.odb flow/report_timing.tcl
+	LEVEL=rotation_tile ODB=$< SDC=$(TILE_SDC) CLOCK_TREE=1 REPORT=$@ \
+	  $(OPENROAD) -no_init -threads $(TILE_THREADS) -exit flow/report_timing.tcl > $(TILE)/grt_timing.log
+
+tile-cts: $(TILE)/cts.odb $(TILE)/cts_timing.rpt
+tile-grt: $(TILE)/grt.odb $(TILE)/grt_timing.rpt
+tile-route: $(TILE)/final.odb $(TILE)/final.gds
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-gpl: $(TILE)/gpl.odb $(TILE)/check_gpl.log
 tile-place: $(TILE)/placed.odb $(TILE)/place_timing.rpt $(TILE)/check_place.log
-tile-abstract: $(TILE)/rotation_tile.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TILE)/rotation_tile_$(corner).lib)
+tile-abstract: $(TILE)/rotation_tile.lef $(TILE)/rotation_tile.gds $(foreach corner,$(ABSTRACT_CORNERS),$(TILE)/rotation_tile_$(corner).lib)
+
+$(TILE)/rotation_tile.gds: $(TILE)/final.gds
+	cp $< $@
 
 clean-tile:
 	rm -rf $(TILE)
@@ -175,6 +239,50 @@ $(TOP)/check_gpl.log: $(TOP)/gpl.odb $(TOP_SDC) flow/check_place.tcl $(TOP_VIEW)
 
 $(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl $(TOP_VIEW)
 	$(call check_place,detailed,$(TOP_LIBS) VIEW=$(TOP_VIEW))
+
+# CLOCK TREE, ROUTING AND FINISH
+TOP_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/route.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS)
+TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl
+
+$(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW)
+	$(stamp)
+
+$(TOP)/stamps/grt.sha: $(TOP)/cts.odb
+	$(stamp)
+
+$(TOP)/stamps/route.sha: $(TOP)/grt.odb
+	$(stamp)
+
+$(TOP)/cts.odb: $(TOP)/stamps/cts.sha
+	$(TOP_ROUTE_ORFS) clean_cts
+	$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts
+	ln -sf $(CURDIR)/$(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP)/grt.odb: $(TOP)/stamps/grt.sha
+	$(TOP_ROUTE_ORFS) clean_route
+	$(TOP_ROUTE_ORFS) do-5_1_grt
+	ln -sf $(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP)/final.odb: $(TOP)/stamps/route.sha
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	ln -sf $(CURDIR)/$(TOP_RESULTS)/6_final.odb $@
+
+$(TOP)/final.gds: $(TOP)/final.odb
+	$(TOP_ROUTE_ORFS) do-gds
+	ln -sf $(CURDIR)/$(TOP_RESULTS)/6_final.gds $@
+
+$(TOP)/cts_timing.rpt: $(TOP)/cts.odb flow/report_timing.tcl flow/whitener/cts_view.tcl
+	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_LIBS) \
+	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/report_timing.tcl > $(TOP)/cts_timing.log
+
+$(TOP)/grt_timing.rpt: $(TOP)/grt.odb flow/report_timing.tcl flow/whitener/cts_view.tcl
+	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_LIBS) \
+	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/report_timing.tcl > $(TOP)/grt_timing.log
+
+top-cts: $(TOP)/cts.odb $(TOP)/cts_timing.rpt
+top-grt: $(TOP)/grt.odb $(TOP)/grt_timing.rpt
+top-route: $(TOP)/final.odb $(TOP)/final.gds
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb

@@ -4,12 +4,13 @@ read_db $::env(ODB)
 foreach lib [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : {}}]] {
   read_liberty $lib
 }
-read_sdc $::env(SDC)
-if {[info exists ::env(VIEW)]} {
-  source $::env(VIEW)
+# With a built tree the port budgets count from the registers' mean clock
+# arrival, which the SDC measures once the clocks are propagated.
+set tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
+if {$tree} {
+  set ::clock_tree_built 1
 }
 source $platform/setRC.tcl
-
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isPlaced]} {
@@ -17,13 +18,29 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+set parasitics [expr {$placed ? {placement estimate} : {none (netlist)}}]
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ([file tail $::env(SPEF)])"
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  set parasitics "extracted (nominal rules)"
+} elseif {$placed} {
   estimate_parasitics -placement
+}
+read_sdc $::env(SDC)
+if {[info exists ::env(VIEW)]} {
+  source $::env(VIEW)
+}
+if {$tree} {
+  set_propagated_clock [all_clocks]
 }
 
 set report [open $::env(REPORT) w]
 puts $report "level $::env(LEVEL)"
-puts $report "parasitics [expr {$placed ? {placement estimate} : {none (netlist)}}]"
+puts $report "parasitics $parasitics"
+puts $report "clocks [expr {$tree ? {propagated} : {ideal}}]"
 # The timer returns seconds.
 puts $report "setup_wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
 puts $report "setup_tns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"

@@ -9,17 +9,33 @@ if {[info exists ::env(LEF)]} {
 # TIMING VIEW
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corners {
-  slow sg13g2_stdcell_slow_1p08V_125C.lib
-  fast sg13g2_stdcell_fast_1p32V_m40C.lib
-  typ sg13g2_stdcell_typ_1p20V_25C.lib
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib 1.12}
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib 0.88}
+  typ {sg13g2_stdcell_typ_1p20V_25C.lib 1.0}
 }
 set corner $::env(CORNER)
-read_liberty $platform/lib/[dict get $corners $corner]
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+lassign [dict get $corners $corner] library scale
+read_liberty $platform/lib/$library
 
-# The top's clock tree supplies the latency, so the view carries none.
-set_clock_latency -source 0 [all_clocks]
+# A routed block is extracted with the kit's nominal rules, scaled to the
+# corner's RC as sign-off scales them, and its own clock tree stays in the
+# view. A placed block has an ideal clock, and the view then carries none.
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  set spef [file rootname $::env(LIB)].spef
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(LIB)

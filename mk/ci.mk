@@ -54,10 +54,11 @@ ci-model: command = $(CI_PYTHON) -m pytest -q -p no:cacheprovider model/tests
 # signoff builds the bench afresh in each run's own folder, so the two levels
 # cannot share one Verilator build. The tile is tested where it stands in the
 # top's bench, and the top's mutants are drawn over the tile's modules too, so
-# mutants at the tile would only repeat that bench.
+# mutants at the tile would only repeat that bench. Coverage is measured
+# over the top's bench, which holds the tile's RTL too.
 ci-tile-rtl: command = signoff run signoff/rotation_tile.toml --only lock,design,bench -j $(CI_BENCH_THREADS) --out $(CI)/rotation_tile_rtl
 
-ci-top-rtl: command = signoff run signoff/whitener.toml --only lock,design,bench,mutants -j $(CI_MUTANT_THREADS) --out $(CI)/whitener_rtl
+ci-top-rtl: command = signoff run signoff/whitener.toml --only lock,design,bench,coverage,mutants -j $(CI_MUTANT_THREADS) --out $(CI)/whitener_rtl
 
 # TILE LAYOUT
 # The tile stops after global placement, where its scan chains are stitched.

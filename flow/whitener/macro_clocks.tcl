@@ -1,0 +1,108 @@
+# MACRO CLOCK BRANCHES
+# The tree builder balances every clock pin to the registers. The SRAMs must
+# be clocked about 0.7 ns ahead of their flops, for the hold of their inputs,
+# and each tile's clock pin ahead by the tile's own insertion delay, so that
+# the tile's flops line up with the top's. Each such pin is moved up the tree
+# to the branch whose arrival suits it best, through a buffer of its own
+# beside the pin. Arrivals are read at the slow corner.
+set block [ord::get_db_block]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set branch_buffer_delay 0.15
+set tolerance 0.1
+
+proc clock_arrival_ns {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    utl::error FLW 951 "No slow-corner clk arrival at [get_full_name $pin]."
+  }
+  return [expr {[dict get $times clk slow] * 1e9}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Nets from the pin's own up to the root, each with the arrival at its driver.
+proc branches_above {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      lappend found [list $net 0.0]
+      break
+    }
+    set inst [$driver getInst]
+    set arrival [clock_arrival_ns [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+    lappend found [list $net $arrival]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+set registers [mean_clock_arrival clk slow]
+set targets {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    RM_IHPSG13_1P_512x64_c2_bm_bist {
+      lappend targets [list [$inst findITerm A_CLK] [expr {$registers - 0.7}]]
+    }
+    rotation_tile {
+      lappend targets [list [$inst findITerm clk] [expr {$registers - $::env(TILE_INSERTION_NS)}]]
+    }
+  }
+}
+if {[llength $targets] != 11} {
+  utl::error FLW 952 "[llength $targets] macro clock pins found, 11 expected."
+}
+utl::info FLW 953 "Register clock arrival [format %.3f $registers] ns at the slow corner."
+
+foreach target $targets {
+  lassign $target iterm wanted
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set now [clock_arrival_ns [get_pins $name]]
+  if {$now <= $wanted + $tolerance} {
+    utl::info FLW 954 "$name arrives at [format %.3f $now] ns for [format %.3f $wanted], left in place."
+    continue
+  }
+
+  # The latest branch that still leaves room for the new buffer
+  set chosen {}
+  foreach branch [branches_above $iterm] {
+    lassign $branch net arrival
+    set chosen $net
+    if {$arrival + $branch_buffer_delay <= $wanted} {
+      break
+    }
+  }
+
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block $clock_buffer macro_clock_buffer_$index]
+  set branch [odb::dbNet_create $block macro_clock_net_$index]
+  $branch setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm X] connect $branch
+  [$buffer findITerm A] connect $chosen
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x [expr {$y - 3 * [$clock_buffer getHeight]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 955 "$name moved from [format %.3f $now] ns to branch [$chosen getName] for [format %.3f $wanted]."
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach target $targets {
+  lassign $target iterm wanted
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  utl::info FLW 956 "$name arrives at [format %.3f [clock_arrival_ns [get_pins $name]]] ns, target [format %.3f $wanted]."
+}

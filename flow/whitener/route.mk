@@ -1,0 +1,14 @@
+# Configuration of the clock-tree, routing and finishing stages. It adds to
+# the placement configuration without changing it, so that placement keeps
+# its inputs.
+BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(BLOCK_DIR)/config.mk
+include $(FLOW_DIR)/route.mk
+
+export LEVEL_SDC = $(SDC_FILE)
+export LEVEL_VIEW = $(BLOCK_DIR)/cts_view.tcl
+
+# MACRO CLOCKS
+# The tiles' own insertion delay is the slow view's clock tree path.
+export LEVEL_CLOCKS = $(BLOCK_DIR)/macro_clocks.tcl
+export TILE_INSERTION_NS = $(shell awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(TILE_DIR)/rotation_tile_slow.lib)
