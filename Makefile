@@ -22,6 +22,13 @@ help:
 	@echo "make top-place        whitener placed with timing repair: build/whitener/placed.odb"
 	@echo "make images           pictures of both placed levels: runs/*_placed.png"
 	@echo "make boundary-synth   boundary_unit alone, timed at the slow corner: build/boundary_unit/timing.rpt"
+	@echo "make tile-cts         rotation_tile clock tree and repair: build/rotation_tile/cts.odb"
+	@echo "make tile-grt         rotation_tile global route and repair: build/rotation_tile/grt.odb"
+	@echo "make tile-route       rotation_tile routed, ECO and GDS: build/rotation_tile/final.{odb,gds}"
+	@echo "make top-cts          whitener clock tree with macro branches: build/whitener/cts.odb"
+	@echo "make top-grt          whitener global route and repair: build/whitener/grt.odb"
+	@echo "make top-route        whitener routed, ECO and GDS: build/whitener/final.{odb,gds}"
+	@echo "make signoff          both levels from the sources, sign-off at both levels and the own checks"
 
 synth: tile-synth top-synth
 place: tile-place top-place
@@ -113,8 +120,26 @@ $(TILE)/abstract.sdc: $(TILE_SDC)
 $(TILE)/rotation_tile_%.lib: $(TILE)/final.odb $(TILE)/abstract.sdc flow/write_abstract.tcl
 	CORNER=$* ODB=$< ROUTED=1 SDC=$(TILE)/abstract.sdc LIB=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_$*.log
 
-$(TILE)/rotation_tile.lef: $(TILE)/final.odb flow/write_abstract.tcl
+# EARLY VIEWS
+# The top places from views of the tile with its clock tree built, so that
+# it need not wait for the tile's routing. Its clock tree, routing and
+# sign-off use the routed views. The abstract obstructs every layer up to
+# Metal5 either way, so it is written once, from the tree, and the routed
+# tile's own is compared with it.
+$(TILE)/early/rotation_tile_%.lib: $(TILE)/cts.odb $(TILE)/abstract.sdc flow/write_abstract.tcl
+	@mkdir -p $(@D)
+	CORNER=$* ODB=$< CLOCK_TREE=1 SDC=$(TILE)/abstract.sdc LIB=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(@D)/abstract_$*.log
+
+$(TILE)/rotation_tile.lef: $(TILE)/cts.odb flow/write_abstract.tcl
 	ODB=$< LEF=$@ $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_lef.log
+
+$(TILE)/final.lef.check: $(TILE)/final.odb $(TILE)/rotation_tile.lef flow/write_abstract.tcl
+	ODB=$< LEF=$(TILE)/final.lef $(OPENROAD) -no_init -threads 1 -exit flow/write_abstract.tcl > $(TILE)/abstract_final_lef.log
+	@if ! cmp -s <(grep -v '^#' $(TILE)/final.lef) <(grep -v '^#' $(TILE)/rotation_tile.lef); then \
+	  diff $(TILE)/final.lef $(TILE)/rotation_tile.lef | head -20; \
+	  echo "CHECK FAIL the routed tile's abstract differs from the one the top was built with"; exit 1; \
+	fi
+	@echo "routed tile abstract equals the early one" > $@
 
 # CLOCK TREE, ROUTING AND FINISH
 # These stages read flow/rotation_tile/route.mk, which adds to the
@@ -181,7 +206,8 @@ tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-gpl: $(TILE)/gpl.odb $(TILE)/check_gpl.log
 tile-place: $(TILE)/placed.odb $(TILE)/place_timing.rpt $(TILE)/check_place.log
-tile-abstract: $(TILE)/rotation_tile.lef $(TILE)/rotation_tile.gds $(foreach corner,$(ABSTRACT_CORNERS),$(TILE)/rotation_tile_$(corner).lib)
+tile-abstract: $(TILE)/rotation_tile.lef $(TILE)/final.lef.check $(TILE)/rotation_tile.gds $(foreach corner,$(ABSTRACT_CORNERS),$(TILE)/rotation_tile_$(corner).lib)
+tile-early: $(TILE)/rotation_tile.lef $(TILE)/early/rotation_tile_slow.lib $(TILE)/early/rotation_tile_fast.lib
 
 $(TILE)/rotation_tile.gds: $(TILE)/final.gds
 	cp $< $@
@@ -194,10 +220,11 @@ TOP = build/whitener
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/base
 TOP_RTL = $(shell flow/rtl_files.py rtl whitener)
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-TOP_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(TILE)/rotation_tile_slow.lib"
+TOP_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(TILE)/early/rotation_tile_slow.lib"
+TOP_ROUTED_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(TILE)/rotation_tile_slow.lib"
 TOP_SDC = $(firstword $(wildcard constraints/whitener.sdc) build/flow/whitener.sdc)
 TOP_VIEW = flow/whitener/place_view.tcl
-TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS)
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_VIEW_DIR=$(CURDIR)/$(TILE)/early
 
 $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/config.mk
 	$(stamp)
@@ -205,7 +232,7 @@ $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/confi
 $(TOP)/stamps/floorplan.sha: $(TOP)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/pins.tcl flow/whitener/pdn.tcl flow/whitener/macros.tcl $(TILE)/rotation_tile.lef
 	$(stamp)
 
-$(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TOP_VIEW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib
+$(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TOP_VIEW) $(TILE)/early/rotation_tile_slow.lib $(TILE)/early/rotation_tile_fast.lib
 	$(stamp)
 
 $(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW) $(TOP_VIEW)
@@ -244,7 +271,7 @@ $(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl $(TOP_
 TOP_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/route.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS)
 TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl
 
-$(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW)
+$(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check
 	$(stamp)
 
 $(TOP)/stamps/grt.sha: $(TOP)/cts.odb
@@ -273,12 +300,18 @@ $(TOP)/final.gds: $(TOP)/final.odb
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/6_final.gds $@
 
 $(TOP)/cts_timing.rpt: $(TOP)/cts.odb flow/report_timing.tcl flow/whitener/cts_view.tcl
-	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_LIBS) \
+	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_ROUTED_LIBS) \
 	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/report_timing.tcl > $(TOP)/cts_timing.log
 
 $(TOP)/grt_timing.rpt: $(TOP)/grt.odb flow/report_timing.tcl flow/whitener/cts_view.tcl
-	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_LIBS) \
+	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_ROUTED_LIBS) \
 	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/report_timing.tcl > $(TOP)/grt_timing.log
+
+# SUPPLY FEED POINTS
+# Sign-off feeds the top's drop analysis where the chip's TopMetal2 straps
+# will cross its TopMetal1 straps. The grid is fixed at the floorplan.
+signoff/whitener.power.toml: $(TOP)/floorplan.odb scripts/power_sources.py
+	$(OPENROAD) -python -no_init -exit scripts/power_sources.py $< $@
 
 top-cts: $(TOP)/cts.odb $(TOP)/cts_timing.rpt
 top-grt: $(TOP)/grt.odb $(TOP)/grt_timing.rpt
@@ -315,4 +348,31 @@ runs/%_placed.png: build/%/placed.odb flow/layout_image.py
 .PHONY: images
 images: runs/rotation_tile_placed.png runs/whitener_placed.png
 
+# SIGN-OFF
+# Both levels are rebuilt from the sources, the tile first, because the top
+# places and times the tile's routed views and the top's run reads the
+# tile's own. The project's checks then run on the final netlists. Every
+# part runs even when an earlier one fails.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_CHECKS = scan-shift-tile scan-shift-top scan-shift-bad-input four-state four-state-bad-input \
+  flat-timing flat-timing-bad-input regfile-report regfile-report-bad-input
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+
+signoff:
+	@failed=""; \
+	for part in signoff-tile signoff-top signoff-checks; do \
+	  $(MAKE) --no-print-directory -k $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
+
+signoff-tile: tile-route
+	signoff run signoff/rotation_tile.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: top-route signoff/whitener.power.toml
+	signoff run signoff/whitener.toml -j $(SIGNOFF_THREADS)
+
+signoff-checks: $(SIGNOFF_CHECKS)
+
+-include mk/checks_sim.mk mk/checks_timing.mk
 -include mk/ci.mk

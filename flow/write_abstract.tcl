@@ -18,9 +18,10 @@ lassign [dict get $corners $corner] library scale
 read_liberty $platform/lib/$library
 
 # A routed block is extracted with the kit's nominal rules, scaled to the
-# corner's RC as sign-off scales them, and its own clock tree stays in the
-# view. A placed block has an ideal clock, and the view then carries none.
+# corner's RC as sign-off scales them. A block with a tree keeps it in the
+# view, and a placed block's ideal clock carries no latency.
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+set tree [expr {$routed || ([info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE))}]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
@@ -28,13 +29,17 @@ if {$routed} {
   set spef [file rootname $::env(LIB)].spef
   write_spef $spef
   read_spef $spef
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
 } else {
-  read_sdc $::env(SDC)
   source $platform/setRC.tcl
   estimate_parasitics -placement
+}
+if {$tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$tree} {
+  set_propagated_clock [all_clocks]
+} else {
   set_clock_latency -source 0 [all_clocks]
 }
 set design [[ord::get_db_block] getName]

@@ -22,18 +22,22 @@ module stream_out (
   // OUTPUT REGISTERS
   assign beat_ready = !m_axis_tvalid || m_axis_tready;
 
+  // tlast is reset with tvalid, so that the port is known from reset on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
     end else if (beat_ready) begin
       m_axis_tvalid <= beat_valid;
+      if (beat_valid) begin
+        m_axis_tlast <= beat_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_ready) begin
       m_axis_tdata <= beat_data;
-      m_axis_tlast <= beat_last;
     end
   end
 

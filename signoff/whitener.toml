@@ -1,4 +1,4 @@
-include = "signoff/whitener.limits.toml"
+include = ["signoff/whitener.limits.toml", "signoff/whitener.power.toml"]
 design = "designs/whitener.json"
 patience = 4.0
 related_clocks = [["clk", "cfg_clk"]]

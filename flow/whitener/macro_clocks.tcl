@@ -92,11 +92,53 @@ foreach target $targets {
   $iterm connect $branch
   [$buffer findITerm X] connect $branch
   [$buffer findITerm A] connect $chosen
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x [expr {$y - 3 * [$clock_buffer getHeight]}]
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 3 * [$clock_buffer getHeight]}]
   $buffer setPlacementStatus PLACED
   utl::info FLW 955 "$name moved from [format %.3f $now] ns to branch [$chosen getName] for [format %.3f $wanted]."
 }
+
+# CFG_CLK ROOT DELAY
+# cfg_clk reaches far fewer registers than clk, so its tree is shorter. The
+# two clocks are timed as one synchronous pair, so a chain of buffers goes in
+# at the cfg_clk port until its registers' mean arrival meets that of clk.
+# One buffer is measured first, and the rest of the chain follows from it.
+proc insert_root_buffers {port count first} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $port] getBBox]
+  set net [[$block findBTerm $port] getNet]
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] cfg_clk_delay_$index]
+    set below [odb::dbNet_create $block cfg_clk_delay_net_$index]
+    $below setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $below
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $below
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + 10000 + ($index % 10) * 4000}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+proc clock_gap {} {
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival cfg_clk slow]}]
+}
+set gap [clock_gap]
+set added 0
+if {$gap > 0.1} {
+  insert_root_buffers cfg_clk 1 0
+  set step [expr {$gap - [clock_gap]}]
+  set added 1
+  set more [expr {int(floor(([clock_gap] + $step / 2) / $step))}]
+  if {$step > 0.01 && $more > 0} {
+    insert_root_buffers cfg_clk $more 1
+    incr added $more
+  }
+  set gap [clock_gap]
+}
+utl::info FLW 957 "$added buffers added at the cfg_clk root, cfg_clk [format %.3f $gap] ns ahead of clk."
 
 global_connect
 detailed_placement
