@@ -1,0 +1,151 @@
+STA ?= sta
+OPENROAD ?= openroad
+TILE_SIGNOFF ?= build/signoff/rotation_tile
+TOP_SIGNOFF ?= build/signoff/whitener
+
+.PHONY: flat-timing flat-timing-bad-input regfile-report regfile-report-bad-input
+
+# FLAT TIMING
+# Both levels' netlists are linked into one design, each tile instance with
+# its own parasitics, and timed one corner and one mode to a session. Three
+# sessions run side by side on one thread each.
+FLAT = build/checks/flat
+FLAT_JOBS = 3
+FLAT_SDC = constraints/whitener.sdc
+FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow fast typ,$(mode)_$(corner)))
+FLAT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# DEV=1 times the placed levels without parasitics or a clock tree. Its
+# results go to a folder of their own and never pass.
+ifeq ($(DEV),1)
+FLAT_OUT = $(FLAT)/dev
+FLAT_TOP_NETLIST = $(FLAT_OUT)/whitener.v
+FLAT_TILE_NETLIST = $(FLAT_OUT)/rotation_tile.v
+flat_spef =
+else
+FLAT_OUT = $(FLAT)
+FLAT_TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
+FLAT_TILE_NETLIST = $(TILE_SIGNOFF)/layout/final.v
+flat_spef = $(TOP_SIGNOFF)/parasitics/$(1).spef $(TILE_SIGNOFF)/parasitics/$(1).spef
+endif
+
+# The placed databases are named by their absolute paths, so that this check
+# never starts the flow's own rules for them.
+$(FLAT)/dev/%.v: $(CURDIR)/build/%/placed.odb scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	ODB=$< NETLIST=$@ $(OPENROAD) -no_init -threads 1 -exit scripts/write_netlist.tcl > $(basename $@)_netlist.log 2>&1 \
+	  || (cat $(basename $@)_netlist.log; exit 1)
+
+# One session, MODE_CORNER, written to STEM.txt with its log in STEM.log.
+flat_run = SIGNOFF_MODE=$(firstword $(subst _, ,$(1))) CORNER=$(lastword $(subst _, ,$(1))) DEV=$(DEV) \
+	SDC=$(2) TOP_NETLIST=$(3) TILE_NETLIST=$(4) REPORT=$(5).txt \
+	TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(lastword $(subst _, ,$(1))).spef \
+	TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(lastword $(subst _, ,$(1))).spef \
+	$(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(5).log 2>&1
+
+define flat_session
+$(FLAT_OUT)/$(1).txt: scripts/flat_timing.tcl $(FLAT_SDC) $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(call flat_spef,$(lastword $(subst _, ,$(1))))
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/$(1).row
+	@echo "flat timing $(1) in $(FLAT_OUT)/$(1).log"
+	@$(call flat_run,$(1),$(FLAT_SDC),$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_OUT)/$(1)) || (tail -n 5 $(FLAT_OUT)/$(1).log; exit 1)
+endef
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(session))))
+
+# SUMMARY
+# A session that stopped leaves no row and counts as failed, and so does
+# every DEV row.
+flat_row_format = '%-6s %-6s %9s %9s %8s %s\n'
+define flat_summary
+	@{ printf $(flat_row_format) mode corner setup_ns hold_ns failing inputs; \
+	  for session in $(2); do \
+	    cat $(1)/$$session.row 2>/dev/null || printf $(flat_row_format) $${session%_*} $${session#*_} - - - none; \
+	  done; } > $(1)/summary.txt
+	@cat $(1)/summary.txt
+	@awk -v name=$(3) 'NR > 1 { \
+	    session = $$1 "/" $$2; \
+	    if ($$6 == "none") { problems = problems " " session " no result;"; next } \
+	    if ($$6 == "DEV") dev = 1; \
+	    if ($$3 < 0) problems = problems " " session " setup " $$3 ";"; \
+	    if ($$4 < 0) problems = problems " " session " hold " $$4 ";"; \
+	    if (setup == "" || $$3 < setup) setup = $$3; \
+	    if (hold == "" || $$4 < hold) hold = $$4; \
+	  } \
+	  END { \
+	    if (dev) problems = " DEV run without parasitics, never a pass;" problems; \
+	    if (problems != "") { print name ": FAIL" problems; exit 1 } \
+	    print name ": PASS " NR - 1 " sessions, worst setup " setup " ns, worst hold " hold " ns"; \
+	  }' $(1)/summary.txt
+endef
+
+# Every session reruns, so that no result outlives an input that went missing.
+flat-timing:
+	@rm -f $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.txt) $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.row)
+	@$(FLAT_MAKE) -k -j $(FLAT_JOBS) $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.txt) || true
+	$(call flat_summary,$(FLAT_OUT),$(FLAT_SESSIONS),flat-timing)
+
+# BAD INPUTS
+# A tile netlist with one input cut from its net must stop the session, and
+# a 1 ns clock must fail the summary on setup.
+FLAT_BAD = $(FLAT_OUT)/bad_input
+
+flat-timing-bad-input: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_SDC) scripts/flat_timing.tcl
+	@rm -rf $(FLAT_BAD)
+	@mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/period
+	@sed '0,/\.A(\([^()]*\))/s//.A()/' $(FLAT_TILE_NETLIST) > $(FLAT_BAD)/rotation_tile_cut.v
+	@sed 's/^set clk_period 8.5$$/set clk_period 1.0/' $(FLAT_SDC) > $(FLAT_BAD)/whitener_1ns.sdc
+	@if cmp -s $(FLAT_TILE_NETLIST) $(FLAT_BAD)/rotation_tile_cut.v || cmp -s $(FLAT_SDC) $(FLAT_BAD)/whitener_1ns.sdc; then \
+	  echo "flat-timing-bad-input: FAIL the bad inputs could not be made"; exit 1; fi
+	@echo "flat timing on the cut netlist and at 1 ns, logs in $(FLAT_BAD)"
+	@( $(call flat_run,func_slow,$(FLAT_SDC),$(FLAT_TOP_NETLIST),$(FLAT_BAD)/rotation_tile_cut.v,$(FLAT_BAD)/cut/func_slow) ) & \
+	 ( $(call flat_run,func_slow,$(FLAT_BAD)/whitener_1ns.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_BAD)/period/func_slow) ); \
+	 wait $$! || true
+	@if ! grep -q 'inputs without a driver' $(FLAT_BAD)/cut/func_slow.log; then \
+	  tail -n 5 $(FLAT_BAD)/cut/func_slow.log; \
+	  echo "flat-timing-bad-input: FAIL the cut netlist was not refused"; exit 1; fi
+	@grep -m1 'inputs without a driver' $(FLAT_BAD)/cut/func_slow.log
+	@if $(FLAT_MAKE) flat-timing-bad-summary > $(FLAT_BAD)/period/summary.log 2>&1; then \
+	  cat $(FLAT_BAD)/period/summary.log; \
+	  echo "flat-timing-bad-input: FAIL the 1 ns clock passed"; exit 1; fi
+	@cat $(FLAT_BAD)/period/summary.log
+	@if ! grep -q 'func/slow setup -' $(FLAT_BAD)/period/summary.log; then \
+	  echo "flat-timing-bad-input: FAIL the 1 ns clock failed without a negative setup slack"; exit 1; fi
+	@echo "flat-timing-bad-input: PASS the cut netlist was refused and the 1 ns clock failed on setup"
+
+.PHONY: flat-timing-bad-summary
+flat-timing-bad-summary:
+	$(call flat_summary,$(FLAT_BAD)/period,func_slow,flat-timing)
+
+# REGISTER FILE
+# The routed tile is read with its extracted parasitics and a built tree, the
+# placed one with estimated wires and ideal clocks.
+REGFILE = build/checks/regfile
+REGFILE_ODB ?= $(firstword $(wildcard $(CURDIR)/build/rotation_tile/final.odb) $(CURDIR)/build/rotation_tile/placed.odb)
+REGFILE_BAD_ODB = $(CURDIR)/build/whitener/placed.odb
+regfile_tree = $(if $(filter %/final.odb,$(1)),CLOCK_TREE=1 SPEF_DIR=$(TILE_SIGNOFF)/parasitics)
+regfile_run = $(call regfile_tree,$(1)) ODB=$(1) SDC=constraints/rotation_tile.sdc REPORT=$(2) \
+	$(OPENROAD) -no_init -threads 1 -exit scripts/regfile_report.tcl > $(basename $(2)).log 2>&1
+
+regfile-report:
+	@mkdir -p $(REGFILE)
+	@rm -f $(REGFILE)/report.txt
+	@if $(call regfile_run,$(REGFILE_ODB),$(REGFILE)/report.txt); then \
+	  cat $(REGFILE)/report.txt; \
+	  echo "regfile-report: PASS $(REGFILE)/report.txt"; \
+	else \
+	  tail -n 5 $(REGFILE)/report.log; \
+	  echo "regfile-report: FAIL see $(REGFILE)/report.log"; exit 1; \
+	fi
+
+# The top's database holds no register file, so the report must stop there.
+regfile-report-bad-input:
+	@mkdir -p $(REGFILE)/bad_input
+	@if $(call regfile_run,$(REGFILE_BAD_ODB),$(REGFILE)/bad_input/report.txt); then \
+	  echo "regfile-report-bad-input: FAIL a report was written for $(REGFILE_BAD_ODB)"; exit 1; \
+	fi
+	@if ! grep -q 'instances of module tile_regfile' $(REGFILE)/bad_input/report.log; then \
+	  tail -n 5 $(REGFILE)/bad_input/report.log; \
+	  echo "regfile-report-bad-input: FAIL the report stopped for another reason"; exit 1; \
+	fi
+	@grep -m1 'instances of module tile_regfile' $(REGFILE)/bad_input/report.log
+	@echo "regfile-report-bad-input: PASS the register file was not found in $(REGFILE_BAD_ODB)"
