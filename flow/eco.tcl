@@ -31,6 +31,14 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# A database that meets timing on its extracted parasitics is kept as routed.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  utl::info FLW 962 "No setup or hold violation on extracted parasitics, the routed database is kept."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 # REPAIR
 set block [ord::get_db_block]
 set before [dict create]
