@@ -56,3 +56,9 @@ reason = "the flow swaps in scan flops after synthesis and stitches them into si
 scheme = "static"
 from = ["cfg_tile"]
 reason = "the tile index is tied to a constant at the top and never changes"
+
+# UNREAD TEST INPUT
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile keeps the full set of test ports, but has no logic that test mode changes: its clock gates open on scan_en, and its reset arrives already synchronized from the top, whose synchronizers take test_mode"

@@ -11,6 +11,7 @@ set branch_buffer_delay 0.15
 set tolerance 0.1
 
 proc clock_arrival_ns {pin} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times clk slow]} {
     utl::error FLW 951 "No slow-corner clk arrival at [get_full_name $pin]."
@@ -74,16 +75,9 @@ foreach target $targets {
     continue
   }
 
-  # The latest branch that still leaves room for the new buffer
-  set chosen {}
-  foreach branch [branches_above $iterm] {
-    lassign $branch net arrival
-    set chosen $net
-    if {$arrival + $branch_buffer_delay <= $wanted} {
-      break
-    }
-  }
-
+  # The new buffer and its wire add delay of their own, so its input is
+  # moved up one branch at a time until the pin arrives in time.
+  set branches [branches_above $iterm]
   set index [llength [$block getInsts]]
   set buffer [odb::dbInst_create $block $clock_buffer macro_clock_buffer_$index]
   set branch [odb::dbNet_create $block macro_clock_net_$index]
@@ -91,11 +85,25 @@ foreach target $targets {
   $iterm disconnect
   $iterm connect $branch
   [$buffer findITerm X] connect $branch
-  [$buffer findITerm A] connect $chosen
   set box [$iterm getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMin] - 3 * [$clock_buffer getHeight]}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 955 "$name moved from [format %.3f $now] ns to branch [$chosen getName] for [format %.3f $wanted]."
+  set input [$buffer findITerm A]
+  set reached $now
+  foreach candidate $branches {
+    lassign $candidate net arrival
+    if {$arrival + $branch_buffer_delay > $wanted && $candidate ne [lindex $branches end]} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set reached [clock_arrival_ns [get_pins $name]]
+    if {$reached <= $wanted + $tolerance} {
+      break
+    }
+  }
+  utl::info FLW 955 "$name moved from [format %.3f $now] ns to [format %.3f $reached] ns on branch [[$input getNet] getName], target [format %.3f $wanted]."
 }
 
 # CFG_CLK ROOT DELAY

@@ -2,6 +2,10 @@
 # the placement configuration without changing it, so that placement keeps
 # its inputs.
 BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The file list is expanded once here. As a recursive variable it would
+# run its script at every step the flow's make exports it to.
+export VERILOG_FILES := $(shell $(BLOCK_DIR)/../rtl_files.py $(BLOCK_DIR)/../../rtl whitener)
 include $(BLOCK_DIR)/config.mk
 include $(FLOW_DIR)/route.mk
 
@@ -11,4 +15,4 @@ export LEVEL_VIEW = $(BLOCK_DIR)/cts_view.tcl
 # MACRO CLOCKS
 # The tiles' own insertion delay is the slow view's clock tree path.
 export LEVEL_CLOCKS = $(BLOCK_DIR)/macro_clocks.tcl
-export TILE_INSERTION_NS = $(shell awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(TILE_DIR)/rotation_tile_slow.lib)
+export TILE_INSERTION_NS := $(shell awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(TILE_DIR)/rotation_tile_slow.lib)
