@@ -31,21 +31,66 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# OUTPUTS WITHOUT A BUFFER
+# Scan stitching joins the last flop of a chain straight to its scan_out
+# port, and the ports need a buffer of their own.
+set block [ord::get_db_block]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered $net
+    }
+  }
+}
+# The fanout count crashes this timer, so it is left out.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 963 "[llength $unbuffered] outputs without a buffer, $electrical slew and capacitance violations."
+
 # A database that meets timing on its extracted parasitics is kept as routed.
+# It is copied, not written, because extraction drops the router's patches.
+# Slew and capacitance are only reported: repair_design on the routed tile
+# left a diagonal wire on a port net that the router then refused (DRT-1010).
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   utl::info FLW 962 "No setup or hold violation on extracted parasitics, the routed database is kept."
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
 
 # REPAIR
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
+# insert_buffer crashes here while it names the new cell, so the buffer is
+# made by hand, beside the driver, and takes the port onto a net of its own.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach net $unbuffered {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  regsub -all {[^A-Za-z0-9]} [$net getName] _ label
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
+  set outside [odb::dbNet_create $block port_net_$label]
+  foreach bterm [$net getBTerms] {
+    $bterm connect $outside
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $outside
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
 repair_timing_helper
 detailed_placement
 check_placement
@@ -93,9 +138,11 @@ if {![design_is_routed]} {
 }
 
 # RESULT
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 extract_corners
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -2,9 +2,8 @@
 # The tree builder balances every clock pin to the registers. The SRAMs must
 # be clocked about 0.7 ns ahead of their flops, for the hold of their inputs,
 # and each tile's clock pin ahead by the tile's own insertion delay, so that
-# the tile's flops line up with the top's. Each such pin is moved up the tree
-# to the branch whose arrival suits it best, through a buffer of its own
-# beside the pin. Arrivals are read at the slow corner.
+# the tile's flops line up with the top's. Arrivals are read at the slow
+# corner.
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set branch_buffer_delay 0.15
@@ -28,27 +27,6 @@ proc driver_of {net} {
   return NULL
 }
 
-# Nets from the pin's own up to the root, each with the arrival at its driver.
-proc branches_above {iterm} {
-  set found {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      lappend found [list $net 0.0]
-      break
-    }
-    set inst [$driver getInst]
-    set arrival [clock_arrival_ns [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
-    lappend found [list $net $arrival]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $found
-}
-
 set registers [mean_clock_arrival clk slow]
 set targets {}
 foreach inst [$block getInsts] {
@@ -66,44 +44,91 @@ if {[llength $targets] != 11} {
 }
 utl::info FLW 953 "Register clock arrival [format %.3f $registers] ns at the slow corner."
 
+# Each pin comes to this step unconnected (macro_clocks_off.tcl) and gets a
+# buffer of its own beside it. The buffer's input goes on the nearest branch
+# of the built tree that arrives early enough, and on earlier ones until the
+# pin arrives by its target.
+proc tree_branches {clock_net} {
+  set found {}
+  set pending [list $clock_net]
+  while {$pending ne {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      set arrival 0.0
+      set box [[lindex [$net getBTerms] 0] getBBox]
+    } else {
+      set inst [$driver getInst]
+      set arrival [clock_arrival_ns [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+      set box [$inst getBBox]
+    }
+    lappend found [list $net $arrival [$box xMin] [$box yMin]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        # The tree builder's dummy loads drive nothing.
+        set below [[$inst findITerm X] getNet]
+        if {$below ne "NULL"} {
+          lappend pending $below
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set branches [tree_branches [[$block findBTerm clk] getNet]]
+utl::info FLW 958 "[llength $branches] branches of the clk tree."
 foreach target $targets {
   lassign $target iterm wanted
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set now [clock_arrival_ns [get_pins $name]]
-  if {$now <= $wanted + $tolerance} {
-    utl::info FLW 954 "$name arrives at [format %.3f $now] ns for [format %.3f $wanted], left in place."
-    continue
+  if {[$iterm getNet] ne "NULL"} {
+    utl::error FLW 959 "$name is still on the tree, macro_clocks_off.tcl did not run."
   }
-
-  # The new buffer and its wire add delay of their own, so its input is
-  # moved up one branch at a time until the pin arrives in time.
-  set branches [branches_above $iterm]
   set index [llength [$block getInsts]]
   set buffer [odb::dbInst_create $block $clock_buffer macro_clock_buffer_$index]
   set branch [odb::dbNet_create $block macro_clock_net_$index]
   $branch setSigType CLOCK
-  $iterm disconnect
   $iterm connect $branch
   [$buffer findITerm X] connect $branch
+  # The buffer is legalized before its branch is chosen, because the
+  # legalizer can move it out of the macro's halo by tens of microns.
   set box [$iterm getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMin] - 3 * [$clock_buffer getHeight]}]
   $buffer setPlacementStatus PLACED
+  detailed_placement
+  lassign [$buffer getLocation] x y
   set input [$buffer findITerm A]
-  set reached $now
+
+  # Branches are ranked by the arrival they should give, with about 0.5 ns a
+  # millimetre of wire, and tried in turn until one lands within tolerance.
+  set ranked {}
   foreach candidate $branches {
-    lassign $candidate net arrival
-    if {$arrival + $branch_buffer_delay > $wanted && $candidate ne [lindex $branches end]} {
-      continue
-    }
+    lassign $candidate net arrival bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
+    set estimate [expr {$arrival + $branch_buffer_delay + 0.5 * $distance / 1000.0}]
+    lappend ranked [list [expr {abs($estimate - $wanted)}] $net]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set best {}
+  foreach candidate [lrange $ranked 0 5] {
+    set net [lindex $candidate 1]
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
     set reached [clock_arrival_ns [get_pins $name]]
-    if {$reached <= $wanted + $tolerance} {
+    if {$best eq {} || abs($reached - $wanted) < abs([lindex $best 1] - $wanted)} {
+      set best [list $net $reached]
+    }
+    if {abs($reached - $wanted) <= $tolerance} {
       break
     }
   }
-  utl::info FLW 955 "$name moved from [format %.3f $now] ns to [format %.3f $reached] ns on branch [[$input getNet] getName], target [format %.3f $wanted]."
+  lassign $best net reached
+  $input disconnect
+  $input connect $net
+  utl::info FLW 955 "$name arrives at [format %.3f $reached] ns on branch [[$input getNet] getName], target [format %.3f $wanted]."
 }
 
 # CFG_CLK ROOT DELAY

@@ -16,3 +16,12 @@ export LEVEL_VIEW = $(BLOCK_DIR)/cts_view.tcl
 # The tiles' own insertion delay is the slow view's clock tree path.
 export LEVEL_CLOCKS = $(BLOCK_DIR)/macro_clocks.tcl
 export TILE_INSERTION_NS := $(shell awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(TILE_DIR)/rotation_tile_slow.lib)
+
+# CLOCK TREE
+# The SRAM and tile clock pins leave the clock net before the tree is built
+# and join it afterwards at their own arrivals (macro_clocks_off.tcl and
+# macro_clocks.tcl). Balanced by the tree builder, the tiles' 1.8 ns
+# insertion delay had put the registers 5.4 ns after the clock pin.
+# Buffers 300 um apart, in place of 100, shorten the tree's trunks.
+export PRE_CTS_TCL = $(BLOCK_DIR)/macro_clocks_off.tcl
+export CTS_BUF_DISTANCE = 300
