@@ -53,12 +53,8 @@ scan_out                                       period            period
 
 Inputs are driven by sg13g2_buf_4 and outputs carry 20 fF.
 
-The stream port registers (s_axis, s_axis_tready and m_axis, in the west column beside the
-pins) are clocked from an early branch of the block's tree. Their insertion delay from the
-clk pin is at most 1.5 ns at the slow corner, so the budgets above hold also when counted
-from the clk pin, and the chip can clock the block's clk pin in phase with the range FFT's
-and the Doppler stage's registers. This figure is planned. It will be measured after the
-top's clock tree and given here with the timing views.
+The budgets count from the mean clock arrival at the block's registers, not from the clk
+pin (see Block insertion delay).
 
 
 Resets
@@ -127,16 +123,24 @@ measure them.
 Tile insertion delay
 ====================
 
-Inside the block the top's tree takes each tile's clock pin as a sink whose insertion delay
-is the one in the tile's timing view at that corner, so that the flops in the tiles and the
-link stages of the top are clocked together. The tile's port budgets count from the mean
-clock arrival at its registers and hold at the top only under that balance.
+Inside the block each tile's clock pin is clocked ahead of the top's registers by the
+tile's own insertion delay, so that the flops in the tiles and the link stages of the top
+are clocked together. The tile's port budgets count from the mean clock arrival at its
+registers and hold at the top only under that balance.
 
-We allow at most 1.5 ns of insertion delay in the tile at the slow corner. The top's tree
-reaches the tile pins that much before its own flops, so a later tile makes the whole main
-tree later by the same amount and widens its skew to the early branch of the stream port
-registers. The figure is planned, and the tile's clock tree run will measure it. Flat timing
-across the hierarchy checks the result.
+We had allowed at most 1.5 ns of insertion delay in the tile at the slow corner. The routed
+tile has 1.50 to 1.82 ns there and 0.69 to 0.83 ns at the fast corner, as its timing views
+state. Flat timing across the hierarchy checks the result.
+
+
+Block insertion delay
+=====================
+
+The port budgets count from the mean clock arrival at the block's registers, which is
+about 3.1 ns after the clk pin at the slow corner (the top's clock tree stage, before
+routing). The chip must clock the range FFT's output registers and the Doppler stage's
+input registers that much later than the block's clk pin, as for any hardened block, or
+the stream budgets do not hold counted from the pin.
 
 
 Hand-off views

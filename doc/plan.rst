@@ -522,16 +522,31 @@ generated clock could follow, since the divider is outside it.
 Clock tree
 ----------
 
-The top's tree balances the flops of clk, and cfg_clk's tree is balanced to it. There are
-three planned exceptions:
+The tile's tree is built by the flow with clusters of at most 8 sinks, the kit's fanout
+limit, and buffers 100 µm apart. It reaches the tile's registers 1.50 to 1.82 ns after the
+clock pin at the slow corner, which the tile's timing views carry as its insertion delay.
+That is 0.3 ns over the 1.5 ns that the integration notes allowed.
 
-- Tile clock pins. The top tree takes each tile's clock pin as a sink whose insertion delay
-  is the one in the tile's timing model, so tile flops and top flops are balanced. The
-  allowance is in the integration notes, and flat timing checks the result.
-- SRAM clock pins are clocked about 0.7 ns ahead of their flops (see Timing plan).
-- The stream port registers (the s_axis, s_axis_tready and m_axis flops in the west column)
-  take an early branch from the clk root with at most 1.5 ns of insertion delay at the slow
-  corner. This is the rule of this plan for the s_axis_tready budget (see Timing plan).
+At the top, the tree builder would balance the SRAM and tile clock pins with the
+registers, and its balancing of the tiles' insertion delay put the top's registers 5.4 ns
+after the clock pin, which cost about 0.5 ns of on-chip variation on every path between
+branches. The eleven macro clock pins are therefore taken off the clock net before the
+tree is built (flow/whitener/macro_clocks_off.tcl). The tree then serves the registers and
+clock gates only, with buffers 300 µm apart. Afterwards each macro pin gets a buffer of
+its own beside it, whose input goes on the branch of the built tree that brings the pin
+closest to its target (flow/whitener/macro_clocks.tcl):
+
+- Tile clock pins arrive the tile's insertion delay ahead of the top registers' mean, so
+  tile flops and top flops are clocked together.
+- SRAM clock pins arrive about 0.7 ns ahead of the mean (see Timing plan).
+- cfg_clk's tree is short, since it has about 100 registers, so a chain of buffers at its
+  port brings its registers' mean arrival to that of clk.
+
+We dropped the early branch that this plan had given the stream port registers. Sign-off
+holds every register on a port path within 0.5 ns of the mean clock arrival, which an
+early branch of 1.5 ns would break. The port budgets therefore count from the mean as
+sign-off counts them, and the integration notes give the chip the block's insertion delay
+to balance the range FFT's clock against.
 
 
 Floorplan
@@ -656,14 +671,11 @@ the insertion delay to the tready flop plus 5% OCV must fit as well, which leave
 1.85 ns. A tree balanced over the whole top, on tile pins 2 mm from the clock pins and with
 the macro advance, is expected near 2 ns.
 
-The rule of this plan is therefore that the stream port registers (s_axis, s_axis_tready
-and m_axis) take an early branch from the clk root with at most 1.5 ns of insertion delay
-at the slow corner. The budget then holds from the pin with about 0.35 ns to spare, and the
-integration notes state the figure. Counted from the pin, the same insertion delay is the
-hold requirement of the s_axis inputs, whose minimum external delay is 0, so the early
-branch keeps that small too. It costs the same skew on paths from the main tree into these
-flops. The port budget check of sign-off after the top's clock tree will measure this, and
-has not run yet.
+The first plan gave the stream port registers an early branch of at most 1.5 ns from the
+clk root, so that the budget would also hold counted from the pin. Sign-off holds those
+registers within 0.5 ns of the mean arrival, so the early branch was dropped (see Clock
+tree). Counted from the pin, the budget then holds only if the chip clocks the range FFT
+with the block's insertion delay, which the integration notes state.
 
 Doppler and AXI4-Lite ports
 ---------------------------
