@@ -274,7 +274,7 @@ TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl
 $(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check
 	$(stamp)
 
-$(TOP)/stamps/grt.sha: $(TOP)/cts.odb
+$(TOP)/stamps/grt.sha: $(TOP)/cts.odb flow/whitener/grt_rules.tcl
 	$(stamp)
 
 $(TOP)/stamps/route.sha: $(TOP)/grt.odb
@@ -285,19 +285,37 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts.sha
 	$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/4_cts.odb $@
 
+# Global routing leaves about 6,600 GCell edges over capacity by one to three
+# tracks, most of them over the tiles, and does not converge in 30 rounds.
+# It goes on with the overflow, which detailed routing resolves or reports.
+TOP_GRT_ARGS = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+
 $(TOP)/grt.odb: $(TOP)/stamps/grt.sha
 	$(TOP_ROUTE_ORFS) clean_route
-	$(TOP_ROUTE_ORFS) do-5_1_grt
+	$(TOP_ROUTE_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/whitener/grt_rules.tcl do-5_1_grt
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb $@
 
-$(TOP)/final.odb: $(TOP)/stamps/route.sha
+$(TOP)/routed.odb: $(TOP)/stamps/route.sha
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/6_final.odb $@
 
+# ECO
+TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/eco
+
+$(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/eco.tcl
+	$(stamp)
+
+$(TOP)/final.odb: $(TOP)/stamps/eco.sha
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
+	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb $@
+
 $(TOP)/final.gds: $(TOP)/final.odb
-	$(TOP_ROUTE_ORFS) do-gds
-	ln -sf $(CURDIR)/$(TOP_RESULTS)/6_final.gds $@
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-gds
+	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.gds $@
 
 $(TOP)/cts_timing.rpt: $(TOP)/cts.odb flow/report_timing.tcl flow/whitener/cts_view.tcl
 	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_ROUTED_LIBS) \
@@ -345,8 +363,11 @@ boundary-synth: $(BOUNDARY)/timing.rpt
 runs/%_placed.png: build/%/placed.odb flow/layout_image.py
 	$(OPENROAD) -python -threads 1 flow/layout_image.py $< $@ > build/$*/layout_image.log 2>&1 || (cat build/$*/layout_image.log; exit 1)
 
+runs/%_routed.png: build/%/final.odb flow/layout_image.py
+	$(OPENROAD) -python -threads 1 flow/layout_image.py $< $@ > build/$*/layout_image_routed.log 2>&1 || (cat build/$*/layout_image_routed.log; exit 1)
+
 .PHONY: images
-images: runs/rotation_tile_placed.png runs/whitener_placed.png
+images: runs/rotation_tile_placed.png runs/whitener_placed.png runs/rotation_tile_routed.png runs/whitener_routed.png
 
 # SIGN-OFF
 # Both levels are rebuilt from the sources, the tile first, because the top
