@@ -17,3 +17,12 @@ top_place_1,whitener,place,-1.820,-176.411,-0.698,0.191,,6703718,6246032+tree 19
 tile_place_4,rotation_tile,place,-0.100,-0.917,0.223,0.193,,714734,d617349+tree 20:40
 top_synth_3,whitener,synth,,,,,,1337154,f74bc01+tree 20:46
 top_place_2,whitener,place,-0.199,-0.320,-0.007,0.195,,6708771,f74bc01+tree 20:46
+tile_cts_1,rotation_tile,cts,-0.097,-0.385,0.052,,,,a43f577
+tile_grt_1,rotation_tile,grt,-0.574,-15.700,,0,,,a43f577
+tile_route_1,rotation_tile,route,0.258,0.000,0.205,0,0,795061,a43f577
+tile_signoff_1,rotation_tile,signoff,0.068,,0.043,,9582,795061,84371ec
+tile_eco_2,rotation_tile,eco,0.069,0.000,0.022,,,795061,76d42f2
+tile_signoff_2,rotation_tile,signoff,0.068,,0.043,,0,795061,76d42f2
+top_place_3,whitener,place,-0.008,-0.008,-0.001,,,,2ec344b
+top_cts_3,whitener,cts,-1.194,-13.334,0.040,,,,07b101f
+top_cts_4,whitener,cts,-0.414,-0.788,0.050,,,,84371ec
