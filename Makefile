@@ -274,7 +274,7 @@ TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl
 $(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check
 	$(stamp)
 
-$(TOP)/stamps/grt.sha: $(TOP)/cts.odb flow/whitener/grt_rules.tcl
+$(TOP)/stamps/grt.sha: $(TOP)/cts.odb flow/whitener/grt.tcl flow/whitener/grt_rules.tcl
 	$(stamp)
 
 $(TOP)/stamps/route.sha: $(TOP)/grt.odb
@@ -285,14 +285,14 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts.sha
 	$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/4_cts.odb $@
 
-# Global routing leaves about 6,600 GCell edges over capacity by one to three
+# Global routing leaves about 6,300 GCell edges over capacity by one to three
 # tracks, most of them over the tiles, and does not converge in 30 rounds.
-# It goes on with the overflow, which detailed routing resolves or reports.
-TOP_GRT_ARGS = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-
+# flow/whitener/grt.tcl goes on with the overflow, which detailed routing
+# resolves or reports, and the top's timing is repaired by the ECO on the
+# routed database.
 $(TOP)/grt.odb: $(TOP)/stamps/grt.sha
 	$(TOP_ROUTE_ORFS) clean_route
-	$(TOP_ROUTE_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/whitener/grt_rules.tcl do-5_1_grt
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/whitener/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb $@
 
 $(TOP)/routed.odb: $(TOP)/stamps/route.sha

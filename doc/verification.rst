@@ -65,3 +65,53 @@ first output beat. It now resets with m_axis_tvalid, and the run passes (800 clk
 STATUS reads 0x100 while the factor store initializes). make four-state-bad-input sets
 one AXI4-Lite register unknown, and separately skips cfg_rst_n, and needs the check to
 fail on both.
+
+
+Flat timing
+===========
+
+Each level's sign-off times the top against the tile's Liberty view, so it never sees a path
+inside a tile or the real clock arrival at the tile's flops. Flat timing in OpenSTA closes
+that gap. The top's final netlist is linked with the tile's, each of the four tile instances
+gets its own copy of the tile's SPEF, and the top's SDC is read with the clocks propagated.
+Every mode is timed at every corner, one corner to a session.
+
+======  ==============================  ===============================================
+Corner  Standard cells                  SRAM view
+======  ==============================  ===============================================
+slow    sg13g2_stdcell_slow_1p08V_125C  RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
+fast    sg13g2_stdcell_fast_1p32V_m40C  RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C
+typ     sg13g2_stdcell_typ_1p20V_25C    RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C
+======  ==============================  ===============================================
+
+make flat-timing passes when every setup and hold slack is at least zero in all six
+sessions. A session fails before timing when a tile instance does not link to the tile's
+netlist, a cell has no Liberty view, a cell input has no driver, or a net with loads carries
+no parasitics or only part of them. Input ports that nothing reads have no wire and are
+allowed.
+
+Each session reports worst slack, total negative slack and failing endpoints for setup and
+hold, and the ten worst paths overall, those that start or end in a tile, and those that
+cross a tile's boundary. Note that the port budgets of the flat run count from the mean clock
+arrival over the registers of both levels, so port paths can differ slightly from the top's
+own sign-off.
+
+make flat-timing DEV=1 times the placed levels with ideal clocks and no parasitics. It checks
+the netlists and the script and is never a pass. make flat-timing-bad-input must see the
+check fail on a tile netlist with one input cut from its net and on the top's SDC with the
+clock period set to 1 ns. Flat timing has not run on final netlists, because the top has none
+yet.
+
+
+Register file
+=============
+
+tile_regfile is kept as a module through synthesis, so its cells are found through the
+hierarchy in the tile's database. make regfile-report gives its cell count, cell area, flops
+and clock gates, its share of the tile's cell and core area, and the worst setup and hold
+slack of its read ports at each corner in func mode. A read-port path starts at a register
+file flop and leaves the module through the read data. Scan hops that leave straight from a
+flop are not part of the port. The routed tile is read with the sign-off run's extracted
+parasitics and propagated clocks, the placed tile with placement estimates and ideal clocks.
+make regfile-report-bad-input points the report at the top's database, which holds no
+register file, and must fail.

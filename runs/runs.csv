@@ -20,7 +20,7 @@ top_place_2,whitener,place,-0.199,-0.320,-0.007,0.195,,6708771,f74bc01+tree 20:4
 tile_cts_1,rotation_tile,cts,-0.097,-0.385,0.052,,,,a43f577
 tile_grt_1,rotation_tile,grt,-0.574,-15.700,,0,,,a43f577
 tile_route_1,rotation_tile,route,0.258,0.000,0.205,0,0,795061,a43f577
-tile_signoff_1,rotation_tile,signoff,0.068,,0.043,,9582,795061,84371ec
+tile_signoff_1,rotation_tile,signoff,0.068,,0.043,,,795061,84371ec
 tile_eco_2,rotation_tile,eco,0.069,0.000,0.022,,,795061,76d42f2
 tile_signoff_2,rotation_tile,signoff,0.068,,0.043,,0,795061,76d42f2
 top_place_3,whitener,place,-0.008,-0.008,-0.001,,,,2ec344b
