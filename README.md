@@ -12,7 +12,7 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 
 The design is not signed off. The tile is routed, with GDS and a whole sign-off run on record
 that passes 24 checks, DRC and LVS among them, and leaves the misses listed in signoff/pending. The top has its clock
-tree and is in routing; it has no GDS and no sign-off run yet. Each figure below names the run
+tree and a congested global route; it has no GDS and no sign-off run yet. Each figure below names the run
 that made it, and runs/runs.csv lists the runs with their commits.
 
 ## Targets
@@ -40,10 +40,13 @@ that made it, and runs/runs.csv lists the runs with their commits.
 
 ## Open items
 
-- The top is not routed. Global routing leaves about 6,300 GCell edges over capacity by one
-  to three tracks, most of them over the tiles, and detailed routing was started on that
-  result. No top GDS, top sign-off run, flat timing or top scan shift on a final netlist
-  exists yet.
+- The top is not routed. Global routing leaves 6,344 GCell edges over capacity, 5,328 of them
+  over the tiles, whose abstract obstructs Metal1 to Metal5: 147 nets join points on both
+  sides of a tile (105 of them scan hops between link stages in different channels) and 41
+  cross the tile row north to south (runs/top_route_1.rst). The fix is to stitch the top's
+  chains within each channel and margin and keep repair buffers on their loads' side.
+  Detailed routing was started on the congested result. No top GDS, top sign-off run, flat
+  timing or top scan shift on a final netlist exists yet.
 - After its clock tree the top misses setup by 0.414 ns on m_axis_tready to chirp_count,
   through a chain of hold buffers that the same input's hold check needed. Registering the
   chirp completion would take the port out of that path.
