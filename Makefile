@@ -395,5 +395,20 @@ signoff-top: top-route signoff/whitener.power.toml
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
+# EXTRACTED PARASITICS
+# The ECO stage extracts the final database at the slow and fast corners, and
+# the flow's final report at nominal RC, which stands for the typical corner.
+build/%/extracted/slow.spef: build/%/final.odb
+	@mkdir -p $(@D)
+	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco/eco_slow.spef $@
+
+build/%/extracted/fast.spef: build/%/final.odb
+	@mkdir -p $(@D)
+	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco/eco_fast.spef $@
+
+build/%/extracted/typ.spef: build/%/final.odb
+	@mkdir -p $(@D)
+	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco/6_final.spef $@
+
 -include mk/checks_sim.mk mk/checks_timing.mk
 -include mk/ci.mk

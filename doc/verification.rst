@@ -115,3 +115,26 @@ flop are not part of the port. The routed tile is read with the sign-off run's e
 parasitics and propagated clocks, the placed tile with placement estimates and ideal clocks.
 make regfile-report-bad-input points the report at the top's database, which holds no
 register file, and must fail.
+
+On the routed tile (regfile_final_1), with the parasitics that the ECO stage extracts (the
+kit's rules scaled by 1.12 at the slow corner and 0.88 at the fast one, nominal at typical):
+
+=======================  ============================
+Cells                    4,586
+Cell area                86,514 µm² (10.9% of cells)
+Flops                    718
+Clock gates              25
+Read-port nets           142
+=======================  ============================
+
+======  ================  ===============
+Corner  Setup slack (ns)  Hold slack (ns)
+======  ================  ===============
+slow    0.884             0.805
+fast    5.784             0.253
+typ     4.012             0.447
+======  ================  ===============
+
+Sign-off keeps no SPEF after its run (its parasitics folder is empty once the run ends), so
+make regfile-report and make flat-timing need TILE_SIGNOFF and TOP_SIGNOFF pointed at folders
+of extracted SPEF, as this run did with build/checks/tile_extract.

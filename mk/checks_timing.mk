@@ -3,6 +3,11 @@ OPENROAD ?= openroad
 TILE_SIGNOFF ?= build/signoff/rotation_tile
 TOP_SIGNOFF ?= build/signoff/whitener
 
+# Sign-off leaves no SPEF behind, so the parasitics are the ECO stage's own
+# extraction of the final database, one file a corner.
+TILE_PARASITICS ?= build/rotation_tile/extracted
+TOP_PARASITICS ?= build/whitener/extracted
+
 .PHONY: flat-timing flat-timing-bad-input regfile-report regfile-report-bad-input
 
 # FLAT TIMING
@@ -26,7 +31,7 @@ else
 FLAT_OUT = $(FLAT)
 FLAT_TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
 FLAT_TILE_NETLIST = $(TILE_SIGNOFF)/layout/final.v
-flat_spef = $(TOP_SIGNOFF)/parasitics/$(1).spef $(TILE_SIGNOFF)/parasitics/$(1).spef
+flat_spef = $(TOP_PARASITICS)/$(1).spef $(TILE_PARASITICS)/$(1).spef
 endif
 
 # The placed databases are named by their absolute paths, so that this check
@@ -39,8 +44,8 @@ $(FLAT)/dev/%.v: $(CURDIR)/build/%/placed.odb scripts/write_netlist.tcl
 # One session, MODE_CORNER, written to STEM.txt with its log in STEM.log.
 flat_run = SIGNOFF_MODE=$(firstword $(subst _, ,$(1))) CORNER=$(lastword $(subst _, ,$(1))) DEV=$(DEV) \
 	SDC=$(2) TOP_NETLIST=$(3) TILE_NETLIST=$(4) REPORT=$(5).txt \
-	TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(lastword $(subst _, ,$(1))).spef \
-	TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(lastword $(subst _, ,$(1))).spef \
+	TOP_SPEF=$(TOP_PARASITICS)/$(lastword $(subst _, ,$(1))).spef \
+	TILE_SPEF=$(TILE_PARASITICS)/$(lastword $(subst _, ,$(1))).spef \
 	$(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(5).log 2>&1
 
 define flat_session
@@ -122,11 +127,11 @@ flat-timing-bad-summary:
 REGFILE = build/checks/regfile
 REGFILE_ODB ?= $(firstword $(wildcard $(CURDIR)/build/rotation_tile/final.odb) $(CURDIR)/build/rotation_tile/placed.odb)
 REGFILE_BAD_ODB = $(CURDIR)/build/whitener/placed.odb
-regfile_tree = $(if $(filter %/final.odb,$(1)),CLOCK_TREE=1 SPEF_DIR=$(TILE_SIGNOFF)/parasitics)
+regfile_tree = $(if $(filter %/final.odb,$(1)),CLOCK_TREE=1 SPEF_DIR=$(CURDIR)/$(TILE_PARASITICS))
 regfile_run = $(call regfile_tree,$(1)) ODB=$(1) SDC=constraints/rotation_tile.sdc REPORT=$(2) \
 	$(OPENROAD) -no_init -threads 1 -exit scripts/regfile_report.tcl > $(basename $(2)).log 2>&1
 
-regfile-report:
+regfile-report: $(foreach corner,slow fast typ,$(TILE_PARASITICS)/$(corner).spef)
 	@mkdir -p $(REGFILE)
 	@rm -f $(REGFILE)/report.txt
 	@if $(call regfile_run,$(REGFILE_ODB),$(REGFILE)/report.txt); then \
