@@ -7,9 +7,11 @@ the requirements and the plan. They worked concrete cases through it and reporte
 faults they could show. Findings R1 to R13 come from that review, and S1 to S6 are the cases
 of the second review. The plan and the interface specification carry every fix below.
 
-Three items are still open. S4 has a rule in the plan but its check has not run, the 60 dB
-test of S2 fails in the bit-exact model for a reason other than the reciprocal, which the
-plan lists as a known limit, and boundary_unit misses 8.5 ns by 0.100 ns in the placed tile (R6).
+Two items are still open. S4 rests on the chip clocking the range FFT with the block's
+insertion delay, and its sign-off check on the routed top has not run. The 60 dB test of S2
+fails in the bit-exact model for a reason other than the reciprocal, which the plan lists as
+a known limit. boundary_unit, which missed 8.5 ns by 0.100 ns in the placed tile (R6), meets
+it in the routed tile (setup slack +0.068 ns at sign-off).
 Several other covers have not run yet, as the table says.
 
 The review worked on the plan at 12 channels. CHANNELS has since been set to 8 by the
@@ -182,11 +184,13 @@ by their name in runs/runs.csv.
      - Counted from the clk pin, as the chip sees it, s_axis_tready has 8.5 − 5.5 − 0.255 ≈
        2.75 ns. On a tree balanced over the whole top, near 2 ns, clock-to-Q and the output
        buffer leave no margin.
-     - The plan's rule: the stream port registers stand beside the west pins and take an
-       early clock branch of at most 1.5 ns at the slow corner, and the integration notes
-       state it.
-     - Sign-off port budget and port-register checks after the top's clock tree, not yet
-       run.
+     - The plan first gave the stream port registers an early clock branch of at most
+       1.5 ns. Sign-off holds every register on a port path within 0.5 ns of the mean
+       arrival, so the branch was dropped, and the integration notes now give the chip the
+       block's insertion delay (about 3.1 ns at the slow corner) to clock the FFT against.
+     - Sign-off port budget and port-register checks on the routed top, not yet run. Still
+       open, because the chip must follow the integration notes for the budget to hold
+       from the pin.
    * - S5
      - Serious
      - Without the weight √(1 − λ²) a stationary leakage of amplitude σ drives the diagonal
