@@ -19,9 +19,9 @@ that made it, and runs/runs.csv lists the runs with their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.068 ns (sign-off, extracted, both modes) | tile_signoff_2 |
+| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.068 ns (sign-off, extracted, both modes) | tile_signoff_3 |
 | | | top -0.414 ns, 4 endpoints (after the tree, placement parasitics, slow corner) | top_cts_4 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.043 ns (sign-off); top +0.050 ns (flow, both corners, after the tree) | tile_signoff_2, top_cts_4 |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.043 ns (sign-off); top +0.050 ns (flow, both corners, after the tree) | tile_signoff_3, top_cts_4 |
 | Throughput | chirp_cycles / chirp_budget_cycles at most 1 | 2472 / 2560 = 0.966 (BINS 256, L 8) | bench run test=workload |
 | L = 0 cadence | 8 cycles a vector across chirps | 512 cycles a chirp at BINS 64, 40 chirps, profile change on every chirp | bench run test=no_leakage |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
@@ -31,9 +31,10 @@ that made it, and runs/runs.csv lists the runs with their commits.
 | Cells | about 116,000 placed | tile 45,740 routed (32,420 synthesized, limit 51,000), top 11,575 own synthesized | tile_route_1, top_synth_3 |
 | Scan chains | at most 1,000 flops | tile 6 chains of 926 to 927, top 32 chains of 225 to 927 (placed netlists) | make scan-shift-tile, scan-shift-top |
 | Tile insertion delay | at most 1.5 ns (integration notes) | 1.50 to 1.82 ns at slow, 0.69 to 0.83 ns at fast | tile_route_1 |
-| Power | measured on the bench workload | tile 47.9 mW | tile_signoff_2 |
-| Static IR drop | 1.5% a level | tile passes (ir check) | tile_signoff_2 |
-| DRC, LVS, antennas | clean | tile: DRC, LVS and antennas pass | tile_signoff_2 |
+| Power | measured on the bench workload | tile 47.9 mW, 18.4 mW of it in the clock | tile_signoff_3 |
+| Clock tree | fanout 8, sharp edges | tile: mean arrival 1.77 ns slow, skew 0.30 ns, clock-pin slew 75 ps at typical | tile_signoff_3 |
+| Static IR drop | 1.5% a level | tile 0.148% (1.77 mV) | tile_signoff_3 |
+| DRC, LVS, antennas | clean | tile: DRC, LVS and antennas pass | tile_signoff_3 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.0% branches | signoff --only coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff --only mutants |
 | Whitened covariance | near identity | condition number 1.44 bit-exact, 1.34 float (8 channels) | model/tests |
