@@ -28,3 +28,4 @@ top_cts_3,whitener,cts,-1.194,-13.334,0.040,,,,07b101f
 top_cts_4,whitener,cts,-0.414,-0.788,0.050,,,,84371ec
 top_grt_1,whitener,grt,-1.461,-27.190,-0.779,6344,,,8796aa8
 tile_signoff_3,rotation_tile,signoff,0.068,,0.043,,0,795061,76d42f2
+top_drt_1,whitener,route,,,,,2372,,8796aa8

@@ -52,6 +52,11 @@ global route now runs from ``flow/whitener/grt.tcl`` and goes on with the overfl
 top's timing is left to the ECO on the routed database. At global-route parasitics, setup is
 -1.461 ns (TNS -27.2 ns) and hold -0.779 ns at both corners.
 
+Detailed routing on that result went from 22,457 violations at its first pass to 2,372 at
+its eighth, and we stopped it there. The report of its fifth pass holds 2,775 shorts and one
+spacing error, and 2,774 of them lie over the tiles, on the nets that global routing took
+across them.
+
 A trial that took the Metal5 obstruction out of the tile's master in the database changed
 nothing: odb kept the obstruction, and the overflow stayed at 6,344.
 

@@ -46,8 +46,9 @@ that made it, and runs/runs.csv lists the runs with their commits.
   sides of a tile (105 of them scan hops between link stages in different channels) and 41
   cross the tile row north to south (runs/top_route_1.rst). The fix is to stitch the top's
   chains within each channel and margin and keep repair buffers on their loads' side.
-  Detailed routing was started on the congested result. No top GDS, top sign-off run, flat
-  timing or top scan shift on a final netlist exists yet.
+  Detailed routing on the congested result fell from 22,457 violations to 2,372 in eight
+  passes, almost all of them shorts over the tiles, and was stopped. No top GDS, top sign-off
+  run, flat timing or top scan shift on a final netlist exists yet.
 - After its clock tree the top misses setup by 0.414 ns on m_axis_tready to chirp_count,
   through a chain of hold buffers that the same input's hold check needed. Registering the
   chirp completion would take the port out of that path.
