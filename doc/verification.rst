@@ -41,8 +41,16 @@ Verilator builds the kit's Verilog cell models, but their flops never capture th
 the cells are taken from the kit's typical Liberty and the bench adds its own model of
 sg13g2_slgcp_1. The SRAM uses the kit's functional model.
 
-make scan-shift-bad-input cuts a link in a copy of the tile, which the trace must reject,
-and ties one flop's SCE low, which the shift must reject.
+=====  =====================  ======  ==========  ============  =====  ==========================
+Level  Netlist                Chains  Scan flops  Chain length  Shift  Record
+=====  =====================  ======  ==========  ============  =====  ==========================
+tile   routed (tile_route_1)  6       5,561       926 to 927    pass   runs/scan_shift_tile_1.txt
+top    placed (top_place_2)   32      26,415      225 to 927    pass   this document only
+=====  =====================  ======  ==========  ============  =====  ==========================
+
+No chain mixes clocks (chain 24 is the top's cfg_clk chain), none has an inversion, and none
+ends on a synchronizer's first stage. make scan-shift-bad-input cuts a link in a copy of the
+tile, which the trace must reject, and ties one flop's SCE low, which the shift must reject.
 
 
 Four-state reset
@@ -61,8 +69,9 @@ writes the elaborated design as plain Verilog for the run. Its if and case becom
 multiplexers, which are more pessimistic about an unknown select than RTL simulation.
 
 The first run failed on m_axis_tlast, which had no reset and stayed unknown until the
-first output beat. It now resets with m_axis_tvalid, and the run passes (800 clk edges,
-STATUS reads 0x100 while the factor store initializes). make four-state-bad-input sets
+first output beat. It now resets with m_axis_tvalid, and the run on the RTL of commit
+2ec344b passes (800 clk edges, STATUS reads 0x100 while the factor store initializes,
+runs/four_state_1.txt). make four-state-bad-input sets
 one AXI4-Lite register unknown, and separately skips cfg_rst_n, and needs the check to
 fail on both.
 
