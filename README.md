@@ -10,6 +10,11 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 
 ![Routed tile](runs/rotation_tile_routed.png)
 
+The top after its clock tree, not yet routed (runs/whitener_cts.png, made by
+flow/layout_image.py from the top's clock-tree database):
+
+![Top after the clock tree](runs/whitener_cts.png)
+
 The design is not signed off. The tile is routed, with GDS and a whole sign-off run on record
 that passes 24 checks, DRC and LVS among them, and leaves the misses listed in signoff/pending. The top has its clock
 tree and a congested global route; it has no GDS and no sign-off run yet. Each figure below names the run
