@@ -60,10 +60,17 @@ across them.
 A trial that took the Metal5 obstruction out of the tile's master in the database changed
 nothing: odb kept the obstruction, and the overflow stayed at 6,344.
 
+A second trial, in a scratch copy of the clock tree's database, cut the 326 scan inputs on
+nets that cross a tile within the row and routed again: the overflow fell from 6,344 to
+3,353 GCell edges. The scan hops are therefore about half of it, and the other crossing
+nets the rest.
+
 Next
 ----
 
 * Stitch the top's chains within the west column, each channel and the margins, never
-  across a tile, and keep repair buffers on the side of the tile row that they drive.
+  across a tile (about half of the overflow), and keep repair buffers and the other
+  crossing logic on the side of the tile row that they drive (the other half), for example
+  with placement regions for the south band and the north region.
 * Register the chirp completion in stream_out, which takes m_axis_tready out of the
   chirp_count path.
