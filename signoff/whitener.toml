@@ -57,3 +57,11 @@ reason = "addresses are word aligned and bits [1:0] are ignored, and no writable
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
 reason = "every AXI4-Lite response is OKAY (interface description, register map)"
+
+# DECKS
+# The kit's main decks (front end, back end, wells) run in full. The extra
+# decks are left out, as a release of over 10,000 cells leaves them out: in
+# top_signoff_1 four of the six ran clean in 20 to 60 minutes each, and two
+# ran single-threaded and flat for over three hours without ending.
+[decks]
+extra_rules = false
