@@ -1432,6 +1432,23 @@ module whitener_tb;
     expect_register(REG_FS_DATA_LO, 32'hFFFF_FFFF, INITIAL_DIAGONAL, "FS word 0 after CTRL.INIT in the input");
   endtask
 
+  // CTRL.INIT in the last beats of a chirp that nothing follows. The
+  // initialisation outlasts the input, so the swap engine has to prepare the
+  // chirp from the chain entry alone, with no input in progress and no full
+  // half behind it.
+  task automatic test_init_last_chirp();
+    chirp_t chirps [$];
+    int limit;
+
+    chirps.delete();
+    chirps.push_back(generated_chirp(identity_settings(64), 2, 610));
+    new_plan(chirps);
+    limit = cycle + 20000;
+    while (!(driving && driver_index == 0 && beat >= chirps[0].beats - 32) && cycle < limit) @(negedge clk);
+    write_register(REG_CTRL, 32'h2);
+    wait_plan_done(4000, "lone chirp behind CTRL.INIT");
+  endtask
+
   task automatic read_fs_word(input int address, output logic [63:0] word);
     write_register(REG_FS_ADDR, address);
     read_register(REG_FS_DATA_LO, word[31:0]);
@@ -1538,6 +1555,7 @@ module whitener_tb;
     end
     keeper_hold = 1'b0;
     test_init_during_input();
+    test_init_last_chirp();
     test_odd_leakage();
     test_marker_held();
   endtask
@@ -1850,6 +1868,17 @@ module whitener_tb;
     end
   endtask
 
+  // Scaled results one LSB beyond either limit before rounding, on tile 0's
+  // forward row. The case runs last in the cases test.
+  task automatic test_saturation_edge();
+    bit ok;
+    load_case("saturation_edge");
+    set_delta_shift(case_delta_shift);
+    axil_write(REG_CTRL, 32'h1, 4'hF, ok);
+    fresh_start();
+    run_plan(case_plan, 20000, "saturation_edge");
+  endtask
+
   // WATCHDOG
   initial begin
     real period;
@@ -1892,6 +1921,7 @@ module whitener_tb;
     end else if (test_name == "cases") begin
       if (!$value$plusargs("cases=%s", name)) name = "extremes";
       test_cases(name);
+      test_saturation_edge();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end

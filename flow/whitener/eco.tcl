@@ -76,9 +76,30 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
 }
 
 # REPAIR
+# Each cell's place, orientation and master, and each signal net's pins, are
+# recorded first. The setup repair swaps the inputs of commutative gates
+# (pin swaps), which changes no cell but moves a net to another pin: in
+# top_eco_2 and top_eco_3 two such nets kept wires that ended on their old
+# pins, and detailed routing stopped on them (DRT-0206).
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 remove_fillers
 # insert_buffer crashes here while it names the new cell, so the buffer is
@@ -106,7 +127,12 @@ foreach net $unbuffered {
 global_connect
 # ECO_REPAIR=hold repairs hold alone: the setup repair's resized cells are
 # where top_eco_2 and top_eco_3 stopped (DRT-0206).
-if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "hold"} {
+# ECO_REPAIR=design first repairs slew and capacitance as well.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "timing"}]
+if {"design" in $eco_repair} {
+  repair_design
+}
+if {"hold" in $eco_repair} {
   repair_timing -hold
 } else {
   repair_timing_helper
@@ -128,6 +154,16 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# Nets whose pins changed (new, split, merged or swapped) lose their wires too.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 global_route -start_incremental
@@ -152,7 +188,7 @@ while {[check_antennas] && $rounds < 3} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "ECO left nets unrouted."
 }
 
