@@ -11,9 +11,8 @@ TOP_PARASITICS ?= build/whitener/extracted
 .PHONY: flat-timing flat-timing-bad-input regfile-report regfile-report-bad-input
 
 # FLAT TIMING
-# Both levels' netlists are linked into one design, each tile instance with
-# its own parasitics, and timed one corner and one mode to a session. Three
-# sessions run side by side on one thread each.
+# Both levels' netlists are linked into one design and timed one corner and
+# one mode to a session. Three sessions run side by side on one thread each.
 FLAT = build/checks/flat
 FLAT_JOBS = 3
 FLAT_SDC = constraints/whitener.sdc
@@ -31,7 +30,7 @@ else
 FLAT_OUT = $(FLAT)
 FLAT_TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
 FLAT_TILE_NETLIST = $(TILE_SIGNOFF)/layout/final.v
-flat_spef = $(TOP_PARASITICS)/$(1).spef $(TILE_PARASITICS)/$(1).spef
+flat_spef = $(FLAT)/parasitics/$(1).spef
 endif
 
 # The placed databases are named by their absolute paths, so that this check
@@ -41,11 +40,21 @@ $(FLAT)/dev/%.v: $(CURDIR)/build/%/placed.odb scripts/write_netlist.tcl
 	ODB=$< NETLIST=$@ $(OPENROAD) -no_init -threads 1 -exit scripts/write_netlist.tcl > $(basename $@)_netlist.log 2>&1 \
 	  || (cat $(basename $@)_netlist.log; exit 1)
 
+# One SPEF a corner for the whole block: the top's, and the tile's once for
+# every tile instance, with each net across a tile boundary joined at the
+# tile pin.
+flat_merge = $(CHECKS_PYTHON) scripts/merge_spef.py --top $(1) --block rotation_tile=$(2) --output $(3).part > $(basename $(3)).log 2>&1 \
+	&& mv $(3).part $(3)
+
+$(FLAT)/parasitics/%.spef: $(TOP_PARASITICS)/%.spef $(TILE_PARASITICS)/%.spef scripts/merge_spef.py
+	@mkdir -p $(dir $@)
+	@echo "flat timing: merging $< and $(word 2,$^)"
+	@$(call flat_merge,$<,$(word 2,$^),$@) || (cat $(basename $@).log; exit 1)
+
 # One session, MODE_CORNER, written to STEM.txt with its log in STEM.log.
 flat_run = SIGNOFF_MODE=$(firstword $(subst _, ,$(1))) CORNER=$(lastword $(subst _, ,$(1))) DEV=$(DEV) \
 	SDC=$(2) TOP_NETLIST=$(3) TILE_NETLIST=$(4) REPORT=$(5).txt \
-	TOP_SPEF=$(TOP_PARASITICS)/$(lastword $(subst _, ,$(1))).spef \
-	TILE_SPEF=$(TILE_PARASITICS)/$(lastword $(subst _, ,$(1))).spef \
+	SPEF=$(or $(6),$(FLAT)/parasitics/$(lastword $(subst _, ,$(1))).spef) \
 	$(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(5).log 2>&1
 
 define flat_session
@@ -91,31 +100,46 @@ flat-timing:
 
 # BAD INPUTS
 # A tile netlist with one input cut from its net must stop the session, and
-# a 1 ns clock must fail the summary on setup.
+# so must a tile SPEF without the net of the tile's fwd_in_valid port, which
+# leaves that boundary net its top half alone. A 1 ns clock must fail the
+# summary on setup.
 FLAT_BAD = $(FLAT_OUT)/bad_input
+FLAT_BAD_PORT = fwd_in_valid
 
-flat-timing-bad-input: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_SDC) scripts/flat_timing.tcl
+flat-timing-bad-input: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_SDC) scripts/flat_timing.tcl scripts/merge_spef.py \
+  $(call flat_spef,slow) $(TOP_PARASITICS)/slow.spef $(TILE_PARASITICS)/slow.spef
 	@rm -rf $(FLAT_BAD)
-	@mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/period
+	@mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/period $(FLAT_BAD)/join
 	@sed '0,/\.A(\([^()]*\))/s//.A()/' $(FLAT_TILE_NETLIST) > $(FLAT_BAD)/rotation_tile_cut.v
 	@sed 's/^set clk_period 8.5$$/set clk_period 1.0/' $(FLAT_SDC) > $(FLAT_BAD)/whitener_1ns.sdc
-	@if cmp -s $(FLAT_TILE_NETLIST) $(FLAT_BAD)/rotation_tile_cut.v || cmp -s $(FLAT_SDC) $(FLAT_BAD)/whitener_1ns.sdc; then \
+	@awk '/^\*D_NET/ { net = $$0 "\n"; inside = 1; next } \
+	  inside { net = net $$0 "\n"; if ($$1 == "*P" && $$2 == "$(FLAT_BAD_PORT)") dropped = 1; \
+	    if ($$1 == "*END") { if (!dropped) printf "%s", net; inside = 0; dropped = 0 } next } \
+	  { print }' $(TILE_PARASITICS)/slow.spef > $(FLAT_BAD)/rotation_tile_slow.spef
+	@if cmp -s $(FLAT_TILE_NETLIST) $(FLAT_BAD)/rotation_tile_cut.v || cmp -s $(FLAT_SDC) $(FLAT_BAD)/whitener_1ns.sdc \
+	  || cmp -s $(TILE_PARASITICS)/slow.spef $(FLAT_BAD)/rotation_tile_slow.spef; then \
 	  echo "flat-timing-bad-input: FAIL the bad inputs could not be made"; exit 1; fi
-	@echo "flat timing on the cut netlist and at 1 ns, logs in $(FLAT_BAD)"
+	@echo "flat timing on the cut netlist, at 1 ns and without the tile's $(FLAT_BAD_PORT) net, logs in $(FLAT_BAD)"
 	@( $(call flat_run,func_slow,$(FLAT_SDC),$(FLAT_TOP_NETLIST),$(FLAT_BAD)/rotation_tile_cut.v,$(FLAT_BAD)/cut/func_slow) ) & \
+	 ( $(call flat_merge,$(TOP_PARASITICS)/slow.spef,$(FLAT_BAD)/rotation_tile_slow.spef,$(FLAT_BAD)/join/slow.spef) \
+	   && $(call flat_run,func_slow,$(FLAT_SDC),$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_BAD)/join/func_slow,$(FLAT_BAD)/join/slow.spef) ) & \
 	 ( $(call flat_run,func_slow,$(FLAT_BAD)/whitener_1ns.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_BAD)/period/func_slow) ); \
-	 wait $$! || true
+	 wait
 	@if ! grep -q 'inputs without a driver' $(FLAT_BAD)/cut/func_slow.log; then \
 	  tail -n 5 $(FLAT_BAD)/cut/func_slow.log; \
 	  echo "flat-timing-bad-input: FAIL the cut netlist was not refused"; exit 1; fi
 	@grep -m1 'inputs without a driver' $(FLAT_BAD)/cut/func_slow.log
+	@if ! grep -q 'drivers are partly annotated: .*first u_tile[0-9]/' $(FLAT_BAD)/join/func_slow.log; then \
+	  tail -n 5 $(FLAT_BAD)/join/slow.log $(FLAT_BAD)/join/func_slow.log; \
+	  echo "flat-timing-bad-input: FAIL the boundary net without its tile half was not refused"; exit 1; fi
+	@grep -m1 'drivers are partly annotated' $(FLAT_BAD)/join/func_slow.log
 	@if $(FLAT_MAKE) flat-timing-bad-summary > $(FLAT_BAD)/period/summary.log 2>&1; then \
 	  cat $(FLAT_BAD)/period/summary.log; \
 	  echo "flat-timing-bad-input: FAIL the 1 ns clock passed"; exit 1; fi
 	@cat $(FLAT_BAD)/period/summary.log
 	@if ! grep -q 'func/slow setup -' $(FLAT_BAD)/period/summary.log; then \
 	  echo "flat-timing-bad-input: FAIL the 1 ns clock failed without a negative setup slack"; exit 1; fi
-	@echo "flat-timing-bad-input: PASS the cut netlist was refused and the 1 ns clock failed on setup"
+	@echo "flat-timing-bad-input: PASS the cut netlist and the half boundary net were refused and the 1 ns clock failed on setup"
 
 .PHONY: flat-timing-bad-summary
 flat-timing-bad-summary:

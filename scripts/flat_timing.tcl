@@ -1,6 +1,11 @@
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 set dev [expr {[info exists ::env(DEV)] && $::env(DEV) eq "1"}]
+set start [clock seconds]
+
+proc progress {step} {
+  puts "flat_timing: $step at [expr {[clock seconds] - $::start}] s"
+}
 
 # LIBRARIES
 set corners {
@@ -68,14 +73,14 @@ if {[llength $floating]} {
 }
 
 # PARASITICS
+# The merged SPEF holds both levels, each tile instance under its own path,
+# and a net across a tile boundary as one network joined at the tile pin.
 if {$dev} {
   set parasitics "none (DEV run on placed netlists, not a sign-off result)"
 } else {
-  read_spef $::env(TOP_SPEF)
-  foreach tile $tile_names {
-    read_spef -path $tile $::env(TILE_SPEF)
-  }
-  set parasitics "$::env(TOP_SPEF) on the top, $::env(TILE_SPEF) on $tile_names"
+  read_spef $::env(SPEF)
+  progress "parasitics read"
+  set parasitics "$::env(SPEF), the top's and the tile's SPEF joined at the tile pins"
 }
 
 # CONSTRAINTS
@@ -87,47 +92,81 @@ read_sdc $::env(SDC)
 if {!$dev} {
   set_propagated_clock [all_clocks]
 }
+progress "constraints read"
 
-# The SDC measures the clock arrival with the parasitics in place, but the
-# output loads that it sets are timed wrongly until the top's SPEF is read
-# again.
-if {!$dev} {
-  read_spef $::env(TOP_SPEF)
+# ANNOTATION
+# Every driver with loads must reach all of them through its extracted
+# network, inside a tile and across the tile pins alike. A driver without
+# loads (an input port that nothing reads, a dummy clock load, an unused SRAM
+# output) has no wire and is let through.
+proc load_count {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
 }
 
-# Every loaded net must carry its extracted parasitics, those of the tile
-# ports too, where the top's and the tiles' SPEF meet. An input port that
-# nothing reads has no wire to extract and is let through.
 if {!$dev} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count names partial]} {
+
+  set counts {}
+  set listed {unannotated {} partial {}}
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+      dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend listed $section $name
+      set driver $name
+    } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
+      lappend missing($driver) $name
+    }
+  }
+  if {[dict size $counts] != 2} {
     error "flat_timing: unreadable parasitic annotation report\n$annotation"
   }
-  set listed [lsearch -all -inline -not [lmap name [split $names \n] {string trim $name}] {}]
-  if {[llength $listed] != $count} {
-    error "flat_timing: $count unannotated drivers, but [llength $listed] listed"
+  foreach section {unannotated partial} {
+    if {[llength [dict get $listed $section]] != [dict get $counts $section]} {
+      error "flat_timing: [dict get $counts $section] $section drivers, but [llength [dict get $listed $section]] listed"
+    }
   }
+
   set unannotated {}
-  foreach name $listed {
-    set driver [get_pins -quiet $name]
-    if {$driver eq ""} {
-      set driver [[sta::top_instance] find_pin $name]
+  set unloaded 0
+  foreach name [dict get $listed unannotated] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "flat_timing: unannotated driver $name not found in the design"
     }
-    if {$driver eq "NULL"} {
+    if {[load_count $pin]} {
       lappend unannotated $name
-      continue
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction != output"]]} {
-      lappend unannotated $name
+    } else {
+      incr unloaded
     }
   }
-  if {[llength $unannotated] || $partial} {
-    error "flat_timing: [llength $unannotated] loaded nets without parasitics and $partial partly annotated, first [lrange $unannotated 0 4]"
+  if {[llength $unannotated]} {
+    error "flat_timing: [llength $unannotated] drivers with loads have no parasitics, first [lrange $unannotated 0 4]"
   }
-  set unread [expr {$count - [llength $unannotated]}]
+
+  set partial {}
+  foreach name [dict get $listed partial] {
+    set loads [expr {[info exists missing($name)] ? $missing($name) : {}}]
+    lappend partial "$name misses [llength $loads] loads, first [lindex $loads 0]"
+  }
+  if {[llength $partial]} {
+    error "flat_timing: [llength $partial] drivers are partly annotated: [join [lrange $partial 0 4] {; }]"
+  }
+  progress "annotation checked"
 }
 
 # SLACK
@@ -188,7 +227,7 @@ puts $report "flat timing of whitener, mode $mode, corner $corner"
 puts $report "netlists $::env(TOP_NETLIST) with $::env(TILE_NETLIST) on $tile_names"
 puts $report "parasitics $parasitics"
 if {!$dev} {
-  puts $report "unannotated drivers $unread, every one an input port that nothing reads"
+  puts $report "unannotated drivers $unloaded, every one without loads, and no driver partly annotated"
 }
 puts $report "clocks [expr {$dev ? {ideal} : {propagated}}]"
 puts $report "clk mean arrival [format %.3f [mean_clock_arrival clk]] ns, over the registers of both levels"
@@ -214,6 +253,7 @@ foreach {side name} {max setup min hold} {
   puts $report [path_lines [path_rows {*}$options -through $tile_ports]]
 }
 close $report
+progress "report written"
 
 # SUMMARY ROW
 lassign [dict get $results setup] setup_wns setup_failing
