@@ -84,9 +84,13 @@ Flat timing
 
 Each level's sign-off times the top against the tile's Liberty view, so it never sees a path
 inside a tile or the real clock arrival at the tile's flops. Flat timing in OpenSTA closes
-that gap. The top's final netlist is linked with the tile's, each of the four tile instances
-gets its own copy of the tile's SPEF, and the top's SDC is read with the clocks propagated.
-Every mode is timed at every corner, one corner to a session.
+that gap. The top's final netlist is linked with the tile's, and one SPEF for each corner
+holds both levels: the top's nets, and the tile's nets once for each of the four instances
+under its own path (scripts/merge_spef.py). A net that crosses a tile's boundary is one
+network there, the top's half and the tile's half joined at a single node in place of the
+top's pin node and the tile's port node. The session reads that SPEF once, ahead of the
+top's SDC, and times with the clocks propagated. Every mode is timed at every corner, one
+corner to a session.
 
 ======  ==============================  ===============================================
 Corner  Standard cells                  SRAM view
@@ -98,31 +102,50 @@ typ     sg13g2_stdcell_typ_1p20V_25C    RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20
 
 make flat-timing passes when every setup and hold slack is at least zero in all six
 sessions. A session fails before timing when a tile instance does not link to the tile's
-netlist, a cell has no Liberty view, a cell input has no driver, or a net with loads carries
-no parasitics or only part of them. Input ports that nothing reads have no wire and are
-allowed.
+netlist, a cell has no Liberty view, a cell input has no driver, or a driver with loads has
+no parasitics or a network that misses one of its loads. Drivers without loads (an input
+port that nothing reads, a dummy clock load, an unused SRAM output) are allowed.
 
 Each session reports worst slack, total negative slack and failing endpoints for setup and
 hold, and the ten worst paths overall, those that start or end in a tile, and those that
 cross a tile's boundary. Note that the port budgets of the flat run count from the mean clock
 arrival over the registers of both levels, so port paths can differ slightly from the top's
-own sign-off.
+own sign-off. Neither level's extraction has coupling capacitance, so the join adds none
+across the boundary either.
 
 make flat-timing DEV=1 times the placed levels with ideal clocks and no parasitics. It checks
 the netlists and the script and is never a pass. make flat-timing-bad-input must see the
-check fail on a tile netlist with one input cut from its net and on the top's SDC with the
-clock period set to 1 ns.
+check fail on a tile netlist with one input cut from its net, on a tile SPEF without one of
+its port nets (fwd_in_valid), and on the top's SDC with the clock period set to 1 ns.
 
-On the final netlists (top from top_route_2 with TOP_ECO=0, tile from tile_route_1, commit
-389e5b5) every session stopped before timing: 997 drivers of the linked design are only
-partly annotated by the two levels' SPEFs, so the check fails. A session of our own that
-listed them (OpenSTA's report_parasitic_annotation, func at the slow corner) found 989 of
-them on nets that cross a tile's boundary: a top driver whose loads inside a tile lie beyond
-the tile's port in the tile's SPEF, or a tile output whose loads lie in the top's. The other 8
-are two nets inside each tile (u_rotation.product_high[29] and product_low[46]) that the
-tile's SPEF covers only in part. The check does not yet tell a boundary net, whose two halves
-come from the two levels' SPEFs, from a net that lacks parasitics; until it does, it fails
-on the final netlists. This is an open miss of the check, listed in the README.
+An earlier version read the top's SPEF a second time after the SDC. That read replaced each
+joined boundary net with its top half alone, and the check then stopped on 997 partly
+annotated drivers. The eight of them inside the tiles are the nets from the last flops of
+chains 4 and 5 (u_rotation.product_high[29] and product_low[46]) to the unbuffered
+scan_out[4] and scan_out[5], which have loads on both sides of the boundary like the rest.
+
+Run flat_timing_2 (runs/flat_timing_2.txt) timed the routed top without ECO (top_route_2,
+TOP_ECO=0) with the routed tile (tile_route_1). It fails, as the top's sign-off does:
+
+======  ======  ==============  =============  =================
+Mode    Corner  Setup (ns)      Hold (ns)      Failing endpoints
+======  ======  ==============  =============  =================
+func    slow    -1.400          -0.401         164
+func    typ     1.341           -0.363         121
+func    fast    1.793           -0.438         335
+shift   slow    12.967          -0.401         56
+shift   typ     15.595          -0.363         121
+shift   fast    17.108          -0.438         337
+======  ======  ==============  =============  =================
+
+The worst setup path is the one that the top's sign-off reports (u_chain_entry.weight_q[9] to
+partial_high_q_q[20]), 0.36 ns worse here (-1.400 against -1.040 ns); the flat run uses the
+ECO stage's extraction rather than sign-off's, and the difference was not traced. Flat
+timing also finds setup misses inside every tile at the slow corner, up to -0.177 ns, from
+u_rotation.product_high[29]_reg, which drives the unbuffered scan_out[4] (0.190 pF of wire in
+the tile, 0.013 pF in the top). The tile's own sign-off has +0.068 ns there; the cause (the
+load or the clock arrival in the tile) was not traced, and the port buffer that the tile's
+ECO adds would change it.
 
 
 Register file

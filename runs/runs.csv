@@ -41,3 +41,7 @@ top_eco_2,whitener,eco,-1.075,-10.624,-0.271,,,,a883818
 top_eco_3,whitener,eco,-1.075,-10.624,-0.271,,,,a883818+tree
 top_eco_4,whitener,eco,-1.075,-10.624,-0.271,,0,,d05372f
 top_signoff_1,whitener,signoff,-1.040,,-0.330,,,,389e5b5
+top_signoff_2,whitener,signoff,-1.040,-9.703,-0.330,,0,,96bf32d
+top_eco_5,whitener,eco,-0.152,,0.050,,0,,96bf32d+tree
+top_eco_6,whitener,eco,-1.690,-11.665,-0.030,,0,,c5450f4+tree
+flat_timing_2,whitener,flat,-1.400,,-0.438,,,,96bf32d+tree
