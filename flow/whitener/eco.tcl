@@ -7,7 +7,17 @@
 # extracted parasitics, and only the nets of new, moved or resized cells are
 # routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# LOADING
+# The database loads with its clocks alone, and the level's SDC follows.
+# With the flow's written SDC loaded first, its multicycle paths from every
+# clock made each clock arrival that the SDC measures slow to read, and
+# loading took 25 minutes (top_eco_5).
+set clocks [open $::env(RESULTS_DIR)/6_clocks.sdc w]
+puts $clocks "create_clock -name clk -period 8.5 \[get_ports clk\]"
+puts $clocks "create_clock -name cfg_clk -period 17.0 \[get_ports cfg_clk\]"
+close $clocks
+load_design 6_final.odb 6_clocks.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
@@ -44,9 +54,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# OUTPUTS WITHOUT A BUFFER
+# PORTS WITHOUT A BUFFER
 # Scan stitching joins the last flop of a chain straight to its scan_out
-# port, and the ports need a buffer of their own.
+# port, and its first flop straight to scan_in. The ports need a buffer of
+# their own.
 set block [ord::get_db_block]
 set unbuffered {}
 foreach bterm [$block getBTerms] {
@@ -55,14 +66,29 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![regexp {_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && ![regexp {_(buf|inv|dly)} [[[$iterm getInst] getMaster] getName]]} {
       lappend unbuffered $net
     }
   }
 }
+set unbuffered_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {_(buf|inv|dly|antenna)} [$master getName]]} {
+      lappend unbuffered_inputs $net
+      break
+    }
+  }
+}
+
 # The fanout count crashes this timer, so it is left out.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 963 "[llength $unbuffered] outputs without a buffer, $electrical slew and capacitance violations."
+utl::info FLW 963 "[llength $unbuffered] outputs and [llength $unbuffered_inputs] inputs without a buffer, $electrical slew and capacitance violations."
 
 # A database that meets timing on its extracted parasitics is kept as routed.
 # It is copied, not written, because extraction drops the router's patches.
@@ -102,6 +128,9 @@ foreach net [$block getNets] {
   }
 }
 remove_fillers
+# Incremental routing follows the edits from here on. Nets made before this
+# point were left without a route in top_eco_4 and top_eco_5.
+global_route -start_incremental
 # insert_buffer crashes here while it names the new cell, so the buffer is
 # made by hand, beside the driver, and takes the port onto a net of its own.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
@@ -124,10 +153,25 @@ foreach net $unbuffered {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+foreach net $unbuffered_inputs {
+  regsub -all {[^A-Za-z0-9]} [$net getName] _ label
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
+  set outside [odb::dbNet_create $block port_net_$label]
+  set bterm [lindex [$net getBTerms] 0]
+  $bterm connect $outside
+  [$buffer findITerm A] connect $outside
+  [$buffer findITerm X] connect $net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 global_connect
-# ECO_REPAIR=hold repairs hold alone: the setup repair's resized cells are
-# where top_eco_2 and top_eco_3 stopped (DRT-0206).
-# ECO_REPAIR=design first repairs slew and capacitance as well.
+
+# ECO_REPAIR=hold repairs hold alone, and ECO_REPAIR=design adds a repair of
+# slew and capacitance ahead of the timing repair.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "timing"}]
 if {"design" in $eco_repair} {
   repair_design
@@ -166,7 +210,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
