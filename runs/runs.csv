@@ -45,3 +45,5 @@ top_signoff_2,whitener,signoff,-1.040,-9.703,-0.330,,0,,96bf32d
 top_eco_5,whitener,eco,-0.152,,0.050,,0,,96bf32d+tree
 top_eco_6,whitener,eco,-1.690,-11.665,-0.030,,0,,c5450f4+tree
 flat_timing_2,whitener,flat,-1.400,,-0.438,,,,96bf32d+tree
+top_eco_8,whitener,eco,-0.486,,-0.109,,0,,6221bc3
+top_eco_9,whitener,eco,-0.668,,-0.084,,0,,6221bc3
