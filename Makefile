@@ -305,7 +305,7 @@ $(TOP)/routed.odb: $(TOP)/stamps/route.sha
 # ECO
 TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/eco
 
-$(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/whitener/eco_clock.tcl flow/whitener/eco.tcl
+$(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/whitener/eco_clock.tcl flow/whitener/eco.tcl flow/whitener/port_names.tcl
 	$(stamp)
 
 # The ECO works on a copy of the routed database in two steps. The clock

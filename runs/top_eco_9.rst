@@ -71,6 +71,13 @@ committed scripts at 8 threads, as ``make top-route`` runs them (TOP_ECO_CLOCK=1
 TOP_ECO_REPAIR=timing), and its result was copied into the ECO variant for the report and
 GDS steps. top_eco_8 is the same ECO without the clock step (TOP_ECO_CLOCK=0).
 
+The first whole sign-off run on this result stopped at structure: the ECO's port buffers
+had taken scan_in[24], scan_in[25] and test_mode onto new nets, and the nets they left kept
+the ports' names, which joined the two in the written netlist (two drivers on each). The ECO
+now gives the port's name back to the port's net before it writes the database
+(flow/whitener/port_names.tcl), and the same step was applied to top_eco_9's database, whose
+report, GDS and extraction were then made again. Names are all that it changes.
+
 Not done: the remaining setup misses are all in chain_entry's weight product, which the
 resizer does not improve further; the slew and capacitance misses are left to a repair at
 placement, since the ECO's repair_design hurt timing after routing.

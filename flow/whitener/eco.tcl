@@ -235,6 +235,8 @@ if {![design_is_routed -verbose]} {
   error "ECO left nets unrouted."
 }
 
+source [file join [file dirname [info script]] port_names.tcl]
+
 # RESULT
 # The database is written ahead of extraction, which drops the router's
 # patches.
