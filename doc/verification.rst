@@ -147,6 +147,25 @@ the tile, 0.013 pF in the top). The tile's own sign-off has +0.068 ns there; the
 load or the clock arrival in the tile) was not traced, and the port buffer that the tile's
 ECO adds would change it.
 
+Run flat_timing_3 (runs/flat_timing_3.txt) timed the final top after its ECO (top_eco_9)
+with the same tile. It still fails:
+
+======  ======  ==============  =============  =================
+Mode    Corner  Setup (ns)      Hold (ns)      Failing endpoints
+======  ======  ==============  =============  =================
+func    slow    -1.009          -0.102         95
+func    typ     1.246           -0.055         2
+func    fast    1.739           -0.070         3
+shift   slow    11.936          -0.102         1
+shift   typ     14.962          -0.055         2
+shift   fast    16.730          -0.070         3
+======  ======  ==============  =============  =================
+
+The worst setup path is again chain_entry's weight product, which the top's sign-off reads
+at -0.668 ns. The hold misses are on the scan input ports (scan_in[26] into
+fs_read_data[18]_reg), whose budgets here count from the mean arrival over both levels'
+registers. The in-tile misses from product_high[29]_reg are unchanged (-0.177 ns).
+
 
 Register file
 =============
