@@ -48,3 +48,4 @@ flat_timing_2,whitener,flat,-1.400,,-0.438,,,,96bf32d+tree
 top_eco_8,whitener,eco,-0.486,,-0.109,,0,,6221bc3
 top_eco_9,whitener,eco,-0.668,,-0.084,,0,,6221bc3
 flat_timing_3,whitener,flat,-1.009,-10.727,-0.102,,,,43a83b7
+top_signoff_3,whitener,signoff,-0.668,-1.813,-0.084,,0,,4088513

@@ -16,16 +16,16 @@ rotation_tile,timed_endpoints,22686
 rotation_tile,wire_length_um,2.2276e+06
 whitener,bench_chirp_budget_cycles,2560
 whitener,bench_chirp_cycles,2472
-whitener,cell_area_um2,531697
+whitener,cell_area_um2,543046
 whitener,core_area_um2,9.53073e+06
 whitener,die_area_um2,9.63873e+06
 whitener,excepted_endpoints,0
 whitener,exceptions,4
-whitener,hold_slack_ns,-0.3298
+whitener,hold_slack_ns,-0.083628
 whitener,period_ns,8.5
-whitener,power_mw,232.994
-whitener,setup_slack_ns,-1.04029
+whitener,power_mw,234.09
+whitener,setup_slack_ns,-0.668216
 whitener,synth_cells,11511
 whitener,throughput_ratio,0.965625
 whitener,timed_endpoints,19126
-whitener,wire_length_um,2.98108e+06
+whitener,wire_length_um,2.991e+06
