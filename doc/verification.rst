@@ -47,6 +47,7 @@ Level  Netlist                Chains  Scan flops  Chain length  Shift  Record
 tile   routed (tile_route_1)  6       5,561       926 to 927    pass   runs/scan_shift_tile_1.txt
 top    placed (top_place_2)   32      26,415      225 to 927    pass   this document only
 top    routed (top_route_2)   32      26,415      225 to 927    pass   runs/scan_shift_top_1.txt
+top    final (top_eco_9)      32      26,415      225 to 927    pass   runs/scan_shift_top_2.txt
 =====  =====================  ======  ==========  ============  =====  ==========================
 
 No chain mixes clocks (chain 24 is the top's cfg_clk chain), none has an inversion, and none
