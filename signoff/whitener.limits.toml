@@ -79,3 +79,13 @@ load_ff = 20
 figure = "throughput_ratio"
 value = "bench_chirp_cycles / bench_chirp_budget_cycles"
 max = 1.0
+
+# OUTLINE
+# Four tiles of 935.5 x 1,398.6 um (60% utilization, 1.5:1 tall) in a row with
+# channels of at most 50 um, the seven 512x64 macros along the north edge with
+# their pins south, and the top at about 2.5:1 (within 10%). A single strip of
+# the seven macros is about 5,630 um wide, and at 2.5:1 that is a die of about
+# 5,630 x 2,250 um; two strips at 2.5:1 come to about 5,550 x 2,220 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1.27e7
