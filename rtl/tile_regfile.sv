@@ -99,9 +99,15 @@ module tile_regfile
   end
 
   // READ SELECTS
-  logic [WORDS-1:0] select0;
-  logic [WORDS-1:0] select1;
-  logic [WORDS-1:0] select2;
+  // One select flop per 7 data bits keeps each flop within the fanout limit
+  // of 8 with its scan output. The keep attribute stops synthesis from
+  // merging the equal copies.
+  localparam int SELECT_BITS   = 7;
+  localparam int SELECT_COPIES = (40 + SELECT_BITS - 1) / SELECT_BITS;
+
+  logic [WORDS-1:0] select0 [SELECT_COPIES];
+  logic [WORDS-1:0] select1 [SELECT_COPIES];
+  logic [WORDS-1:0] select2 [SELECT_COPIES];
   logic             select0_clk;
   logic             select1_clk;
   logic             select2_clk;
@@ -127,21 +133,30 @@ module tile_regfile
     .gated_clk   (select2_clk)
   );
 
+  (* keep *)
   always_ff @(posedge select0_clk) begin
-    for (int w = 0; w < WORDS; w++) begin
-      select0[w] <= (read0_address == WORD_W'(w));
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        select0[copy][w] <= (read0_address == WORD_W'(w));
+      end
     end
   end
 
+  (* keep *)
   always_ff @(posedge select1_clk) begin
-    for (int w = 0; w < WORDS; w++) begin
-      select1[w] <= (read1_address == WORD_W'(w));
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        select1[copy][w] <= (read1_address == WORD_W'(w));
+      end
     end
   end
 
+  (* keep *)
   always_ff @(posedge select2_clk) begin
-    for (int w = 0; w < WORDS; w++) begin
-      select2[w] <= (read2_address == WORD_W'(w));
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        select2[copy][w] <= (read2_address == WORD_W'(w));
+      end
     end
   end
 
@@ -151,9 +166,11 @@ module tile_regfile
     read1_data = '0;
     read2_data = '0;
     for (int w = 0; w < WORDS; w++) begin
-      read0_data = read0_data | ({40{select0[w]}} & word_q[w]);
-      read1_data = read1_data | ({40{select1[w]}} & word_q[w]);
-      read2_data = read2_data | ({40{select2[w]}} & word_q[w]);
+      for (int b = 0; b < 40; b++) begin
+        read0_data[b] = read0_data[b] | (select0[b / SELECT_BITS][w] & word_q[w][b]);
+        read1_data[b] = read1_data[b] | (select1[b / SELECT_BITS][w] & word_q[w][b]);
+        read2_data[b] = read2_data[b] | (select2[b / SELECT_BITS][w] & word_q[w][b]);
+      end
     end
   end
 
