@@ -19,7 +19,7 @@ module corner_turn
   output logic [5:0]            ct_enable,
   output logic [5:0]            ct_write,
   output logic [5:0][8:0]       ct_address,
-  output logic [63:0]           ct_write_data,
+  output logic [5:0][63:0]      ct_write_data,
   input  logic [5:0][63:0]      ct_read_data,
 
   output logic                  transport_valid,
@@ -45,7 +45,11 @@ module corner_turn
     end
   end
 
-  // Group 1 holds channels 6 and up, so only those macros are read.
+  // Group 1 holds channels 6 and up, so only those macros are read. Every
+  // macro has its own input registers, and keep stops synthesis from joining
+  // the equal address copies into one register whose nets span the macro row.
+  // A write strobes only its own macro, so the write flags differ as well.
+  (* keep *)
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 6; macro++) begin
       if (!rst_n) begin
@@ -54,15 +58,18 @@ module corner_turn
       end else begin
         ct_enable[macro] <= write_valid ? (write_macro == macro[2:0])
                                         : read_now && (!read_group || macro < CHANNELS - 6);
-        ct_write[macro]  <= write_valid;
+        ct_write[macro]  <= write_valid && write_macro == macro[2:0];
       end
       ct_address[macro] <= write_valid ? write_address : read_address;
     end
   end
 
   // Write data is loaded every cycle, the macro only takes it with ct_write
+  (* keep *)
   always_ff @(posedge clk) begin
-    ct_write_data <= write_data;
+    for (int macro = 0; macro < 6; macro++) begin
+      ct_write_data[macro] <= write_data;
+    end
   end
 
   // READ PIPELINE

@@ -182,7 +182,7 @@ module whitener
   logic [5:0]      ct_enable;
   logic [5:0]      ct_write;
   logic [5:0][8:0] ct_address;
-  logic [63:0]     ct_write_data;
+  logic [5:0][63:0] ct_write_data;
   logic [5:0][63:0] ct_read_data;
 
   corner_turn #(
@@ -212,7 +212,7 @@ module whitener
     .enable     (ct_enable[0]),
     .write      (ct_write[0]),
     .address    (ct_address[0]),
-    .write_data (ct_write_data),
+    .write_data (ct_write_data[0]),
     .read_data  (ct_read_data[0])
   );
 
@@ -221,7 +221,7 @@ module whitener
     .enable     (ct_enable[1]),
     .write      (ct_write[1]),
     .address    (ct_address[1]),
-    .write_data (ct_write_data),
+    .write_data (ct_write_data[1]),
     .read_data  (ct_read_data[1])
   );
 
@@ -230,7 +230,7 @@ module whitener
     .enable     (ct_enable[2]),
     .write      (ct_write[2]),
     .address    (ct_address[2]),
-    .write_data (ct_write_data),
+    .write_data (ct_write_data[2]),
     .read_data  (ct_read_data[2])
   );
 
@@ -239,7 +239,7 @@ module whitener
     .enable     (ct_enable[3]),
     .write      (ct_write[3]),
     .address    (ct_address[3]),
-    .write_data (ct_write_data),
+    .write_data (ct_write_data[3]),
     .read_data  (ct_read_data[3])
   );
 
@@ -248,7 +248,7 @@ module whitener
     .enable     (ct_enable[4]),
     .write      (ct_write[4]),
     .address    (ct_address[4]),
-    .write_data (ct_write_data),
+    .write_data (ct_write_data[4]),
     .read_data  (ct_read_data[4])
   );
 
@@ -257,7 +257,7 @@ module whitener
     .enable     (ct_enable[5]),
     .write      (ct_write[5]),
     .address    (ct_address[5]),
-    .write_data (ct_write_data),
+    .write_data (ct_write_data[5]),
     .read_data  (ct_read_data[5])
   );
 
