@@ -13,9 +13,9 @@ module factor_store
   input  logic [63:0]      fs_read_data,
 
   output logic [TILES-1:0]       fac_valid,
-  output logic                   fac_write,
-  output logic [3:0]             fac_addr,
-  output logic [35:0]            fac_wdata,
+  output logic [TILES-1:0]       fac_write,
+  output logic [TILES-1:0][3:0]  fac_addr,
+  output logic [TILES-1:0][35:0] fac_wdata,
   input  logic [TILES-1:0]       fac_ready,
   input  logic [TILES-1:0]       fac_rvalid,
   input  logic [TILES-1:0][35:0] fac_rdata,
@@ -484,20 +484,28 @@ module factor_store
     end
   end
 
-  // The tile ignores fac_wdata on a read, so it is left as it comes
-  logic command_clk;
+  // Every tile has its own command register beside its port, loaded only by
+  // commands to that tile, so no fac_ net runs along the tile row. The tile
+  // ignores fac_wdata on a read, so it is left as it comes.
+  logic [2:0] command_tile;
 
-  clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (unload_issue || queue_pop),
-    .test_enable (scan_en),
-    .gated_clk   (command_clk)
-  );
+  assign command_tile = unload_issue ? tile_q : queue_tile[queue_read_q];
 
-  always_ff @(posedge command_clk) begin
-    fac_write <= !unload_issue;
-    fac_addr  <= unload_issue ? index_q : queue_addr[queue_read_q];
-    fac_wdata <= queue_data[queue_read_q];
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_command
+    logic command_clk;
+
+    clock_gate u_command_gate (
+      .clk         (clk),
+      .enable      ((unload_issue || queue_pop) && command_tile == 3'(tile)),
+      .test_enable (scan_en),
+      .gated_clk   (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
+      fac_write[tile] <= !unload_issue;
+      fac_addr[tile]  <= unload_issue ? index_q : queue_addr[queue_read_q];
+      fac_wdata[tile] <= queue_data[queue_read_q];
+    end
   end
 
 endmodule

@@ -327,9 +327,9 @@ module whitener
   logic [63:0]      fs_write_data;
   logic [63:0]      fs_read_word;
   logic [TILES-1:0]       fac_valid;
-  logic                   fac_write;
-  logic [3:0]             fac_addr;
-  logic [35:0]            fac_wdata;
+  logic [TILES-1:0]       fac_write;
+  logic [TILES-1:0][3:0]  fac_addr;
+  logic [TILES-1:0][35:0] fac_wdata;
   logic [TILES-1:0]       fac_ready;
   logic [TILES-1:0]       fac_rvalid;
   logic [TILES-1:0][35:0] fac_rdata;
@@ -516,9 +516,9 @@ module whitener
     .ret_out_credit (ret_out_credit[0]),
     .cfg_tile       (3'd0),
     .fac_valid      (fac_valid[0]),
-    .fac_write      (fac_write),
-    .fac_addr       (fac_addr),
-    .fac_wdata      (fac_wdata),
+    .fac_write      (fac_write[0]),
+    .fac_addr       (fac_addr[0]),
+    .fac_wdata      (fac_wdata[0]),
     .fac_ready      (fac_ready[0]),
     .fac_rvalid     (fac_rvalid[0]),
     .fac_rdata      (fac_rdata[0]),
@@ -553,9 +553,9 @@ module whitener
     .ret_out_credit (ret_out_credit[1]),
     .cfg_tile       (3'd1),
     .fac_valid      (fac_valid[1]),
-    .fac_write      (fac_write),
-    .fac_addr       (fac_addr),
-    .fac_wdata      (fac_wdata),
+    .fac_write      (fac_write[1]),
+    .fac_addr       (fac_addr[1]),
+    .fac_wdata      (fac_wdata[1]),
     .fac_ready      (fac_ready[1]),
     .fac_rvalid     (fac_rvalid[1]),
     .fac_rdata      (fac_rdata[1]),
@@ -590,9 +590,9 @@ module whitener
     .ret_out_credit (ret_out_credit[2]),
     .cfg_tile       (3'd2),
     .fac_valid      (fac_valid[2]),
-    .fac_write      (fac_write),
-    .fac_addr       (fac_addr),
-    .fac_wdata      (fac_wdata),
+    .fac_write      (fac_write[2]),
+    .fac_addr       (fac_addr[2]),
+    .fac_wdata      (fac_wdata[2]),
     .fac_ready      (fac_ready[2]),
     .fac_rvalid     (fac_rvalid[2]),
     .fac_rdata      (fac_rdata[2]),
@@ -627,9 +627,9 @@ module whitener
     .ret_out_credit (ret_out_credit[3]),
     .cfg_tile       (3'd3),
     .fac_valid      (fac_valid[3]),
-    .fac_write      (fac_write),
-    .fac_addr       (fac_addr),
-    .fac_wdata      (fac_wdata),
+    .fac_write      (fac_write[3]),
+    .fac_addr       (fac_addr[3]),
+    .fac_wdata      (fac_wdata[3]),
     .fac_ready      (fac_ready[3]),
     .fac_rvalid     (fac_rvalid[3]),
     .fac_rdata      (fac_rdata[3]),
@@ -667,9 +667,9 @@ module whitener
       .ret_out_credit (ret_out_credit[tile]),
       .cfg_tile       (3'(tile)),
       .fac_valid      (fac_valid[tile]),
-      .fac_write      (fac_write),
-      .fac_addr       (fac_addr),
-      .fac_wdata      (fac_wdata),
+      .fac_write      (fac_write[tile]),
+      .fac_addr       (fac_addr[tile]),
+      .fac_wdata      (fac_wdata[tile]),
       .fac_ready      (fac_ready[tile]),
       .fac_rvalid     (fac_rvalid[tile]),
       .fac_rdata      (fac_rdata[tile]),
