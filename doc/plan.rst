@@ -375,6 +375,14 @@ a free one.
 
 The buffer holds two chirps of up to 256 bins. Half h uses addresses 256h to 256h + 255.
 
+Every macro has its own input registers (enable, write flag, address and write data), so
+that each input net runs from one register to one macro. The macros are 784.5 µm wide and
+stand 20 µm apart, so a register shared by a neighbouring pair would still drive a net of
+about 800 µm, against the macros' input slew limit of 0.48 ns at the typical corner. The
+address and write-data copies are equal and carry a keep attribute, and a write strobes only
+its own macro. The copies stand in the stage of a single shared register, so a write still
+reaches its macro in the cycle after it leaves the buffer.
+
 Chain entry buffer
 ------------------
 
@@ -434,6 +442,12 @@ When the profile repeats, the engine only stages λ and the marker carries no sw
 (kind[1] = 1, kind[2] = 0). The rows keep their active banks, so the second chirp continues
 from the factor that the first left behind. The first marker after rst_n or CTRL.INIT
 always swaps, since the active banks then hold no valid factor.
+
+Every tile has its own command register (fac_write, fac_addr and fac_wdata) beside its
+factor port, loaded through its own clock gate only by commands to that tile. One register
+for the whole bus would drive the pins of all four tiles along the 4 mm tile row. FS has a
+write-data register of its own as well. The copies stand in the stage of the single
+register, so a command still takes three cycles.
 
 The engine starts to prepare a chirp only once the previous marker has left row 7 and the
 unload is done, which keeps the two rules of the factor port (see the interface
@@ -667,6 +681,17 @@ recursion leaves no room to stage them deeper. Each port, the factor port's thir
 therefore has one cycle from its registered one-hot select through an AND-OR tree of 18
 words to the operand register. The register file is kept as a module of its own, so that
 its area and its worst read-port slack per corner can be reported.
+
+A single select flop would drive 36 or 40 read gates, and the buffers that repair puts
+behind it would sit in this one cycle. Each select is therefore held in six flops, one for
+every 7 bits of read data, so that a select flop drives at most 7 gates and its scan path,
+within the Liberty fanout limit of 8. That is 18 × 3 × 6 = 324 select flops, 270 more than
+one a select. Synthesis merges equal flops, so these carry a keep attribute.
+
+The choice between the two write ports for a word is decoded from the write addresses in
+the cycle of the write, and it drives the selects of up to 36 data muxes. It cannot be
+copied in the RTL, since synthesis merges equal logic, so the layout's repair must buffer
+these nets.
 
 Range FFT port
 --------------
