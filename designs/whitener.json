@@ -69,7 +69,9 @@
       "+test=commits",
       "+test=resets",
       "+test=reset_latch",
-      "+test=cases +cases=extremes:extremes_d0:extremes_d16:spread"
+      "+test=cases +cases=extremes:extremes_d0:extremes_d16:spread",
+      "+test=throughput +cases=l1_b64:l2_b64:l3_b64",
+      "+test=throughput +cases=l1_b256:l2_b256:l3_b256"
     ]
   },
   "spec": "doc/plan.rst",

@@ -189,6 +189,24 @@ def case_spread(rng):
     return 0, chirps
 
 
+# Steady-state throughput at small L. B and L stay fixed within a case, so
+# every chirp has the same budget, while the profile changes or repeats.
+PROFILES_B64 = (0, 1, 1, 2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3)
+PROFILES_B256 = (0, 1, 1, 2, 2, 3, 0, 1)
+
+
+def throughput(bins, leak_count, profiles):
+    def build(rng):
+        matrices = [mixing(rng) for _ in range(4)]
+        leak_first = bins // 4
+        chirps = []
+        for profile in profiles:
+            chirp = settings(bins, leak_first, leak_count, profile)
+            chirps.append((chirp, radar_chirp(rng, matrices[profile], chirp)))
+        return 8, chirps
+    return build
+
+
 CASES = {
     "workload": (1001, case_workload),
     "l0_b64": (1002, no_leakage(64)),
@@ -199,6 +217,12 @@ CASES = {
     "extremes_d0": (1007, case_extremes_d0),
     "extremes_d16": (1008, case_extremes_d16),
     "spread": (1009, case_spread),
+    "l1_b64": (1011, throughput(64, 1, PROFILES_B64)),
+    "l2_b64": (1012, throughput(64, 2, PROFILES_B64)),
+    "l3_b64": (1013, throughput(64, 3, PROFILES_B64)),
+    "l1_b256": (1014, throughput(256, 1, PROFILES_B256)),
+    "l2_b256": (1015, throughput(256, 2, PROFILES_B256)),
+    "l3_b256": (1016, throughput(256, 3, PROFILES_B256)),
 }
 
 

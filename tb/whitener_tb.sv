@@ -1007,6 +1007,69 @@ module whitener_tb;
     $display("%s: longest chirp after the first two %0d cycles, budget %0d", name, period, budget);
   endtask
 
+  // Steady state at fixed BINS and L, each case from rst_n. The intervals
+  // from chirps 0 and 1 are warm-up: chirp 1 fills the free corner-turn half
+  // at once, and chirp 2 waits only on chirp 0, which entered an empty chain.
+  // From chirp 2 on a first beat waits for the half that the chirp two
+  // earlier must leave, so the interval follows the chain.
+  localparam int WARM_UP_CHIRPS = 2;
+
+  task automatic test_throughput(input string list);
+    string names [$];
+    int from;
+    int bin_count;
+    int leak_count;
+    int budget;
+    int period;
+    int longest;
+    bit ok;
+
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ":") begin
+        if (i > from) names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (names[n]) begin
+      load_case(names[n]);
+      if (n == 0) begin
+        start_up(case_delta_shift);
+      end else begin
+        set_delta_shift(case_delta_shift);
+        axil_write(REG_CTRL, 32'h1, 4'hF, ok);
+        fresh_start();
+      end
+
+      bin_count = case_plan[0].settings.bin_count;
+      leak_count = case_plan[0].settings.leak_count;
+      budget = CHANNELS * bin_count + 64 * leak_count;
+      foreach (case_plan[k])
+        if (case_plan[k].settings.bin_count != bin_count || case_plan[k].settings.leak_count != leak_count)
+          fail($sformatf("%s: chirp %0d changes BINS or L", names[n], k));
+      if (case_chirps < WARM_UP_CHIRPS + 2) fail($sformatf("%s: too few chirps for a steady state", names[n]));
+
+      run_plan(case_plan, case_chirps * budget * 3 + 20000, names[n]);
+
+      // PERIODS
+      longest = 0;
+      for (int k = 0; k + 1 < case_chirps; k++) begin
+        period = first_accept[k + 1] - first_accept[k];
+        if (k < WARM_UP_CHIRPS) begin
+          $display("%s: chirp %0d to %0d: %0d cycles, budget %0d, warm-up", names[n], k, k + 1, period, budget);
+        end else begin
+          $display("%s: chirp %0d to %0d: %0d cycles, budget %0d", names[n], k, k + 1, period, budget);
+          if (period > budget)
+            fail($sformatf("%s: chirp %0d took %0d cycles, over %0d", names[n], k, period, budget));
+          if (period > longest) longest = period;
+        end
+      end
+      $display("%s: BINS %0d, L %0d, longest steady-state chirp %0d cycles, budget %0d",
+               names[n], bin_count, leak_count, longest, budget);
+    end
+  endtask
+
   // Random stalls on both streams and long back-pressure on m_axis
   task automatic test_stalls(input string name);
     int total;
@@ -1902,6 +1965,9 @@ module whitener_tb;
     end else if (test_name == "no_leakage") begin
       if (!$value$plusargs("case=%s", name)) name = "l0_b64";
       test_no_leakage(name);
+    end else if (test_name == "throughput") begin
+      if (!$value$plusargs("cases=%s", name)) name = "l1_b64";
+      test_throughput(name);
     end else if (test_name == "stalls") begin
       if (!$value$plusargs("case=%s", name)) name = "leak_b64";
       test_stalls(name);
