@@ -29,6 +29,7 @@ help:
 	@echo "make top-grt          whitener global route and repair: build/whitener/grt.odb"
 	@echo "make top-route        whitener routed, ECO and GDS: build/whitener/final.{odb,gds}"
 	@echo "make signoff          both levels from the sources, sign-off at both levels and the own checks"
+	@echo "make handoff          hand-off views of both levels with their manifest: build/handoff"
 
 synth: tile-synth top-synth
 place: tile-place top-place
@@ -446,3 +447,4 @@ build/%/extracted/typ.spef: build/%/final.odb
 
 -include mk/checks_sim.mk mk/checks_timing.mk
 -include mk/ci.mk
+include mk/handoff.mk
