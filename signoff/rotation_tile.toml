@@ -62,3 +62,14 @@ reason = "the tile index is tied to a constant at the top and never changes"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile keeps the full set of test ports, but has no logic that test mode changes: its clock gates open on scan_en, and its reset arrives already synchronized from the top, whose synchronizers take test_mode"
+
+# HAND-OFF VIEWS
+# The release keeps the tile's abstract and timing views under handoff/, and
+# each must equal the one that make writes from the final database.
+[[rebuilt]]
+committed = "handoff/rotation_tile/rotation_tile.lef"
+built = "build/rotation_tile/rotation_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/rotation_tile/rotation_tile_*.lib"
+built = "build/rotation_tile/rotation_tile_*.lib"
