@@ -1942,6 +1942,17 @@ module whitener_tb;
     run_plan(case_plan, 20000, "saturation_edge");
   endtask
 
+  // s_i of row 0 rounded up from 0x5FFF and from 0x7FFF, on the first
+  // leakage vector of profiles 0 and 1. Runs after saturation_edge.
+  task automatic test_coefficient_edge();
+    bit ok;
+    load_case("coefficient_edge");
+    set_delta_shift(case_delta_shift);
+    axil_write(REG_CTRL, 32'h1, 4'hF, ok);
+    fresh_start();
+    run_plan(case_plan, 20000, "coefficient_edge");
+  endtask
+
   // WATCHDOG
   initial begin
     real period;
@@ -1988,6 +1999,7 @@ module whitener_tb;
       if (!$value$plusargs("cases=%s", name)) name = "extremes";
       test_cases(name);
       test_saturation_edge();
+      test_coefficient_edge();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
