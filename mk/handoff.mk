@@ -133,10 +133,13 @@ $(HANDOFF_TOP)/whitener_%.sdc: $(HANDOFF_WORK)/whitener.v $(TOP_SDC) $(TILE)/rot
 
 # MODEL ACCURACY
 # The tile's slow and fast views against the routed tile with its extracted
-# parasitics, one corner and one side to an OpenSTA session.
+# parasitics, one corner and one side to an OpenSTA session, and the top's
+# worst slack through a tile pin, which is what it has in hand for their error.
 $(HANDOFF_REPORTS)/rotation_tile_model_accuracy.txt: $(HANDOFF_WORK)/rotation_tile.v $(TILE)/abstract.sdc \
   $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/extracted/slow.spef $(TILE)/extracted/fast.spef \
-  scripts/handoff/model_accuracy.py scripts/handoff/model_accuracy.tcl
+  $(HANDOFF_WORK)/whitener.v $(TOP_SDC) $(TOP)/extracted/slow.spef $(TOP)/extracted/fast.spef \
+  scripts/handoff/model_accuracy.py scripts/handoff/model_accuracy.tcl scripts/handoff/boundary_slack.tcl
 	@mkdir -p $(@D)
 	$(HANDOFF_PYTHON) scripts/handoff/model_accuracy.py --netlist $< --sdc $(TILE)/abstract.sdc --lib-dir $(TILE) \
-	  --spef-dir $(TILE)/extracted --build $(HANDOFF_WORK)/model_accuracy --output $@ --sta $(STA) --jobs $(HANDOFF_JOBS)
+	  --spef-dir $(TILE)/extracted --top-netlist $(HANDOFF_WORK)/whitener.v --top-sdc $(TOP_SDC) \
+	  --top-spef-dir $(TOP)/extracted --build $(HANDOFF_WORK)/model_accuracy --output $@ --sta $(STA) --jobs $(HANDOFF_JOBS)

@@ -64,10 +64,16 @@ def run_session(session, args):
                            WRAPPER=os.path.join(args.build, f"wrapper_{corner}.v"), PERIOD=str(args.period))
     else:
         environment.update(NETLIST=args.netlist, SDC=args.sdc, SPEF=os.path.join(args.spef_dir, f"{corner}.spef"))
+    script = "model_accuracy.tcl"
+    if side == "boundary":
+        script = "boundary_slack.tcl"
+        environment.update(NETLIST=args.top_netlist, SDC=args.top_sdc,
+                           TILE_LIB=os.path.join(args.lib_dir, f"rotation_tile_{corner}.lib"),
+                           SPEF=os.path.join(args.top_spef_dir, f"{corner}.spef"))
     log_path = os.path.join(args.build, f"{side}_{corner}.log")
     with open(log_path, "w") as log:
         done = subprocess.run([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit",
-                               os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_accuracy.tcl")],
+                               os.path.join(os.path.dirname(os.path.abspath(__file__)), script)],
                               env=environment, stdout=log, stderr=subprocess.STDOUT)
     if done.returncode != 0 or not os.path.exists(report):
         sys.exit(f"model_accuracy: the {side} session at {corner} failed, see {log_path}")
@@ -112,6 +118,9 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--period", type=float, default=8.5)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-spef-dir", required=True)
+    parser.add_argument("--top-sdc", required=True)
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
@@ -119,7 +128,7 @@ def main():
     for corner in CORNERS:
         pins, trees[corner] = read_liberty(os.path.join(args.lib_dir, f"rotation_tile_{corner}.lib"))
         write_wrapper(pins, os.path.join(args.build, f"wrapper_{corner}.v"))
-    sessions = [(corner, side) for corner in CORNERS for side in ("view", "flat")]
+    sessions = [(corner, side) for corner in CORNERS for side in ("view", "flat", "boundary")]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         reports = dict(zip(sessions, pool.map(lambda session: run_session(session, args), sessions)))
 
@@ -132,6 +141,14 @@ def main():
                          f"{routed[0]:.3f} {routed[1]} {spread[0]:+.3f} {spread[1]}")
             if missing:
                 notes.append(f"# {corner} {title.lower()}: timed on one side only: {' '.join(missing)}")
+    # What the top has in hand for the views' error: its worst slack on a
+    # path through a tile's data pin, timed by these views.
+    lines.append("corner figure slack_ns endpoint")
+    for corner in CORNERS:
+        with open(reports[(corner, "boundary")]) as report:
+            for line in report:
+                kind, _, slack, endpoint = line.split()
+                lines.append(f"{corner} {kind}_slack {float(slack):.3f} {endpoint}")
     with open(args.output, "w") as out:
         out.write("\n".join(lines + notes) + "\n")
     print("\n".join(lines + notes))
