@@ -37,6 +37,8 @@ HANDOFF_FILES = \
   $(foreach corner,slow fast typ,$(HANDOFF_TOP)/whitener_$(corner).spef.gz) \
   $(foreach mode,func shift,$(HANDOFF_TOP)/whitener_$(mode).sdc) \
   $(HANDOFF_TOP)/whitener_pins.csv \
+  $(HANDOFF_TOP)/whitener.lef \
+  $(foreach corner,slow fast typ,$(HANDOFF_TOP)/whitener_$(corner).lib) \
   $(HANDOFF_REPORTS)/rotation_tile_pin_summary.rst \
   $(HANDOFF_REPORTS)/whitener_pin_summary.rst \
   $(HANDOFF_REPORTS)/rotation_tile_model_accuracy.txt
@@ -130,6 +132,24 @@ $(HANDOFF_TOP)/whitener_%.sdc: $(HANDOFF_WORK)/whitener.v $(TOP_SDC) $(TILE)/rot
 	MODE=$* CORNER=slow NETLIST=$< SDC=$(TOP_SDC) TILE_LIB=$(TILE)/rotation_tile_slow.lib SPEF=$(TOP)/extracted/slow.spef OUTPUT=$@ \
 	  $(STA) -no_init -no_splash -threads 1 -exit scripts/handoff/write_sdc.tcl > $(HANDOFF_WORK)/whitener_$*_sdc.log 2>&1 \
 	  || (tail -n 5 $(HANDOFF_WORK)/whitener_$*_sdc.log; exit 1)
+
+# BLOCK VIEWS
+# The block's abstract and its timing model at each corner. The model times
+# the tiles by their own views, so it is no better than they are.
+$(HANDOFF_TOP)/whitener.lef: $(TOP)/final.odb scripts/handoff/write_lef.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	ODB=$< LEF=$@ $(OPENROAD) -no_init -threads 1 -exit scripts/handoff/write_lef.tcl > $(HANDOFF_WORK)/whitener_lef.log 2>&1 \
+	  || (tail -n 5 $(HANDOFF_WORK)/whitener_lef.log; exit 1)
+
+$(HANDOFF_WORK)/whitener_model.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF_TOP)/whitener_%.lib: $(HANDOFF_WORK)/whitener.v $(HANDOFF_WORK)/whitener_model.sdc $(TILE)/rotation_tile_%.lib $(TOP)/extracted/%.spef scripts/handoff/write_model.tcl
+	@mkdir -p $(@D)
+	CORNER=$* NETLIST=$< SDC=$(HANDOFF_WORK)/whitener_model.sdc TILE_LIB=$(TILE)/rotation_tile_$*.lib SPEF=$(TOP)/extracted/$*.spef OUTPUT=$@ \
+	  $(STA) -no_init -no_splash -threads 1 -exit scripts/handoff/write_model.tcl > $(HANDOFF_WORK)/whitener_$*_model.log 2>&1 \
+	  || (tail -n 5 $(HANDOFF_WORK)/whitener_$*_model.log; exit 1)
 
 # MODEL ACCURACY
 # The tile's slow and fast views against the routed tile with its extracted
