@@ -203,3 +203,160 @@ typ     4.012             0.447
 Sign-off keeps no SPEF after its run (its parasitics folder is empty once the run ends), so
 make regfile-report and make flat-timing need TILE_SIGNOFF and TOP_SIGNOFF pointed at folders
 of extracted SPEF, as this run did with build/checks/tile_extract.
+
+
+Testbench
+=========
+
+The self-checking testbench (tb/whitener_tb.sv) drives the top through its ports only and
+compares every m_axis beat with the model, bit-exact. Sign-off runs it once for each entry
+of the bench's plusargs list in designs/whitener.json, and the tile's sign-off runs the same
+bench with its own list in designs/rotation_tile.json. Cases are written into tests/cases by
+model/make_cases.py and the edge generators beside it (model/make_saturation_edge.py,
+model/make_coefficient_edge.py), and every case file names its generator on its first line.
+A run fails on any BENCH FAIL line, and the watchdog ends it after 400,000 clk cycles.
+
+We ran the bench on commit 39d7aea (RTL of c3f570e) with
+``signoff run signoff/whitener.toml --only design,bench -j 2`` on an export of that commit.
+The twelve runs took 20 s of simulation in all, the longest 4.6 s (l0_b256) against the
+limit of 16 s a run.
+
+=================================================  =============================================  ======
+Run                                                Checks                                         Result
+=================================================  =============================================  ======
+test=workload                                      4 chirps of BINS 256, L 8, chirp period        pass
+                                                   printed as FIGURE chirp_cycles (2472 of 2560)
+test=no_leakage, case=l0_b64                       40 chirps, L 0, new profile on every chirp,    pass
+                                                   each period after two within 8·BINS (512)
+test=no_leakage, case=l0_b256                      as above at BINS 256 (2048)                    pass
+test=stalls, case=leak_b64, seed=1                 random stalls on both streams, long            pass
+                                                   back-pressure on m_axis
+test=registers                                     registers, factor store reads, framing errors  pass
+test=collisions                                    STATUS set against clear and read, CTRL.INIT   pass
+                                                   in traffic, odd LEAK_FIRST, held marker
+test=commits                                       COMMIT in every clk cycle around a first beat  pass
+test=resets                                        each reset alone and together, in traffic      pass
+test=reset_latch                                   cfg_rst_n in every cycle around a first beat   pass
+test=cases, extremes, extremes_d0, extremes_d16,   extreme settings and signals, then cases       pass
+spread                                             saturation_edge and coefficient_edge
+test=throughput, l1_b64, l2_b64, l3_b64            steady-state period at BINS 64, L 1 to 3       fail
+test=throughput, l1_b256, l2_b256, l3_b256         steady-state period at BINS 256, L 1 to 3      fail
+=================================================  =============================================  ======
+
+
+Throughput at small leakage counts
+----------------------------------
+
+Each throughput case keeps BINS and L fixed, so every chirp has the same budget of
+8·BINS + 64·L cycles. A case starts from rst_n and sends 16 chirps at BINS 64 or 8 chirps at
+BINS 256 with the source always valid and the sink always ready. The profiles run 0, 1, 1,
+2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3 (the first eight at BINS 256), so most chirps change
+the profile and some repeat it. The leakage bins start at BINS/4. Every output beat is
+checked against the model. The run prints the interval from each chirp's first accepted
+beat to the next chirp's, with the budget, and fails on every interval over the budget.
+
+The intervals that start at chirps 0 and 1 are warm-up and are not judged. Chirp 1 goes
+into the free corner-turn half at once, and chirp 2 waits only for chirp 0, which found the
+chain empty. From chirp 2 on, every first beat waits for the half that the chirp two places
+earlier must leave, so the interval follows the chain's steady rate.
+
+On the RTL of c3f570e every judged interval is over its budget, and every output beat
+matches the model:
+
+=======  ====  =  ======  ============  ===============  ====
+Case     BINS  L  Budget  From chirp 2  Later            Over
+=======  ====  =  ======  ============  ===============  ====
+l1_b64   64    1  576     626           640 and 642      66
+l2_b64   64    2  640     686           700 and 702      62
+l3_b64   64    3  704     738           752 and 754      50
+l1_b256  256   1  2,112   2,162         2,176 and 2,178  66
+l2_b256  256   2  2,176   2,222         2,236 and 2,238  62
+l3_b256  256   3  2,240   2,274         2,288 and 2,290  50
+=======  ====  =  ======  ============  ===============  ====
+
+The later intervals alternate between the two values given, up to chirp 14 at BINS 64 and
+chirp 6 at BINS 256, the last with a successor.
+
+The excess is the same at BINS 64 and 256, so it is a cost per chirp with leakage and not
+a cost per bin. Beyond 8·BINS a chirp takes 130, 190 and 242 cycles at L 1, 2 and 3, so
+each further leakage bin adds about 56 cycles against 64 in the budget. The fixed part is
+made up by L 8, where the workload run takes 424 of its 512. The no-leakage runs meet
+8·BINS exactly.
+
+
+Misses
+------
+
+- test=throughput on l1_b64, l2_b64 and l3_b64 fails on the RTL of c3f570e: all 39 judged
+  intervals are 50 to 66 cycles over budget.
+- test=throughput on l1_b256, l2_b256 and l3_b256 fails on the same RTL: all 15 judged
+  intervals are 50 to 66 cycles over budget.
+
+Both runs stay in the list unchanged until the chain meets the budget. While they fail,
+the mutants and gatesim checks of the top fail with them, since both need every run to pass
+on the unmutated design. The tile's list in designs/rotation_tile.json does not hold them
+yet.
+
+
+Surviving mutants
+-----------------
+
+Runs tile_signoff_4 and top_signoff_3 left six survivors. We ran each tile survivor on the
+mutated tile of tile_signoff_4, with the bench of commit 39d7aea and the RTL of c3f570e
+around it, through all twelve runs. Draw 14 fails the cases run with 699 beats wrong, as
+its generator predicts. Draws 0, 20, 24 and 102 pass the other ten runs and give exactly
+the failures of the two throughput runs that the design without a mutant gives. Draw 9 was
+not run.
+
+====  ======================================  =====================================  ===========
+Draw  Statement                               Change                                 Status
+====  ======================================  =====================================  ===========
+14    whitener_pkg.sv, ``quotient == top``    top limit 0x5FFF for s_i               killed
+      in round_saturate
+20    whitener_pkg.sv, ``quotient < bottom    bottom limit moved by 1,024 for the    unreachable
+      - 48'sd1`` in round_saturate            new diagonal
+0     tile_sequencer.sv, ``FORMAT_ENTRY:``    the arm's match stuck at 1             unreachable
+      arm of the fac_rdata case
+24    tile_sequencer.sv, ``stage[r][i].valid  forward row's stage 2 valid loses its  unreachable
+      <= 1'b0``                               reset
+102   result_queue.sv, ``fill0_slot ==        return queue entry 0 never takes       unreachable
+      SLOT_W'(e)``                            fill0
+9     stream_in.sv, ``!discard_d`` in the     tready also drops while discarding     unreachable
+      tready hazard                           into a full half
+====  ======================================  =====================================  ===========
+
+Draw 9 is the top's, the others are the tile's. The reasons:
+
+- 14. Case coefficient_edge (model/make_coefficient_edge.py) gives row 0 a first leakage
+  element whose s_i quotient is 0x5FFF with a round-up (profile 0, λ 0xFF00), then one whose
+  quotient is 0x7FFF with a round-up (profile 1, λ 0). The mutant turns the first into
+  0x7FFF and lets the second wrap to −32,768. The generator checks that either error changes
+  the expected output (699 of 1,024 beats). The cases run now fails at the first beat of the
+  edge chirp with the mutant on.
+- 20. The new diagonal is rounded from m18 · mant, a product of two unsigned operands, so
+  its quotient is never negative and the bottom limit is never compared true. The scaling
+  shares the multiplier and the rounding stage, but it is kept out of those cycles of an
+  update (assertion multipliers_free), so its products never reach this rounding.
+- 0. As Yosys builds the case, DIAG and RECIP are decided first, so the stuck match changes
+  fac_rdata only under FORMAT_NONE. That format belongs to factor addresses 11 to 15,
+  which the top never reads (it only writes λ at 15). fac_rdata then differs only in cycles
+  without fac_rvalid, and the factor store takes it only with fac_rvalid. The change is
+  seen at the tile's ports but never at the top's. A tile bench that reads address 11, or
+  checks fac_rdata between reads, would kill it.
+- 24. The stale valid bit carries one substitution through the row pipeline in the first
+  cycles after rst_n, into result queue slot 0. Nothing is allocated then, because the top
+  holds the chain empty for at least the factor store's initialization (about 180 cycles)
+  and a chirp. The first allocation of slot 0 overwrites both its data and its ready flag,
+  so no output changes. Only a tile bench that sends an element in the first few cycles
+  after reset can reach it.
+- 102. Every element of a vector takes a queue entry, the queue has 12 entries and a vector
+  has 8 elements, and the tail starts at 0 after rst_n. Entry 0 therefore only ever holds
+  element 0 or 4. In the return rows (rows 4 to 7) element 0 passes, and element 4 is
+  either passed or the diagonal, which is filled by the scaling port (fill1). No rotated
+  result ever targets entry 0.
+- 9. During a discard the half being parsed is the discarded chirp's own half. Its first
+  beat could only enter once that half was free, and no chirp end has marked it full since,
+  so the extra term is never true. Through the ports only traffic with scan_en high could
+  change that, since every clock gate is then open and the hold stage captures on every
+  edge. That operation is not specified, so no test is written for it, and we have not
+  checked that it reaches the term.
