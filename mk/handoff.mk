@@ -163,3 +163,23 @@ $(HANDOFF_REPORTS)/rotation_tile_model_accuracy.txt: $(HANDOFF_WORK)/rotation_ti
 	$(HANDOFF_PYTHON) scripts/handoff/model_accuracy.py --netlist $< --sdc $(TILE)/abstract.sdc --lib-dir $(TILE) \
 	  --spef-dir $(TILE)/extracted --top-netlist $(HANDOFF_WORK)/whitener.v --top-sdc $(TOP_SDC) \
 	  --top-spef-dir $(TOP)/extracted --build $(HANDOFF_WORK)/model_accuracy --output $@ --sta $(STA) --jobs $(HANDOFF_JOBS)
+
+# BAD INPUT
+# The manifest must refuse a release tree that holds a file it does not list,
+# misses one it lists, or holds a large file unpacked.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad_input
+
+.PHONY: handoff-bad-input
+handoff-bad-input:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/whitener
+	@echo "module whitener; endmodule" | gzip -n > $(HANDOFF_BAD)/whitener/whitener.v.gz
+	@echo stale > $(HANDOFF_BAD)/whitener/whitener_old.sdc
+	@head -c 2000000 /dev/zero > $(HANDOFF_BAD)/whitener/whitener.gds
+	@if $(HANDOFF_PYTHON) scripts/handoff/manifest.py $(HANDOFF_BAD) $(HANDOFF_BAD)/whitener/whitener.v.gz \
+	  $(HANDOFF_BAD)/whitener/whitener.gds $(HANDOFF_BAD)/whitener/whitener.lef > $(HANDOFF_BAD).log 2>&1; then \
+	  echo "handoff-bad-input: FAIL the manifest accepted the bad tree"; exit 1; fi
+	@for problem in 'whitener_old.sdc is not a view' 'whitener.lef is missing' 'whitener.gds is 2000000 bytes and not gzipped'; do \
+	  if ! grep -q "$$problem" $(HANDOFF_BAD).log; then \
+	    cat $(HANDOFF_BAD).log; echo "handoff-bad-input: FAIL no '$$problem'"; exit 1; fi; \
+	done
+	@echo "handoff-bad-input: PASS the manifest refused an unlisted file, a missing one and an unpacked large one"
