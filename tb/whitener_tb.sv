@@ -1007,6 +1007,33 @@ module whitener_tb;
     $display("%s: longest chirp after the first two %0d cycles, budget %0d", name, period, budget);
   endtask
 
+  // Factor store words that a case expects after its last chirp. Words the
+  // file leaves out keep the UNLOADED marker and are not read.
+  logic [63:0] factor_words [0:511];
+
+  task automatic check_factor_store(input string name);
+    logic [63:0] word;
+    int checked;
+    int differ;
+
+    for (int i = 0; i < 512; i++) factor_words[i] = UNLOADED;
+    $readmemh($sformatf("tests/cases/%s.fs.hex", name), factor_words);
+    checked = 0;
+    differ = 0;
+    for (int address = 0; address < 512; address++) begin
+      if (factor_words[address] != UNLOADED) begin
+        read_fs_word(address, word);
+        checked++;
+        if (word != factor_words[address]) begin
+          differ++;
+          fail($sformatf("%s: FS word %0d reads 0x%016h, expected 0x%016h", name, address, word, factor_words[address]));
+        end
+      end
+    end
+    if (checked == 0) fail($sformatf("%s: no factor store word to check", name));
+    $display("%s: %0d factor store words checked, %0d differ", name, checked, differ);
+  endtask
+
   // Steady state at fixed BINS and L, each case from rst_n. The intervals
   // from chirps 0 and 1 are warm-up: chirp 1 fills the free corner-turn half
   // at once, and chirp 2 waits only on chirp 0, which entered an empty chain.
@@ -1067,6 +1094,9 @@ module whitener_tb;
       end
       $display("%s: BINS %0d, L %0d, longest steady-state chirp %0d cycles, budget %0d",
                names[n], bin_count, leak_count, longest, budget);
+
+      // unloaded profiles
+      check_factor_store(names[n]);
     end
   endtask
 
