@@ -254,14 +254,18 @@ BINS 256 with the source always valid and the sink always ready. The profiles ru
 the profile and some repeat it. The leakage bins start at BINS/4. Every output beat is
 checked against the model. The run prints the interval from each chirp's first accepted
 beat to the next chirp's, with the budget, and fails on every interval over the budget.
+After the last chirp it reads the factor store through FS_ADDR and FS_DATA. Every word of
+the three profiles that have left the tiles must equal the model's factor (132 words, in
+NAME.fs.hex beside the case). The last chirp's profile is still in the active banks and is
+not read. A case file with one expected word changed makes the run fail.
 
 The intervals that start at chirps 0 and 1 are warm-up and are not judged. Chirp 1 goes
 into the free corner-turn half at once, and chirp 2 waits only for chirp 0, which found the
 chain empty. From chirp 2 on, every first beat waits for the half that the chirp two places
 earlier must leave, so the interval follows the chain's steady rate.
 
-On the RTL of c3f570e every judged interval is over its budget, and every output beat
-matches the model:
+On the RTL of c3f570e every judged interval is over its budget, while every output beat
+and every factor store word read back matches the model:
 
 =======  ====  =  ======  ============  ===============  ====
 Case     BINS  L  Budget  From chirp 2  Later            Over
