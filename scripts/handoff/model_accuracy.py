@@ -7,6 +7,8 @@ import subprocess
 import sys
 
 CORNERS = ("slow", "fast")
+
+
 def read_liberty(path):
     """The view's pins as {name: direction}, and its clock tree path figures."""
     text = open(path).read()
@@ -37,7 +39,7 @@ def write_wrapper(pins, path):
         out.write("  rotation_tile u_tile (\n" + connections + "\n  );\nendmodule\n")
 
 
-def read_flat(path):
+def read_report(path):
     figures = {}
     for line in open(path):
         if line.startswith("#"):
@@ -135,7 +137,7 @@ def main():
     lines = ["corner figure view_ns view_port flat_ns flat_port largest_difference_ns on_port"]
     notes = []
     for corner in CORNERS:
-        rows = compare(read_flat(reports[(corner, "view")]), read_flat(reports[(corner, "flat")]), trees[corner])
+        rows = compare(read_report(reports[(corner, "view")]), read_report(reports[(corner, "flat")]), trees[corner])
         for title, model, routed, spread, missing in rows:
             lines.append(f"{corner} {title.replace(' ', '_').replace(',', '')} {model[0]:.3f} {model[1]} "
                          f"{routed[0]:.3f} {routed[1]} {spread[0]:+.3f} {spread[1]}")
