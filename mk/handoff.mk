@@ -35,7 +35,7 @@ HANDOFF_FILES = \
   $(HANDOFF_TOP)/whitener.v.gz \
   $(HANDOFF_TOP)/whitener_physical.v.gz \
   $(foreach corner,slow fast typ,$(HANDOFF_TOP)/whitener_$(corner).spef.gz) \
-  $(foreach mode,func shift,$(HANDOFF_TOP)/whitener_$(mode).sdc) \
+  $(foreach mode,func shift,$(foreach corner,slow fast typ,$(HANDOFF_TOP)/whitener_$(mode)_$(corner).sdc)) \
   $(HANDOFF_TOP)/whitener_pins.csv \
   $(HANDOFF_TOP)/whitener.lef \
   $(foreach corner,slow fast typ,$(HANDOFF_TOP)/whitener_$(corner).lib) \
@@ -125,13 +125,17 @@ $(foreach level,rotation_tile whitener,$(eval $(call handoff_level,$(level))))
 
 # CONSTRAINTS
 # Each mode's SDC is read on the routed top as sign-off reads it, with the
-# tiles and SRAMs as their slow views, and written out with every port
-# budget fixed to a register clock pin.
-$(HANDOFF_TOP)/whitener_%.sdc: $(HANDOFF_WORK)/whitener.v $(TOP_SDC) $(TILE)/rotation_tile_slow.lib $(TOP)/extracted/slow.spef scripts/handoff/write_sdc.tcl
-	@mkdir -p $(@D)
-	MODE=$* CORNER=slow NETLIST=$< SDC=$(TOP_SDC) TILE_LIB=$(TILE)/rotation_tile_slow.lib SPEF=$(TOP)/extracted/slow.spef OUTPUT=$@ \
-	  $(STA) -no_init -no_splash -threads 1 -exit scripts/handoff/write_sdc.tcl > $(HANDOFF_WORK)/whitener_$*_sdc.log 2>&1 \
-	  || (tail -n 5 $(HANDOFF_WORK)/whitener_$*_sdc.log; exit 1)
+# tiles and SRAMs as their views, and written out with every port budget
+# fixed to a register clock pin. That pin is chosen near the mean clock
+# arrival of one corner, so there is a file for each mode and corner.
+define handoff_sdc
+$$(HANDOFF_TOP)/whitener_$(1)_$(2).sdc: $$(HANDOFF_WORK)/whitener.v $$(TOP_SDC) $$(TILE)/rotation_tile_$(2).lib $$(TOP)/extracted/$(2).spef scripts/handoff/write_sdc.tcl
+	@mkdir -p $$(@D)
+	MODE=$(1) CORNER=$(2) NETLIST=$$< SDC=$$(TOP_SDC) TILE_LIB=$$(TILE)/rotation_tile_$(2).lib SPEF=$$(TOP)/extracted/$(2).spef OUTPUT=$$@ \
+	  $$(STA) -no_init -no_splash -threads 1 -exit scripts/handoff/write_sdc.tcl > $$(HANDOFF_WORK)/whitener_$(1)_$(2)_sdc.log 2>&1 \
+	  || (tail -n 5 $$(HANDOFF_WORK)/whitener_$(1)_$(2)_sdc.log; exit 1)
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast typ,$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # BLOCK VIEWS
 # The block's abstract and its timing model at each corner. The model times
