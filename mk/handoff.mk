@@ -15,8 +15,9 @@ HANDOFF_DATABASES = $(TILE)/final.odb $(TILE)/final.gds $(TILE)/rotation_tile.gd
   $(TOP)/final.odb $(TOP)/final.gds $(foreach corner,slow fast typ,$(TOP)/extracted/$(corner).spef)
 
 # Pattern rules make some of them look intermediate, and make would delete
-# them after use.
-.PRECIOUS: $(HANDOFF_DATABASES)
+# them after use. .PRECIOUS would also keep a view that a failed step left
+# half written.
+.NOTINTERMEDIATE: $(HANDOFF_DATABASES)
 
 # RELEASE TREE
 # Files over 1 MB are stored gzipped without a name or time stamp, so that an
