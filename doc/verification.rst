@@ -329,7 +329,13 @@ Draw  Statement                               Change                            
       tready hazard                           into a full half
 ====  ======================================  =====================================  ===========
 
-Draw 9 is the top's, the others are the tile's. The reasons:
+Draw 9 is the top's, the others are the tile's. We then drew the tile's mutants afresh with
+``signoff run signoff/rotation_tile.toml --only mutants -j 2`` on an export of commit
+39d7aea, whose tile list does not hold the throughput runs. It passed with 28 of 30 caught
+in the whole draw and 19 of 20 in control logic. The round_saturate mutant of line 110 is
+now draw 18 and is caught by the cases run. The survivors are draws 0, 27 (draw 20 above,
+renumbered) and 102. The stage valid mutant was not drawn again, since the RTL around it
+has changed. The reasons:
 
 - 14. Case coefficient_edge (model/make_coefficient_edge.py) gives row 0 a first leakage
   element whose s_i quotient is 0x5FFF with a round-up (profile 0, λ 0xFF00), then one whose
