@@ -216,9 +216,9 @@ model/make_cases.py and the edge generators beside it (model/make_saturation_edg
 model/make_coefficient_edge.py), and every case file names its generator on its first line.
 A run fails on any BENCH FAIL line, and the watchdog ends it after 400,000 clk cycles.
 
-We ran the bench on commit 39d7aea (RTL of c3f570e) with
+We ran the bench on commit cd264b6 (RTL of c3f570e) with
 ``signoff run signoff/whitener.toml --only design,bench -j 2`` on an export of that commit.
-The twelve runs took 20 s of simulation in all, the longest 4.6 s (l0_b256) against the
+The twelve runs took 24 s of simulation in all, the longest 4.7 s (l0_b256) against the
 limit of 16 s a run.
 
 =================================================  =============================================  ======
