@@ -292,9 +292,9 @@ Misses
 ------
 
 - test=throughput on l1_b64, l2_b64 and l3_b64 fails on the RTL of c3f570e: all 39 judged
-  intervals are 50 to 66 cycles over budget.
+  intervals are 34 to 66 cycles over budget.
 - test=throughput on l1_b256, l2_b256 and l3_b256 fails on the same RTL: all 15 judged
-  intervals are 50 to 66 cycles over budget.
+  intervals are 34 to 66 cycles over budget.
 
 Both runs stay in the list unchanged until the chain meets the budget. While they fail,
 the mutants and gatesim checks of the top fail with them, since both need every run to pass
