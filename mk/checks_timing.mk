@@ -3,8 +3,8 @@ OPENROAD ?= openroad
 TILE_SIGNOFF ?= build/signoff/rotation_tile
 TOP_SIGNOFF ?= build/signoff/whitener
 
-# Sign-off leaves no SPEF behind, so the parasitics are the ECO stage's own
-# extraction of the final database, one file a corner.
+# The register file report reads the ECO stage's own extraction of the
+# final tile, one file a corner.
 TILE_PARASITICS ?= build/rotation_tile/extracted
 TOP_PARASITICS ?= build/whitener/extracted
 
@@ -46,13 +46,26 @@ $(FLAT)/dev/%.v: $(CURDIR)/build/%/placed.odb scripts/write_netlist.tcl
 flat_merge = $(CHECKS_PYTHON) scripts/merge_spef.py --top $(1) --block rotation_tile=$(2) --output $(3).part > $(basename $(3)).log 2>&1 \
 	&& mv $(3).part $(3)
 
-$(FLAT)/parasitics/%.spef: $(TOP_PARASITICS)/%.spef $(TILE_PARASITICS)/%.spef scripts/merge_spef.py
-	@mkdir -p $(dir $@)
-	@echo "flat timing: merging $< and $(word 2,$^)"
-	@$(call flat_merge,$<,$(word 2,$^),$@) || (cat $(basename $@).log; exit 1)
+# Both halves are sign-off's own extraction of each level. The ECO stage's
+# files scale the resistance with the corner and read 0.034 ns worse on
+# chain_entry's weight product (correlation_1).
+FLAT_TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+FLAT_TILE_PARASITICS ?= $(TILE_SIGNOFF)/parasitics
+flat_corner_slow = slow_1p08V_125C
+flat_corner_fast = fast_1p32V_m40C
+flat_corner_typ = typ_1p20V_25C
+
+define flat_parasitics
+$(FLAT)/parasitics/$(1).spef: $(FLAT_TOP_PARASITICS)/$(flat_corner_$(1)).spef $(FLAT_TILE_PARASITICS)/$(flat_corner_$(1)).spef scripts/merge_spef.py
+	@mkdir -p $$(dir $$@)
+	@echo "flat timing: merging $$< and $$(word 2,$$^)"
+	@$$(call flat_merge,$$<,$$(word 2,$$^),$$@) || (cat $$(basename $$@).log; exit 1)
+endef
+$(foreach corner,slow fast typ,$(eval $(call flat_parasitics,$(corner))))
 
 # One session, MODE_CORNER, written to STEM.txt with its log in STEM.log.
 flat_run = SIGNOFF_MODE=$(firstword $(subst _, ,$(1))) CORNER=$(lastword $(subst _, ,$(1))) DEV=$(DEV) \
+	LIBERTY_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2/lib \
 	SDC=$(2) TOP_NETLIST=$(3) TILE_NETLIST=$(4) REPORT=$(5).txt \
 	SPEF=$(or $(6),$(FLAT)/parasitics/$(lastword $(subst _, ,$(1))).spef) \
 	$(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(5).log 2>&1
@@ -102,28 +115,34 @@ flat-timing:
 # A tile netlist with one input cut from its net must stop the session, and
 # so must a tile SPEF without the net of the tile's fwd_in_valid port, which
 # leaves that boundary net its top half alone. A 1 ns clock must fail the
-# summary on setup.
+# summary on setup. A tile SPEF whose names are hierarchical under its own
+# divider ('|', where the top's is '/') must stop the merge.
 FLAT_BAD = $(FLAT_OUT)/bad_input
 FLAT_BAD_PORT = fwd_in_valid
+FLAT_BAD_TOP_SPEF = $(FLAT_TOP_PARASITICS)/$(flat_corner_slow).spef
+FLAT_BAD_TILE_SPEF = $(FLAT_TILE_PARASITICS)/$(flat_corner_slow).spef
 
 flat-timing-bad-input: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_SDC) scripts/flat_timing.tcl scripts/merge_spef.py \
-  $(call flat_spef,slow) $(TOP_PARASITICS)/slow.spef $(TILE_PARASITICS)/slow.spef
+  $(call flat_spef,slow) $(FLAT_BAD_TOP_SPEF) $(FLAT_BAD_TILE_SPEF)
 	@rm -rf $(FLAT_BAD)
-	@mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/period $(FLAT_BAD)/join
+	@mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/period $(FLAT_BAD)/join $(FLAT_BAD)/divider
 	@sed '0,/\.A(\([^()]*\))/s//.A()/' $(FLAT_TILE_NETLIST) > $(FLAT_BAD)/rotation_tile_cut.v
 	@sed 's/^set clk_period 8.5$$/set clk_period 1.0/' $(FLAT_SDC) > $(FLAT_BAD)/whitener_1ns.sdc
 	@awk '/^\*D_NET/ { net = $$0 "\n"; inside = 1; next } \
 	  inside { net = net $$0 "\n"; if ($$1 == "*P" && $$2 == "$(FLAT_BAD_PORT)") dropped = 1; \
 	    if ($$1 == "*END") { if (!dropped) printf "%s", net; inside = 0; dropped = 0 } next } \
-	  { print }' $(TILE_PARASITICS)/slow.spef > $(FLAT_BAD)/rotation_tile_slow.spef
+	  { print }' $(FLAT_BAD_TILE_SPEF) > $(FLAT_BAD)/rotation_tile_slow.spef
+	@sed -e 's/^\*DIVIDER .*/*DIVIDER |/' -e '0,/^\(\*[0-9][0-9]* u_regfile\)\//s//\1|/' $(FLAT_BAD_TILE_SPEF) > $(FLAT_BAD)/rotation_tile_nested.spef
 	@if cmp -s $(FLAT_TILE_NETLIST) $(FLAT_BAD)/rotation_tile_cut.v || cmp -s $(FLAT_SDC) $(FLAT_BAD)/whitener_1ns.sdc \
-	  || cmp -s $(TILE_PARASITICS)/slow.spef $(FLAT_BAD)/rotation_tile_slow.spef; then \
+	  || cmp -s $(FLAT_BAD_TILE_SPEF) $(FLAT_BAD)/rotation_tile_slow.spef \
+	  || ! grep -q '^\*[0-9]* u_regfile|' $(FLAT_BAD)/rotation_tile_nested.spef; then \
 	  echo "flat-timing-bad-input: FAIL the bad inputs could not be made"; exit 1; fi
-	@echo "flat timing on the cut netlist, at 1 ns and without the tile's $(FLAT_BAD_PORT) net, logs in $(FLAT_BAD)"
+	@echo "flat timing on the cut netlist, at 1 ns, without the tile's $(FLAT_BAD_PORT) net and with a nested tile name, logs in $(FLAT_BAD)"
 	@( $(call flat_run,func_slow,$(FLAT_SDC),$(FLAT_TOP_NETLIST),$(FLAT_BAD)/rotation_tile_cut.v,$(FLAT_BAD)/cut/func_slow) ) & \
-	 ( $(call flat_merge,$(TOP_PARASITICS)/slow.spef,$(FLAT_BAD)/rotation_tile_slow.spef,$(FLAT_BAD)/join/slow.spef) \
+	 ( $(call flat_merge,$(FLAT_BAD_TOP_SPEF),$(FLAT_BAD)/rotation_tile_slow.spef,$(FLAT_BAD)/join/slow.spef) \
 	   && $(call flat_run,func_slow,$(FLAT_SDC),$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_BAD)/join/func_slow,$(FLAT_BAD)/join/slow.spef) ) & \
-	 ( $(call flat_run,func_slow,$(FLAT_BAD)/whitener_1ns.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_BAD)/period/func_slow) ); \
+	 ( $(call flat_run,func_slow,$(FLAT_BAD)/whitener_1ns.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_BAD)/period/func_slow); \
+	   $(call flat_merge,$(FLAT_BAD_TOP_SPEF),$(FLAT_BAD)/rotation_tile_nested.spef,$(FLAT_BAD)/divider/slow.spef) ); \
 	 wait
 	@if ! grep -q 'inputs without a driver' $(FLAT_BAD)/cut/func_slow.log; then \
 	  tail -n 5 $(FLAT_BAD)/cut/func_slow.log; \
@@ -133,13 +152,17 @@ flat-timing-bad-input: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_SDC) scri
 	  tail -n 5 $(FLAT_BAD)/join/slow.log $(FLAT_BAD)/join/func_slow.log; \
 	  echo "flat-timing-bad-input: FAIL the boundary net without its tile half was not refused"; exit 1; fi
 	@grep -m1 'drivers are partly annotated' $(FLAT_BAD)/join/func_slow.log
+	@if [ -e $(FLAT_BAD)/divider/slow.spef ] || ! grep -q 'is hierarchical' $(FLAT_BAD)/divider/slow.log; then \
+	  tail -n 5 $(FLAT_BAD)/divider/slow.log; \
+	  echo "flat-timing-bad-input: FAIL the nested tile name was merged"; exit 1; fi
+	@cat $(FLAT_BAD)/divider/slow.log
 	@if $(FLAT_MAKE) flat-timing-bad-summary > $(FLAT_BAD)/period/summary.log 2>&1; then \
 	  cat $(FLAT_BAD)/period/summary.log; \
 	  echo "flat-timing-bad-input: FAIL the 1 ns clock passed"; exit 1; fi
 	@cat $(FLAT_BAD)/period/summary.log
 	@if ! grep -q 'func/slow setup -' $(FLAT_BAD)/period/summary.log; then \
 	  echo "flat-timing-bad-input: FAIL the 1 ns clock failed without a negative setup slack"; exit 1; fi
-	@echo "flat-timing-bad-input: PASS the cut netlist and the half boundary net were refused and the 1 ns clock failed on setup"
+	@echo "flat-timing-bad-input: PASS the cut netlist, the half boundary net and the nested tile name were refused and the 1 ns clock failed on setup"
 
 .PHONY: flat-timing-bad-summary
 flat-timing-bad-summary:

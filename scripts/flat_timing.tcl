@@ -17,9 +17,12 @@ if {![dict exists $corners $corner]} {
   error "flat_timing: unknown corner $corner"
 }
 lassign [dict get $corners $corner] stdcell_corner sram_corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_corner.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
+# The flow's platform copy of the Liberty, which the flow and sign-off read.
+# The kit's libs.ref holds a later revision of the standard cells, which read
+# 0.3 ns worse on chain_entry's weight product (correlation_1).
+set liberty $::env(LIBERTY_DIR)
+read_liberty $liberty/$stdcell_corner.lib
+read_liberty $liberty/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
 
 # NETLISTS
 read_verilog $::env(TOP_NETLIST)
@@ -225,6 +228,7 @@ foreach tile $tile_names {
 set report [open $::env(REPORT) w]
 puts $report "flat timing of whitener, mode $mode, corner $corner"
 puts $report "netlists $::env(TOP_NETLIST) with $::env(TILE_NETLIST) on $tile_names"
+puts $report "libraries $liberty/$stdcell_corner.lib and the SRAM's $sram_corner view"
 puts $report "parasitics $parasitics"
 if {!$dev} {
   puts $report "unannotated drivers $unloaded, every one without loads, and no driver partly annotated"

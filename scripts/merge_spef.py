@@ -102,9 +102,23 @@ def main():
     cell, block_path = args.block.split("=", 1)
     top = Spef(args.top)
     block = Spef(block_path)
-    for key in ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*DESIGN_FLOW"):
+    for key in ("*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*DESIGN_FLOW"):
         if header_value(top, key) != header_value(block, key):
             sys.exit(f"merge_spef: {key} differs between {args.top} and {block_path}")
+
+    # Sign-off writes a flat block's SPEF with '|' as divider, since its names
+    # hold a literal '/'. Such a block is merged under the top's divider, which
+    # is only safe while no block name uses the block's own divider.
+    top_divider = header_value(top, "*DIVIDER")
+    block_divider = header_value(block, "*DIVIDER")
+    if top_divider is None or block_divider is None:
+        sys.exit(f"merge_spef: no *DIVIDER in {args.top} or {block_path}")
+    if block_divider != top_divider:
+        divider = re.compile(r"(?<!\\)" + re.escape(block_divider.split()[1]))
+        nested = [name for name in block.names.values() if divider.search(name)]
+        if nested:
+            sys.exit(f"merge_spef: {block_path} is hierarchical ({nested[0]}) under its divider "
+                     f"{block_divider.split()[1]}, which differs from the top's")
 
     # BLOCK INSTANCES
     instances = {}
