@@ -159,8 +159,15 @@ Open
 * Port paths still disagree. Flat timing fails hold from scan_in[26] to fs_read_data[18]'s
   scan input (-0.077 ns at slow, where sign-off reads +0.252 ns) and from s_axis_tdata[0]
   (-0.098 ns at fast), and it passes five setup paths from input ports that sign-off fails.
-  Flat timing takes the clock's mean arrival over the registers of both levels (2.891 ns at
-  slow), so its port budgets count from another reference than sign-off's. This was not traced.
+  The SDC's port budgets count from the register nearest the clock's mean arrival. Flat timing
+  takes that mean over the registers of both levels and picks a tile register
+  (u_tile1/u_fwd_fifo.g_entry[5].stored[8], 2.746 ns at slow), while the top's sign-off sees
+  only its own registers and picks transport_data[185] (3.075 ns). Flat sessions that read
+  sign-off's resolved constraints (its effective.sdc) gave sign-off's figures on these input
+  paths: +0.252 ns on scan_in[26], -0.163 ns from m_axis_tready, and -0.084 ns as the worst
+  hold at fast. Output paths were not compared there, since that file gives its loads in fF
+  without a unit and sta read them as pF. Which reference flat timing should use is left open, and the flat
+  check fails on these paths until then.
 * The flow's extraction is unchanged, so the top's ECO and the tile's timing views keep the
   figures above until the extraction procedures are changed and the levels rebuilt.
 * The register file report still reads the ECO stage's tile SPEF.
