@@ -1,19 +1,19 @@
 # OUTLINE
-# The die follows the tile's abstract: a 250 um west column, four tiles and a
-# 110 um east margin, and from south to north a 150 um band, the tiles, a
-# 200 um band, the second SRAM strip, an 80 um channel and the north strip. Tile origins and channels are whole sites and rows, so
-# that the tiles' pins stay on the top's tracks.
+# The width is set by one strip of all seven SRAMs along the north edge, and
+# the height by the 2.5:1 aspect. The tile row stands against the east end,
+# 100 um short of the die edge for the turn-around link stage and the top's
+# own scan ports, so the west column takes the rest of the width. Tile origins
+# and channels are whole sites and rows, so that the tiles' pins stay on the
+# top's tracks.
 export TILE_COUNT = 4
-export TILE_ORIGIN = 250.08 151.2
-# Channels between the tiles, west to east. Each holds a link's registers in
-# 40 um. The two west channels are wider because the factor port runs down
-# them from the factor store to the south band: about 150 nets, which the
-# first top route (top_grt_1) found overflowing 40 um channels by about 1,100
-# GCell edges.
-export TILE_CHANNELS = 80.64 120.96 40.32
+export TILE_CHANNELS = 45.12 45.12 45.12
+export SRAM_GAP = 20.16
 TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_DIR)/rotation_tile.lef)
+SRAM_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SRAM_DIR)/lef/$(SRAM).lef)
 CHANNEL_SUM := $(shell echo $(TILE_CHANNELS) | awk '{for (i = 1; i <= NF; i++) s += $$i; print s}')
-DIE_SIZE := $(shell awk 'BEGIN {w = 250 + $(TILE_COUNT) * $(word 1,$(TILE_SIZE)) + $(CHANNEL_SUM) + 110; h = 150 + $(word 2,$(TILE_SIZE)) + 200 + 2 * 191.34 + 80 + 10; printf "%.2f %.2f", int(w / 0.48) * 0.48, int(h / 3.78) * 3.78}')
+DIE_SIZE := $(shell awk 'BEGIN {w = 2 * 9.6 + 7 * $(SRAM_WIDTH) + 6 * $(SRAM_GAP); w = int(w / 0.48 + 0.999) * 0.48; printf "%.2f %.2f", w, int(w / 2.5 / 3.78 + 0.5) * 3.78}')
+TILE_X := $(shell awk 'BEGIN {x = $(word 1,$(DIE_SIZE)) - 100 - $(TILE_COUNT) * $(word 1,$(TILE_SIZE)) - $(CHANNEL_SUM); printf "%.2f", int(x / 0.48) * 0.48}')
+export TILE_ORIGIN = $(TILE_X) 151.2
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = 9.6 7.56 $(shell awk 'BEGIN {print $(word 1,$(DIE_SIZE)) - 9.6, $(word 2,$(DIE_SIZE)) - 7.56}')
 export MAX_ROUTING_LAYER = Metal5

@@ -22,41 +22,36 @@ proc put {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-# SRAM STRIPS
-# The macros' pins lie on their bottom edge, so R0 faces them south, to
-# the capture registers in the band below. CT0 to CT4 are packed from the
-# west end of the north strip, 20 um apart, so that the 384-bit read runs
-# to the chain entry in the west column over the shortest distance.
+# SRAM STRIP
+# All seven macros stand in one strip along the north edge, R0, so that their
+# pins on the bottom edge face south into the band over the tile row. FS
+# takes the fifth place, over the middle of the tile row, because its bus
+# runs to the north edge of all four tiles. Its longest hop is then about
+# 2 mm. The corner-turn macros fill the other places in order, four west of
+# FS and two east of it. Their read passes a capture and a transport register
+# on its way to the chain entry, so the two far macros can stand 4 to 5 mm
+# from it.
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set master [[ord::get_db] findMaster $sram]
 set sram_width [ord::dbu_to_microns [$master getWidth]]
 set sram_height [ord::dbu_to_microns [$master getHeight]]
-set sram_gap 20.16
 set north_y [expr {floor(($core_top - $sram_height) / 3.78) * 3.78}]
-for {set i 0} {$i < 5} {incr i} {
-  set x [expr {$core_left + $i * ($sram_width + $sram_gap)}]
-  put [macro u_ct$i* $sram] [expr {ceil($x / 0.48) * 0.48}] $north_y
+set slot 0
+foreach name {u_ct0 u_ct1 u_ct2 u_ct3 u_fs u_ct4 u_ct5} {
+  set x [expr {$core_left + $slot * ($sram_width + $::env(SRAM_GAP))}]
+  put [macro $name* $sram] [expr {ceil($x / 0.48 - 1e-6) * 0.48}] $north_y
+  incr slot
 }
-
-# The second strip lies 80 um lower. CT5 sits at its west end, under CT0,
-# for the same reason. FS sits over the middle channel of the tile row, down
-# which the factor port runs to the south band and its bus to all four tiles.
-source [file join [file dirname [info script]] tile_row.tcl]
-set tile_x [tile_row_x]
-set tile_width [ord::dbu_to_microns [[[ord::get_db] findMaster rotation_tile] getWidth]]
-set tile_count $::env(TILE_COUNT)
-if {[llength $tile_x] != $tile_count} {
-  utl::error FLW 923 "TILE_CHANNELS gives [llength $tile_x] tile positions for $tile_count tiles."
-}
-set middle [expr {$tile_count / 2}]
-set fs_centre [expr {([lindex $tile_x [expr {$middle - 1}]] + $tile_width + [lindex $tile_x $middle]) / 2}]
-set second_y [expr {floor(($north_y - 80 - $sram_height) / 3.78) * 3.78}]
-put [macro u_ct5* $sram] [expr {ceil($core_left / 0.48) * 0.48}] $second_y
-put [macro u_fs* $sram] [expr {round(($fs_centre - $sram_width / 2) / 0.48) * 0.48}] $second_y
 
 # TILES
 # The tiles stand in a row along the south edge, west to east, all R0, with
 # the channels of TILE_CHANNELS between them for the link registers.
+source [file join [file dirname [info script]] tile_row.tcl]
+set tile_x [tile_row_x]
+set tile_count $::env(TILE_COUNT)
+if {[llength $tile_x] != $tile_count} {
+  utl::error FLW 923 "TILE_CHANNELS gives [llength $tile_x] tile positions for $tile_count tiles."
+}
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "rotation_tile"} {

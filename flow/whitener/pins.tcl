@@ -1,7 +1,5 @@
 source [file join [file dirname [file dirname [info script]]] pin_util.tcl]
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
 set tile [[ord::get_db] findMaster rotation_tile]
 set tile_width [ord::dbu_to_microns [$tile getWidth]]
 set tile_height [ord::dbu_to_microns [$tile getHeight]]
@@ -10,28 +8,39 @@ source [file join [file dirname [info script]] tile_row.tcl]
 set tile_edges [tile_row_x]
 
 # STREAMS
-# Both streams sit on the west edge beside tile 0, the output below its
-# link pins and the input above them.
+# Both streams sit on the west edge. The output is level with tile 0's link
+# pins, where chain_exit takes the return chain, and the input is level with
+# the tile row's north edge, nearer the corner-turn macros that it writes.
 set west_pitch 5.04
+set link_y [expr {$tile_y0 + $tile_height / 2}]
+set north_y [expr {$tile_y0 + $tile_height}]
 set m_axis [concat [ports m_axis_tdata*] [ports m_axis_tvalid] [ports m_axis_tlast] [ports m_axis_tready]]
 set s_axis [concat [ports s_axis_tdata*] [ports s_axis_tvalid] [ports s_axis_tlast] [ports s_axis_tuser*] [ports s_axis_tready]]
-place_row $m_axis 0 [expr {$tile_y0 + 0.3 * $tile_height - [llength $m_axis] * $west_pitch / 2}] 0 $west_pitch
-place_row $s_axis 0 [expr {$tile_y0 + 0.7 * $tile_height - [llength $s_axis] * $west_pitch / 2}] 0 $west_pitch
+place_row $m_axis 0 [expr {$link_y - [llength $m_axis] * $west_pitch / 2}] 0 $west_pitch
+place_row $s_axis 0 [expr {$north_y - [llength $s_axis] * $west_pitch / 2}] 0 $west_pitch
 
 # CLOCKS AND RESETS
+# The clocks enter under the middle of the tile row, half way between the
+# clock pins of tiles 1 and 2. The tiles' own trees take 1.5 to 1.8 ns, so
+# their pins want the shortest branches from the root. The top's registers
+# are clocked that much later, which leaves time for the longer runs to the
+# west column and the macro strip.
 set south_pitch 4.8
-set centre [expr {round($die_width / 2 / 0.48) * 0.48}]
+set row_centre [expr {([lindex $tile_edges 0] + [lindex $tile_edges end] + $tile_width) / 2}]
+set centre [expr {round($row_centre / 0.48) * 0.48}]
 place_row {clk cfg_clk} $centre 0 $south_pitch 0
 place_row {rst_n cfg_rst_n} [expr {$centre - $south_pitch}] 0 -$south_pitch 0
 
 # REGISTERS
-# The AXI4-Lite slave sits in the south band under the west column and
-# tile 0, west of tile 0's own south pins.
+# The AXI4-Lite slave sits under the middle of the west column, among the
+# stream and chain units that its registers set.
 set axil {}
 foreach channel_ports {awaddr* awvalid awready wdata* wstrb* wvalid wready bresp* bvalid bready araddr* arvalid arready rdata* rresp* rvalid rready} {
   lappend axil {*}[ports s_axil_$channel_ports]
 }
-place_row [concat $axil irq] 20.16 0 $south_pitch 0
+lappend axil irq
+set axil_x [expr {round(($tile_x0 - [llength $axil] * $south_pitch) / 2 / 0.48) * 0.48}]
+place_row $axil $axil_x 0 $south_pitch 0
 
 # SCAN
 # Each tile chain's ports stand right under the tile's own scan pins, so
