@@ -13,11 +13,10 @@ TILE_CHAINS = 6
 TOP_CHAINS = 8
 TILES = 4
 TILE_ASPECT = (1.4, 1.6)                # height over width, planned 1.5
-TOP_ASPECT = (1.8, 2.0)                 # width over height, planned 1.9
-TILE_CHANNEL_UM = (20.0, 130.0)        # 40 for a link; the factor port widens two
-STRIP_GAP_UM = 80.0
+TOP_ASPECT = (2.25, 2.75)               # width over height, planned 2.5
+TILE_CHANNEL_UM = (40.0, 50.0)          # a link stage needs 40
 FS_OFFSET = 0.05                        # of the tile row's width, from its centre
-CLOCK_PIN_BAND = 0.1                    # of the die width, either side of the centre
+CLOCK_PIN_BAND = 0.05                   # of the tile row's width, either side of its centre
 
 # The routed tile aims at 60%. The clock tree and timing repair still add 5 to
 # 20% of cell area after placement, so a placed tile is held a little lower.
@@ -26,7 +25,8 @@ ROUTED_UTILISATION = (55.0, 65.0)
 
 LEVELS = {
     "rotation_tile": {
-        "sides": [("west", ["fwd_in_*", "ret_out_*"]), ("east", ["fwd_out_*", "ret_in_*"]), ("south", ["*"])],
+        "sides": [("west", ["fwd_in_*", "ret_out_*"]), ("east", ["fwd_out_*", "ret_in_*"]), ("north", ["fac_*"]),
+                  ("south", ["*"])],
         "route_layer": "Metal4",
         "supply_layer": "Metal5",
     },
@@ -161,16 +161,6 @@ def check_pins(block, level, report):
         unequal = [name for name in heights for west, east in pairs if name.startswith(west)
                    and heights[name] != heights.get(east + name[len(west):])]
         report.item("pin_pairs", not unequal, f"{len(unequal)} west link pins not level with their east partner {unequal[:4]}")
-    else:
-        die = block.getDieArea()
-        centre = (die.xMin() + die.xMax()) / 2
-        band = CLOCK_PIN_BAND * die.dx()
-        off = []
-        for name in ("clk", "cfg_clk"):
-            point, _ = port_box(block.findBTerm(name))
-            if point is None or abs(point[0] - centre) > band:
-                off.append(name)
-        report.item("clock_pins", not off, f"clock ports away from the south centre: {off}")
 
 
 # ROUTING LAYERS AND GRID
@@ -240,22 +230,34 @@ def check_macros(block, report):
                 f"one row along the south: {in_row}, channels west to east {[round(gap, 1) for gap in channels]} um "
                 f"(target {TILE_CHANNEL_UM[0]:g} to {TILE_CHANNEL_UM[1]:g})")
 
-    # SRAM strips
+    # Factor port on the tile's north edge, facing FS
+    master = tiles[0].getMaster()
+    factor = [mterm for mterm in master.getMTerms() if mterm.getName().startswith("fac_")]
+    off_north = [mterm.getName() for mterm in factor if master.getHeight() - mterm.getBBox().yMax() > um]
+    report.item("tile_factor_pins", bool(factor) and not off_north,
+                f"{len(factor)} fac_ pins on {master.getName()}, {len(off_north)} off its north edge {off_north[:4]}")
+
+    # SRAM strip
     facing = [name for name, inst in srams.items() if not pins_face_south(inst)]
     report.item("sram_pins_south", not facing, f"SRAMs whose pins do not face south {facing}")
-    north = [srams[f"u_ct{index}"] for index in range(5)]
-    second = [srams["u_ct5"], srams["u_fs"]]
-    top_edge = max(inst.getBBox().yMax() for inst in north)
-    along_north = all(top_edge - inst.getBBox().yMax() < um for inst in north) and core.yMax() - top_edge < 0.05 * core.dy()
-    gap = microns(block, min(inst.getBBox().yMin() for inst in north) - max(inst.getBBox().yMax() for inst in second))
-    second_ct, factor_store = srams["u_ct5"].getBBox(), srams["u_fs"].getBBox()
-    under_ct0 = abs(second_ct.xMin() - srams["u_ct0"].getBBox().xMin()) < um
+    top_edge = max(inst.getBBox().yMax() for inst in srams.values())
+    off_strip = [name for name, inst in srams.items() if top_edge - inst.getBBox().yMax() >= um]
+    along_north = core.yMax() - top_edge < 0.05 * core.dy()
     row_left, row_right = tiles[0].getBBox().xMin(), tiles[-1].getBBox().xMax()
-    fs_offset = abs((factor_store.xMin() + factor_store.xMax()) / 2 - (row_left + row_right) / 2) / (row_right - row_left)
-    report.item("sram_strips", along_north and under_ct0 and fs_offset <= FS_OFFSET and gap >= STRIP_GAP_UM,
-                f"CT0 to CT4 along the north edge: {along_north}, CT5 under CT0: {under_ct0}, "
-                f"FS off the tile row's centre by {100 * fs_offset:.1f}% of its width (at most {100 * FS_OFFSET:g}%), "
-                f"gap between the strips {gap:.1f} um (at least {STRIP_GAP_UM:g})")
+    row_centre = (row_left + row_right) / 2
+    factor_store = srams["u_fs"].getBBox()
+    fs_offset = abs((factor_store.xMin() + factor_store.xMax()) / 2 - row_centre) / (row_right - row_left)
+    report.item("sram_strip", along_north and not off_strip and fs_offset <= FS_OFFSET,
+                f"one strip along the north edge: {along_north}, out of the strip {off_strip}, "
+                f"FS off the tile row's centre by {100 * fs_offset:.1f}% of its width (at most {100 * FS_OFFSET:g}%)")
+
+    # Clock pins under the middle of the tile row
+    off = []
+    for name in ("clk", "cfg_clk"):
+        point, _ = port_box(block.findBTerm(name))
+        if point is None or edge_of(block, point) != "south" or abs(point[0] - row_centre) > CLOCK_PIN_BAND * (row_right - row_left):
+            off.append(name)
+    report.item("clock_pins", not off, f"clock ports away from the south edge under the tile row's centre: {off}")
 
 
 # SCAN CHAINS
