@@ -57,7 +57,7 @@ endef
 SYNTH_FLOW = flow/config.mk flow/synth.tcl flow/rtl_files.py
 FLOORPLAN_FLOW = flow/layout.mk flow/tracks.tcl flow/fastroute.tcl flow/pin_util.tcl flow/scan_ports.tcl flow/scan_replace.tcl
 GPL_FLOW = flow/scan_stitch.tcl
-PLACE_FLOW = flow/place_repair.tcl
+PLACE_FLOW = flow/place_repair.tcl flow/fanout_repair.tcl flow/net_split.tcl
 ABSTRACT_CORNERS = slow fast typ
 
 # ROTATION TILE
@@ -146,7 +146,7 @@ $(TILE)/final.lef.check: $(TILE)/final.odb $(TILE)/rotation_tile.lef flow/write_
 # CLOCK TREE, ROUTING AND FINISH
 # These stages read flow/rotation_tile/route.mk, which adds to the
 # placement configuration, so that a change here leaves placement standing.
-ROUTE_FLOW = flow/route.mk flow/cts_repair.tcl flow/fastroute.tcl
+ROUTE_FLOW = flow/route.mk flow/cts_repair.tcl flow/clock_nets.tcl flow/net_split.tcl flow/fanout_repair.tcl flow/fastroute.tcl
 TILE_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rotation_tile/route.mk WORK_HOME=$(CURDIR)/$(TILE) NUM_CORES=$(TILE_THREADS)
 
 $(TILE)/stamps/cts.sha: $(TILE)/placed.odb $(TILE_SDC) $(ROUTE_FLOW) flow/rotation_tile/route.mk

@@ -15,18 +15,26 @@ if {[info exists ::env(LEVEL_VIEW)] && $::env(LEVEL_VIEW) ne ""} {
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
-# Nominal rules, scaled to the corners as sign-off scales them.
-proc extract_corners {} {
-  set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  define_process_corner -ext_model_index 0 X
+# Nominal rules with the capacitance scaled to the corner, as sign-off
+# extracts, and each corner in a session of its own. adjust_rc scales what an
+# earlier call left, so two corners in one session gave the fast corner the
+# wrong capacitance, and scaling the resistance too made fast hold 0.128 ns
+# better than sign-off's (runs/correlation_1.rst).
+proc extract_corners {database} {
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    extract_parasitics -ext_model_file $rules
-    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-    write_spef $::env(RESULTS_DIR)/eco_$corner.spef
+    set script $::env(RESULTS_DIR)/eco_extract_$corner.tcl
+    set out [open $script w]
+    puts $out "read_db $database"
+    puts $out "define_process_corner -ext_model_index 0 X"
+    puts $out "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"
+    puts $out "adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale"
+    puts $out "write_spef $::env(RESULTS_DIR)/eco_$corner.spef"
+    close $out
+    exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
   }
 }
-extract_corners
+extract_corners $::env(RESULTS_DIR)/6_final.odb
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -142,7 +150,7 @@ if {![design_is_routed]} {
 # patches.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-extract_corners
+extract_corners $::env(RESULTS_DIR)/6_1_fill.odb
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

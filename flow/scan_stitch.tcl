@@ -116,7 +116,17 @@ foreach chain $chains index $ports {
   }
   $out disconnect
   odb::dbNet_destroy $tied
-  $out connect $previous
+
+  # A buffer beside the port drives it, so that the wire to the next level
+  # never loads the chain's last flop, whose output also feeds logic.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  $out connect $port_net
+  set box [[lindex [$out getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] + 2 * [ord::microns_to_dbu 3.78]}]
+  $buffer setPlacementStatus PLACED
 
   puts $report "chain $index clock $clock length [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
 }

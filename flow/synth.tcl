@@ -15,8 +15,10 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
 }
 
 # COARSE
+# State registers keep the RTL's encoding, so that every register of the
+# netlist matches one of the RTL by name and value.
 chformal -remove
-synth -top $::env(DESIGN_NAME) -flatten -booth -run :fine
+synth -top $::env(DESIGN_NAME) -flatten -booth -nofsm -run :fine
 
 # Adders get parallel-prefix carries before the generic mapping would give
 # them ripple chains, which are too slow for the 40-bit sums at 8.5 ns.

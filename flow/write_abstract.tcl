@@ -17,15 +17,15 @@ set corner $::env(CORNER)
 lassign [dict get $corners $corner] library scale
 read_liberty $platform/lib/$library
 
-# A routed block is extracted with the kit's nominal rules, scaled to the
-# corner's RC as sign-off scales them. A block with a tree keeps it in the
+# A routed block is extracted with the kit's nominal rules and its
+# capacitance scaled to the corner, as sign-off extracts. A block with a tree keeps it in the
 # view, and a placed block's ideal clock carries no latency.
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 set tree [expr {$routed || ([info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE))}]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   set spef [file rootname $::env(LIB)].spef
   write_spef $spef
   read_spef $spef

@@ -28,24 +28,25 @@ if {[info exists ::env(LEVEL_VIEW)] && $::env(LEVEL_VIEW) ne ""} {
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
-# Nominal rules, scaled to the corners as sign-off scales them. The top
-# extracts in a session of its own. In top_eco_1, which extracted the loaded
-# database in the same session, the ECO's detailed route stopped on a
-# diagonal wire segment at a tile pin (DRT-1010), and the tile's ECO had seen
-# extraction drop the router's patches.
+# Nominal rules with the capacitance scaled to the corner, as sign-off
+# extracts, each corner in a session of its own. adjust_rc scales what an
+# earlier call left, so two corners in one session gave the fast corner the
+# wrong capacitance, and scaling the resistance too made fast hold 0.128 ns
+# better than sign-off's (runs/correlation_1.rst). The loaded database is
+# never extracted in this session: in top_eco_1 that made the ECO's detailed
+# route stop on a diagonal wire segment at a tile pin (DRT-1010), and the
+# tile's ECO had seen extraction drop the router's patches.
 proc extract_corners {database} {
-  set script $::env(RESULTS_DIR)/eco_extract.tcl
-  set out [open $script w]
-  puts $out "read_db $database"
-  puts $out "define_process_corner -ext_model_index 0 X"
   foreach {corner scale} {slow 1.12 fast 0.88} {
+    set script $::env(RESULTS_DIR)/eco_extract_$corner.tcl
+    set out [open $script w]
+    puts $out "read_db $database"
+    puts $out "define_process_corner -ext_model_index 0 X"
     puts $out "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"
-    puts $out "adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale"
+    puts $out "adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale"
     puts $out "write_spef $::env(RESULTS_DIR)/eco_$corner.spef"
-  }
-  close $out
-  exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
+    close $out
+    exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
   }
 }

@@ -25,3 +25,9 @@ export TILE_INSERTION_NS := $(shell awk '/max_clock_tree_path/ {found = 1} found
 # Buffers 300 um apart, in place of 100, shorten the tree's trunks.
 export PRE_CTS_TCL = $(BLOCK_DIR)/macro_clocks_off.tcl
 export CTS_BUF_DISTANCE = 300
+
+# SLEW MARGIN
+# The SRAMs allow 0.476 ns of input slew at the typical corner against
+# 0.595 ns at the slow one, and the flow repairs at the slow and fast corners
+# only. Repair after the tree therefore aims 20% under each limit.
+export SLEW_MARGIN = 20
