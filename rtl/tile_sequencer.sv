@@ -103,8 +103,7 @@ module tile_sequencer
   localparam logic [2:0] ROW_STREAM    = 3'd0;
   localparam logic [2:0] ROW_BOUNDARY  = 3'd1;   // waiting for the write back
   localparam logic [2:0] ROW_COEF      = 3'd2;   // c*lambda and s*lambda to start
-  localparam logic [2:0] ROW_COEF_WAIT = 3'd3;
-  localparam logic [2:0] ROW_ROTATE    = 3'd4;
+  localparam logic [2:0] ROW_ROTATE    = 3'd3;
 
   localparam int STAGES = OFFSET_W;
   localparam int UPDATE_GAP = 13;
@@ -154,8 +153,12 @@ module tile_sequencer
   logic [UPDATE_GAP:1] update_history;
   logic                update_busy;
   logic                scale_blocked;
+  logic                pending_row;     // row of the update in flight
+  logic [1:0]          update_next;     // its write back comes in the next cycle
 
   assign update_busy = |update_history;
+  assign update_next[0] = update_history[UPDATE_GAP] && !pending_row;
+  assign update_next[1] = update_history[UPDATE_GAP] && pending_row;
   assign scale_blocked = update_history[1] || update_history[2] || update_history[6]
                          || update_history[9] || update_history[10];
 
@@ -217,7 +220,12 @@ module tile_sequencer
                             && !scale_blocked;
     assign want_rot_u[r] = ready && later && leakage && state[r] == ROW_ROTATE;
     assign want_rot_w[r] = ready && later && !leakage && state[r] == ROW_STREAM;
-    assign want_coef[r] = state[r] == ROW_COEF;
+
+    // c*lambda and s*lambda start with the write back, which feeds them
+    // directly, so the row's first rotation can follow at once
+    assign want_coef[r] = state[r] == ROW_COEF
+                          || (state[r] == ROW_BOUNDARY && update_next[r]
+                              && row_index[r] != INDEX_W'(LAST_ROW));
   end
 
   // ARBITRATION
@@ -227,6 +235,7 @@ module tile_sequencer
   // the chain starved of credits. A return FIFO holding a vector therefore
   // takes priority until it has drained.
   logic return_first;
+  logic return_priority;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,6 +244,35 @@ module tile_sequencer
       return_first <= 1'b1;
     end else if (return_level <= RETURN_DRAINED) begin
       return_first <= 1'b0;
+    end
+  end
+
+  // A row in an update goes first, the return row if both are. The vectors
+  // that the other row whitens meanwhile follow the leakage vector in the
+  // return rows or have time in hand before the output.
+  assign return_priority = state[1] != ROW_STREAM || (return_first && state[0] == ROW_STREAM);
+
+  // The slots of c*lambda and of the row's first rotation after the write
+  // back are kept from whitening in the other row, since they lie on the
+  // path of the leakage vector to the next row. Updates in the other row may
+  // still take them, so that back-to-back leakage vectors keep their pace.
+  logic [STAGES:1] reserved;
+  logic            pending_last;
+
+  assign pending_last = row_index[pending_row] == INDEX_W'(LAST_ROW);
+
+  always_comb begin
+    reserved = '0;
+    for (int i = 1; i <= STAGES; i++) begin
+      reserved[i] = update_history[UPDATE_GAP + 1 - i];
+      for (int j = 0; j < 3; j++) begin
+        if (i > OFFSET_A + j) begin
+          reserved[i] = reserved[i] || update_history[UPDATE_GAP + 1 + OFFSET_A + j - i];
+        end
+      end
+    end
+    if (pending_last) begin
+      reserved = '0;
     end
   end
 
@@ -248,12 +286,12 @@ module tile_sequencer
   } request_t;
 
   function automatic request_t grant(input request_t want, input logic [STAGES:1] taken,
-                                     input logic diag_taken);
+                                     input logic [STAGES:1] kept, input logic diag_taken);
     request_t take;
     take.pass = want.pass;
     take.diag_u = want.diag_u && !diag_taken;
     take.diag_w = want.diag_w && !diag_taken;
-    take.rot_w = want.rot_w && !taken[OFFSET_W];
+    take.rot_w = want.rot_w && !taken[OFFSET_W] && !kept[OFFSET_W];
     take.rot_u = want.rot_u && !taken[OFFSET_A] && !taken[OFFSET_A+1] && !taken[OFFSET_A+2];
     take.coef = want.coef && !taken[1];
     return take;
@@ -275,6 +313,8 @@ module tile_sequencer
   request_t        second_want;
   request_t        second_take;
   logic [STAGES:1] first_slots;
+  logic [STAGES:1] first_reserved;
+  logic [STAGES:1] second_reserved;
   logic [STAGES:1] claimed;
 
   for (genvar r = 0; r < 2; r++) begin : g_request
@@ -288,14 +328,16 @@ module tile_sequencer
     assign take_coef[r] = take[r].coef;
   end
 
-  assign first_want = return_first ? want[1] : want[0];
-  assign second_want = return_first ? want[0] : want[1];
-  assign first_take = grant(first_want, busy, 1'b0);
+  assign first_want = return_priority ? want[1] : want[0];
+  assign second_want = return_priority ? want[0] : want[1];
+  assign first_reserved = (return_priority != pending_row) ? reserved : '0;
+  assign second_reserved = (return_priority == pending_row) ? reserved : '0;
+  assign first_take = grant(first_want, busy, first_reserved, 1'b0);
   assign first_slots = slots_of(first_take);
-  assign second_take = grant(second_want, busy | first_slots,
+  assign second_take = grant(second_want, busy | first_slots, second_reserved,
                              first_take.diag_u || first_take.diag_w);
-  assign take[0] = return_first ? second_take : first_take;
-  assign take[1] = return_first ? first_take : second_take;
+  assign take[0] = return_priority ? second_take : first_take;
+  assign take[1] = return_priority ? first_take : second_take;
   assign claimed = first_slots | slots_of(second_take);
 
   always_ff @(posedge clk) begin
@@ -305,6 +347,12 @@ module tile_sequencer
     end else begin
       busy <= {1'b0, busy[STAGES:2] | claimed[STAGES:2]};
       update_history <= {update_history[UPDATE_GAP-1:1], take_diag_u[0] || take_diag_u[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_diag_u[0] || take_diag_u[1]) begin
+      pending_row <= take_diag_u[1];
     end
   end
 
@@ -345,18 +393,17 @@ module tile_sequencer
               state[r] <= ROW_BOUNDARY;
             end
           end
+          // The last row has no rotation. Its next diagonal read may come in
+          // the write-back cycle, since the word reads back one cycle later.
           ROW_BOUNDARY: begin
-            if (update_valid && update_row == 1'(r)) begin
+            if (take_coef[r]) begin
+              state[r] <= ROW_ROTATE;
+            end else if (update_next[r]) begin
               state[r] <= (row_index[r] == INDEX_W'(LAST_ROW)) ? ROW_STREAM : ROW_COEF;
             end
           end
           ROW_COEF: begin
             if (take_coef[r]) begin
-              state[r] <= ROW_COEF_WAIT;
-            end
-          end
-          ROW_COEF_WAIT: begin
-            if (coef_valid && coef_tag[ROT_TAG_W-1] == 1'(r)) begin
               state[r] <= ROW_ROTATE;
             end
           end
@@ -471,8 +518,12 @@ module tile_sequencer
   end
 
   // ROTATION OPERATION
+  // The first rotation after c*lambda may reach cycle A as the coefficients
+  // leave the rotation unit, so cycle A takes them from there.
   always_comb begin
     logic row;
+    logic coef_from_update;
+    logic coef_from_unit;
     rotation_op = ROT_NONE;
     row = 1'b0;
     rotation_tag = '0;
@@ -507,13 +558,16 @@ module tile_sequencer
       end
     end
 
+    coef_from_update = update_valid && update_row == row;
+    coef_from_unit = coef_valid && coef_tag[ROT_TAG_W-1] == row;
+
     rotation_r = read0_data[FAC_W-1:0];
     rotation_y = y[row];
     rotation_lambda = lambda[row];
-    rotation_coef2 = coef_s_q[row];
+    rotation_coef2 = coef_from_update ? update_s_q : coef_s_q[row];
     case (rotation_op)
       ROT_A: begin
-        rotation_coef0 = coef_c_lam_q[row];
+        rotation_coef0 = coef_from_unit ? coef_c_lam : coef_c_lam_q[row];
         rotation_coef1 = coef_c[row];
       end
       ROT_C: begin
@@ -521,8 +575,8 @@ module tile_sequencer
         rotation_coef1 = coef_s_lam_q_q[row];
       end
       ROT_K: begin
-        rotation_coef0 = coef_c[row];
-        rotation_coef1 = coef_s_i[row];
+        rotation_coef0 = coef_from_update ? update_c : coef_c[row];
+        rotation_coef1 = coef_from_update ? update_s_i : coef_s_i[row];
       end
       default: begin
         rotation_coef0 = coef_s_i[row];
