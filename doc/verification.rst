@@ -216,16 +216,16 @@ model/make_cases.py and the edge generators beside it (model/make_saturation_edg
 model/make_coefficient_edge.py), and every case file names its generator on its first line.
 A run fails on any BENCH FAIL line, and the watchdog ends it after 400,000 clk cycles.
 
-We ran the bench on commit cd264b6 (RTL of c3f570e) with
+We ran the bench on commit 6c09e22 with
 ``signoff run signoff/whitener.toml --only design,bench -j 2`` on an export of that commit.
-The twelve runs took 24 s of simulation in all, the longest 4.7 s (l0_b256) against the
+The twelve runs took 28 s of simulation in all, the longest 6.1 s (l0_b256) against the
 limit of 16 s a run.
 
 =================================================  =============================================  ======
 Run                                                Checks                                         Result
 =================================================  =============================================  ======
 test=workload                                      4 chirps of BINS 256, L 8, chirp period        pass
-                                                   printed as FIGURE chirp_cycles (2472 of 2560)
+                                                   printed as FIGURE chirp_cycles (2354 of 2560)
 test=no_leakage, case=l0_b64                       40 chirps, L 0, new profile on every chirp,    pass
                                                    each period after two within 8·BINS (512)
 test=no_leakage, case=l0_b256                      as above at BINS 256 (2048)                    pass
@@ -264,37 +264,42 @@ into the free corner-turn half at once, and chirp 2 waits only for chirp 0, whic
 chain empty. From chirp 2 on, every first beat waits for the half that the chirp two places
 earlier must leave, so the interval follows the chain's steady rate.
 
-On the RTL of c3f570e every judged interval is over its budget, while every output beat
-and every factor store word read back matches the model:
+The runs first met the RTL of c3f570e, and then the sequencer of 6c09e22, which starts
+c·λ and s·λ in the write-back cycle. Every output beat and every factor store word read
+back matched the model on both. The intervals, in cycles:
 
-=======  ====  =  ======  ============  ===============  ====
-Case     BINS  L  Budget  From chirp 2  Later            Over
-=======  ====  =  ======  ============  ===============  ====
-l1_b64   64    1  576     626           640 and 642      66
-l2_b64   64    2  640     686           700 and 702      62
-l3_b64   64    3  704     738           752 and 754      50
-l1_b256  256   1  2,112   2,162         2,176 and 2,178  66
-l2_b256  256   2  2,176   2,222         2,236 and 2,238  62
-l3_b256  256   3  2,240   2,274         2,288 and 2,290  50
-=======  ====  =  ======  ============  ===============  ====
+=======  ====  =  ======  ============  ===============  ============  ===============
+Case     BINS  L  Budget  c3f570e,      c3f570e, later   6c09e22,      6c09e22, later
+                          from chirp 2                   from chirp 2
+=======  ====  =  ======  ============  ===============  ============  ===============
+l1_b64   64    1  576     626           640 and 642      566           576 and 578
+l2_b64   64    2  640     686           700 and 702      608           618 and 620
+l3_b64   64    3  704     738           752 and 754      656           660 and 662
+l1_b256  256   1  2,112   2,162         2,176 and 2,178  2,102         2,112 and 2,114
+l2_b256  256   2  2,176   2,222         2,236 and 2,238  2,144         2,154 and 2,156
+l3_b256  256   3  2,240   2,274         2,288 and 2,290  2,192         2,196 and 2,198
+=======  ====  =  ======  ============  ===============  ============  ===============
 
 The later intervals alternate between the two values given, up to chirp 14 at BINS 64 and
 chirp 6 at BINS 256, the last with a successor.
 
-The excess is the same at BINS 64 and 256, so it is a cost per chirp with leakage and not
-a cost per bin. Beyond 8·BINS a chirp takes 130, 190 and 242 cycles at L 1, 2 and 3, so
-each further leakage bin adds about 56 cycles against 64 in the budget. The fixed part is
-made up by L 8, where the workload run takes 424 of its 512. The no-leakage runs meet
-8·BINS exactly.
+On c3f570e the excess was the same at BINS 64 and 256 (66, 62 and 50 cycles at L 1, 2
+and 3), so it was a cost per chirp with leakage and not a cost per bin. Beyond 8·BINS a
+chirp took 130, 190 and 242 cycles, about 56 for each further leakage bin. On 6c09e22 it
+takes 66, 108 and 150 cycles, 42 for each further bin, and every interval at L 2 and 3 is
+within budget. At L 1 every second interval is 2 cycles over (578 against 576, 2,114
+against 2,112), so the fixed part is not yet covered by a single leakage bin. The
+no-leakage runs meet 8·BINS exactly on both.
 
 
 Misses
 ------
 
-- test=throughput on l1_b64, l2_b64 and l3_b64 fails on the RTL of c3f570e: all 39 judged
-  intervals are 34 to 66 cycles over budget.
-- test=throughput on l1_b256, l2_b256 and l3_b256 fails on the same RTL: all 15 judged
-  intervals are 34 to 66 cycles over budget.
+- test=throughput on l1_b64, l2_b64 and l3_b64 fails on commit 6c09e22: 6 of the 13
+  judged intervals of l1_b64 are 578 cycles against 576. On c3f570e all 39 judged intervals
+  were 34 to 66 cycles over.
+- test=throughput on l1_b256, l2_b256 and l3_b256 fails on commit 6c09e22: 2 of the 5
+  judged intervals of l1_b256 are 2,114 cycles against 2,112. On c3f570e all 15 were over.
 
 Both runs stay in the list unchanged until the chain meets the budget. While they fail,
 the mutants and gatesim checks of the top fail with them, since both need every run to pass
