@@ -42,9 +42,13 @@ module stream_out (
   end
 
   // CHIRP COMPLETION
-  logic       done;
-  logic [1:0] done_q;
-  logic [2:0] in_chain_q;
+  // The incremented count is formed a cycle ahead, so that m_axis_tready,
+  // which arrives late in the cycle, only loads the count. Two last beats are
+  // never in consecutive cycles, since a chirp has at least 64 bins.
+  logic        done;
+  logic [1:0]  done_q;
+  logic [2:0]  in_chain_q;
+  logic [15:0] count_next;
 
   assign done = m_axis_tvalid && m_axis_tready && m_axis_tlast;
 
@@ -52,12 +56,14 @@ module stream_out (
     if (!rst_n) begin
       done_q      <= 2'b00;
       chirp_count <= 16'd0;
+      count_next  <= 16'd1;
       in_chain_q  <= 3'd0;
     end else begin
       done_q     <= {done_q[0], done};
+      count_next <= chirp_count + 16'd1;
       in_chain_q <= in_chain_q + {2'd0, marker_issue} - {2'd0, done};
       if (done) begin
-        chirp_count <= chirp_count + 16'd1;
+        chirp_count <= count_next;
       end
     end
   end
