@@ -335,12 +335,20 @@ Draw  Statement                               Change                            
 ====  ======================================  =====================================  ===========
 
 Draw 9 is the top's, the others are the tile's. We then drew the tile's mutants afresh with
-``signoff run signoff/rotation_tile.toml --only mutants -j 2`` on an export of commit
-39d7aea, whose tile list does not hold the throughput runs. It passed with 28 of 30 caught
-in the whole draw and 19 of 20 in control logic. The round_saturate mutant of line 110 is
-now draw 18 and is caught by the cases run. The survivors are draws 0, 27 (draw 20 above,
-renumbered) and 102. The stage valid mutant was not drawn again, since the RTL around it
-has changed. The reasons:
+``signoff run signoff/rotation_tile.toml --only mutants -j 2`` on exports of two commits,
+whose tile list does not hold the throughput runs. Both passed, and in both the
+round_saturate mutant of line 110 is draw 18 and is caught by the cases run.
+
+=======  ==============  ================  ==========================================
+Commit   Whole draw      Control logic     Survivors (their draws above)
+=======  ==============  ================  ==========================================
+39d7aea  28 of 30        19 of 20          0 (0), 27 (20), 102 (102)
+6c09e22  27 of 30        19 of 20          0 (0), 26 (20), 33 (24), 103 (102)
+=======  ==============  ================  ==========================================
+
+On 6c09e22 seven mutants of the whole draw and five of the control draw were caught by
+hanging a run. The stage valid mutant (draw 24) was not drawn on 39d7aea and came back on
+6c09e22, on the same bit (row 0, stage 2). The reasons:
 
 - 14. Case coefficient_edge (model/make_coefficient_edge.py) gives row 0 a first leakage
   element whose s_i quotient is 0x5FFF with a round-up (profile 0, λ 0xFF00), then one whose
