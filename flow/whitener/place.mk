@@ -1,5 +1,6 @@
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/fanout_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # The placement steps time the top in their own view, which never reaches
