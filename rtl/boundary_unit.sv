@@ -26,6 +26,14 @@ module boundary_unit
   output logic [COEF_W-1:0]   update_s_i,
   output logic [COEF_W-1:0]   update_s_q,
 
+  // ROW COEFFICIENTS, CYCLES 15 AND 16
+  output logic                c_lam_valid,
+  output logic                s_lam_valid,    // one cycle after c_lam_valid
+  output logic                lam_row,
+  output logic [COEF_W-1:0]   c_lam,
+  output logic [COEF_W-1:0]   s_lam_i,
+  output logic [COEF_W-1:0]   s_lam_q,
+
   // SCALED ELEMENT, CYCLE 4
   output logic                scale_valid,
   output logic                scale_row,
@@ -34,10 +42,12 @@ module boundary_unit
 );
 
   // One update is in flight at a time, and it uses the two multipliers in
-  // cycles 1, 2, 3, 10 and 11 (A) and 1, 7, 10 and 11 (B). A scale takes both
-  // multipliers in the cycle after its start, so the sequencer never starts
-  // one 0, 1, 2, 6, 9 or 10 cycles after an update.
+  // cycles 1, 2, 3, 10, 11 and 14 (A) and 1, 7, 10, 11, 13 and 14 (B). A
+  // scale takes both multipliers in the cycle after its start, so the
+  // sequencer never starts one 0, 1, 2, 6, 9, 10, 12 or 13 cycles after an
+  // update. The next update may start in cycle 14.
   localparam int LAST_CYCLE = 13;
+  localparam int COEF_CYCLE = 15;
 
   // Arithmetic right shift by a variable amount, keeping the half and sticky
   // bits. The value is widened first because the amount can exceed its width.
@@ -73,9 +83,10 @@ module boundary_unit
 
   // UPDATE CONTEXT
   logic                        start_update;
-  logic [LAST_CYCLE:1]         cycle;          // one-hot, cycle of the update in flight
+  logic [COEF_CYCLE:1]         cycle;          // one-hot per update, cycles since its start
   logic                        row;
   logic [SLOT_W-1:0]           tag;
+  logic [LAMBDA_W-1:0]         lambda;
   logic signed [ELEM_W-1:0]    x_i;
   logic signed [ELEM_W-1:0]    x_q;
 
@@ -85,7 +96,7 @@ module boundary_unit
     if (!rst_n) begin
       cycle <= '0;
     end else begin
-      cycle <= {cycle[LAST_CYCLE-1:1], start_update};
+      cycle <= {cycle[COEF_CYCLE-1:1], start_update};
     end
   end
 
@@ -93,6 +104,7 @@ module boundary_unit
     if (start_update) begin
       row <= start_row;
       tag <= start_tag;
+      lambda <= start_lambda;
       x_i <= start_x[ELEM_W-1:0];
       x_q <= start_x[LINK_W-1:ELEM_W];
     end
@@ -160,6 +172,9 @@ module boundary_unit
   logic signed [28:0]          product_b_high;
   logic signed [39:0]          product_a;
   logic signed [36:0]          product_b;
+  logic [COEF_W-1:0]           c_next;
+  logic [COEF_W-1:0]           s_next_i;
+  logic [COEF_W-1:0]           s_next_q;
 
   always_comb begin
     next_a_a = '0;
@@ -201,6 +216,16 @@ module boundary_unit
       next_a_b = 20'($signed({1'b0, mant}));
       next_b_a = x_q;
       next_b_b = $signed({1'b0, mant});
+    end
+    if (cycle[12]) begin
+      next_b_a = 20'($signed(c_next));
+      next_b_b = $signed({1'b0, lambda});
+    end
+    if (cycle[13]) begin
+      next_a_a = 20'($signed(s_next_i));
+      next_a_b = 20'($signed({1'b0, lambda}));
+      next_b_a = 20'($signed(s_next_q));
+      next_b_b = $signed({1'b0, lambda});
     end
   end
 
@@ -340,10 +365,14 @@ module boundary_unit
   logic [ELEM_W-1:0]           y_i;
   logic [ELEM_W-1:0]           y_q;
 
+  assign c_next = zero ? 16'h7fff : COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
+  assign s_next_i = zero ? '0 : COEF_W'(round_saturate(quotient_a, increment_a, COEF_W));
+  assign s_next_q = zero ? '0 : COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
+
   always_ff @(posedge clk) begin
     if (cycle[12]) begin
       diag_new <= ENTRY_W'(round_saturate(quotient_a, increment_a, ENTRY_W));
-      c <= COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
+      c <= c_next;
     end
     if (scale_stage[3]) begin
       y_i <= ELEM_W'(round_saturate(quotient_a, increment_a, ELEM_W));
@@ -375,9 +404,36 @@ module boundary_unit
   assign update_diag = zero ? '0 : diag_new;
   assign update_mant = zero ? 16'hffff : mant;
   assign update_shift = zero ? 6'd16 : 6'd35 - 6'(half_shift);
-  assign update_c = zero ? 16'h7fff : c;
-  assign update_s_i = zero ? '0 : COEF_W'(round_saturate(quotient_a, increment_a, COEF_W));
-  assign update_s_q = zero ? '0 : COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
+  assign update_c = c;
+  assign update_s_i = s_next_i;
+  assign update_s_q = s_next_q;
+
+  // CYCLES 14-15: C*LAMBDA AND S*LAMBDA
+  // c enters the multiplier from its rounding in cycle 12, so that the first
+  // rotation of the row can take c*lambda in cycle 15, one cycle before s*lambda.
+  always_ff @(posedge clk) begin
+    if (cycle[14]) begin
+      c_lam <= COEF_W'(round_saturate(48'(product_b) >>> LAMBDA_FRAC,
+                                      round_increment(48'(product_b), LAMBDA_FRAC), COEF_W));
+      lam_row <= row;
+    end
+    if (cycle[15]) begin
+      s_lam_i <= COEF_W'(round_saturate(48'(product_a) >>> LAMBDA_FRAC,
+                                        round_increment(48'(product_a), LAMBDA_FRAC), COEF_W));
+      s_lam_q <= COEF_W'(round_saturate(48'(product_b) >>> LAMBDA_FRAC,
+                                        round_increment(48'(product_b), LAMBDA_FRAC), COEF_W));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_lam_valid <= 1'b0;
+      s_lam_valid <= 1'b0;
+    end else begin
+      c_lam_valid <= cycle[14];
+      s_lam_valid <= cycle[15];
+    end
+  end
 
   // RECURSION BOUND
   // The age of the update in flight counts from the cycle of the diagonal read
@@ -408,7 +464,8 @@ module boundary_unit
       one_update: assert (!(start_update && pending));
       write_back_expected: assert (!update_valid || pending);
       multipliers_free: assert (!(start_valid && start_scale
-                                  && (cycle[1] || cycle[2] || cycle[6] || cycle[9] || cycle[10])));
+                                  && (cycle[1] || cycle[2] || cycle[6] || cycle[9] || cycle[10]
+                                      || cycle[12] || cycle[13])));
     end
   end
 

@@ -222,6 +222,12 @@ module rotation_tile
   logic [COEF_W-1:0]   update_c;
   logic [COEF_W-1:0]   update_s_i;
   logic [COEF_W-1:0]   update_s_q;
+  logic                c_lam_valid;
+  logic                s_lam_valid;
+  logic                lam_row;
+  logic [COEF_W-1:0]   c_lam;
+  logic [COEF_W-1:0]   s_lam_i;
+  logic [COEF_W-1:0]   s_lam_q;
 
   boundary_unit u_boundary (
     .clk          (clk),
@@ -243,6 +249,12 @@ module rotation_tile
     .update_c     (update_c),
     .update_s_i   (update_s_i),
     .update_s_q   (update_s_q),
+    .c_lam_valid  (c_lam_valid),
+    .s_lam_valid  (s_lam_valid),
+    .lam_row      (lam_row),
+    .c_lam        (c_lam),
+    .s_lam_i      (s_lam_i),
+    .s_lam_q      (s_lam_q),
     .scale_valid  (scale_valid),
     .scale_row    (scale_row),
     .scale_tag    (scale_tag),
@@ -257,16 +269,9 @@ module rotation_tile
   logic [LINK_W-1:0]    rotation_y;
   logic [COEF_W-1:0]    rotation_coef0;
   logic [COEF_W-1:0]    rotation_coef1;
-  logic [COEF_W-1:0]    rotation_coef2;
-  logic [LAMBDA_W-1:0]  rotation_lambda;
   logic                 entry_valid;
   logic [ROT_TAG_W-1:0] entry_tag;
   logic [FAC_W-1:0]     entry_r;
-  logic                 coef_valid;
-  logic [ROT_TAG_W-1:0] coef_tag;
-  logic [COEF_W-1:0]    coef_c_lam;
-  logic [COEF_W-1:0]    coef_s_lam_i;
-  logic [COEF_W-1:0]    coef_s_lam_q;
 
   rotation_unit u_rotation (
     .clk           (clk),
@@ -278,19 +283,12 @@ module rotation_tile
     .op_y       (rotation_y),
     .op_coef0   (rotation_coef0),
     .op_coef1   (rotation_coef1),
-    .op_coef2   (rotation_coef2),
-    .op_lambda  (rotation_lambda),
     .entry_valid   (entry_valid),
     .entry_tag     (entry_tag),
     .entry_r       (entry_r),
     .element_valid (element_valid),
     .element_tag   (element_tag),
-    .element_x     (element_x),
-    .coef_valid    (coef_valid),
-    .coef_tag      (coef_tag),
-    .coef_c_lam    (coef_c_lam),
-    .coef_s_lam_i  (coef_s_lam_i),
-    .coef_s_lam_q  (coef_s_lam_q)
+    .element_x     (element_x)
   );
 
   // SEQUENCER
@@ -343,6 +341,12 @@ module rotation_tile
     .update_c        (update_c),
     .update_s_i      (update_s_i),
     .update_s_q      (update_s_q),
+    .c_lam_valid     (c_lam_valid),
+    .s_lam_valid     (s_lam_valid),
+    .lam_row         (lam_row),
+    .c_lam           (c_lam),
+    .s_lam_i         (s_lam_i),
+    .s_lam_q         (s_lam_q),
     .scale_valid     (scale_valid),
     .scale_row       (scale_row),
     .scale_y         (scale_y),
@@ -353,16 +357,9 @@ module rotation_tile
     .rotation_y      (rotation_y),
     .rotation_coef0  (rotation_coef0),
     .rotation_coef1  (rotation_coef1),
-    .rotation_coef2  (rotation_coef2),
-    .rotation_lambda (rotation_lambda),
     .entry_valid     (entry_valid),
     .entry_tag       (entry_tag),
     .entry_r         (entry_r),
-    .coef_valid      (coef_valid),
-    .coef_tag        (coef_tag),
-    .coef_c_lam      (coef_c_lam),
-    .coef_s_lam_i    (coef_s_lam_i),
-    .coef_s_lam_q    (coef_s_lam_q),
     .fac_valid       (fac_valid),
     .fac_write       (fac_write),
     .fac_addr        (fac_addr),

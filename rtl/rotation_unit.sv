@@ -11,10 +11,8 @@ module rotation_unit
   input  logic [FAC_W-1:0]      op_r,       // A and W
   input  logic [LINK_W-1:0]     op_x,       // A and W
   input  logic [LINK_W-1:0]     op_y,       // W
-  input  logic [COEF_W-1:0]     op_coef0,   // A c_lam, B s_i, C s_lam_i, K c
-  input  logic [COEF_W-1:0]     op_coef1,   // A c, B s_q, C s_lam_q, K s_i
-  input  logic [COEF_W-1:0]     op_coef2,   // K s_q
-  input  logic [LAMBDA_W-1:0]   op_lambda,  // K
+  input  logic [COEF_W-1:0]     op_coef0,   // A c_lam, B s_i, C s_lam_i
+  input  logic [COEF_W-1:0]     op_coef1,   // A c, B s_q, C s_lam_q
 
   // UPDATED ENTRY, AFTER B
   output logic                  entry_valid,
@@ -24,14 +22,7 @@ module rotation_unit
   // ELEMENT, AFTER C OR W
   output logic                  element_valid,
   output logic [ROT_TAG_W-1:0]  element_tag,
-  output logic [LINK_W-1:0]     element_x,
-
-  // ROW COEFFICIENTS, AFTER K
-  output logic                  coef_valid,
-  output logic [ROT_TAG_W-1:0]  coef_tag,
-  output logic [COEF_W-1:0]     coef_c_lam,
-  output logic [COEF_W-1:0]     coef_s_lam_i,
-  output logic [COEF_W-1:0]     coef_s_lam_q
+  output logic [LINK_W-1:0]     element_x
 );
 
   localparam int A_W = ENTRY_W;   // first multiplier operand
@@ -52,7 +43,6 @@ module rotation_unit
   // OPERAND SELECTION
   logic signed [A_W-1:0]        coef0;
   logic signed [A_W-1:0]        coef1;
-  logic signed [A_W-1:0]        coef2;
   logic signed [A_W-1:0]        r_i;
   logic signed [A_W-1:0]        r_q;
   logic signed [A_W-1:0]        held_r_i;
@@ -63,13 +53,11 @@ module rotation_unit
   logic signed [B_W-1:0]        held_x_q;
   logic signed [B_W-1:0]        y_i;
   logic signed [B_W-1:0]        y_q;
-  logic signed [B_W-1:0]        lambda;
   logic signed [A_W-1:0]        operand_a [4];
   logic signed [B_W-1:0]        operand_b [4];
 
   assign coef0 = A_W'($signed(op_coef0));
   assign coef1 = A_W'($signed(op_coef1));
-  assign coef2 = A_W'($signed(op_coef2));
   assign r_i = op_r[ENTRY_W-1:0];
   assign r_q = op_r[FAC_W-1:ENTRY_W];
   assign held_r_i = held_r[ENTRY_W-1:0];
@@ -80,7 +68,6 @@ module rotation_unit
   assign held_x_q = held_x[LINK_W-1:ELEM_W];
   assign y_i = op_y[ELEM_W-1:0];
   assign y_q = op_y[LINK_W-1:ELEM_W];
-  assign lambda = B_W'(op_lambda);
 
   always_comb begin
     case (op_code)
@@ -99,10 +86,6 @@ module rotation_unit
       ROT_W: begin
         operand_a = '{r_i, r_q, r_i, r_q};
         operand_b = '{y_i, y_q, y_q, y_i};
-      end
-      ROT_K: begin
-        operand_a = '{coef0, coef1, coef2, A_W'(0)};
-        operand_b = '{lambda, lambda, lambda, B_W'(0)};
       end
       default: begin
         operand_a = '{default: '0};
@@ -182,8 +165,8 @@ module rotation_unit
     end
   end
 
-  // Every product is first aligned so that one rounding circuit serves the
-  // three fraction widths (12, 15 and 16 bits).
+  // Every product is first aligned so that one rounding circuit serves both
+  // fraction widths (12 and 15 bits).
   logic signed [47:0]           aligned [4];
   logic signed [47:0]           quotient [4];
   logic                         increment [4];
@@ -192,7 +175,6 @@ module rotation_unit
     for (int i = 0; i < 4; i++) begin
       case (product_op)
         ROT_W: aligned[i] = 48'(product[i]) <<< (LAMBDA_FRAC - Y_FRAC);
-        ROT_K: aligned[i] = 48'(product[i]);
         default: aligned[i] = 48'(product[i]) <<< (LAMBDA_FRAC - 15);
       endcase
       quotient[i] = aligned[i] >>> LAMBDA_FRAC;
@@ -203,11 +185,7 @@ module rotation_unit
   always_ff @(posedge clk) begin
     rounded_tag <= product_tag;
     for (int i = 0; i < 4; i++) begin
-      if (product_op == ROT_K) begin
-        rounded[i] <= ELEM_W'(round_saturate(quotient[i], increment[i], COEF_W));
-      end else begin
-        rounded[i] <= ELEM_W'(round_saturate(quotient[i], increment[i], ELEM_W));
-      end
+      rounded[i] <= ELEM_W'(round_saturate(quotient[i], increment[i], ELEM_W));
     end
   end
 
@@ -252,25 +230,19 @@ module rotation_unit
     if (!rst_n) begin
       entry_valid <= 1'b0;
       element_valid <= 1'b0;
-      coef_valid <= 1'b0;
     end else begin
       entry_valid <= (rounded_op == ROT_B);
       element_valid <= (rounded_op == ROT_C) || (rounded_op == ROT_W);
-      coef_valid <= (rounded_op == ROT_K);
     end
   end
 
   always_ff @(posedge clk) begin
     entry_tag <= rounded_tag;
     element_tag <= rounded_tag;
-    coef_tag <= rounded_tag;
     entry_r <= {ENTRY_W'(saturate(48'(sum_r_q), ENTRY_W)),
                 ENTRY_W'(saturate(48'(sum_r_i), ENTRY_W))};
     element_x <= {ELEM_W'(saturate(48'(sum_x_q), ELEM_W)),
                   ELEM_W'(saturate(48'(sum_x_i), ELEM_W))};
-    coef_c_lam <= rounded[0][COEF_W-1:0];
-    coef_s_lam_i <= rounded[1][COEF_W-1:0];
-    coef_s_lam_q <= rounded[2][COEF_W-1:0];
   end
 
   // OPERATION ORDER

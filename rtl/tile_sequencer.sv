@@ -58,6 +58,12 @@ module tile_sequencer
   input  logic [COEF_W-1:0]           update_c,
   input  logic [COEF_W-1:0]           update_s_i,
   input  logic [COEF_W-1:0]           update_s_q,
+  input  logic                        c_lam_valid,
+  input  logic                        s_lam_valid,
+  input  logic                        lam_row,
+  input  logic [COEF_W-1:0]           c_lam,
+  input  logic [COEF_W-1:0]           s_lam_i,
+  input  logic [COEF_W-1:0]           s_lam_q,
   input  logic                        scale_valid,
   input  logic                        scale_row,
   input  logic [LINK_W-1:0]           scale_y,
@@ -70,16 +76,9 @@ module tile_sequencer
   output logic [LINK_W-1:0]           rotation_y,
   output logic [COEF_W-1:0]           rotation_coef0,
   output logic [COEF_W-1:0]           rotation_coef1,
-  output logic [COEF_W-1:0]           rotation_coef2,
-  output logic [LAMBDA_W-1:0]         rotation_lambda,
   input  logic                        entry_valid,
   input  logic [ROT_TAG_W-1:0]        entry_tag,
   input  logic [FAC_W-1:0]            entry_r,
-  input  logic                        coef_valid,
-  input  logic [ROT_TAG_W-1:0]        coef_tag,
-  input  logic [COEF_W-1:0]           coef_c_lam,
-  input  logic [COEF_W-1:0]           coef_s_lam_i,
-  input  logic [COEF_W-1:0]           coef_s_lam_q,
 
   // FACTOR PORT
   input  logic                        fac_valid,
@@ -101,12 +100,14 @@ module tile_sequencer
 
   // Row states
   localparam logic [2:0] ROW_STREAM    = 3'd0;
-  localparam logic [2:0] ROW_BOUNDARY  = 3'd1;   // waiting for the write back
-  localparam logic [2:0] ROW_COEF      = 3'd2;   // c*lambda and s*lambda to start
+  localparam logic [2:0] ROW_BOUNDARY  = 3'd1;   // waiting for the coefficients
   localparam logic [2:0] ROW_ROTATE    = 3'd3;
 
   localparam int STAGES = OFFSET_W;
   localparam int UPDATE_GAP = 13;
+  // The first rotation of a row may be popped this many cycles after its
+  // diagonal, so that its cycle A meets c*lambda as it leaves the boundary unit
+  localparam int ROTATE_GAP = 12;
   localparam int RETURN_BACKLOG = CHANNELS;       // return priority from this FIFO level
   localparam int RETURN_DRAINED = CHANNELS / 3;   // back to forward priority
 
@@ -144,7 +145,6 @@ module tile_sequencer
   logic [COEF_W-1:0]   coef_s_lam_q_q [2];
   logic [LINK_W-1:0]   y [2];
   stage_t              stage [2][1:STAGES];
-  logic [1:0]          coef_start;
 
   // Rotation slots already taken, busy[i] for i cycles from now
   logic [STAGES:1]     busy;
@@ -155,12 +155,16 @@ module tile_sequencer
   logic                scale_blocked;
   logic                pending_row;     // row of the update in flight
   logic [1:0]          update_next;     // its write back comes in the next cycle
+  logic [1:0]          rotate_next;     // its first rotation may pop in the next cycle
 
   assign update_busy = |update_history;
   assign update_next[0] = update_history[UPDATE_GAP] && !pending_row;
   assign update_next[1] = update_history[UPDATE_GAP] && pending_row;
+  assign rotate_next[0] = update_history[ROTATE_GAP - 1] && !pending_row;
+  assign rotate_next[1] = update_history[ROTATE_GAP - 1] && pending_row;
   assign scale_blocked = update_history[1] || update_history[2] || update_history[6]
-                         || update_history[9] || update_history[10];
+                         || update_history[9] || update_history[10] || update_history[12]
+                         || update_history[13];
 
   // HEAD DECODE
   logic [LINK_W-1:0]   head_data [2];
@@ -173,13 +177,11 @@ module tile_sequencer
   logic                want_diag_w [2];
   logic                want_rot_u [2];
   logic                want_rot_w [2];
-  logic                want_coef [2];
   logic                take_pass [2];
   logic                take_diag_u [2];
   logic                take_diag_w [2];
   logic                take_rot_u [2];
   logic                take_rot_w [2];
-  logic                take_coef [2];
 
   for (genvar r = 0; r < 2; r++) begin : g_head
     logic earlier;
@@ -220,12 +222,6 @@ module tile_sequencer
                             && !scale_blocked;
     assign want_rot_u[r] = ready && later && leakage && state[r] == ROW_ROTATE;
     assign want_rot_w[r] = ready && later && !leakage && state[r] == ROW_STREAM;
-
-    // c*lambda and s*lambda start with the write back, which feeds them
-    // directly, so the row's first rotation can follow at once
-    assign want_coef[r] = state[r] == ROW_COEF
-                          || (state[r] == ROW_BOUNDARY && update_next[r]
-                              && row_index[r] != INDEX_W'(LAST_ROW));
   end
 
   // ARBITRATION
@@ -252,10 +248,10 @@ module tile_sequencer
   // return rows or have time in hand before the output.
   assign return_priority = state[1] != ROW_STREAM || (return_first && state[0] == ROW_STREAM);
 
-  // The slots of c*lambda and of the row's first rotation after the write
-  // back are kept from whitening in the other row, since they lie on the
-  // path of the leakage vector to the next row. Updates in the other row may
-  // still take them, so that back-to-back leakage vectors keep their pace.
+  // The slots of the row's first rotation are kept from whitening in the
+  // other row, since they lie on the path of the leakage vector to the next
+  // row. Updates in the other row may still take them, so that back-to-back
+  // leakage vectors keep their pace.
   logic [STAGES:1] reserved;
   logic            pending_last;
 
@@ -264,10 +260,9 @@ module tile_sequencer
   always_comb begin
     reserved = '0;
     for (int i = 1; i <= STAGES; i++) begin
-      reserved[i] = update_history[UPDATE_GAP + 1 - i];
       for (int j = 0; j < 3; j++) begin
-        if (i > OFFSET_A + j) begin
-          reserved[i] = reserved[i] || update_history[UPDATE_GAP + 1 + OFFSET_A + j - i];
+        if (i > OFFSET_A + j && ROTATE_GAP + OFFSET_A + j - i <= UPDATE_GAP) begin
+          reserved[i] = reserved[i] || update_history[ROTATE_GAP + OFFSET_A + j - i];
         end
       end
     end
@@ -282,7 +277,6 @@ module tile_sequencer
     logic diag_w;
     logic rot_u;
     logic rot_w;
-    logic coef;
   } request_t;
 
   function automatic request_t grant(input request_t want, input logic [STAGES:1] taken,
@@ -293,7 +287,6 @@ module tile_sequencer
     take.diag_w = want.diag_w && !diag_taken;
     take.rot_w = want.rot_w && !taken[OFFSET_W] && !kept[OFFSET_W];
     take.rot_u = want.rot_u && !taken[OFFSET_A] && !taken[OFFSET_A+1] && !taken[OFFSET_A+2];
-    take.coef = want.coef && !taken[1];
     return take;
   endfunction
 
@@ -302,7 +295,6 @@ module tile_sequencer
     slots = '0;
     slots[OFFSET_A+2:OFFSET_A] = {3{take.rot_u}};
     slots[OFFSET_W] = slots[OFFSET_W] || take.rot_w;
-    slots[1] = take.coef;
     return slots;
   endfunction
 
@@ -319,13 +311,12 @@ module tile_sequencer
 
   for (genvar r = 0; r < 2; r++) begin : g_request
     assign want[r] = '{pass: want_pass[r], diag_u: want_diag_u[r], diag_w: want_diag_w[r],
-                       rot_u: want_rot_u[r], rot_w: want_rot_w[r], coef: want_coef[r]};
+                       rot_u: want_rot_u[r], rot_w: want_rot_w[r]};
     assign take_pass[r] = take[r].pass;
     assign take_diag_u[r] = take[r].diag_u;
     assign take_diag_w[r] = take[r].diag_w;
     assign take_rot_u[r] = take[r].rot_u;
     assign take_rot_w[r] = take[r].rot_w;
-    assign take_coef[r] = take[r].coef;
   end
 
   assign first_want = return_priority ? want[1] : want[0];
@@ -378,7 +369,6 @@ module tile_sequencer
         position[r] <= '0;
         bank[r] <= 1'b0;
         state[r] <= ROW_STREAM;
-        coef_start[r] <= 1'b0;
       end else begin
         if (pop[r]) begin
           position[r] <= head_last[r] ? '0 : position[r] + INDEX_W'(1);
@@ -386,7 +376,6 @@ module tile_sequencer
         if (marker) begin
           bank[r] <= head_bank[r];
         end
-        coef_start[r] <= take_coef[r];
         case (state[r])
           ROW_STREAM: begin
             if (take_diag_u[r]) begin
@@ -396,14 +385,11 @@ module tile_sequencer
           // The last row has no rotation. Its next diagonal read may come in
           // the write-back cycle, since the word reads back one cycle later.
           ROW_BOUNDARY: begin
-            if (take_coef[r]) begin
-              state[r] <= ROW_ROTATE;
-            end else if (update_next[r]) begin
-              state[r] <= (row_index[r] == INDEX_W'(LAST_ROW)) ? ROW_STREAM : ROW_COEF;
-            end
-          end
-          ROW_COEF: begin
-            if (take_coef[r]) begin
+            if (row_index[r] == INDEX_W'(LAST_ROW)) begin
+              if (update_next[r]) begin
+                state[r] <= ROW_STREAM;
+              end
+            end else if (rotate_next[r]) begin
               state[r] <= ROW_ROTATE;
             end
           end
@@ -428,10 +414,12 @@ module tile_sequencer
         coef_s_i[r] <= update_s_i;
         coef_s_q[r] <= update_s_q;
       end
-      if (coef_valid && coef_tag[ROT_TAG_W-1] == 1'(r)) begin
-        coef_c_lam_q[r] <= coef_c_lam;
-        coef_s_lam_i_q[r] <= coef_s_lam_i;
-        coef_s_lam_q_q[r] <= coef_s_lam_q;
+      if (c_lam_valid && lam_row == 1'(r)) begin
+        coef_c_lam_q[r] <= c_lam;
+      end
+      if (s_lam_valid && lam_row == 1'(r)) begin
+        coef_s_lam_i_q[r] <= s_lam_i;
+        coef_s_lam_q_q[r] <= s_lam_q;
       end
       if (scale_valid && scale_row == 1'(r)) begin
         y[r] <= scale_y;
@@ -518,12 +506,11 @@ module tile_sequencer
   end
 
   // ROTATION OPERATION
-  // The first rotation after c*lambda may reach cycle A as the coefficients
-  // leave the rotation unit, so cycle A takes them from there.
+  // The first rotation of a row may reach cycle A as c*lambda leaves the
+  // boundary unit, so cycle A takes it from there.
   always_comb begin
     logic row;
-    logic coef_from_update;
-    logic coef_from_unit;
+    logic coef_from_boundary;
     rotation_op = ROT_NONE;
     row = 1'b0;
     rotation_tag = '0;
@@ -551,32 +538,20 @@ module tile_sequencer
         rotation_tag = {1'(r), stage[r][OFFSET_W].word, stage[r][OFFSET_W].slot};
         rotation_x = stage[r][OFFSET_W].x;
       end
-      if (coef_start[r]) begin
-        rotation_op = ROT_K;
-        row = 1'(r);
-        rotation_tag = {1'(r), (ROT_TAG_W-1)'(0)};
-      end
     end
 
-    coef_from_update = update_valid && update_row == row;
-    coef_from_unit = coef_valid && coef_tag[ROT_TAG_W-1] == row;
+    coef_from_boundary = c_lam_valid && lam_row == row;
 
     rotation_r = read0_data[FAC_W-1:0];
     rotation_y = y[row];
-    rotation_lambda = lambda[row];
-    rotation_coef2 = coef_from_update ? update_s_q : coef_s_q[row];
     case (rotation_op)
       ROT_A: begin
-        rotation_coef0 = coef_from_unit ? coef_c_lam : coef_c_lam_q[row];
+        rotation_coef0 = coef_from_boundary ? c_lam : coef_c_lam_q[row];
         rotation_coef1 = coef_c[row];
       end
       ROT_C: begin
         rotation_coef0 = coef_s_lam_i_q[row];
         rotation_coef1 = coef_s_lam_q_q[row];
-      end
-      ROT_K: begin
-        rotation_coef0 = coef_from_update ? update_c : coef_c[row];
-        rotation_coef1 = coef_from_update ? update_s_i : coef_s_i[row];
       end
       default: begin
         rotation_coef0 = coef_s_i[row];

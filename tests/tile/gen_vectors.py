@@ -76,9 +76,11 @@ def boundary_cases(rng, count):
     expected = []
     for r, x, lam in cases:
         r_new, mant, shift, c, s = arith.boundary_update(r, x, lam)
+        c_lam, s_lam = arith.row_coefficients(c, s, lam)
         stimulus.append(pack([(r, 18), (x[0], 20), (x[1], 20), (lam, 16)]))
         expected.append(pack([(r_new, 18), (mant, 16), (shift, 6), (c, 16),
-                              (s[0], 16), (s[1], 16)]))
+                              (s[0], 16), (s[1], 16), (c_lam, 16), (s_lam[0], 16),
+                              (s_lam[1], 16)]))
     return stimulus, expected
 
 
@@ -108,7 +110,7 @@ def scale_cases(rng, count):
 
 # ROTATION UNIT
 def rotation_cases(rng, count):
-    """Mixed operations: 0 rotate, 1 substitute, 2 row coefficients."""
+    """Mixed operations: 0 rotate, 1 substitute."""
     stimulus = []
     expected = []
     top_r = (1 << 17) - 1
@@ -120,12 +122,10 @@ def rotation_cases(rng, count):
          0xFFFF),
         (1, (top_r, -top_r - 1), (-top_x - 1, top_x), 0, (0, 0), 0),
         (1, (-top_r - 1, -top_r - 1), (top_x, top_x), 0, (0, 0), 0),
-        (2, (0, 0), (0, 0), -0x8000, (-0x8000, 0x7FFF), 0xFFFF),
-        (2, (0, 0), (0, 0), 0x7FFF, (1, -1), 0x8000),
     ]
     cases = list(corners)
     while len(cases) < count:
-        operation = rng.randrange(3)
+        operation = rng.randrange(2)
         r = (signed_random(rng, rng.randint(1, 18)), signed_random(rng, rng.randint(1, 18)))
         x = (signed_random(rng, rng.randint(1, 20)), signed_random(rng, rng.randint(1, 20)))
         c = signed_random(rng, 16)
@@ -141,12 +141,10 @@ def rotation_cases(rng, count):
                 s_lam = (signed_random(rng, 16), signed_random(rng, 16))
             r_new, x_new = arith.rotate(r, x, c, s, c_lam, s_lam)
             result = [(r_new[0], 18), (r_new[1], 18), (x_new[0], 20), (x_new[1], 20)]
-        elif operation == 1:
+        else:
             y = (signed_random(rng, rng.randint(1, 20)), signed_random(rng, rng.randint(1, 20)))
             x_new = arith.substitute(x, r, y)
             result = [(0, 18), (0, 18), (x_new[0], 20), (x_new[1], 20)]
-        else:
-            result = [(c_lam, 18), (s_lam[0], 18), (s_lam[1], 20), (0, 20)]
         stimulus.append(pack([(operation, 2), (r[0], 18), (r[1], 18), (x[0], 20), (x[1], 20),
                               (y[0], 20), (y[1], 20), (c, 16), (s[0], 16), (s[1], 16),
                               (c_lam, 16), (s_lam[0], 16), (s_lam[1], 16), (lam, 16)]))
@@ -460,7 +458,7 @@ def main():
     if arguments.unit == "boundary":
         outputs = {"update": boundary_cases(rng, arguments.count),
                    "scale": scale_cases(rng, arguments.count)}
-        widths = {"update": (74, 88), "scale": (62, 40)}
+        widths = {"update": (74, 136), "scale": (62, 40)}
     elif arguments.unit == "rotation":
         outputs = {"rotation": rotation_cases(rng, arguments.count)}
         widths = {"rotation": (230, 76)}

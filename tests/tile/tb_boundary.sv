@@ -26,6 +26,12 @@ module tb_boundary;
   logic [COEF_W-1:0]   update_c;
   logic [COEF_W-1:0]   update_s_i;
   logic [COEF_W-1:0]   update_s_q;
+  logic                c_lam_valid;
+  logic                s_lam_valid;
+  logic                lam_row;
+  logic [COEF_W-1:0]   c_lam;
+  logic [COEF_W-1:0]   s_lam_i;
+  logic [COEF_W-1:0]   s_lam_q;
   logic                scale_valid;
   logic                scale_row;
   logic [3:0]          scale_tag;
@@ -34,12 +40,13 @@ module tb_boundary;
   boundary_unit dut (.*);
 
   logic [73:0] update_in [MAX_CASES];
-  logic [87:0] update_expected [MAX_CASES];
+  logic [135:0] update_expected [MAX_CASES];
   logic [61:0] scale_in [MAX_CASES];
   logic [39:0] scale_expected [MAX_CASES];
   int update_count;
   int scale_count;
   int updates_checked = 0;
+  int coefficients_checked = 0;
   int scales_checked = 0;
   int errors = 0;
   string directory;
@@ -60,15 +67,38 @@ module tb_boundary;
   always @(posedge clk) begin
     if (rst_n && update_valid) begin
       if ({update_s_q, update_s_i, update_c, update_shift, update_mant, update_diag}
-          !== update_expected[updates_checked]) begin
+          !== update_expected[updates_checked][87:0]) begin
         errors++;
         if (errors < 10) begin
           $display("update %0d: got r=%h mant=%h shift=%0d c=%h s=%h,%h expected %h",
                    updates_checked, update_diag, update_mant, update_shift, update_c,
-                   update_s_i, update_s_q, update_expected[updates_checked]);
+                   update_s_i, update_s_q, update_expected[updates_checked][87:0]);
         end
       end
       updates_checked++;
+    end
+
+    // c*lambda one cycle ahead of s*lambda, rows alternating as started
+    if (rst_n && c_lam_valid) begin
+      if (c_lam !== update_expected[coefficients_checked][103:88]
+          || lam_row !== 1'(coefficients_checked % 2)) begin
+        errors++;
+        if (errors < 10) begin
+          $display("update %0d: got c_lam=%h row %0d expected %h", coefficients_checked, c_lam,
+                   lam_row, update_expected[coefficients_checked][103:88]);
+        end
+      end
+    end
+    if (rst_n && s_lam_valid) begin
+      if ({s_lam_q, s_lam_i} !== update_expected[coefficients_checked][135:104]
+          || lam_row !== 1'(coefficients_checked % 2)) begin
+        errors++;
+        if (errors < 10) begin
+          $display("update %0d: got s_lam=%h,%h row %0d expected %h", coefficients_checked,
+                   s_lam_i, s_lam_q, lam_row, update_expected[coefficients_checked][135:104]);
+        end
+      end
+      coefficients_checked++;
     end
     if (rst_n && scale_valid) begin
       if (scale_y !== scale_expected[scales_checked]) begin
@@ -124,7 +154,7 @@ module tb_boundary;
         start_x = update_in[next_update][57:18];
         start_lambda = update_in[next_update][73:58];
         next_update++;
-      end else if (!(cycle % 14 inside {0, 1, 2, 6, 9, 10}) && next_scale < scale_count
+      end else if (!(cycle % 14 inside {0, 1, 2, 6, 9, 10, 12, 13}) && next_scale < scale_count
                    && ($urandom % 4 != 0)) begin
         start_valid = 1'b1;
         start_scale = 1'b1;
@@ -140,9 +170,10 @@ module tb_boundary;
     start_valid = 1'b0;
     repeat (20) @(posedge clk);
 
-    if (updates_checked != update_count || scales_checked != scale_count) begin
-      $display("checked %0d of %0d updates and %0d of %0d scales", updates_checked,
-               update_count, scales_checked, scale_count);
+    if (updates_checked != update_count || coefficients_checked != update_count
+        || scales_checked != scale_count) begin
+      $display("checked %0d and %0d of %0d updates and %0d of %0d scales", updates_checked,
+               coefficients_checked, update_count, scales_checked, scale_count);
       errors++;
     end
     if (errors == 0) begin

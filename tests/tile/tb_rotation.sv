@@ -16,19 +16,12 @@ module tb_rotation;
   logic [LINK_W-1:0]    op_y;
   logic [COEF_W-1:0]    op_coef0;
   logic [COEF_W-1:0]    op_coef1;
-  logic [COEF_W-1:0]    op_coef2;
-  logic [LAMBDA_W-1:0]  op_lambda;
   logic                 entry_valid;
   logic [ROT_TAG_W-1:0] entry_tag;
   logic [FAC_W-1:0]     entry_r;
   logic                 element_valid;
   logic [ROT_TAG_W-1:0] element_tag;
   logic [LINK_W-1:0]    element_x;
-  logic                 coef_valid;
-  logic [ROT_TAG_W-1:0] coef_tag;
-  logic [COEF_W-1:0]    coef_c_lam;
-  logic [COEF_W-1:0]    coef_s_lam_i;
-  logic [COEF_W-1:0]    coef_s_lam_q;
 
   rotation_unit dut (.*);
 
@@ -53,16 +46,13 @@ module tb_rotation;
     if (rst_n && entry_valid) begin
       entry_seen[entry_tag] <= entry_r;
     end
-    if (rst_n && (element_valid || coef_valid)) begin
-      automatic int index = element_valid ? int'(element_tag) : int'(coef_tag);
+    if (rst_n && element_valid) begin
+      automatic int index = int'(element_tag);
       automatic logic [75:0] got;
-      if (element_valid && operation_of(index) == 2'd0) begin
+      if (operation_of(index) == 2'd0) begin
         got = {element_x, entry_seen[index]};
-      end else if (element_valid) begin
-        got = {element_x, 36'd0};
       end else begin
-        got = {20'd0, 4'(coef_s_lam_q[15] ? 4'hf : 4'h0), coef_s_lam_q,
-               {2{coef_s_lam_i[15]}}, coef_s_lam_i, {2{coef_c_lam[15]}}, coef_c_lam};
+        got = {element_x, 36'd0};
       end
       if (got !== expected[index]) begin
         errors++;
@@ -83,7 +73,6 @@ module tb_rotation;
     op_r = word[37:2];
     op_x = word[77:38];
     op_y = word[117:78];
-    op_lambda = word[229:214];
     case (op)
       ROT_A: begin
         op_coef0 = word[181:166];
@@ -100,7 +89,6 @@ module tb_rotation;
       default: begin
         op_coef0 = word[133:118];
         op_coef1 = word[149:134];
-        op_coef2 = word[165:150];
       end
     endcase
     if (op == ROT_B || op == ROT_C) begin
@@ -140,8 +128,7 @@ module tb_rotation;
           @(negedge clk);
           start(ROT_C, index);
         end
-        2'd1: start(ROT_W, index);
-        default: start(ROT_K, index);
+        default: start(ROT_W, index);
       endcase
       if ($urandom % 5 == 0) begin
         @(negedge clk);
