@@ -54,7 +54,6 @@ package whitener_pkg;
   localparam logic [2:0] ROT_B    = 3'd2;   // conj(s)*x
   localparam logic [2:0] ROT_C    = 3'd3;   // s_lam*r
   localparam logic [2:0] ROT_W    = 3'd4;   // r*y for whitening
-  localparam logic [2:0] ROT_K    = 3'd5;   // c*lambda, s*lambda
 
   localparam int ROT_TAG_W = 1 + WORD_W + SLOT_W;   // {row, word, slot}
 
