@@ -64,3 +64,43 @@ if {$placed != $tile_count} {
 for {set t 0} {$t < $tile_count} {incr t} {
   put [macro u_tile$t rotation_tile] [lindex $tile_x $t] [lindex $::env(TILE_ORIGIN) 1]
 }
+
+# STREAM OUTPUT REGION
+# stream_out is held beside the m_axis pins. Left free, the placer put it
+# beside tile 0 with chain_exit, 1.2 mm from the pins, and the wire from
+# m_axis_tready took 0.67 ns of the Doppler port's input budget. chain_exit
+# stays beside tile 0, because chain_entry's marker_issue reaches its bins
+# queue through logic and had only 0.24 ns to spare. The long run is then
+# from the output FIFO to the port registers, a whole cycle. Synthesis names
+# stream_out's registers after its ports, so they are found by those names.
+# Only registers join the group, and their logic follows them.
+set pin_y {}
+foreach bterm [$block getBTerms] {
+  if {[string match m_axis_* [$bterm getName]]} {
+    lappend pin_y [[[lindex [$bterm getBPins] 0] getBBox] yCenter]
+  }
+}
+set pin_y [lsort -integer $pin_y]
+set core_bottom [$core yMin]
+set row [ord::microns_to_dbu 3.78]
+set bottom [expr {$core_bottom + ([lindex $pin_y 0] - [ord::microns_to_dbu 50] - $core_bottom) / $row * $row}]
+set top [expr {$core_bottom + ([lindex $pin_y end] + [ord::microns_to_dbu 50] - $core_bottom) / $row * $row}]
+set region [odb::dbRegion_create $block stream_output]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $bottom [expr {[$core xMin] + [ord::microns_to_dbu 200.16]}] $top
+set group [odb::dbGroup_create $region stream_output]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[string match u_stream_out.* $name] || [string match m_axis_t*_reg $name] || [string match chirp_count*_reg $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members < 50} {
+  utl::error FLW 924 "Only $members stream_out registers found for the stream output region."
+}
+utl::info FLW 925 "$members stream_out registers held beside the m_axis pins."
