@@ -17,6 +17,7 @@ TOP_ASPECT = (2.25, 2.75)               # width over height, planned 2.5
 TILE_CHANNEL_UM = (40.0, 50.0)          # a link stage needs 40
 FS_OFFSET = 0.05                        # of the tile row's width, from its centre
 CLOCK_PIN_BAND = 0.05                   # of the tile row's width, either side of its centre
+REGIONS = ["stream_output"]             # placement regions of the top, from flow/whitener/macros.tcl
 
 # The routed tile aims at 60%. The clock tree and timing repair still add 5 to
 # 20% of cell area after placement, so a placed tile is held a little lower.
@@ -260,6 +261,24 @@ def check_macros(block, report):
     report.item("clock_pins", not off, f"clock ports away from the south edge under the tile row's centre: {off}")
 
 
+# PLACEMENT REGIONS
+def check_regions(block, report):
+    found = {region.getName(): region for region in block.getRegions()}
+    missing = [name for name in REGIONS if name not in found]
+    outside, empty = [], []
+    for name, region in found.items():
+        boxes = region.getBoundaries()
+        members = [inst for group in region.getGroups() for inst in group.getInsts()]
+        if not members:
+            empty.append(name)
+        for inst in members:
+            box = inst.getBBox()
+            if inst.isPlaced() and not any(inside(box, bound) for bound in boxes):
+                outside.append(f"{inst.getName()} ({name})")
+    report.item("regions", not missing and not empty and not outside,
+                f"missing {missing}, without members {empty}, {len(outside)} members outside their region {outside[:3]}")
+
+
 # SCAN CHAINS
 def clock_root(net, cache):
     if net is None:
@@ -415,6 +434,7 @@ def main():
         check_layers(block, args.level, settings, report)
         if args.level == "whitener":
             check_macros(block, report)
+            check_regions(block, report)
         check_chains(block, args.level, report)
     except Exception as error:
         report.item("run", False, f"the check could not run: {error!r}")
