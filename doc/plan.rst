@@ -693,50 +693,62 @@ Inside, the register file sits between the boundary unit and the rotation unit.
 Top
 ---
 
-The top is about 4,220 × 2,220 µm. From south to north:
+The top is 5,631.84 × 2,252.88 µm, 2.50:1 and 12.69 mm². One strip of all seven SRAMs along
+the north edge sets the width: 9.6 + 7 × 784.48 + 6 × 20.16 + 9.6 µm, rounded up to the
+site grid. The height is the width over 2.5, rounded to whole rows. Two strips would have
+left the top at 1.96:1, since four tiles of 935.5 µm make a row of only 3.9 mm.
 
-- South band, 150 µm: axil_regs under the west column and tile 0, the per-tile
-  configuration, the factor bus, resets and scan.
-- Tiles in one row, u_tile0 to u_tile3 from west to east, all R0, with channels of 80.6,
-  121.0 and 40.3 µm between them for the link stages: 4 × 935.5 + 241.9 = 3,984 µm. A link
-  needs 40 µm. The two west channels are wider because the factor port runs down them from
-  the factor store to the south band (see below). The west column, 250 µm between the west
-  edge and tile 0, holds stream_in, stream_out, chain_entry and chain_exit.
-- A 200 µm band for corner_turn control, the capture registers and the 384-bit read bus to
-  the chain entry.
-- Second strip, pins facing south: CT5 at its west end under CT0, and FS over the middle
-  channel of the tile row. The 384-bit read then stays short, and the factor bus, which reaches all
-  four tiles, is shortest from the middle.
-- An 80 µm channel for the north strip's pins and capture registers. The north strip's nets
-  above the second strip leave through it.
-- North strip along the north edge: CT0 to CT4 from west to east, pins facing south, packed
-  from the west end 20 µm apart, so that the 384-bit read to the chain entry in the west
-  column stays short (5 × 784.5 = 3,922 µm of macros).
+From south to north:
 
-The width is 250 + 3,984 µm and 110 µm at the east end for the top's own scan ports, about
-4,344 µm in all. The height is 150 + 1,399 + 200 + 2 × 191.3 + 80 µm and a margin of 10 µm,
-about 2,220 µm in all. Tile origins and channels are whole sites and rows, so that the
-tiles' pins stay on the top's tracks.
+- South band, 151.2 µm: the clock and reset pins, the AXI4-Lite pins, every scan port, and
+  room for the clock trunk to the tiles' clock pins.
+- Tile row: u_tile0 to u_tile3 from west to east, all R0, with channels of 45.12 µm (94
+  sites) for the link stages, 4 × 935.52 + 3 × 45.12 = 3,877.44 µm. The row stands against
+  the east end and leaves 100.3 µm there for the turn-around link stage at tile 3's east edge
+  and the top's own scan ports.
+- West column, the 1,654 µm between the west edge and tile 0: stream_in beside the s_axis
+  pins, stream_out beside the m_axis pins, chain_entry and chain_exit beside tile 0's link
+  pins, axil_regs among the units that it sets, and the end of the 384-bit read with its
+  repeaters.
+- Band over the tile row, 502.7 µm: the capture and input registers of each macro under its
+  pins, the factor store's logic and each tile's factor command register under FS and over
+  the tiles' north pins, and the corner-turn read on its way west.
+- North strip, R0 with the pins facing south, west to east: CT0, CT1, CT2, CT3, FS, CT4,
+  CT5, 20.16 µm apart.
 
-That is 1.96:1 rather than the 2.5:1 first planned, because four taller tiles make a shorter
-and higher row. Stretching the top to 2.5:1 would add only empty area. The floorplanned die
-of runs top_place_1 to top_place_3 was 4,221.12 × 2,218.86 µm, with three 40 µm channels;
-from top_place_4 on it is 4,344.00 × 2,218.86 µm.
+The macro order follows the data. The factor port now sits on the tile's north edge,
+centred on it, so FS takes the place over the middle of the tile row (0.7% of the row's
+width off its centre). Its bus then reaches the first and last tiles over about 2 mm each,
+and each tile's command register takes one hop. The corner-turn read is 384 bits wide but
+passes a capture register at the macros and a transport register before the chain entry,
+so it can afford the east end. CT0 to CT3 take the four places next to the west column, and
+CT4 and CT5 the two east of FS. The far pins of CT5 are then about 4.0 mm east and 1.2 mm
+north of the chain entry, two register hops of about 2.6 mm each.
 
 The tiles' abstract obstructs Metal1 to Metal5 over their whole outline, so no top net
-crosses a tile: a net between the regions on either side of a tile runs through a channel,
-the west column or the east margin. The first global route of the top (top_grt_1) overflowed
-6,344 GCell edges. Most of them were scan hops between flops in different channels, which
-the top now stitches on a ring around the tiles (flow/whitener/scan_stitch.tcl), and about
-1,100 were in the two channels under the factor store: its read data, write data and address,
-about 150 nets, run from the second strip to the factor bus in the south band, and filled
-40 µm channels. Those two channels are therefore 80.6 and 121.0 µm wide.
+crosses a tile. With the factor port on the north edge, only the link stages, the scan ring
+and the clock and reset nets use the channels. Each channel holds two link stages,
+2 × 46 flops or about 5,800 µm² in 45 × 1,399 µm, under 10% of it. The first top route at
+the old outline (top_grt_1) overflowed about 1,100 GCell edges in two 40 µm channels that
+also carried the factor port.
 
-Each channel holds two link stages, 2 × 46 flops or about 5,800 µm² in 40 × 1,399 µm, 10%
-of it. The stream pins (80) are on the west edge beside tile 0, the output below the height
-of its link pins and the input above. The two clocks are at the centre of the south edge,
-the AXI4-Lite pins at its west end, each tile's scan ports right under the tile's own, and
-the top's own chains and the test controls in the east margin.
+The streams are on the west edge: m_axis level with tile 0's link pins, where chain_exit
+takes the return chain, and s_axis level with the tile row's north edge, nearer the macros
+that it writes. The clock pins enter under the middle of the tile row, half way between the
+clock pins of tiles 1 and 2. The tiles' own trees take 1.5 to 1.8 ns, so their pins want
+the shortest branches from the root, while the top's registers are clocked that much later
+and can take the longer runs to the west column and the macros. The AXI4-Lite pins stand
+under the west column, each tile chain's scan ports right under the tile's own, and the
+top's own chains and the test controls east of tile 3.
+
+One region guides placement. stream_out's registers are held in a band 200 µm wide beside
+the m_axis pins (flow/whitener/macros.tcl). Left free, the placer put them beside tile 0,
+1.2 mm from the pins, and the wire from m_axis_tready took 0.67 ns of the Doppler port's
+input budget. chain_exit is not held, because chain_entry's marker_issue reaches its bins
+queue through logic. stream_in, chain_entry and the macros' capture registers took their
+places beside their pins unaided (top_floorplan_2). axil_regs sits among the units that it
+sets, about 1 mm from its pins, which its ports' budgets on cfg_clk allow with over 4 ns to
+spare.
 
 Layers and power
 ----------------
@@ -832,14 +844,14 @@ We clock the macros about 0.7 ns ahead of their flops instead:
 Corner-turn read
 ----------------
 
-CT4 is the farthest macro, at the east end of the packed north strip. Its far pins are
-about 3.9 mm east of the chain entry and 0.8 mm north of it, 4.7 mm of Manhattan length. On
-buffered Metal5 (0.68 Ω/µm against 1.54 on Metal3) that is about 0.7 ns/mm, or 3.3 ns. One
-transport cycle leaves about 7.3 ns after clock-to-Q, setup, uncertainty and OCV, so the read
-fits with about 4 ns to spare. A second transport stage goes in only if placed timing asks for it, and
-the chain entry buffer hides it (see Chain entry buffer). With about one repeater per
-millimetre, the 64 bits of each macro at its own distance need some 950 cells, which count
-in the top's size.
+CT5 is the farthest macro, at the east end of the strip. Its far pins are about 4.0 mm east
+of the chain entry and 1.2 mm north of it, 5.2 mm of Manhattan length. On buffered Metal5
+(0.68 Ω/µm against 1.54 on Metal3) that is about 0.7 ns/mm, or 3.6 ns. One transport cycle
+leaves about 7.3 ns after clock-to-Q, setup, uncertainty and OCV, so the read fits with
+about 3.7 ns to spare even if the whole run fell into one cycle. A second transport stage
+goes in only if placed timing asks for it, and the chain entry buffer hides it (see Chain
+entry buffer). With about one repeater per millimetre, the 64 bits of each macro at its own
+distance need some 1,100 cells, which count in the top's size.
 
 
 RTL freeze
@@ -856,8 +868,8 @@ Measured at freeze, the routed tile holds 795,061 µm² of cells (tile_route_1),
 925.92 × 1,391.04 µm core. At 60% and 1.5 times as tall as wide, that area asks for a core
 of 939.9 × 1,409.8 µm, 1.5% more than the tile has. The tile routed clean at 61.7% with its
 clock tree and repairs in, so its outline stays: a die of 935.52 × 1,398.60 µm (1.49:1). The
-top follows from the tile and the channels (Floorplan, Top): 4,344.00 × 2,218.86 µm, 1.96:1
-(top_place_4).
+top was 4,344.00 × 2,218.86 µm, 1.96:1, up to top_eco_9, and is 5,631.84 × 2,252.88 µm,
+2.50:1, from top_floorplan_2 on (Floorplan, Top).
 
 Planned figures
 ===============
