@@ -124,8 +124,11 @@ Not done
 
 * No clock tree, global route or sign-off run was made on this floorplan, so the congestion
   of pass 3 is not measured. The routed databases of runs up to top_eco_9 keep the old outline.
-* The chirp counter of stream_out still fails or nearly fails from ``m_axis_tready`` (18
-  levels, the ripple of top_place_2), which is an RTL matter.
+* The chirp counter of stream_out fails or nearly fails from ``m_axis_tready`` in every pass
+  (18 levels, the ripple of top_place_2). The RTL now forms the increment a cycle ahead
+  (commit 82da459), after this run's netlist, so it has not been placed here.
+* The weight product of chain_entry misses by 0.220 ns in pass 3. It is 24 levels in one
+  cycle and was +0.154 ns in pass 1, so its margin follows the placement's spread.
 * Up to 55 cells are legalized into the 20 µm gaps between the SRAMs. No blockage covers
   the gaps yet.
 * A region member placed outside its region has not been shown to fail the check, only a
