@@ -327,84 +327,84 @@ The path from row to row, counted from the pop of element k in row k:
 Step                                              Before  Now
 ================================================  ======  ===
 Diagonal read and recursion up to the write back  14      14
-Write back to the cλ and sλ operation             2       0
-cλ and sλ operation to cycle A of element k + 1   9       4
+Write back to cycle A of element k + 1            4       2
 Cycle A to the rotated element                    6       6
 Rotated element to its pop in row k + 1           4       4
-Total                                             35      28
+Total                                             28      26
 ================================================  ======  ===
 
-A whitening element takes 15 cycles from the pop of element k in one row to the pop of
-element k + 1 in the next, so every row adds 13 cycles to the leakage vector's delay
-against the stream. The sequencer schedules an update as follows:
+The boundary unit forms cλ and sλ itself, on its own multipliers, which are free once the
+products with the new reciprocal are taken:
 
-- Its update history tells it one cycle ahead that the write back comes, and it requests
-  the cλ and sλ operation then. The operation runs in the write-back cycle and takes c and s
-  from the boundary unit's outputs rather than from the row's registers.
-- The row's first rotation is popped in the same cycle. Its cycle A falls in the cycle in
-  which cλ leaves the rotation unit and takes cλ from there. Later rotations use the row's
-  registered copy.
+=======  ==========================================================================
+Cycle    Work
+=======  ==========================================================================
+12       c (0x7FFF for a = 0) from its rounding into the operands of B
+13       s from its rounding into the operands of A and B, B: c·λ
+14       cλ = sat16(rne(c·λ, 16)), A: s_I·λ, B: s_Q·λ
+15       sλ = sat16(rne(s·λ, 16)) for each part, cλ leaves the unit
+16       sλ leaves the unit
+=======  ==========================================================================
+
+The recursion still writes back in cycle 13, and the next update may start in cycle 14, so
+updates keep their pace. A scale must not meet cλ or sλ on the multipliers either, so the
+sequencer also keeps scales out of cycles 12 and 13 after an update. The rotation unit no
+longer has a coefficient operation, which frees one of its slots per row and update.
+
+The sequencer schedules an update as follows:
+
+- The row may pop its first rotation 12 cycles after its diagonal. Cycle A of that
+  rotation then falls in the cycle in which cλ leaves the boundary unit, and takes cλ from
+  there. Later rotations use the row's registered copy. Cycle C comes two cycles after A,
+  when sλ is already in the row's registers.
 - A row in an update goes first at the rotation unit, the return row if both are. What the
   other row whitens meanwhile either follows the leakage vector or has time in hand before
   the output.
-- In the six cycles before the write back, the slots of the cλ and sλ operation and of the
-  first rotation (cycles A, B and C) are kept from whitening in the other row. An update in
-  the other row may still take them, so back-to-back leakage vectors keep their pace.
+- The slots of the first rotation (cycles A, B and C) are kept from whitening in the other
+  row. An update in the other row may still take them, so back-to-back leakage vectors keep
+  their pace.
 - The last row has no rotation. Its next diagonal read may come in the write-back cycle,
   since the word reads back one cycle later.
 
-Before this schedule the row requested cλ and sλ only after the write back and popped its
-first rotation only once the coefficients were in its registers. Rows also lost up to 7
-more cycles waiting for rotation slots that the other row's whitening held. At BINS 64 and
-L = 1 the leakage vector took 259 cycles from the diagonal pop in row 0 to the one in row 7
-(35 to 42 a row), against 196 now (28 in every row).
+Before this schedule the rotation unit formed cλ and sλ in a coefficient operation that
+started in the write-back cycle, and the first rotation reached cycle A four cycles later.
+Before that the row requested the operation only after the write back and waited for the
+coefficients in its registers (35 cycles a row), and rows lost up to 7 more cycles waiting
+for rotation slots that the other row's whitening held.
 
 Steady-state chirp periods, from a chirp's first accepted sample to the next chirp's, with
-the source always valid and the sink always ready:
+the source always valid and the sink always ready. These are the longest periods after the
+two warm-up chirps in the testbench runs no_leakage and throughput, and the workload run
+for BINS 256 at L = 8:
 
-=====  ==  ======  ======  ======
-BINS   L   Before  Now     Budget
-=====  ==  ======  ======  ======
-64     0   512     512     512
-64     1   642     578     576
-64     2   702     620     640
-64     3   754     662     704
-64     8   948     830     1,024
-64     16  1,265   1,093   1,536
-256    0   2,048   2,048   2,048
-256    1   2,178   2,114   2,112
-256    2   2,238   2,156   2,176
-256    3   2,290   2,198   2,240
-256    8   2,484   2,366   2,560
-256    16  2,802   2,630   3,072
-=====  ==  ======  ======  ======
+=====  ==  ==========  ==========  ======
+BINS   L   Before      Now         Budget
+=====  ==  ==========  ==========  ======
+64     0   512         512         512
+64     1   578         570         576
+64     2   620         610         640
+64     3   662         652         704
+256    0   2,048       2,048       2,048
+256    1   2,114       2,106       2,112
+256    2   2,156       2,146       2,176
+256    3   2,198       2,188       2,240
+256    8   2,354       2,328       2,560
+=====  ==  ==========  ==========  ======
 
-The figures at L = 0 to 3 are those of the testbench runs no_leakage and throughput, which
-give the same cycle counts as the cases behind this table. Those cases were made with the
-functions of model/make_cases.py for each row of the table (six chirps of one profile, and
-six with a new profile on every chirp, which gave the same periods) and run by the
-testbench's workload test. They are not kept in tests/cases. The workload run itself
-(BINS 256, L = 8) gives 2,354 cycles against 2,472 before. In the four-tile chain bench of
-tests/tile, back-to-back leakage vectors leave the chain every 33 cycles against 40 before.
+At L = 1 the period is now the same from chirp to chirp, where it alternated between 576
+and 578 before. The four-tile chain bench of tests/tile gives back-to-back leakage vectors
+at most every 32 cycles at its exit, against 33 before. In its first case (seed 1) the
+commonest time from a diagonal pop of a leakage vector in one row to its pop in the next
+row is 26 cycles (21 of 35 steps), against 28 before. The periods for L = 8 and 16 at
+BINS 64, and for L = 16 at BINS 256, were not measured again.
 
-At L = 1 a chirp is still 2 cycles over its budget, and the throughput runs fail there. From
-chirp to chirp the period alternates between the budget and 2 cycles more. The rest of the
-path belongs to the units: 14 cycles of recursion, 4 cycles of the rotation unit for cλ and
-sλ and 6 for the element, and one cycle each in the result queue, the output register, the
-top's link stage and the element FIFO. We tried two changes outside the sequencer and
-dropped both:
+Two other changes were tried before this one and dropped:
 
 - A rotated leakage element that fills the head of its result queue leaves in the same
   cycle (27 cycles a row). The period at BINS 64 and L = 1 grew to 584, because the
   whitening vectors behind the leakage vector met more phase conflicts between the rows.
 - The last row's scale is popped one cycle before the write back and the boundary unit
   takes the new reciprocal from the write back. The period grew to 580.
-
-Meeting the budget at L = 1 needs a shorter path through the units, for example cλ and sλ
-formed in the boundary unit, whose multipliers are free after cycle 11. That saves one cycle
-a row, or two if c enters a multiplier straight from its rounding in cycle 12, but it
-changes the unit's multiplier schedule and the cycles in which a scale may start. It has not
-been tried.
 
 Link FIFO depth
 ---------------
