@@ -393,9 +393,10 @@ BINS   L   Before      Now         Budget
 
 At L = 1 the period is now the same from chirp to chirp, where it alternated between 576
 and 578 before. The four-tile chain bench of tests/tile gives back-to-back leakage vectors
-at most every 32 cycles at its exit, against 33 before. In its first case (seed 1) the
-commonest time from a diagonal pop of a leakage vector in one row to its pop in the next
-row is 26 cycles (21 of 35 steps), against 28 before. The periods for L = 8 and 16 at
+at most every 32 cycles at its exit, against 33 before. We ran its first case (seed 1)
+once with a print of every diagonal pop added to the sequencer, which is not kept. The
+commonest time from a leakage vector's diagonal pop in one row to its pop in the next row
+was 26 cycles (21 of 35 steps), against 28 before. The periods for L = 8 and 16 at
 BINS 64, and for L = 16 at BINS 256, were not measured again.
 
 Two other changes were tried before this one and dropped:
