@@ -347,7 +347,9 @@ module chain_entry
   // Leakage samples are multiplied by the chirp's weight in two halves of
   // eight weight bits, summed in the next stage and rounded in the last.
   // Whitening samples take the factor 2^16, so the same path returns them
-  // unchanged and no bypass registers are needed.
+  // unchanged and no bypass registers are needed. The factor is chosen after
+  // the multipliers rather than ahead of them, so that the kind register's
+  // select tree stays off the product path.
   logic [15:0] weight_q;
   logic        stage1_valid_q;
   logic [31:0] stage1_sample_q;
@@ -359,7 +361,6 @@ module chain_entry
   logic        stage3_valid_q;
   logic [2:0]  stage3_kind_q;
   logic        stage3_last_q;
-  logic [16:0] factor;
   logic signed [23:0] partial_low_i_q;
   logic signed [23:0] partial_low_q_q;
   logic signed [23:0] partial_high_i_q;
@@ -394,7 +395,15 @@ module chain_entry
     end
   end
 
-  assign factor = stage1_kind_q[0] ? {1'b0, weight_q} : 17'h10000;
+  logic signed [23:0] weight_low_i;
+  logic signed [23:0] weight_low_q;
+  logic signed [23:0] weight_high_i;
+  logic signed [23:0] weight_high_q;
+
+  assign weight_low_i  = 24'($signed(stage1_sample_q[15:0]) * $signed({1'b0, weight_q[7:0]}));
+  assign weight_low_q  = 24'($signed(stage1_sample_q[31:16]) * $signed({1'b0, weight_q[7:0]}));
+  assign weight_high_i = 24'($signed(stage1_sample_q[15:0]) * $signed({1'b0, weight_q[15:8]}));
+  assign weight_high_q = 24'($signed(stage1_sample_q[31:16]) * $signed({1'b0, weight_q[15:8]}));
 
   always_ff @(posedge clk) begin
     stage1_sample_q <= sample[serial_slot_q][element_q];
@@ -404,10 +413,10 @@ module chain_entry
     // Partial products
     stage2_kind_q    <= stage1_kind_q;
     stage2_last_q    <= stage1_last_q;
-    partial_low_i_q  <= 24'($signed(stage1_sample_q[15:0]) * $signed({1'b0, factor[7:0]}));
-    partial_low_q_q  <= 24'($signed(stage1_sample_q[31:16]) * $signed({1'b0, factor[7:0]}));
-    partial_high_i_q <= 24'($signed(stage1_sample_q[15:0]) * $signed({1'b0, factor[16:8]}));
-    partial_high_q_q <= 24'($signed(stage1_sample_q[31:16]) * $signed({1'b0, factor[16:8]}));
+    partial_low_i_q  <= stage1_kind_q[0] ? weight_low_i : 24'sd0;
+    partial_low_q_q  <= stage1_kind_q[0] ? weight_low_q : 24'sd0;
+    partial_high_i_q <= stage1_kind_q[0] ? weight_high_i : 24'($signed(stage1_sample_q[15:0])) <<< 8;
+    partial_high_q_q <= stage1_kind_q[0] ? weight_high_q : 24'($signed(stage1_sample_q[31:16])) <<< 8;
 
     // Sum
     stage3_kind_q <= stage2_kind_q;
