@@ -226,7 +226,7 @@ TOP_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_1
 TOP_ROUTED_LIBS = EXTRA_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(TILE)/rotation_tile_slow.lib"
 TOP_SDC = $(firstword $(wildcard constraints/whitener.sdc) build/flow/whitener.sdc)
 TOP_VIEW = flow/whitener/place_view.tcl
-TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_VIEW_DIR=$(CURDIR)/$(TILE)/early
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_DIR=$(CURDIR)/$(TILE) TILE_VIEW_DIR=$(CURDIR)/$(TILE)/early
 
 $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/config.mk
 	$(stamp)
@@ -271,7 +271,7 @@ $(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl $(TOP_
 	$(call check_place,detailed,$(TOP_LIBS) VIEW=$(TOP_VIEW))
 
 # CLOCK TREE, ROUTING AND FINISH
-TOP_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/route.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS)
+TOP_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/route.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_DIR=$(CURDIR)/$(TILE)
 TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl flow/whitener/macro_clocks_off.tcl
 
 $(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check
