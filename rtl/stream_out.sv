@@ -20,24 +20,54 @@ module stream_out (
 );
 
   // OUTPUT REGISTERS
-  assign beat_ready = !m_axis_tvalid || m_axis_tready;
+  // A skid register takes a beat while the port is stalled, so that
+  // beat_ready is a register and m_axis_tready only reaches these flops. With
+  // the sink always ready the skid register stays empty.
+  logic        skid_valid;
+  logic [39:0] skid_data;
+  logic        skid_last;
+  logic        out_free;
+
+  assign beat_ready = !skid_valid;
+  assign out_free = !m_axis_tvalid || m_axis_tready;
 
   // tlast is reset with tvalid, so that the port is known from reset on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
-    end else if (beat_ready) begin
-      m_axis_tvalid <= beat_valid;
-      if (beat_valid) begin
-        m_axis_tlast <= beat_last;
+      skid_valid    <= 1'b0;
+      skid_last     <= 1'b0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tlast  <= skid_last;
+        skid_valid    <= 1'b0;
+      end else begin
+        m_axis_tvalid <= beat_valid;
+        if (beat_valid) begin
+          m_axis_tlast <= beat_last;
+        end
+      end
+    end else if (beat_valid && beat_ready) begin
+      skid_valid <= 1'b1;
+      skid_last  <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (skid_valid) begin
+        m_axis_tdata <= skid_data;
+      end else if (beat_valid) begin
+        m_axis_tdata <= beat_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_ready) begin
-      m_axis_tdata <= beat_data;
+    if (!out_free && beat_valid && beat_ready) begin
+      skid_data <= beat_data;
     end
   end
 
