@@ -25,13 +25,16 @@ proc clock_nets {} {
 
 # FAR SINKS
 # Register clock pins over far_limit from their net's driver are grouped in
-# squares of far_limit, and each group gets a buffer of its own.
+# squares of far_limit, and each group gets a buffer of its own. Only flops
+# and latches count: the nets between the tree's own buffers are long by
+# design, and a buffer there put 0.4 to 0.5 ns into the trunk (top_cts_7
+# trial).
 set far_groups 0
 foreach net [clock_nets] {
   lassign [iterm_location [net_driver $net]] dx dy
   set groups [dict create]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(s?df|dl)} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     lassign [iterm_location $iterm] x y

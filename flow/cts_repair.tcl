@@ -18,10 +18,12 @@ estimate_parasitics -placement
 foreach clock [all_clocks] {
   unset_path_exceptions -from $clock
 }
+# The clock nets are mended first, so that the level's own clock step
+# judges its targets on the final tree.
+source [file join [file dirname [info script]] clock_nets.tcl]
 if {[info exists ::env(LEVEL_CLOCKS)] && $::env(LEVEL_CLOCKS) ne ""} {
   source $::env(LEVEL_CLOCKS)
 }
-source [file join [file dirname [info script]] clock_nets.tcl]
 read_sdc $::env(LEVEL_SDC)
 if {[info exists ::env(LEVEL_VIEW)] && $::env(LEVEL_VIEW) ne ""} {
   source $::env(LEVEL_VIEW)
