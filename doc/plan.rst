@@ -241,12 +241,15 @@ Cycle    Work
 
 That is 13 cycles, one under the limit. One update is in flight at a time. boundary_unit
 asserts the bound, and the testbench runs leakage vectors back to back so that the
-assertion is exercised. cλ and sλ then take one slot of the rotation unit (three products).
+assertion is exercised. The unit then forms cλ and sλ on its own multipliers, c from its
+rounding in cycle 12, cλ leaving in cycle 15 and sλ in cycle 16 (see Leakage vectors in the
+chain).
 
 The whitening scale y_k takes both multipliers in the cycle after its start, is shifted in
 the next and rounded in the one after, so y_k is ready 4 cycles after its read. Multiplier
-A is busy with an update in its cycles 1, 2, 3, 10 and 11 and multiplier B in 1, 7, 10 and
-11, so the sequencer never starts a scale 0, 1, 2, 6, 9 or 10 cycles after an update.
+A is busy with an update in its cycles 1, 2, 3, 10, 11 and 14 and multiplier B in 1, 7, 10,
+11, 13 and 14, so the sequencer never starts a scale 0, 1, 2, 6, 9, 10, 12 or 13 cycles after
+an update.
 
 Storing a beside r_kk would change the low bits of the recursion against the formula above
 and add a word per row to both banks and to the factor store, so a is not stored.
@@ -293,9 +296,9 @@ While whitening, tile t computes 7 − t substitutions for its forward row and t
 return row, 7 rotation-unit cycles in an 8-cycle vector period, plus two scalings in the
 boundary unit. Results leave through the result queues and are not written back.
 
-A leakage update costs 3 rotation cycles per off-diagonal entry, 3 × 7 = 21 for the tile,
-and one coefficient cycle per row. With the two recursions and no overlap at all that is
-14 + 1 + 3(7 − t) + 14 + 1 + 3t = 51 cycles, within the allowance of 64 per leakage vector.
+A leakage update costs 3 rotation cycles per off-diagonal entry, 3 × 7 = 21 for the tile.
+With the two recursions and no overlap at all that is 14 + 3(7 − t) + 14 + 3t = 49 cycles,
+within the allowance of 64 per leakage vector.
 
 Two rows on one rotation unit
 -----------------------------
