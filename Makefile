@@ -306,20 +306,17 @@ $(TOP)/routed.odb: $(TOP)/stamps/route.sha
 # ECO
 TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/eco
 
-$(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/whitener/eco_clock.tcl flow/whitener/eco.tcl flow/whitener/port_names.tcl
+$(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/whitener/eco.tcl flow/whitener/port_names.tcl
 	$(stamp)
 
-# The ECO works on a copy of the routed database in two steps. The clock
-# step (flow/whitener/eco_clock.tcl) gives the west column a clock tree of
-# its own and buffers clock sinks far from their drivers. The timing step
-# (flow/whitener/eco.tcl) repairs setup and hold on the extracted result.
-# TOP_ECO_REPAIR=hold repairs hold alone, and "design timing" repairs slew
-# and capacitance first; in top_eco_6 that repair put a reset path 1.7 ns
-# over after routing. TOP_ECO_CLOCK=0 leaves the clock step out, and
+# The ECO works on a copy of the routed database and repairs setup and hold
+# on the extracted result (flow/whitener/eco.tcl). TOP_ECO_REPAIR=hold
+# repairs hold alone, and "design timing" repairs slew and capacitance first;
+# in top_eco_6 that repair put a reset path 1.7 ns over after routing.
 # TOP_ECO=0 takes the routed database as it is. A change of these settings
-# alone needs build/whitener/stamps/eco.sha removed.
+# alone needs build/whitener/stamps/eco.sha removed. The clock tree is built
+# whole at the clock-tree stage, so the ECO no longer rebuilds any of it.
 TOP_ECO ?= 1
-TOP_ECO_CLOCK ?= 1
 TOP_ECO_REPAIR ?= timing
 ifeq ($(TOP_ECO),0)
 $(TOP)/final.odb: $(TOP)/stamps/eco.sha
@@ -338,7 +335,6 @@ else
 $(TOP)/final.odb: $(TOP)/stamps/eco.sha
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
-	$(if $(filter 1,$(TOP_ECO_CLOCK)),$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock)
 	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
 	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb $@
