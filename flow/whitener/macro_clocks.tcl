@@ -6,8 +6,8 @@
 # corner.
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set branch_buffer_delay 0.15
-set tolerance 0.1
+set ::branch_buffer_delay 0.15
+set ::tolerance 0.1
 
 proc clock_arrival_ns {pin} {
   sta::worst_slack_cmd max
@@ -78,8 +78,42 @@ proc tree_branches {clock_net} {
   return $found
 }
 
-set branches [tree_branches [[$block findBTerm clk] getNet]]
-utl::info FLW 958 "[llength $branches] branches of the clk tree."
+set ::branches [tree_branches [[$block findBTerm clk] getNet]]
+utl::info FLW 958 "[llength $::branches] branches of the clk tree."
+
+# Branches are ranked by the arrival they should give, with about 0.5 ns a
+# millimetre of wire, and tried in turn until one lands within tolerance.
+proc choose_branch {name input wanted} {
+  lassign [[$input getInst] getLocation] x y
+  set ranked {}
+  foreach candidate $::branches {
+    lassign $candidate net arrival bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
+    set estimate [expr {$arrival + $::branch_buffer_delay + 0.5 * $distance / 1000.0}]
+    lappend ranked [list [expr {abs($estimate - $wanted)}] $net]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set best {}
+  foreach candidate [lrange $ranked 0 9] {
+    set net [lindex $candidate 1]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set reached [clock_arrival_ns [get_pins $name]]
+    if {$best eq {} || abs($reached - $wanted) < abs([lindex $best 1] - $wanted)} {
+      set best [list $net $reached]
+    }
+    if {abs($reached - $wanted) <= $::tolerance} {
+      break
+    }
+  }
+  lassign $best net reached
+  $input disconnect
+  $input connect $net
+  return $reached
+}
+
+set hung {}
 foreach target $targets {
   lassign $target iterm wanted
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -98,37 +132,22 @@ foreach target $targets {
   $buffer setLocation [$box xMin] [expr {[$box yMin] - 3 * [$clock_buffer getHeight]}]
   $buffer setPlacementStatus PLACED
   detailed_placement
-  lassign [$buffer getLocation] x y
-  set input [$buffer findITerm A]
+  set reached [choose_branch $name [$buffer findITerm A] $wanted]
+  lappend hung [list $name [$buffer findITerm A] $wanted]
+  utl::info FLW 955 "$name arrives at [format %.3f $reached] ns on branch [[[$buffer findITerm A] getNet] getName], target [format %.3f $wanted]."
+}
 
-  # Branches are ranked by the arrival they should give, with about 0.5 ns a
-  # millimetre of wire, and tried in turn until one lands within tolerance.
-  set ranked {}
-  foreach candidate $branches {
-    lassign $candidate net arrival bx by
-    set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
-    set estimate [expr {$arrival + $branch_buffer_delay + 0.5 * $distance / 1000.0}]
-    lappend ranked [list [expr {abs($estimate - $wanted)}] $net]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set best {}
-  foreach candidate [lrange $ranked 0 5] {
-    set net [lindex $candidate 1]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set reached [clock_arrival_ns [get_pins $name]]
-    if {$best eq {} || abs($reached - $wanted) < abs([lindex $best 1] - $wanted)} {
-      set best [list $net $reached]
-    }
-    if {abs($reached - $wanted) <= $tolerance} {
-      break
+# Pins hung later load the same branches, which moved the first ones by up
+# to 0.5 ns (top_cts_7). Pins off target are chosen again, twice at most.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach entry $hung {
+    lassign $entry name input wanted
+    if {abs([clock_arrival_ns [get_pins $name]] - $wanted) > $::tolerance} {
+      set reached [choose_branch $name $input $wanted]
+      utl::info FLW 960 "$name chosen again: [format %.3f $reached] ns on branch [[$input getNet] getName], target [format %.3f $wanted]."
     }
   }
-  lassign $best net reached
-  $input disconnect
-  $input connect $net
-  utl::info FLW 955 "$name arrives at [format %.3f $reached] ns on branch [[$input getNet] getName], target [format %.3f $wanted]."
 }
 
 # CFG_CLK ROOT DELAY
