@@ -6,6 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. They worked concrete cases through it and reported only
 faults they could show. Findings R1 to R13 come from that review, and S1 to S6 are the cases
 of the second review. The plan and the interface specification carry every fix below.
+C1 to C9 are the findings of the review of the first pass, made on the routed tile
+(tile_signoff_4) and the routed top (top_signoff_3).
 
 Two items are still open. S4 rests on the chip clocking the range FFT with the block's
 insertion delay, and its sign-off check on the routed top has not run. The 60 dB test of S2
@@ -207,3 +209,78 @@ by their name in runs/runs.csv.
        tlast, and both set FRAME_ERR.
      - Testbench run registers (early and missing tlast, next chirp bit-exact), the rst_n
        part of run resets, and test_framing_early_tlast and test_framing_missing_tlast.
+   * - C1
+     - Serious
+     - Channels between tiles were 80.6 and 121.0 µm (top_place_4) where the sheet allows
+       50 µm, because the factor port's nets ran down the channels from the factor store to
+       the tiles' south edges.
+     - The tile's factor port moved to its north edge, facing the factor store in the macro
+       strip, and each tile got its own fac_ command register at the top. Channels are 45.12
+       µm.
+     - check_floorplan.py (holds the channels to 40 to 50 µm, fails on an 80 µm channel),
+       run on top_place_5.
+   * - C2
+     - Serious
+     - The top was 4,344 × 2,219 µm, 1.96:1, where the sheet asks for about 2.5:1. A chip slot
+       of 2.5:1 for this area cannot take a block 2,219 µm tall.
+     - One strip of all seven SRAMs along the north edge sets the width, 5,631.84 µm, and the
+       height follows at 2.50:1, 2,252.88 µm. The tiles stand at the east end, and the west
+       column, the capture registers and the clock trunk take the rest.
+     - check_floorplan.py (aspect 2.25 to 2.75, fails on the 1.96:1 outline), top_place_5.
+   * - C3
+     - Serious
+     - A chirp with 1 to 3 leakage bins took more than CHANNELS·B + 64·L cycles (642 against
+       576 at B 64, L 1), and no bench run covered it.
+     - A leakage vector crossed a row in about 35 cycles. The sequencer now starts the first
+       rotation as c·λ leaves the boundary unit, which forms c·λ and s·λ on its own
+       multipliers, and a row in an update goes first at the rotation unit. A row takes 26
+       cycles, and a chirp at L 1 takes 570 cycles at B 64 and 2,106 at B 256.
+     - Testbench runs test=throughput at L 1, 2 and 3 for B 64 and 256 (seen to fail at 642,
+       702 and 754 cycles before the change).
+   * - C4
+     - Serious
+     - The top's clock tree was rebuilt after routing by the ECO's clock step, with targets
+       judged on placement estimates, because the clock stage left the west column's tree
+       beyond tile 0.
+     - See the clock-tree stage entries in doc/plan.rst. 
+     - top_cts_7.
+   * - C5
+     - Serious
+     - The final top (top_eco_9) was made by hand in a scratch variant and copied in, and make
+       signoff had not run from a clean checkout.
+     - Every database comes from make. 
+     - 
+   * - C6
+     - Serious
+     - The flow's extraction read +0.044 ns of hold where sign-off read -0.084 ns on the same
+       endpoints, so repair worked on other figures than those judged.
+     - The flow scaled resistance as well as capacitance, and extracted both corners in one
+       session, where adjust_rc scales what the previous call left. It now scales capacitance
+       alone, a corner a session, and its SPEF equals sign-off's on all 25,842 nets of the top.
+     - runs/correlation_1.rst.
+   * - C7
+     - Serious
+     - Single registers drove whole structures: each corner-turn A_DIN net spanned six SRAMs
+       (1.05 ns of slew against 0.476 ns), fac_wdata drove every tile (885 fF against 600 fF),
+       and register-file selects drove 24 loads from nor3_1 (6.64 ns against 2.51 ns).
+     - A write-data, address and write-flag register for each SRAM, a fac_ command register for
+       each tile, read-select flops for each 7 bits of read data, and in the flow a split of
+       every net still over a fanout of 8 after repair_design, which left the register file's
+       write selects as they were.
+     - Sign-off electrical check, tile_signoff_5 and top_signoff_4.
+   * - C8
+     - Minor
+     - Flat timing read -1.009 ns where sign-off read -0.668 ns on chain_entry's weight
+       product, and -0.177 ns inside each tile where the tile's sign-off read +0.068 ns.
+     - Flat timing read the kit's newer standard-cell Liberty and the ECO's SPEF. It now reads
+       the flow's Liberty and sign-off's own SPEF, and every register-to-register miss equals
+       sign-off's. Port paths still differ, since the port budgets' reference register is a
+       tile register in flat timing and a top register at sign-off.
+     - runs/correlation_1.rst, flat_timing_4.
+   * - C9
+     - Minor
+     - Five mutants survived: tile_sequencer.sv lines 648 and 398, whitener_pkg.sv lines 110
+       and 113, stream_in.sv line 252.
+     - A coefficient-edge case kills the round_saturate limit at line 110. The others cannot
+       be reached from the top's ports, for the reasons the verification notes give.
+     - Testbench run cases (coefficient_edge), tile mutant draws on 39d7aea and 6c09e22.
