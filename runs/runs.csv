@@ -53,8 +53,9 @@ flat_timing_4,whitener,flat,-0.668,,-0.098,,,,7034b8b
 top_floorplan_2,whitener,place,-0.220,-0.443,-0.017,,,,f3162e3
 tile_route_2,rotation_tile,route,0.042,0.000,0.039,0,0,806377,f26e93c
 top_place_5,whitener,place,0.031,0.000,-0.022,,,,ce9fdf0
-top_cts_7,whitener,cts,-0.035,,0.049,,,,ce9fdf0+early-views
-top_cts_8,whitener,cts,-0.027,-0.029,0.049,,,,84838ea
+top_cts_7,whitener,cts,-1.235,,-0.228,,,,f26e93c+early-views
+top_cts_8,whitener,cts,-0.035,,0.049,,,,ce9fdf0+early-views
+top_cts_9,whitener,cts,-0.027,-0.029,0.049,,,,84838ea
 tile_signoff_5,rotation_tile,signoff,0.271,,0.039,,0,806905,294aad8
-top_cts_9,whitener,cts,-0.035,-0.035,0.051,,,,90cfb92+macro_clocks
+top_cts_10,whitener,cts,-0.035,-0.035,0.051,,,,90cfb92+macro_clocks
 top_grt_4,whitener,grt,-0.583,-5.879,-1.759,0,,,90cfb92+macro_clocks

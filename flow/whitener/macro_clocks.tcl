@@ -138,7 +138,7 @@ foreach target $targets {
 }
 
 # Pins hung later load the same branches, which moved the first ones by up
-# to 0.5 ns (top_cts_7). Pins off target are chosen again, twice at most.
+# to 0.5 ns (top_cts_9). Pins off target are chosen again, twice at most.
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   foreach entry $hung {

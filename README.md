@@ -37,8 +37,8 @@ doc/design_review.rst (C3, C7) and runs/top_place_5.rst.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.271 ns (sign-off, extracted, both modes) | tile_signoff_5 |
-| | | top: -0.035 ns after the tree (placement estimates); -0.668 ns at sign-off on the earlier outline | top_cts_9, top_signoff_3 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.039 ns at fast (sign-off); top +0.051 ns after the tree (estimates) | tile_signoff_5, top_cts_9 |
+| | | top: -0.035 ns after the tree (placement estimates); -0.668 ns at sign-off on the earlier outline | top_cts_10, top_signoff_3 |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.039 ns at fast (sign-off); top +0.051 ns after the tree (estimates) | tile_signoff_5, top_cts_10 |
 | Throughput | every chirp within CHANNELS·B + 64·L cycles | 570 of 576 at B 64, L 1; 2,106 of 2,112 at B 256, L 1; workload 2,328 of 2,560 (B 256, L 8) | bench runs test=throughput, test=workload |
 | L = 0 cadence | 8 cycles a vector across chirps | 512 cycles a chirp at B 64 and 2,048 at B 256, profile change on every chirp | bench run test=no_leakage |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
@@ -73,7 +73,7 @@ doc/design_review.rst (C3, C7) and runs/top_place_5.rst.
   tile from its clock tree on, and the top's runs of this session held the tile's stamps with
   make -o. make signoff has not run from a clean checkout.
 - The top's macro clock branches: tile 3's clock pin reaches 3.04 ns against a target of
-  2.62 ns, since no branch of the tree near it arrives early enough (top_cts_9).
+  2.62 ns, since no branch of the tree near it arrives early enough (top_cts_10).
 - The top's DRC runs the kit's main decks. The extra decks are left out (decks.extra_rules =
   false), as a release of over 10,000 cells leaves them out: in top_signoff_1 four of the six
   ran clean and two ran for over three hours without ending. Density was not checked.
