@@ -242,14 +242,20 @@ by their name in runs/runs.csv.
      - The top's clock tree was rebuilt after routing by the ECO's clock step, with targets
        judged on placement estimates, because the clock stage left the west column's tree
        beyond tile 0.
-     - See the clock-tree stage entries in doc/plan.rst. 
-     - top_cts_7.
+     - The tree is built whole at the clock-tree stage. flow/clock_nets.tcl buffers far flop
+       clock pins and splits every clock net to a fanout of 8, and macro_clocks.tcl hangs the
+       macro pins at their targets, choosing again those that later pins moved. The ECO's
+       clock step is gone.
+     - top_cts_7 to top_cts_10 (runs/top_route_3.rst); the clock checks of the top's next
+       sign-off run, not yet run.
    * - C5
-     - Serious
+     - Serious, open
      - The final top (top_eco_9) was made by hand in a scratch variant and copied in, and make
        signoff had not run from a clean checkout.
-     - Every database comes from make. 
-     - 
+     - Every database of this pass comes from make and committed files, the ECO a make stage
+       at 8 threads. The tile was built before a later change to the clock-net script, so make
+       rebuilds it, and the top's runs held the tile's stamps with make -o.
+     - make signoff from a clean checkout, not yet run.
    * - C6
      - Serious
      - The flow's extraction read +0.044 ns of hold where sign-off read -0.084 ns on the same
@@ -265,9 +271,10 @@ by their name in runs/runs.csv.
        and register-file selects drove 24 loads from nor3_1 (6.64 ns against 2.51 ns).
      - A write-data, address and write-flag register for each SRAM, a fac_ command register for
        each tile, read-select flops for each 7 bits of read data, and in the flow a split of
-       every net still over a fanout of 8 after repair_design, which left the register file's
-       write selects as they were.
-     - Sign-off electrical check, tile_signoff_5 and top_signoff_4.
+       every net still over a fanout of 8 after repair_design, which had left the register
+       file's write selects as they were. repair_design also runs after the tree.
+     - tile_signoff_5 (one flop output at 300.4 fF against 300 fF, listed); the top's
+       electrical check in its next sign-off run, not yet run.
    * - C8
      - Minor
      - Flat timing read -1.009 ns where sign-off read -0.668 ns on chain_entry's weight

@@ -654,6 +654,13 @@ closest to its target (flow/whitener/macro_clocks.tcl):
 - cfg_clk's tree is short, since it has about 100 registers, so a chain of buffers at its
   port brings its registers' mean arrival to that of clk.
 
+Before the macro pins are hung, flow/clock_nets.tcl mends what the tree builder leaves at
+both levels. Flop and latch clock pins over 400 µm from their net's driver get a buffer for
+each 400 µm square, and every clock net over 8 loads is split, so the roots under clock gates
+keep to the kit's fanout limit. Pins hung later load the branches of the earlier ones, so the
+macro step chooses again, twice at most, for any pin that ended over 0.1 ns from its target.
+The tree is thus built whole at the clock-tree stage, and the ECO changes none of it.
+
 We dropped the early branch that this plan had given the stream port registers. Sign-off
 holds every register on a port path within 0.5 ns of the mean clock arrival, which an
 early branch of 1.5 ns would break. The port budgets therefore count from the mean as
