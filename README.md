@@ -10,9 +10,9 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 
 ![Routed tile](runs/rotation_tile_routed.png)
 
-The routed top below is the last one on record (runs/whitener_routed.png, run top_eco_9),
-on the earlier outline of 4,344 × 2,219 µm. The top has since moved to its 2.50:1 outline
-(runs/top_floorplan_2.rst), and its picture will be replaced by the first routed top on it.
+The routed top on its 2.50:1 outline (runs/whitener_routed.png, made by flow/layout_image.py
+from the routed database of run top_route_3, before its ECO; fill, tap and antenna cells left
+out):
 
 ![Routed top](runs/whitener_routed.png)
 
@@ -22,15 +22,15 @@ to C9) both levels were rebuilt. The tile went from synthesis to GDS on commit f
 ends FAIL with 27 checks passed (DRC, LVS, slack, gatesim, mutants and coverage among them).
 It fails on one flop output 0.4 fF over the capacitance limit and on the rtl check's register
 names, both now in signoff/pending, and on record, whose figures were then renewed with
---record for the checks that moved them. The top on the new outline has
-been placed and taken through the clock tree and global routing (runs/top_place_5.rst); it
-has no sign-off run yet. Its last sign-off, top_signoff_3, was on the earlier outline and
+--record for the checks that moved them. The top on the new outline is
+placed, clocked and routed with no overflow and no routing violation (runs/top_route_3.rst);
+it has no sign-off run yet. Its last sign-off, top_signoff_3, was on the earlier outline and
 older RTL, and the top's rows in signoff/pending describe that run. Each figure below names
 the run that made it, and runs/runs.csv lists the runs with their commits.
 
 RTL freeze is declared at commit 2ec344b (doc/plan.rst, RTL freeze): from there an RTL change
 needs a reason from a report, a review or a failing test. The changes since are listed in
-doc/design_review.rst (C3, C7) and runs/top_place_5.rst.
+doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 
 ## Targets
 
