@@ -47,7 +47,7 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 | Top shape, channels | about 2.5:1, channels at most 50 µm; die at most 12.7 mm² | 5,631.84 × 2,252.88 µm, 2.50:1, 12.69 mm²; channels 45.12 µm | top_floorplan_2, check_floorplan |
 | Top routing | no overflow before detailed routing | 0 overflow at the first global route on the new outline (6,344 on the old one) | top_grt_4 |
 | Cells | about 116,000 placed | tile 46,047 routed (32,844 synthesized, limit 51,000) | tile_route_2 |
-| Scan chains | at most 1,000 flops | tile 6 chains of 969 to 972, top 8 own chains (4,676 flops) | tile_route_2, top_place_5 |
+| Scan chains | at most 1,000 flops | tile 6 chains of 969 to 972, top 8 own chains (4,718 flops) | tile_route_2, top_place_5 |
 | Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.18 to 1.56 ns at slow, 0.53 to 0.70 ns at fast | tile_route_2 |
 | Electrical | slew, capacitance, fanout within the kit's limits | tile: one flop output at 300.4 fF against 300 fF, nothing else | tile_signoff_5 |
 | Static IR drop | 1.5% a level | tile 0.204% (2.45 mV); top 0.255% on the earlier outline | tile_signoff_5, top_signoff_3 |
@@ -72,6 +72,11 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
   (far-sink buffers only at flop pins, before the top's macro step), so make rebuilds the
   tile from its clock tree on, and the top's runs of this session held the tile's stamps with
   make -o. make signoff has not run from a clean checkout.
+- The west column of the new outline is mostly empty in the routed top (runs/whitener_routed.png):
+  chain_entry's buffer sits under the macro strip and its serializer beside tile 0, and the
+  1.6 mm west of tile 0 holds little else. The regions of the plan (west column units, the
+  384-bit read and its repeaters) are not yet drawn as placement guides, apart from
+  stream_out's.
 - The top's macro clock branches: tile 3's clock pin reaches 3.04 ns against a target of
   2.62 ns, since no branch of the tree near it arrives early enough (top_cts_10).
 - The top's DRC runs the kit's main decks. The extra decks are left out (decks.extra_rules =
