@@ -418,7 +418,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 
-signoff-tile: tile-route
+signoff-tile: tile-route tile-abstract
 	signoff run signoff/rotation_tile.toml -j $(SIGNOFF_THREADS)
 
 signoff-top: top-route signoff/whitener.power.toml
