@@ -59,3 +59,5 @@ top_cts_9,whitener,cts,-0.027,-0.029,0.049,,,,84838ea
 tile_signoff_5,rotation_tile,signoff,0.271,,0.039,,0,806905,294aad8
 top_cts_10,whitener,cts,-0.035,-0.035,0.051,,,,90cfb92+macro_clocks
 top_grt_4,whitener,grt,-0.583,-5.879,-1.759,0,,,90cfb92+macro_clocks
+top_route_3,whitener,route,,,,0,0,,90cfb92+macro_clocks
+top_eco_10,whitener,eco,-0.145,-0.231,0.020,,0,,90cfb92+macro_clocks

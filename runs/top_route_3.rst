@@ -68,4 +68,31 @@ ECO
 
 On its own extraction, now as sign-off extracts, the routed top read -1.754 ns of setup and
 -0.643 ns of hold, with 4 outputs and 1 input without a port buffer and 35 slew and
-capacitance misses. Results after the ECO are below.
+capacitance misses (the ECO reports these and buffers the ports, and leaves slew and
+capacitance to the placement and tree stages). Its repair resized 38 cells on the 16 setup
+endpoints, could not mend all of them, and put 803 hold buffers on 741 endpoints; 3,959 nets
+were routed again, in three detailed routes with two antenna repairs between them, the last
+ending with no routing or antenna violation::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 803 hold buffers.
+
+==========================  ==========  ==========  ==============================
+Figure                      Before ECO  After ECO   Earlier outline, top_signoff_3
+==========================  ==========  ==========  ==============================
+Setup, slow (ns)            -1.754      -0.145      -0.668
+Setup TNS (ns)              -6.640      -0.231      -1.813
+Hold (ns)                   -0.643      +0.020      -0.084
+==========================  ==========  ==========  ==============================
+
+The first two columns are the ECO's own figures, on extraction that now equals sign-off's
+per net (runs/correlation_1.rst); the last is sign-off's on the earlier outline. No sign-off
+run has been made of this database, so its slew, capacitance, clock and port-skew figures
+are not known, and the 2,134 hold buffers of the tree stage and the ECO were not broken down
+by endpoint.
+
+Not run
+-------
+
+* Sign-off of this database (next work), flat timing, scan shift and the four-state run on it.
+* make signoff from a clean checkout.
