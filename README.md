@@ -23,8 +23,9 @@ ends FAIL with 27 checks passed (DRC, LVS, slack, gatesim, mutants and coverage 
 It fails on one flop output 0.4 fF over the capacitance limit and on the rtl check's register
 names, both now in signoff/pending, and on record, whose figures were then renewed with
 --record for the checks that moved them. The top on the new outline is
-placed, clocked and routed with no overflow and no routing violation (runs/top_route_3.rst);
-it has no sign-off run yet. Its last sign-off, top_signoff_3, was on the earlier outline and
+placed, clocked, routed with no overflow and no routing violation, and repaired by its ECO
+to -0.145 ns of setup and +0.020 ns of hold on its own extraction (runs/top_route_3.rst); it
+has no sign-off run yet. Its last sign-off, top_signoff_3, was on the earlier outline and
 older RTL, and the top's rows in signoff/pending describe that run. Each figure below names
 the run that made it, and runs/runs.csv lists the runs with their commits.
 
@@ -37,22 +38,22 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.271 ns (sign-off, extracted, both modes) | tile_signoff_5 |
-| | | top: -0.035 ns after the tree (placement estimates); -0.668 ns at sign-off on the earlier outline | top_cts_10, top_signoff_3 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.039 ns at fast (sign-off); top +0.051 ns after the tree (estimates) | tile_signoff_5, top_cts_10 |
+| | | top -0.145 ns, TNS -0.231 ns after the ECO (its own extraction, as sign-off extracts; no sign-off run yet); -0.668 ns at sign-off on the earlier outline | top_eco_10, top_signoff_3 |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.039 ns at fast (sign-off); top +0.020 ns after the ECO (its own extraction) | tile_signoff_5, top_eco_10 |
 | Throughput | every chirp within CHANNELS·B + 64·L cycles | 570 of 576 at B 64, L 1; 2,106 of 2,112 at B 256, L 1; workload 2,328 of 2,560 (B 256, L 8) | bench runs test=throughput, test=workload |
 | L = 0 cadence | 8 cycles a vector across chirps | 512 cycles a chirp at B 64 and 2,048 at B 256, profile change on every chirp | bench run test=no_leakage |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
 | Tile utilization, die | 60%; die at most 1.35 mm² | 62.6% routed (806,377 µm² of cells in 925.9 × 1,391.0 µm), die 1.308 mm² | tile_route_2 |
 | Tile shape | 1.5:1 tall | 1.49:1, factor port on the north edge | tile_route_2 |
 | Top shape, channels | about 2.5:1, channels at most 50 µm; die at most 12.7 mm² | 5,631.84 × 2,252.88 µm, 2.50:1, 12.69 mm²; channels 45.12 µm | top_floorplan_2, check_floorplan |
-| Top routing | no overflow before detailed routing | 0 overflow at the first global route on the new outline (6,344 on the old one) | top_grt_4 |
+| Top routing | no overflow before detailed routing | 0 overflow at the first global route on the new outline (6,344 on the old one), no violation after detailed routing and the ECO | top_grt_4, top_eco_10 |
 | Cells | about 116,000 placed | tile 46,047 routed (32,844 synthesized, limit 51,000) | tile_route_2 |
 | Scan chains | at most 1,000 flops | tile 6 chains of 969 to 972, top 8 own chains (4,718 flops) | tile_route_2, top_place_5 |
 | Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.18 to 1.56 ns at slow, 0.53 to 0.70 ns at fast | tile_route_2 |
 | Electrical | slew, capacitance, fanout within the kit's limits | tile: one flop output at 300.4 fF against 300 fF, nothing else | tile_signoff_5 |
 | Static IR drop | 1.5% a level | tile 0.204% (2.45 mV); top 0.255% on the earlier outline | tile_signoff_5, top_signoff_3 |
 | DRC, LVS, antennas | clean | tile: DRC, LVS and antennas pass | tile_signoff_5 |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | tile_signoff_5 |
+| Coverage | 90% of lines and branches | top bench 99.6% lines, 98.1% branches; tile 99.5%, 99.2% | signoff --only coverage on 8ff8db1, tile_signoff_5 |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20 (signoff --only mutants on 6a83643); tile 27 of 30, 18 of 20 | tile_signoff_5 |
 | Power | measured on the bench workload | tile 48.2 mW, 17.6 mW of it in the clock | tile_signoff_5 |
 | Clock tree | fanout 8, sharp edges | tile: mean arrival 1.50 ns slow, skew 0.38 ns, clock-pin slew 82 ps at typical, port skew 0.18 ns | tile_signoff_5 |
