@@ -101,6 +101,15 @@ fast    sg13g2_stdcell_fast_1p32V_m40C  RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p3
 typ     sg13g2_stdcell_typ_1p20V_25C    RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C
 ======  ==============================  ===============================================
 
+The standard cells are read from the flow's platform copy of the kit's Liberty, which the flow
+and sign-off read too, and the parasitics are sign-off's own SPEF of each level. Until run
+flat_timing_4 the check read the kit's newer Liberty revision and the ECO's SPEF, which put
+chain_entry's weight product at -1.009 ns where sign-off read -0.668 ns, and each tile's
+worst path at -0.177 ns where the tile's sign-off read +0.068 ns (runs/correlation_1.rst).
+From flat_timing_4 on every register-to-register miss equals sign-off's. Port paths still
+differ, because the port budgets' reference register is a tile register in the flat run and
+a top register at the top's sign-off.
+
 make flat-timing passes when every setup and hold slack is at least zero in all six
 sessions. A session fails before timing when a tile instance does not link to the tile's
 netlist, a cell has no Liberty view, a cell input has no driver, or a driver with loads has
