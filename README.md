@@ -8,6 +8,8 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 (whitener) with seven 512x64 SRAMs. The first synthesis set CHANNELS to 8 by the plan's rule
 (doc/plan.rst, Channel count).
 
+The routed tile (runs/rotation_tile_routed.png, run tile_route_2, fill and tap cells left out):
+
 ![Routed tile](runs/rotation_tile_routed.png)
 
 The routed top on its 2.50:1 outline (runs/whitener_routed.png, made by flow/layout_image.py
@@ -105,6 +107,7 @@ with numpy and pytest, and the IHP SG13G2 kit in $PDK_ROOT.
 | `make signoff` | both levels from the sources to GDS, `signoff run` at both levels, then the own checks below |
 | `make tile-route`, `make top-route` | a level through clock tree, routing, ECO and GDS |
 | `make tile-abstract` | the tile's LEF and its slow, typical and fast Liberty, each corner in a session of its own |
+| `make handoff` | the hand-off views of both levels with their manifest, in build/handoff (`make handoff-as-built` packs the databases as they stand) |
 | `make scan-shift-tile`, `make scan-shift-top` | own check: traces and shifts every scan chain of the final netlist |
 | `make four-state` | own check: Icarus run of the top, no control output unknown after reset |
 | `make flat-timing` | own check: both levels' final netlists and parasitics timed flat, every mode and corner |
