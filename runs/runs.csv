@@ -61,3 +61,4 @@ top_cts_10,whitener,cts,-0.035,-0.035,0.051,,,,90cfb92+macro_clocks
 top_grt_4,whitener,grt,-0.583,-5.879,-1.759,0,,,90cfb92+macro_clocks
 top_route_3,whitener,route,,,,0,0,,90cfb92+macro_clocks
 top_eco_10,whitener,eco,-0.145,-0.231,0.020,,0,,90cfb92+macro_clocks
+top_signoff_4_partial,whitener,signoff,-0.145,-0.231,,,,,f15140f

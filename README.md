@@ -26,9 +26,11 @@ It fails on one flop output 0.4 fF over the capacitance limit and on the rtl che
 names, both now in signoff/pending, and on record, whose figures were then renewed with
 --record for the checks that moved them. The top on the new outline is
 placed, clocked, routed with no overflow and no routing violation, and repaired by its ECO
-to -0.145 ns of setup and +0.020 ns of hold on its own extraction (runs/top_route_3.rst); it
-has no sign-off run yet. Its last sign-off, top_signoff_3, was on the earlier outline and
-older RTL, and the top's rows in signoff/pending describe that run. Each figure below names
+to -0.145 ns of setup and +0.020 ns of hold on its own extraction (runs/top_route_3.rst). A
+sign-off run of its slack, clocks and electrical checks alone (runs/top_signoff_4_partial.txt)
+reads the same setup on 4 endpoints in chain_entry's weight product, meets hold at every
+corner, passes the clocks check, and finds 6 slew and 20 capacitance pins over; these stand
+in signoff/pending. The other checks of the new top have not run. Each figure below names
 the run that made it, and runs/runs.csv lists the runs with their commits.
 
 RTL freeze is declared at commit 2ec344b (doc/plan.rst, RTL freeze): from there an RTL change
@@ -40,8 +42,8 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.271 ns (sign-off, extracted, both modes) | tile_signoff_5 |
-| | | top -0.145 ns, TNS -0.231 ns after the ECO (its own extraction, as sign-off extracts; no sign-off run yet); -0.668 ns at sign-off on the earlier outline | top_eco_10, top_signoff_3 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.039 ns at fast (sign-off); top +0.020 ns after the ECO (its own extraction) | tile_signoff_5, top_eco_10 |
+| | | top -0.145 ns on 4 endpoints, TNS -0.231 ns (sign-off of slack, clocks and electrical only; the ECO read the same); -0.668 ns in top_signoff_3 on the earlier outline | top_signoff_4_partial |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.039 ns at fast (sign-off); top met at every corner and mode (sign-off; +0.020 ns in the ECO) | tile_signoff_5, top_signoff_4_partial |
 | Throughput | every chirp within CHANNELS·B + 64·L cycles | 570 of 576 at B 64, L 1; 2,106 of 2,112 at B 256, L 1; workload 2,328 of 2,560 (B 256, L 8) | bench runs test=throughput, test=workload |
 | L = 0 cadence | 8 cycles a vector across chirps | 512 cycles a chirp at B 64 and 2,048 at B 256, profile change on every chirp | bench run test=no_leakage |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
@@ -52,19 +54,20 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 | Cells | about 116,000 placed | tile 46,047 routed (32,844 synthesized, limit 51,000) | tile_route_2 |
 | Scan chains | at most 1,000 flops | tile 6 chains of 969 to 972, top 8 own chains (4,718 flops) | tile_route_2, top_place_5 |
 | Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.18 to 1.56 ns at slow, 0.53 to 0.70 ns at fast | tile_route_2 |
-| Electrical | slew, capacitance, fanout within the kit's limits | tile: one flop output at 300.4 fF against 300 fF, nothing else | tile_signoff_5 |
+| Electrical | slew, capacitance, fanout within the kit's limits | tile: one flop output at 300.4 fF against 300 fF; top: 6 slew and 20 capacitance pins over at slow, worst 2.775 ns and 435.2 fF, fanout met (229, 88 and 8 in top_signoff_3) | tile_signoff_5, top_signoff_4_partial |
 | Static IR drop | 1.5% a level | tile 0.204% (2.45 mV); top 0.255% on the earlier outline | tile_signoff_5, top_signoff_3 |
 | DRC, LVS, antennas | clean | tile: DRC, LVS and antennas pass | tile_signoff_5 |
 | Coverage | 90% of lines and branches | top bench 99.6% lines, 98.1% branches; tile 99.5%, 99.2% | signoff --only coverage on 8ff8db1, tile_signoff_5 |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20 (signoff --only mutants on 6a83643); tile 27 of 30, 18 of 20 | tile_signoff_5 |
 | Power | measured on the bench workload | tile 48.2 mW, 17.6 mW of it in the clock | tile_signoff_5 |
 | Clock tree | fanout 8, sharp edges | tile: mean arrival 1.50 ns slow, skew 0.38 ns, clock-pin slew 82 ps at typical, port skew 0.18 ns | tile_signoff_5 |
+| | port skew at most 0.5 ns, clock slew at most 150 ps | top: the clocks check passes every item (clock slew, port skew), with the tree built at the clock-tree stage alone | top_signoff_4_partial |
 | Whitened covariance | near identity | condition number 1.44 bit-exact, 1.34 float (8 channels) | model/tests |
 
 ## Open items
 
-- The top on the new outline has no sign-off run. Its rows in signoff/pending describe
-  top_signoff_3 on the earlier outline and are kept until the next top sign-off.
+- The top on the new outline has a sign-off of slack, clocks and electrical only
+  (top_signoff_4_partial); DRC, LVS, gatesim, IR drop and the rest have not run on it.
 - Tile sign-off tile_signoff_5, each in signoff/pending: the rtl check leaves 936 registers
   unproved, after registers that drive a module's output (boundary_unit's c·λ and s·λ, the
   sequencer's coefficient copies) came out of synthesis under the parent's net names, so they
