@@ -246,8 +246,8 @@ by their name in runs/runs.csv.
        clock pins and splits every clock net to a fanout of 8, and macro_clocks.tcl hangs the
        macro pins at their targets, choosing again those that later pins moved. The ECO's
        clock step is gone.
-     - top_cts_7 to top_cts_10 (runs/top_route_3.rst); the clock checks of the top's next
-       sign-off run, not yet run.
+     - top_cts_7 to top_cts_10 (runs/top_route_3.rst); the clocks check of
+       top_signoff_4_partial passes every item, clock slew and port skew among them.
    * - C5
      - Serious, open
      - The final top (top_eco_9) was made by hand in a scratch variant and copied in, and make
@@ -273,8 +273,9 @@ by their name in runs/runs.csv.
        each tile, read-select flops for each 7 bits of read data, and in the flow a split of
        every net still over a fanout of 8 after repair_design, which had left the register
        file's write selects as they were. repair_design also runs after the tree.
-     - tile_signoff_5 (one flop output at 300.4 fF against 300 fF, listed); the top's
-       electrical check in its next sign-off run, not yet run.
+     - tile_signoff_5 (one flop output at 300.4 fF against 300 fF, listed) and
+       top_signoff_4_partial (6 slew and 20 capacitance pins over, from 229 and 88, listed;
+       fanout met).
    * - C8
      - Minor
      - Flat timing read -1.009 ns where sign-off read -0.668 ns on chain_entry's weight
