@@ -403,23 +403,25 @@ images: runs/rotation_tile_placed.png runs/whitener_placed.png runs/rotation_til
 # SIGN-OFF
 # Both levels are rebuilt from the sources, the tile first, because the top
 # places and times the tile's routed views and the top's run reads the
-# tile's own. The project's checks then run on the final netlists. Every
-# part runs even when an earlier one fails.
+# tile's own. The tile's sign-off then runs beside the top's build, at 6
+# threads against the flow's 8, and the project's checks follow on the final
+# netlists. Every part runs even when an earlier one fails.
 SIGNOFF_THREADS ?= 8
+TILE_SIGNOFF_THREADS ?= 6
 SIGNOFF_CHECKS = scan-shift-tile scan-shift-top scan-shift-bad-input four-state four-state-bad-input \
   flat-timing flat-timing-bad-input regfile-report regfile-report-bad-input
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
 signoff:
 	@failed=""; \
-	for part in signoff-tile signoff-top signoff-checks; do \
-	  $(MAKE) --no-print-directory -k $$part || failed="$$failed $$part"; \
-	done; \
+	$(MAKE) --no-print-directory -k tile-route tile-abstract || failed="$$failed tile-build"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile signoff-top || failed="$$failed signoff-tile/signoff-top"; \
+	$(MAKE) --no-print-directory -k signoff-checks || failed="$$failed signoff-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 
 signoff-tile: tile-route tile-abstract
-	signoff run signoff/rotation_tile.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/rotation_tile.toml -j $(TILE_SIGNOFF_THREADS)
 
 signoff-top: top-route signoff/whitener.power.toml
 	signoff run signoff/whitener.toml -j $(SIGNOFF_THREADS)

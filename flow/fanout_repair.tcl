@@ -5,6 +5,21 @@
 # reciprocal fields, which synthesis merges into one gate. Every signal net
 # still over the fanout limit after repair gets a buffer for each group of
 # loads. Nets driven from a port are left to the port buffers.
+# Clock nets are left to the tree builder, gated ones too: before the tree
+# they are signal nets, and a buffer split here put a buf_4 and a second
+# subtree under chain_entry's weight clock gate, whose registers then took
+# the clock 0.93 ns after the registers they feed (top_signoff_4_partial,
+# setup -0.145 ns). A net counts as a clock net when a clock gate drives it
+# or it reaches a register's or a macro's clock pin.
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK GCLK A_CLK B_CLK clk GATE_N}} {
+      return 1
+    }
+  }
+  return 0
+}
 set ::block [ord::get_db_block]
 set ::fanout_limit 8
 source [file join [file dirname [info script]] net_split.tcl]
@@ -12,7 +27,7 @@ set fanout_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 
 set split 0
 foreach net [$::block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [net_driver $net] eq "NULL"} {
+  if {[$net getSigType] ne "SIGNAL" || [net_driver $net] eq "NULL" || [clock_net $net]} {
     continue
   }
   set level 0

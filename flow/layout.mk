@@ -15,3 +15,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # Liberty allows a fanout of 8, and the tree is held to it like any other net.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# CAPACITANCE MARGIN
+# Repair aimed at the limits themselves left a tile register at 300.4 fF
+# against 300 once routed (u_sequencer.request_addr[3]_reg, tile_signoff_5):
+# repair at placement, after the tree and on global routes aims 10% under.
+export CAP_MARGIN = 10

@@ -41,6 +41,27 @@ for {set round 0} {$overflow && $round < 5} {incr round} {
   set overflow [route_globally $congestion]
 }
 
+# SLEW AND CAPACITANCE ON GLOBAL ROUTES
+# Placement estimates run a net straight over a tile, while its route goes
+# round it: a scan hop from a register in one channel to one in the next
+# routed 2 mm round a tile and loaded its driver with 435 fF against 300
+# (fwd_in_data[80]_reg, top_signoff_4_partial), and the SRAMs' data outputs
+# drove more than their own limit. Only global routing sees those detours,
+# so slew, capacitance and fanout are repaired here on its parasitics, and
+# the nets that change are routed again.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+utl::info FLW 984 "Before repair on global routes: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+utl::info FLW 985 "After repair on global routes: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_electrical.rpt
+
 if {$overflow} {
   utl::warn FLW 973 "Global route left overflow (see [file tail $congestion]); antennas not repaired."
 } else {
