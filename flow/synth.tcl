@@ -18,6 +18,19 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
 # State registers keep the RTL's encoding, so that every register of the
 # netlist matches one of the RTL by name and value.
 chformal -remove
+# REGISTER NAMES
+# Flattening merges a register's output wire with the parent's net, and the
+# lower name in byte order is kept, so a register that drives a module's
+# output took the parent's name (c_lam[0]_reg for u_boundary.c_lam).
+# Every wire that a register drives inside a module below the top is marked
+# here, and the marked name wins the merge.
+yosys proc
+foreach module [split [string trim [tee -q -s result.string select -list-mod *]]] {
+  if {$module eq "" || $module eq $::env(DESIGN_NAME)} {
+    continue
+  }
+  setattr -set rtl_register 1 "$module/t:\$*dff*" %x:+\[Q\] "$module/w:*" %i
+}
 synth -top $::env(DESIGN_NAME) -flatten -booth -nofsm -run :fine
 
 # Adders get parallel-prefix carries before the generic mapping would give
