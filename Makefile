@@ -175,7 +175,10 @@ $(TILE)/routed.odb: $(TILE)/stamps/route.sha
 
 # ECO
 # The routed database is copied into the flow's ECO variant, repaired on
-# extracted parasitics there, and finished again.
+# extracted parasitics there, and finished again. Setup repair swaps no
+# pins: on the tile routed from commit 734ddf7 a pin swap crashed OpenROAD in
+# the global router's incremental update (signal 11 in
+# GlobalRouter::addDirtyNet under SwapPinsMove), at both attempts.
 TILE_ECO_RESULTS = $(TILE)/results/ihp-sg13g2/rotation_tile/eco
 
 $(TILE)/stamps/eco.sha: $(TILE)/routed.odb flow/eco.tcl
@@ -184,7 +187,7 @@ $(TILE)/stamps/eco.sha: $(TILE)/routed.odb flow/eco.tcl
 $(TILE)/final.odb: $(TILE)/stamps/eco.sha
 	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/
-	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
 	ln -sf $(CURDIR)/$(TILE_ECO_RESULTS)/6_final.odb $@
 
@@ -237,7 +240,7 @@ $(TOP)/stamps/floorplan.sha: $(TOP)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow
 $(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/scan_stitch.tcl flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TOP_VIEW) $(TILE)/early/rotation_tile_slow.lib $(TILE)/early/rotation_tile_fast.lib
 	$(stamp)
 
-$(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW) $(TOP_VIEW)
+$(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW) flow/whitener/fanout_split.tcl $(TOP_VIEW)
 	$(stamp)
 
 $(TOP)/synth.v: $(TOP)/stamps/synth.sha
@@ -335,7 +338,7 @@ else
 $(TOP)/final.odb: $(TOP)/stamps/eco.sha
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
-	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
 	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb $@
 endif

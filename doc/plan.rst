@@ -661,6 +661,18 @@ keep to the kit's fanout limit. Pins hung later load the branches of the earlier
 macro step chooses again, twice at most, for any pin that ended over 0.1 ns from its target.
 The tree is thus built whole at the clock-tree stage, and the ECO changes none of it.
 
+Nets under a clock gate are left to the tile's tree builder from commit 8630968 on. Before
+the tree they are signal nets, and the placement step that splits nets over a fanout of 8
+(flow/fanout_repair.tcl) puts a buf_4 and a second subtree under each gate. At the top that
+split makes chain_entry's weight registers take the clock 0.85 ns after the gate's input and
+0.93 ns after the registers that they feed through the weight product, which missed setup by
+0.145 ns at sign-off (top_signoff_4_partial). The top keeps the split all the same
+(flow/whitener/fanout_split.tcl): in a trial of commit 734ddf7 without it, the tree
+builder's balancing chains came out 0.4 to 0.55 ns shorter, the registers' mean clock
+arrival fell from 4.18 to 3.62 ns, and no branch near the tiles' clock pins arrived early
+enough for their targets. The macro step then hung them on the trunk, whose root buffer went
+from 0.35 to 1.21 ns, and hold repair stopped at its buffer limit (RSZ-0060).
+
 We dropped the early branch that this plan had given the stream port registers. Sign-off
 holds every register on a port path within 0.5 ns of the mean clock arrival, which an
 early branch of 1.5 ns would break. The port budgets therefore count from the mean as
@@ -864,6 +876,20 @@ goes in only if placed timing asks for it, and the chain entry buffer hides it (
 entry buffer). With about one repeater per millimetre, the 64 bits of each macro at its own
 distance need some 1,100 cells, which count in the top's size.
 
+
+Slew and capacitance
+--------------------
+
+Repair of slew, capacitance and fanout runs at placement, after the tree and, at the top, on
+the global routes as well, and aims 10% under each capacitance limit (flow/layout.mk) and 20%
+under each slew limit after the tree at the top (the SRAMs' own input slew limit is 0.476 ns
+at the typical corner, against 0.595 ns at the slow one). The global-route step is there
+because placement estimates run a net straight across a tile, whose route goes round it:
+a scan hop from a register in one channel to one in the next ran about 2 mm round tile 1
+and loaded its driver with 435 fF against 300 fF (fwd_in_data[80]_reg,
+top_signoff_4_partial), and an SRAM's data output drove more than its own limit. The ECO
+repairs timing only, since its repair of slew and capacitance put a reset path 1.7 ns over
+after routing (top_eco_6).
 
 RTL freeze
 ==========

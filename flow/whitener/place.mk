@@ -8,7 +8,7 @@ export PLACE_DENSITY = 0.60
 # 0.37 ns. Routability is left to global routing.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/fanout_repair.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/fanout_split.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # The placement steps time the top in their own view, which never reaches
