@@ -76,6 +76,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
+# Incremental routing follows the edits from here on, as in the top's ECO.
+# Begun only after the repair, it left the resizer's buffering without a
+# global router to ask, and OpenROAD stopped on signal 11 in
+# GlobalRouter::getPinGridPositions (tile routed from commit 734ddf7).
+global_route -start_incremental
 # insert_buffer crashes here while it names the new cell, so the buffer is
 # made by hand, beside the driver, and takes the port onto a net of its own.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
@@ -119,7 +124,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
