@@ -179,9 +179,9 @@ $(TILE)/routed.odb: $(TILE)/stamps/route.sha
 # pins: on the tile routed from commit 734ddf7 a pin swap crashed OpenROAD in
 # the global router's incremental update (signal 11 in
 # GlobalRouter::addDirtyNet under SwapPinsMove), at both attempts. The
-# tile's setup repair only removes and sizes up cells: buffering asks the
-# global router for routes that the routed database does not hold, and
-# stopped on RSZ-0074 (a net with a route to 1 of its 3 pins).
+# tile's setup repair only sizes up cells: buffering and buffer removal ask
+# the global router for routes that the routed database does not hold, and
+# stopped on RSZ-0074 (a net with a route to 1 of its 3 pins, then 1 of 2).
 TILE_ECO_RESULTS = $(TILE)/results/ihp-sg13g2/rotation_tile/eco
 
 $(TILE)/stamps/eco.sha: $(TILE)/routed.odb flow/eco.tcl
@@ -190,7 +190,7 @@ $(TILE)/stamps/eco.sha: $(TILE)/routed.odb flow/eco.tcl
 $(TILE)/final.odb: $(TILE)/stamps/eco.sha
 	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/
-	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=unbuffer,sizeup run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
 	ln -sf $(CURDIR)/$(TILE_ECO_RESULTS)/6_final.odb $@
 
