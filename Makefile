@@ -283,7 +283,7 @@ TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl
 $(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check
 	$(stamp)
 
-$(TOP)/stamps/grt.sha: $(TOP)/cts.odb flow/whitener/grt.tcl flow/whitener/grt_rules.tcl flow/whitener/tile_antennas.tcl flow/whitener/beside_loads.tcl
+$(TOP)/stamps/grt.sha: $(TOP)/cts.odb flow/whitener/grt.tcl flow/whitener/grt_rules.tcl flow/whitener/tile_antennas.tcl flow/whitener/static_chain.tcl flow/whitener/beside_loads.tcl
 	$(stamp)
 
 $(TOP)/stamps/route.sha: $(TOP)/grt.odb

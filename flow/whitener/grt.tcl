@@ -12,6 +12,7 @@ load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] grt_rules.tcl]
 source [file join [file dirname [info script]] beside_loads.tcl]
 source [file join [file dirname [info script]] tile_antennas.tcl]
+source [file join [file dirname [info script]] static_chain.tcl]
 
 set congestion $::env(REPORTS_DIR)/congestion.rpt
 proc route_globally {congestion} {
