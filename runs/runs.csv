@@ -62,3 +62,9 @@ top_grt_4,whitener,grt,-0.583,-5.879,-1.759,0,,,90cfb92+macro_clocks
 top_route_3,whitener,route,,,,0,0,,90cfb92+macro_clocks
 top_eco_10,whitener,eco,-0.145,-0.231,0.020,,0,,90cfb92+macro_clocks
 top_signoff_4_partial,whitener,signoff,-0.145,-0.231,,,,,f15140f
+tile_route_3,rotation_tile,route,-0.239,-0.361,0.058,0,0,807510,013ff8c
+tile_signoff_6,rotation_tile,signoff,-0.239,,0.058,,0,807510,013ff8c
+tile_release_1,rotation_tile,signoff,-0.239,,0.058,,0,807510,2904974
+top_cts_11,whitener,cts,0.140,,0.049,,,,0d98523
+top_grt_5,whitener,grt,-0.562,,-1.836,0,,,0d98523
+top_eco_11,whitener,eco,-0.241,-0.297,-0.001,,0,,0d98523
