@@ -10,11 +10,10 @@ C1 to C9 are the findings of the review of the first pass, made on the routed ti
 (tile_signoff_4) and the routed top (top_signoff_3).
 
 Two items are still open. S4 rests on the chip clocking the range FFT with the block's
-insertion delay, and its sign-off check on the routed top has not run. The 60 dB test of S2
+insertion delay, and 5 port registers miss its skew limit in top_signoff_5. The 60 dB test of S2
 fails in the bit-exact model for a reason other than the reciprocal, which the plan lists as
 a known limit. boundary_unit, which missed 8.5 ns by 0.100 ns in the placed tile (R6), meets
 it in the routed tile (setup slack +0.068 ns at sign-off).
-Several other covers have not run yet, as the table says.
 
 The review worked on the plan at 12 channels. CHANNELS has since been set to 8 by the
 plan's own rule after the first synthesis, and the fixes below are stated for 8 channels
@@ -145,8 +144,9 @@ by their name in runs/runs.csv.
        clocks each of 532 inputs needs one or two delay cells.
      - Macros clocked about 0.7 ns ahead of their flops, which the negative setup limits
        allow and which the read path gains.
-     - Sign-off hold at the macro inputs after the clock tree at both corners, and the count
-       of hold cells in the run record (not yet run).
+     - top_signoff_5: hold met at every macro input at every corner, with the SRAM clock
+       pins within 0.15 ns of their targets on placement estimates; 1,935 hold buffers at the tree stage and 858 in
+       the ECO (runs/make_signoff_1.rst).
    * - R13
      - Minor
      - Storing a beside r_kk changes the low bits of the recursion against its formula and
@@ -179,8 +179,9 @@ by their name in runs/runs.csv.
        removal arcs between clk and cfg_clk that no ordinary path covers.
      - Every flop has a synchronous reset through D or none, so every reset path is an
        ordinary timed path.
-     - Sign-off crossing check and the timing of reset paths in both modes (not yet run),
-       and the testbench runs resets and reset_latch.
+     - Sign-off crossing check and the timing of reset paths in both modes (top_signoff_5:
+       crossings pass, and no reset path misses), and the testbench runs resets and
+       reset_latch.
    * - S4
      - Serious, open
      - Counted from the clk pin, as the chip sees it, s_axis_tready has 8.5 − 5.5 − 0.255 ≈
@@ -190,9 +191,10 @@ by their name in runs/runs.csv.
        1.5 ns. Sign-off holds every register on a port path within 0.5 ns of the mean
        arrival, so the branch was dropped, and the integration notes now give the chip the
        block's insertion delay (about 3.1 ns at the slow corner) to clock the FFT against.
-     - Sign-off port budget and port-register checks on the routed top, not yet run. Still
-       open, because the chip must follow the integration notes for the budget to hold
-       from the pin.
+     - Sign-off port budget and port-register checks on the routed top (top_signoff_5):
+       every port path is constrained, and 5 of 155 port registers stand over 0.5 ns from
+       the mean arrival, listed in signoff/pending. Still open, because the chip must follow
+       the integration notes for the budget to hold from the pin.
    * - S5
      - Serious
      - Without the weight √(1 − λ²) a stationary leakage of amplitude σ drives the diagonal
@@ -249,13 +251,16 @@ by their name in runs/runs.csv.
      - top_cts_7 to top_cts_10 (runs/top_route_3.rst); the clocks check of
        top_signoff_4_partial passes every item, clock slew and port skew among them.
    * - C5
-     - Serious, open
+     - Serious
      - The final top (top_eco_9) was made by hand in a scratch variant and copied in, and make
        signoff had not run from a clean checkout.
-     - Every database of this pass comes from make and committed files, the ECO a make stage
-       at 8 threads. The tile was built before a later change to the clock-net script, so make
-       rebuilds it, and the top's runs held the tile's stamps with make -o.
-     - make signoff from a clean checkout, not yet run.
+     - Every database comes from make and committed files, the ECOs make stages at 8 threads.
+       make signoff ran in a fresh clone from an empty build/ (make_signoff_1). It was stopped
+       and started again five times in the same folder, each time after a commit that fixed
+       what stopped it (three OpenROAD errors in the tile's ECO, one flow change that a trial
+       of the top's clock stage called back, one repair added before the top reached it).
+       The content stamps kept only stages whose inputs were unchanged.
+     - runs/make_signoff_1.rst, with both verdicts (tile_signoff_6, top_signoff_5).
    * - C6
      - Serious
      - The flow's extraction read +0.044 ns of hold where sign-off read -0.084 ns on the same
@@ -271,11 +276,13 @@ by their name in runs/runs.csv.
        and register-file selects drove 24 loads from nor3_1 (6.64 ns against 2.51 ns).
      - A write-data, address and write-flag register for each SRAM, a fac_ command register for
        each tile, read-select flops for each 7 bits of read data, and in the flow a split of
-       every net still over a fanout of 8 after repair_design, which had left the register
-       file's write selects as they were. repair_design also runs after the tree.
-     - tile_signoff_5 (one flop output at 300.4 fF against 300 fF, listed) and
-       top_signoff_4_partial (6 slew and 20 capacitance pins over, from 229 and 88, listed;
-       fanout met).
+       every net still over a fanout of 8 after repair_design. repair_design runs after the
+       tree and, at the top, on the global routes, which see the detours round the tiles, and
+       aims 10% under the capacitance limit. test_mode, held by case analysis, gets a chain
+       of repeaters, since neither port buffering nor repair reaches it.
+     - tile_signoff_6 (electrical passes; 300.4 fF on one pin in tile_signoff_5) and
+       top_signoff_5 (2 slew and 6 capacitance pins over, listed; 6 and 20 in
+       top_signoff_4_partial, 229 and 88 in top_signoff_3).
    * - C8
      - Minor
      - Flat timing read -1.009 ns where sign-off read -0.668 ns on chain_entry's weight

@@ -1,89 +1,89 @@
-==============================================
-Cholet-QRD leakage whitener: release 1.0 draft
-==============================================
+=========================================
+Cholet-QRD leakage whitener: release 1.0
+=========================================
 
-Release 1.0 is one commit of this repository together with the hand-off views that
-``make handoff`` writes from that commit's final databases. The views are committed under
-handoff/ with their manifest, the large ones gzipped, so that the chip team needs no build
-of its own to place, time and verify the block. Their list and use are in the integration
-notes, Hand-off views.
+Release 1.0 is commit 0d98523 of this repository, from which run make_signoff_1 built both
+levels and every figure below, together with the hand-off views of that build under
+handoff/ (commit 5f0dbee), which ``make handoff`` wrote from its final databases.
+The large views are gzipped, and handoff/MANIFEST lists each file with its SHA-256. Their
+use is described in the integration notes, Hand-off views.
 
-The release is made from one ``make signoff`` run on a clean checkout, which rebuilds both
-levels to GDS, ECOs included, runs sign-off at both levels and then the project's own
-checks. ``make handoff`` then packs that run's databases, and the tile's sign-off holds the
-committed LEF and Liberty to the ones just built.
+The design is not signed off. Release 1.0 goes out from the routed databases of
+make_signoff_1, marked as not signed off, with every miss listed below.
+
+How the release was made
+========================
+
+``make signoff`` ran in a fresh clone with an empty build/ at commit 734ddf7. It rebuilt
+both levels from the RTL to GDS, ECOs included, ran sign-off at both levels and then the
+project's own checks. The run was stopped and started again in the same folder five times,
+each after a commit that fixed what had stopped it; the content stamps kept only stages
+whose inputs were unchanged (runs/make_signoff_1.rst). ``make handoff`` then packed the
+run's databases, and the tile's views under handoff/ are those of this run, which the
+tile's release run compares with the views it builds.
 
 Verdicts
 ========
 
-Filled in from the release run.
+- rotation_tile, tile_signoff_6: SIGNOFF FAIL with 24 checks passed. It failed slack,
+  electrical (a pending row with nothing under it, since removed), rebuilt (the views under
+  handoff/ were those of the previous tile, since replaced) and record (since renewed), and
+  rtl is open.
+- rotation_tile with the release bars, tile_release_1: SIGNOFF FAIL with 26 checks passed,
+  failing rtl, slack and record. rebuilt passes on the new views.
+- whitener, top_signoff_5: SIGNOFF FAIL with 24 checks passed. It failed drc, slack, clocks,
+  levels (the tile's verdict) and record, and electrical is open.
+- whitener with the release bars: not run. It repeats the top's whole sign-off, about an
+  hour, and its open items fail it by definition.
+- Own checks of make_signoff_1: running after both sign-off runs when this was written (runs/make_signoff_1.rst).
+- Hand-off views, handoff_2: built by ``make handoff`` from make_signoff_1's databases in
+  92 seconds, with 31 files in the manifest, and committed under handoff/.
 
-===================  ================  ===================  ======
-Level or check       Verdict           Run                  Commit
-===================  ================  ===================  ======
-rotation_tile        (to be filled)    (to be filled)
-whitener             (to be filled)    (to be filled)
-scan shift           (to be filled)    (to be filled)
-four-state           (to be filled)    (to be filled)
-flat timing          (to be filled)    (to be filled)
-register file        (to be filled)    (to be filled)
-hand-off views       (to be filled)    (to be filled)
-===================  ================  ===================  ======
+Listed misses
+=============
 
-The design is signed off only if both levels give SIGNOFF PASS in that run and the own
-checks pass. Otherwise the release goes out from the best routed databases, marked as not
-signed off, with every miss below.
-
-Open misses
-===========
-
-These stand in signoff/pending as of the top's last sign-off run (top_signoff_3) and the
-tile's (tile_signoff_4).
+Each stands in signoff/pending with its figure and cause.
 
 rotation_tile
 -------------
 
-- Electrical, slew: 96 mux select pins in tile_regfile see up to 6.64 ns of slew at the slow
-  corner against 2.51 ns. Their nor3_1 drivers have 24 loads each, and no repair step reached
-  them. The ECO's repair_design left a diagonal wire on a port net (DRT-1010) and was taken
-  out.
-- Electrical, port buffers: scan_out[4] and scan_out[5] leave their chains' last flops with
-  no buffer. The tile's ECO adds one only when timing misses. Flat timing (flat_timing_3)
-  sees the load as a setup miss of 0.177 ns inside every tile at the slow corner.
-- rtl: 43 of 5,588 registers are not matched to the RTL, because synthesis re-encoded
-  tile_sequencer's response_format. equiv proves the final netlist equal to the synthesized
-  one. The fix needs a new tile run.
-- rebuilt: the check fails until the release commits the tile's views under handoff/, since
-  until then there is nothing to compare.
+- Setup misses by 0.239 ns at the slow corner on 2 endpoints, u_rotation.in_b[13]_reg to
+  product_high[15]_reg. 21 repair buffers stand in series on the path and take 2.3 ns. The
+  setup repair of the global-route stage strung them, and only the placement stage removes
+  such chains. The ECO sizes cells only, since its buffering stopped on OpenROAD errors
+  (runs/make_signoff_1.rst). The fix, removing chains after the global-route repair as at
+  placement, needs a new tile run. The tile of tile_route_2 met setup by 0.271 ns.
+- rtl: 936 of 6,066 registers are not proved equal to the RTL. Their roots are element_tag,
+  62 RTL registers that synthesis merged or removed, and the sequencer's coefficient arrays,
+  named otherwise in the netlist. equiv proves the final netlist equal to the synthesized
+  one, and bench and gatesim pass.
 
 whitener
 --------
 
-- Slack, setup: −0.668 ns at the slow corner on 13 endpoints in chain_entry's weight
-  product (−1.040 ns on 29 before the ECO of top_eco_9). The ECO's resizing stops there, and
-  a second ECO round stopped on a net with an incomplete global route (RSZ-0074).
-- Slack, hold: −0.084 ns at the fast corner on 23 endpoints, committed_weight into
-  stream_in's chirp_weight registers (−0.330 ns on 292 before the ECO). The ECO's own
-  extraction reads +0.044 ns there, and the difference was not traced.
-- Electrical, slew: 229 pins over the limit at the slow corner, worst 3.87 ns against
-  2.51 ns on a net that runs over a tile, and the corner-turn SRAMs' data inputs over the
-  SRAMs' own limit (1.05 ns against 0.48 ns at typical), each A_DIN net spanning six SRAMs
-  from one register. The ECO's repair_design put a reset path 1.7 ns over after routing
-  (top_eco_6) and is left out.
-- Electrical, capacitance: 88 pins over at the slow corner, worst the fac_wdata registers
-  that drive the factor store and every tile (885 fF against 600 fF).
-- Electrical, fanout: 8 clock-gate tree roots in chain_entry drive 16 loads against 8, since
-  the tree builder takes the gates as macro sinks and does not split their roots.
-- Clocks, slew: 5 register clock pins over 150 ps at typical, worst 248 ps at
-  progress_lambda[12]_reg (46 pins and 962 ps before the ECO's clock step).
-- Levels: open while the tile's own run is open.
+- Setup misses by 0.241 ns at the slow corner on 2 endpoints, chain_entry's element_q[0] to
+  stage1_sample_q[14]. Three gates of drive 1 drive 95 to 153 fF of routed wire across
+  chain_entry. The ECO could only size cells, since each buffering move stopped on
+  makeBufferedNet (RSZ-0075). chain_entry spreads under the macro strip while the west
+  column stays mostly empty.
+- Hold misses by 0.099 ns at the fast corner on scan_in[28] into the first flop of a scan
+  chain, whose clock comes 0.418 ns after the register that sign-off takes as the port's
+  reference. The ECO repairs hold against the flow's own port reference.
+- Clocks, port skew: 5 of 155 port registers over 0.5 ns from the mean arrival, worst 0.872
+  ns, under one of chain_entry's clock gates.
+- Electrical: 2 slew pins (worst 2.659 ns against 2.507) and 6 capacitance pins (worst
+  336.7 fF against 300, and an SRAM data output at 83.2 fF against its own 64 fF).
+- DRC: 10 TopVia1 cuts break TV1.a and TV1.b at one place under the north edge (x = 796.97
+  um), not traced further.
+- record: the recorded figures are those of the earlier outline (die 9.64 mm² against
+  12.69 mm² now) and were not renewed, which needs a recording run of the top's checks.
+- levels: fails while the tile's own run fails.
 
-Own checks
-----------
+Known limits of the design
+==========================
 
-- Flat timing (flat_timing_3) fails with −1.009 ns of setup at the slow corner on
-  chain_entry's weight product, −0.102 ns of hold at the slow corner on one endpoint, hold
-  misses of up to 0.070 ns at the fast corner on input port paths (s_axis_tdata[0],
-  scan_in[26], s_axil_arvalid), and the in-tile setup miss above.
-- The top's DRC runs the kit's main decks only. The extra decks are left out, as a release
-  of over 10,000 cells leaves them out, and density was not checked.
+- A 60 dB spread of the diagonal is not whitened, because entries keep whole input LSBs.
+  The usable range is LAMBDA up to 0xFF00 with leakage of at least 1,500 LSB rms (plan,
+  Dynamic range).
+- Surviving mutants that no test through the ports reaches are listed with their reasons in
+  the verification notes.

@@ -57,7 +57,64 @@ full output is in runs/tile_signoff_6.txt.
 Top (top_route_4, top_signoff_5)
 --------------------------------
 
-TOP_RESULTS
+The top was placed from the tile's clock-tree views and clocked, routed and repaired against
+the routed tile's views, at 8 threads. Every stage ran from the stage before it.
+
+==============================  ==========  ==========  ========================
+Stage (run)                     Setup (ns)  Hold (ns)   Note
+==============================  ==========  ==========  ========================
+Clock tree (top_cts_11)         +0.140      +0.049      placement estimates;
+                                                        1,935 hold buffers
+Global route (top_grt_5)        -0.562      -1.836      estimates; 0 overflow
+ECO, before repair              -0.889      -0.741      own extraction
+ECO, after repair (top_eco_11)  -0.241      -0.001      29 cells sized, 858 hold
+                                                        buffers
+Sign-off (top_signoff_5)        -0.241      -0.099      at fast, on a port path
+==============================  ==========  ==========  ========================
+
+The macro clock step brought every SRAM clock pin within 0.15 ns of its target and tile 3's
+within 0.18 ns (0.41 ns late in top_cts_10)::
+
+    [INFO FLW-0956] u_ct5.u_macro/A_CLK arrives at 3.728 ns, target 3.584.
+    [INFO FLW-0956] u_tile3/clk arrives at 3.030 ns, target 2.848.
+
+Repair on the global routes and the test_mode repeater chain left no slew or capacitance
+violation on the router's estimates::
+
+    [INFO FLW-0987] test_mode: a chain of 5 repeaters over 13 loads.
+    [INFO FLW-0984] Before repair on global routes: 2 slew and 3 capacitance violations.
+    [INFO FLW-0985] After repair on global routes: 0 slew and 0 capacitance violations.
+
+The ECO could only size cells: each buffering move stopped on makeBufferedNet (RSZ-0075),
+which asks the global router for routes that the routed database does not hold. The
+sign-off run ends::
+
+    SIGNOFF FAIL whitener (not signed off): 24 passed; failed: drc, slack, clocks, levels,
+    record; open: electrical; not applicable: lock, frozen, rebuilt, faults
+
+* slack: setup -0.241 ns on 2 endpoints in chain_entry (element_q[0] to stage1_sample_q[14]),
+  where three drive-1 gates drive 95 to 153 fF of routed wire. Hold -0.099 ns at fast on
+  scan_in[28] into the first flop of a scan chain, whose clock is 0.418 ns after the
+  register that sign-off takes as the port's reference.
+* clocks: port skew 0.872 ns at slow on 5 of 155 port registers, the worst the last flop of
+  a scan chain under one of chain_entry's clock gates (3.211 ns against a mean of 4.083 ns).
+* electrical: 2 slew pins (worst 2.659 ns against 2.507) and 6 capacitance pins (worst
+  336.7 fF against 300, and an SRAM data output at 83.2 fF against its own 64 fF); 6 and 20
+  in top_signoff_4_partial.
+
+* drc: 10 TopVia1 cuts break TV1.a and TV1.b at x = 796.97 um under the north edge, the
+  first DRC run of the 2.50:1 outline's grid; not traced further.
+* record: the recorded figures are the earlier outline's (die 9.64 mm² against 12.69 mm²)
+  and were not renewed. levels fails on the tile's verdict.
+
+LVS, equiv, rtl, crossings, bench, gatesim, coverage, mutants (28 of 30, 20 of 20), grid,
+antennas, routing, IR drop (0.16% on VSS), power (236.6 mW with the tiles) and sdc pass. The full output is in runs/top_signoff_5.txt.
+
+Own checks
+----------
+
+The own checks (scan shift, four-state, flat timing, register file) ran after both
+sign-off runs; their results are added below when the run ends.
 
 Not run or not checked
 ----------------------

@@ -68,3 +68,5 @@ tile_release_1,rotation_tile,signoff,-0.239,,0.058,,0,807510,2904974
 top_cts_11,whitener,cts,0.140,,0.049,,,,0d98523
 top_grt_5,whitener,grt,-0.562,,-1.836,0,,,0d98523
 top_eco_11,whitener,eco,-0.241,-0.297,-0.001,,0,,0d98523
+top_signoff_5,whitener,signoff,-0.241,-0.249,-0.099,,10,600180,0d98523
+handoff_2,both,handoff,,,,,,,5788a97
