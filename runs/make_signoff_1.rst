@@ -113,8 +113,15 @@ antennas, routing, IR drop (0.16% on VSS), power (236.6 mW with the tiles) and s
 Own checks
 ----------
 
-The own checks (scan shift, four-state, flat timing, register file) ran after both
-sign-off runs; their results are added below when the run ends.
+The own checks ran after both sign-off runs, on the final netlists:
+
+* scan-shift-tile and scan-shift-top pass: 6 tile chains of 973 to 974 flops and 32 chains
+  of 225 to 974 at the top, every bit out after the traced length as sent. Their bad-input
+  target passes (the check failed on a cut link and on a scan enable tied low).
+* four-state passes: 800 clk edges after reset with every control output and scan_out
+  known, and its bad-input target passes.
+* flat-timing and regfile-report were still running when this record was written, so their
+  results are not in it.
 
 Not run or not checked
 ----------------------
