@@ -35,7 +35,7 @@ Verdicts
   levels (the tile's verdict) and record, and electrical is open.
 - whitener with the release bars: not run. It repeats the top's whole sign-off, about an
   hour, and its open items fail it by definition.
-- Own checks of make_signoff_1: scan shift of both levels and four-state pass, with their bad-input targets; flat timing and the register-file report were still running when these notes were written (runs/make_signoff_1.rst).
+- Own checks of make_signoff_1: scan shift of both levels and four-state pass, with their bad-input targets; flat timing fails (setup -0.241 ns as sign-off, hold down to -0.543 ns at slow, not traced), and the register-file report was still running when these notes were written (runs/make_signoff_1.rst).
 - Hand-off views, handoff_2: built by ``make handoff`` from make_signoff_1's databases in
   92 seconds, with 31 files in the manifest, and committed under handoff/.
 

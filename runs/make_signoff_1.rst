@@ -120,8 +120,11 @@ The own checks ran after both sign-off runs, on the final netlists:
   target passes (the check failed on a cut link and on a scan enable tied low).
 * four-state passes: 800 clk edges after reset with every control output and scan_out
   known, and its bad-input target passes.
-* flat-timing and regfile-report were still running when this record was written, so their
-  results are not in it.
+* flat-timing fails: setup -0.241 ns at slow (the same endpoint miss as sign-off's), hold
+  -0.543 ns at slow, -0.340 ns at typical and -0.267 ns at fast in both modes. The hold
+  paths were not traced; earlier runs showed flat timing and sign-off differing on port
+  paths, whose reference register differs between the two.
+* regfile-report was still running when this record was written.
 
 Not run or not checked
 ----------------------
