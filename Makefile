@@ -423,10 +423,13 @@ images: runs/rotation_tile_placed.png runs/whitener_placed.png runs/rotation_til
 
 # SIGN-OFF
 # Both levels are rebuilt from the sources, the tile first, because the top
-# places and times the tile's routed views and the top's run reads the
-# tile's own. The tile's sign-off then runs beside the top's build, at 6
-# threads against the flow's 8, and the project's checks follow on the final
-# netlists. Every part runs even when an earlier one fails.
+# times the tile's routed views from its clock tree on and the top's run
+# reads the tile's own. The top's synthesis, floorplan and placement need
+# only the tile's abstract and early views, so they run beside the tile's
+# routing. The tile's sign-off then runs beside the top's clock tree,
+# routing and ECO, at 6 threads against the flow's 8, and the project's
+# checks follow on the final netlists. Every part runs even when an earlier
+# one fails.
 SIGNOFF_THREADS ?= 8
 TILE_SIGNOFF_THREADS ?= 6
 SIGNOFF_CHECKS = scan-shift-tile scan-shift-top scan-shift-bad-input four-state four-state-bad-input \
@@ -435,7 +438,7 @@ SIGNOFF_CHECKS = scan-shift-tile scan-shift-top scan-shift-bad-input four-state 
 
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -k tile-route tile-abstract || failed="$$failed tile-build"; \
+	$(MAKE) --no-print-directory -k -j2 tile-route tile-abstract top-place || failed="$$failed tile-build/top-place"; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile signoff-top || failed="$$failed signoff-tile/signoff-top"; \
 	$(MAKE) --no-print-directory -k signoff-checks || failed="$$failed signoff-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
