@@ -185,6 +185,19 @@ define eco_second_round
 	mv $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_1_fill.sdc $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_eco_1.sdc
 endef
 
+# The top's ECO runs a third round. Its second round in make_signoff_2 read
+# +0.051 ns of hold after 49 hold buffers, timed on the wire-load models,
+# and -0.010 ns once routed and extracted (top_eco_12), one endpoint under
+# the limit at sign-off. The later rounds repair hold with 0.1 ns of margin
+# in place of 0.05 to cover that error. The third round repairs hold alone,
+# and keeps its input where the second left no hold miss and no slew or
+# capacitance pin over its limit.
+define eco_third_round
+	mv $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_1_fill.odb $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_eco_2.odb
+	mv $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_1_fill.sdc $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_eco_2.sdc
+endef
+TOP_ECO_HOLD_MARGIN = 0.1
+
 # The routed database is copied into the flow's ECO variant, repaired on
 # extracted parasitics there, and finished again. Setup repair swaps no
 # pins: on the tile routed from commit 734ddf7 a pin swap crashed OpenROAD in
@@ -291,7 +304,7 @@ $(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl $(TOP_
 
 # CLOCK TREE, ROUTING AND FINISH
 TOP_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/route.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_DIR=$(CURDIR)/$(TILE)
-TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl flow/whitener/macro_clocks_off.tcl
+TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl flow/whitener/macro_clocks_off.tcl flow/whitener/port_clocks.tcl
 
 $(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check
 	$(stamp)
@@ -356,7 +369,9 @@ $(TOP)/final.odb: $(TOP)/stamps/eco.sha
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(eco_second_round)
-	ECO_INPUT=6_eco_1 ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
+	ECO_INPUT=6_eco_1 ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
+	$(eco_third_round)
+	ECO_INPUT=6_eco_2 ECO_REPAIR=hold $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco_3
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
 	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb $@
 endif

@@ -200,3 +200,7 @@ foreach target $targets {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   utl::info FLW 956 "$name arrives at [format %.3f [clock_arrival_ns [get_pins $name]]] ns, target [format %.3f $wanted]."
 }
+
+# PORT REGISTERS
+# Port registers far from their clock's mean get a branch of their own.
+source [file join [file dirname [info script]] port_clocks.tcl]
