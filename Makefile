@@ -459,11 +459,17 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 
+# Both runs apply the release bars, so that a whole run of make signoff is
+# also the release run, and write their figures to runs/signoff.csv, which
+# the release commits: a rebuilt tile and top move them, and the check
+# 'record' compares every later run with them. SIGNOFF_FLAGS= runs plain.
+SIGNOFF_FLAGS ?= --release --record
+
 signoff-tile: tile-route tile-abstract
-	signoff run signoff/rotation_tile.toml -j $(TILE_SIGNOFF_THREADS)
+	signoff run signoff/rotation_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-route signoff/whitener.power.toml
-	signoff run signoff/whitener.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/whitener.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
