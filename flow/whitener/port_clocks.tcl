@@ -15,9 +15,9 @@
 # stay on their gate's branch and are only reported.
 # On make_signoff_2's clock tree (top_cts_12), the three port registers of
 # u_link_turn arrived at 5.444 ns against a mean of 4.642 ns. No branch
-# within 1.5 mm took them nearer than 5.058 ns, and one 2.2 mm away, early
-# in the tree, took them to 4.660 ns, with no new slew or fanout violation;
-# hence the radius of 2.5 mm and 20 branches tried.
+# within 1.5 mm took them nearer than 5.058 ns, hence the radius of 2.5 mm.
+# Through 7 repeaters from a branch about 2.2 mm away they arrived at
+# 4.748 ns, with no new slew or fanout violation.
 # Arrivals are read on placement estimates at the slow corner, where the
 # spread is widest; top_signoff_6 had the same register over at every corner.
 # The flow sources this file inside a procedure, so shared names carry '::'.
@@ -121,6 +121,74 @@ proc port_clock_branches {nets} {
   return $found
 }
 
+# A connection from a far branch runs through repeaters at most
+# port_clock_step apart, the tree builder's own buffer distance, so that the
+# placement estimate holds for it as it does for the tree. On one long wire
+# it does not: the tile's clock pin in make_signoff_2 hung on a branch about
+# 1.4 ns earlier routed and extracted (1.609 ns at slow) than the estimate
+# that chose it (3.026 ns), because the estimate gives every clock wire
+# Metal2's resistance and long routes run on Metal4 and Metal5.
+set ::port_clock_step [ord::microns_to_dbu 300]
+set ::port_clock_serial 0
+
+proc port_clock_repeaters {distance} {
+  return [expr {int($distance / $::port_clock_step)}]
+}
+
+# Joins from_net to the input to_iterm at (x2, y2) through repeaters placed
+# along an L from (x1, y1), and returns the cells and nets it made.
+proc port_clock_chain {from_net to_iterm x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count [port_clock_repeaters [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
+  set insts {}
+  set nets {}
+  set upstream $from_net
+  set along_x [expr {abs($x2 - $x1)}]
+  set total [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set walked [expr {$total * $k / ($count + 1)}]
+    if {$walked <= $along_x} {
+      set x [expr {$x1 + ($x2 > $x1 ? $walked : -$walked)}]
+      set y $y1
+    } else {
+      set x $x2
+      set rest [expr {$walked - $along_x}]
+      set y [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]
+    }
+    incr ::port_clock_serial
+    set inst [odb::dbInst_create $block $master port_clock_repeater_$::port_clock_serial]
+    set net [odb::dbNet_create $block port_clock_wire_$::port_clock_serial]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $upstream
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend insts $inst
+    lappend nets $net
+    set upstream $net
+  }
+  $to_iterm disconnect
+  $to_iterm connect $upstream
+  return [list $insts $nets]
+}
+
+proc port_clock_unchain {made to_iterm} {
+  lassign $made insts nets
+  $to_iterm disconnect
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
 proc port_clock_pin_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
@@ -134,6 +202,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set buffers 0
+set repeaters 0
 set kept 0
 set over {}
 foreach clock {clk cfg_clk} {
@@ -192,8 +261,8 @@ foreach clock {clk cfg_clk} {
     set input [$buffer findITerm A]
     set probe [lindex $members 0 1]
     lassign [$buffer getLocation] x y
-    # Branches are ranked by the arrival they should give, with about 0.5 ns
-    # a millimetre of wire, and tried in turn.
+    # Branches are ranked by the arrival they should give, with 0.12 ns for
+    # each buffer on the way, and tried in turn with their repeaters.
     set ranked {}
     foreach net [port_clock_branches $tree] {
       set driver [port_clock_driver $net]
@@ -206,19 +275,19 @@ foreach clock {clk cfg_clk} {
       if {$driver_arrival eq ""} {
         continue
       }
-      set estimate [expr {$driver_arrival + $::port_clock_buffer_delay + 0.5 * [ord::dbu_to_microns $distance] / 1000.0}]
-      lappend ranked [list [expr {abs($estimate - $mean)}] $net]
+      set estimate [expr {$driver_arrival + $::port_clock_buffer_delay * ([port_clock_repeaters $distance] + 1)}]
+      lappend ranked [list [expr {abs($estimate - $mean)}] $net $dx $dy]
     }
     set ranked [lsort -real -index 0 $ranked]
     set best {}
-    foreach candidate [lrange $ranked 0 19] {
-      set net [lindex $candidate 1]
-      $input disconnect
-      $input connect $net
+    foreach candidate [lrange $ranked 0 9] {
+      lassign $candidate unused net dx dy
+      set made [port_clock_chain $net $input $dx $dy $x $y]
       estimate_parasitics -placement
       set reached [port_clock_arrival $probe $clock]
+      port_clock_unchain $made $input
       if {$reached ne "" && ($best eq {} || abs($reached - $mean) < abs([lindex $best 1] - $mean))} {
-        set best [list $net $reached]
+        set best [list $net $reached $dx $dy]
       }
       if {$reached ne "" && abs($reached - $mean) <= $::port_clock_tolerance} {
         break
@@ -227,9 +296,10 @@ foreach clock {clk cfg_clk} {
     if {$best eq {}} {
       utl::error FLW 977 "No branch of the $clock tree reaches the port registers of $home."
     }
-    lassign $best net reached
-    $input disconnect
-    $input connect $net
+    lassign $best net reached dx dy
+    set made [port_clock_chain $net $input $dx $dy $x $y]
+    incr repeaters [llength [lindex $made 0]]
+    detailed_placement
     estimate_parasitics -placement
     foreach member $members {
       lassign $member clock_iterm pin
@@ -242,4 +312,4 @@ foreach clock {clk cfg_clk} {
   }
 }
 global_connect
-utl::info FLW 974 "$buffers buffers added for port registers, $kept registers behind clock gates left; [llength $over] still over [format %.2f $::port_clock_limit] ns from the mean."
+utl::info FLW 974 "$buffers buffers and $repeaters repeaters added for port registers, $kept registers behind clock gates left; [llength $over] still over [format %.2f $::port_clock_limit] ns from the mean."
