@@ -25,6 +25,7 @@ set ::port_clock_limit 0.3
 set ::port_clock_tolerance 0.15
 set ::port_clock_radius [ord::microns_to_dbu 2500]
 set ::port_clock_buffer_delay 0.12
+source [file join [file dirname [info script]] clock_chain.tcl]
 
 proc port_clock_arrival {pin clock} {
   sta::worst_slack_cmd max
@@ -121,74 +122,6 @@ proc port_clock_branches {nets} {
   return $found
 }
 
-# A connection from a far branch runs through repeaters at most
-# port_clock_step apart, the tree builder's own buffer distance, so that the
-# placement estimate holds for it as it does for the tree. On one long wire
-# it does not: the tile's clock pin in make_signoff_2 hung on a branch about
-# 1.4 ns earlier routed and extracted (1.609 ns at slow) than the estimate
-# that chose it (3.026 ns), because the estimate gives every clock wire
-# Metal2's resistance and long routes run on Metal4 and Metal5.
-set ::port_clock_step [ord::microns_to_dbu 300]
-set ::port_clock_serial 0
-
-proc port_clock_repeaters {distance} {
-  return [expr {int($distance / $::port_clock_step)}]
-}
-
-# Joins from_net to the input to_iterm at (x2, y2) through repeaters placed
-# along an L from (x1, y1), and returns the cells and nets it made.
-proc port_clock_chain {from_net to_iterm x1 y1 x2 y2} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set count [port_clock_repeaters [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
-  set insts {}
-  set nets {}
-  set upstream $from_net
-  set along_x [expr {abs($x2 - $x1)}]
-  set total [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  for {set k 1} {$k <= $count} {incr k} {
-    set walked [expr {$total * $k / ($count + 1)}]
-    if {$walked <= $along_x} {
-      set x [expr {$x1 + ($x2 > $x1 ? $walked : -$walked)}]
-      set y $y1
-    } else {
-      set x $x2
-      set rest [expr {$walked - $along_x}]
-      set y [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]
-    }
-    incr ::port_clock_serial
-    set inst [odb::dbInst_create $block $master port_clock_repeater_$::port_clock_serial]
-    set net [odb::dbNet_create $block port_clock_wire_$::port_clock_serial]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $upstream
-    [$inst findITerm X] connect $net
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    lappend insts $inst
-    lappend nets $net
-    set upstream $net
-  }
-  $to_iterm disconnect
-  $to_iterm connect $upstream
-  return [list $insts $nets]
-}
-
-proc port_clock_unchain {made to_iterm} {
-  lassign $made insts nets
-  $to_iterm disconnect
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-}
-
 proc port_clock_pin_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
@@ -275,17 +208,17 @@ foreach clock {clk cfg_clk} {
       if {$driver_arrival eq ""} {
         continue
       }
-      set estimate [expr {$driver_arrival + $::port_clock_buffer_delay * ([port_clock_repeaters $distance] + 1)}]
+      set estimate [expr {$driver_arrival + $::port_clock_buffer_delay * ([clock_chain_repeaters $distance] + 1)}]
       lappend ranked [list [expr {abs($estimate - $mean)}] $net $dx $dy]
     }
     set ranked [lsort -real -index 0 $ranked]
     set best {}
     foreach candidate [lrange $ranked 0 9] {
       lassign $candidate unused net dx dy
-      set made [port_clock_chain $net $input $dx $dy $x $y]
+      set made [clock_chain $net $input $dx $dy $x $y]
       estimate_parasitics -placement
       set reached [port_clock_arrival $probe $clock]
-      port_clock_unchain $made $input
+      clock_unchain $made $input
       if {$reached ne "" && ($best eq {} || abs($reached - $mean) < abs([lindex $best 1] - $mean))} {
         set best [list $net $reached $dx $dy]
       }
@@ -297,7 +230,7 @@ foreach clock {clk cfg_clk} {
       utl::error FLW 977 "No branch of the $clock tree reaches the port registers of $home."
     }
     lassign $best net reached dx dy
-    set made [port_clock_chain $net $input $dx $dy $x $y]
+    set made [clock_chain $net $input $dx $dy $x $y]
     incr repeaters [llength [lindex $made 0]]
     detailed_placement
     estimate_parasitics -placement
