@@ -56,15 +56,27 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-# The fanout count crashes this timer, so it is left out.
+# The fanout count crashes this timer, so fanout is read from the report.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 963 "[llength $unbuffered] outputs without a buffer, $electrical slew and capacitance violations."
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical_report [sta::redirect_string_end]
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout_report [sta::redirect_string_end]
+set fanout_drivers {}
+foreach line [split $fanout_report "\n"] {
+  if {[regexp {^(\S+)/([^/\s]+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)} $line -> inst_name pin_name limit fanout]} {
+    lappend fanout_drivers [list $inst_name $pin_name $limit]
+  }
+}
+utl::info FLW 963 "[llength $unbuffered] outputs without a buffer, $electrical slew and capacitance violations, [llength $fanout_drivers] drivers over the fanout limit."
 
 # A database that meets timing on its extracted parasitics is kept as routed.
 # It is copied, not written, because extraction drops the router's patches.
 # Slew and capacitance are only reported: repair_design on the routed tile
 # left a diagonal wire on a port net that the router then refused (DRT-1010).
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && !$electrical && ![llength $fanout_drivers]} {
   utl::info FLW 962 "No setup or hold violation on extracted parasitics, the routed database is kept."
   file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -121,6 +133,124 @@ foreach net $unbuffered {
   $buffer setPlacementStatus PLACED
 }
 global_connect
+
+# SLEW, CAPACITANCE AND FANOUT
+# The tile of make_signoff_3, synthesized with the RTL's register names,
+# came out of routing with a register-file select net 0.024 ns over the slew
+# limit at the slow corner (one gate driving seven buffers and a mux) and two
+# drivers of 9 loads against the limit of 8, none of which repair at the
+# clock tree had left. repair_design on a routed tile left a diagonal wire
+# that the router refused, so, as in the top's ECO, a buffer beside the
+# driver of a slew or capacitance violator takes over all its loads, and a
+# driver over the fanout limit keeps limit - 1 loads and hands the rest,
+# those with the most setup slack, to a buffer beside it.
+proc eco_find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+proc eco_net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+proc eco_place_beside {block buffer driver} {
+  set box [$driver getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set driver_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set buffered [dict create]
+set slew_buffers 0
+foreach line [split $electrical_report "\n"] {
+  if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [eco_find_inst $block $inst_name]
+  if {$inst eq "NULL"} {
+    utl::warn FLW 966 "$inst_name, over a slew or capacitance limit, is not in the database."
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[dict exists $buffered [$net getName]]} {
+    continue
+  }
+  set driver [eco_net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]} [$net getName] _ label
+  set buffer [odb::dbInst_create $block $driver_buffer load_buffer_$label]
+  set loads_net [odb::dbNet_create $block load_net_$label]
+  foreach pin [$net getITerms] {
+    if {$pin ne $driver} {
+      $pin connect $loads_net
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $loads_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $loads_net
+  eco_place_beside $block $buffer $driver
+  # The other pins of the net over the limit are now on the loads' net.
+  dict set buffered [$net getName] 1
+  dict set buffered [$loads_net getName] 1
+  incr slew_buffers
+}
+set split 0
+foreach entry $fanout_drivers {
+  lassign $entry inst_name pin_name limit
+  set inst [eco_find_inst $block $inst_name]
+  if {$inst eq "NULL"} {
+    utl::warn FLW 967 "$inst_name, over the fanout limit, is not in the database."
+    continue
+  }
+  set driver [$inst findITerm $pin_name]
+  if {$driver eq "NULL" || [set net [$driver getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $buffered [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {$pin ne $driver} {
+      set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      set slack [get_property [get_pins $name] slack_max]
+      if {$slack eq "" || $slack eq "INF"} {
+        set slack 1e9
+      }
+      lappend loads [list $slack $pin]
+    }
+  }
+  set count [expr {[llength $loads] + [llength [$net getBTerms]] - ($limit - 1)}]
+  if {$count <= 0} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]} [$net getName] _ label
+  set buffer [odb::dbInst_create $block $driver_buffer fanout_buffer_$label]
+  set loads_net [odb::dbNet_create $block fanout_net_$label]
+  foreach load [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$count - 1}]] {
+    [lindex $load 1] connect $loads_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $loads_net
+  eco_place_beside $block $buffer $driver
+  dict set buffered [$net getName] 1
+  incr split
+}
+utl::info FLW 965 "$slew_buffers nets over a slew or capacitance limit buffered at their drivers, $split over the fanout limit split."
+global_connect
+
 repair_timing_helper
 detailed_placement
 check_placement

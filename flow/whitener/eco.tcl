@@ -195,6 +195,7 @@ report_check_types -max_slew -max_capacitance -violators
 set violations [sta::redirect_string_end]
 set driver_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set buffered [dict create]
+set slew_buffers 0
 foreach line [split $violations "\n"] {
   if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
     continue
@@ -242,9 +243,12 @@ foreach line [split $violations "\n"] {
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # The other pins of the net over the limit are now on the loads' net.
   dict set buffered [$net getName] 1
+  dict set buffered [$loads_net getName] 1
+  incr slew_buffers
 }
-utl::info FLW 965 "[dict size $buffered] nets over a slew or capacitance limit buffered at their drivers."
+utl::info FLW 965 "$slew_buffers nets over a slew or capacitance limit buffered at their drivers."
 global_connect
 
 # Timing is repaired only where it fails. On a database that met timing
