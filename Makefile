@@ -460,10 +460,11 @@ signoff:
 	echo "make signoff: PASS"
 
 # Both runs apply the release bars, so that a whole run of make signoff is
-# also the release run, and write their figures to runs/signoff.csv, which
-# the release commits: a rebuilt tile and top move them, and the check
-# 'record' compares every later run with them. SIGNOFF_FLAGS= runs plain.
-SIGNOFF_FLAGS ?= --release --record
+# also the release run; SIGNOFF_FLAGS= runs plain. A release run compares
+# the figures with runs/signoff.csv and refuses to write them ("write it in a
+# run of your own"), so figures that a rebuild moves are renewed by a run
+# with --only and --record of its own, and the release run repeated.
+SIGNOFF_FLAGS ?= --release
 
 signoff-tile: tile-route tile-abstract
 	signoff run signoff/rotation_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
