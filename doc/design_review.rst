@@ -248,9 +248,16 @@ by their name in runs/runs.csv.
      - The tree is built whole at the clock-tree stage. flow/clock_nets.tcl buffers far flop
        clock pins and splits every clock net to a fanout of 8, and macro_clocks.tcl hangs the
        macro pins at their targets, choosing again those that later pins moved. The ECO's
-       clock step is gone.
+       clock step is gone. Port registers more than 0.3 ns from their clock's mean get a
+       branch of their own through repeaters 300 um apart (port_clocks.tcl, after
+       top_signoff_6 failed one at 0.849 ns). Still open: a macro pin hung on one long
+       wire arrives earlier once routed than the placement estimate that chose it (tile 3
+       in make_signoff_2: 3.030 ns estimated, 1.609 ns extracted at slow), so that tile's
+       flops take the clock about 1 ns before the top's mean; repeaters on those wires left
+       the tiles 0.3 to 0.9 ns after their targets in a trial and were not taken.
      - top_cts_7 to top_cts_10 (runs/top_route_3.rst); the clocks check of
-       top_signoff_4_partial passes every item, clock slew and port skew among them.
+       top_signoff_4_partial passes every item, clock slew and port skew among them;
+       runs/make_signoff_3.rst for the port registers and the trials.
    * - C5
      - Serious
      - The final top (top_eco_9) was made by hand in a scratch variant and copied in, and make
@@ -265,7 +272,9 @@ by their name in runs/runs.csv.
        runs/make_signoff_2.rst (tile_signoff_8, top_signoff_6). That second run was also
        restarted in its folder, and a second make tree that the first stop missed built
        there for 100 minutes; its outputs were removed and the top built whole again, with
-       two files set by hand, as the run record says.
+       two files set by hand, as the run record says. runs/make_signoff_3.rst: restarted
+       twice, each stop killing the whole process group, with no file set by hand; the
+       tile ends SIGNOFF PASS under the release bars (tile_signoff_9).
    * - C6
      - Serious
      - The flow's extraction read +0.044 ns of hold where sign-off read -0.084 ns on the same
@@ -285,7 +294,9 @@ by their name in runs/runs.csv.
        tree and, at the top, on the global routes, which see the detours round the tiles, and
        aims 10% under the capacitance limit. test_mode, held by case analysis, gets a chain
        of repeaters, since neither port buffering nor repair reaches it.
-     - tile_signoff_8 (electrical passes) and top_signoff_6 (electrical passes; 2 slew and 6
+     - tile_signoff_9 (electrical passes; the tile's ECO now buffers slew, capacitance
+       and fanout violators at their drivers, one slew net and two fanout drivers in
+       make_signoff_3), tile_signoff_8 (electrical passes) and top_signoff_6 (electrical passes; 2 slew and 6
        capacitance pins in top_signoff_5, 229 and 88 in top_signoff_3). The top's repair on
        global routes now aims 25% under the capacitance limit and 30% under the slew limit,
        and its ECO buffers each net still over a limit at its driver.
@@ -310,3 +321,6 @@ by their name in runs/runs.csv.
      - A coefficient-edge case kills the round_saturate limit at line 110. The others cannot
        be reached from the top's ports, for the reasons the verification notes give.
      - Testbench run cases (coefficient_edge), tile mutant draws on 39d7aea and 6c09e22.
+       tile_signoff_9 (make_signoff_3) draws four of these again and one new survivor,
+       update_next[0] in tile_sequencer.sv line 161, listed in the verification notes and
+       not analysed.

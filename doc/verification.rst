@@ -400,6 +400,18 @@ hanging a run. The stage valid mutant (draw 24) was not drawn on 39d7aea and cam
   edge. That operation is not specified, so no test is written for it, and we have not
   checked that it reaches the term.
 
+The tile synthesized with the RTL's register names (make_signoff_3) gives another draw. Its
+sign-off (tile_signoff_9, runs/tile_signoff_9.txt) caught 27 of 30 of the whole draw and 18
+of 20 of the control draw (90% each, both over the bars), and listed five survivors. Four
+are the statements above, at the line numbers of the current RTL: the FORMAT_ENTRY arm
+(tile_sequencer.sv line 677, as draw 0), the bottom limit of round_saturate
+(whitener_pkg.sv line 112, as draw 20), the stage valid reset (tile_sequencer.sv line 433,
+as draw 24) and the fill0 match of return queue entry 0 (result_queue.sv line 64, as draw
+102). The fifth is new: ``update_next[0]`` inverted (tile_sequencer.sv line 161), which a
+forward row in ROW_BOUNDARY reads only at its last row, to go back to ROW_STREAM in the
+write-back cycle. We have not run it or worked out whether any input reaches it; it is
+listed here and not analysed.
+
 
 Power by unit
 =============

@@ -79,3 +79,10 @@ top_cts_12,whitener,cts,0.096,0.000,0.037,,,,ff2dc24
 top_grt_6,whitener,grt,0.009,0.000,-1.822,0,,,f6eaa76
 top_route_5,whitener,route,-1.284,-8.816,-0.733,,,,f6eaa76
 top_eco_12,whitener,eco,-0.289,-0.503,-0.010,,0,,443f233
+tile_cts_3,rotation_tile,cts,0.055,0.000,0.050,,,,533f8b2
+tile_route_5,rotation_tile,route,0.046,,0.048,0,0,796010,ab35baa
+tile_signoff_9,rotation_tile,signoff,0.065,,0.048,,0,796010,2b84f15
+regfile_final_3,rotation_tile,report,2.579,,0.191,,,103123,2b84f15
+top_cts_13,whitener,cts,0.045,0.000,-0.007,,,,2b84f15
+top_grt_7,whitener,grt,-0.032,-0.032,-0.736,0,,,2b84f15
+top_route_6,whitener,route,-0.417,-1.230,-0.653,,,,2b84f15
