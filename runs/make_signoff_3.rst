@@ -114,3 +114,12 @@ with 49 repeaters in all, and took the clock at 4.614 to 4.770 ns. None of cfg_c
 stood over. After the stage's repair the estimates read +0.045 ns of setup
 and -0.007 ns of hold (118 hold buffers). Global routing left no overflow, and its setup
 repair took -0.762 ns to -0.056 ns (35 buffers, 65 cells sized).
+
+Routed and extracted, the top read -0.417 ns of setup and -0.653 ns of hold, with 4
+outputs without a buffer and 9 slew and capacitance pins over their limits (make_signoff_2:
+-1.284 ns and -0.733 ns, 6 pins). The ECO's first round buffered the 6 nets over a limit at
+their drivers, sized 8 cells and added 830 hold buffers, and routed 3,475 nets again. Its
+detailed routing came down to 46 violations in three passes, and then one worker of the
+fourth pass (the third guides-tiles iteration) ran on a single thread in
+FlexGCWorker::initNet_pins_polygonCorners_helper for over half an hour without writing to
+the log (stack read with gdb at 14:52).
