@@ -188,8 +188,11 @@ endef
 # The top's ECO runs a third round. Its second round in make_signoff_2 read
 # +0.051 ns of hold after 49 hold buffers, timed on the wire-load models,
 # and -0.010 ns once routed and extracted (top_eco_12), one endpoint under
-# the limit at sign-off. The later rounds repair hold with 0.1 ns of margin
-# in place of 0.05 to cover that error. The third round repairs hold alone,
+# the limit at sign-off. Every round repairs hold with 0.1 ns of margin in
+# place of 0.05 to cover that error (the first round too since
+# make_signoff_3, whose first round at 0.05 ns stopped in detailed routing,
+# one worker running alone for over half an hour in the design rule
+# checker's set-up; see runs/make_signoff_3.rst). The third round repairs hold alone,
 # and keeps its input where the second left no hold miss and no slew or
 # capacitance pin over its limit.
 define eco_third_round
@@ -367,7 +370,7 @@ else
 $(TOP)/final.odb: $(TOP)/stamps/eco.sha
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
-	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(eco_second_round)
 	ECO_INPUT=6_eco_1 ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
 	$(eco_third_round)
