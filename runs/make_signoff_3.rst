@@ -8,7 +8,7 @@ placement beside the tile's routing, since they read only the tile's abstract an
 views. For about 25 minutes the tile's detailed routing and the top's global placement ran
 side by side at 8 threads each, one thread over the machine's 15 cores.
 
-The run was stopped twice and started again in the same folder. Each restart kept every
+The run was stopped three times and started again in the same folder. Each restart kept every
 stage whose inputs had not changed (the flow's content stamps), and no second make tree was
 left running: each stop killed the whole process group of the first start. Commits pulled
 into the folder between stages changed only inputs of stages that had not yet run.
@@ -33,6 +33,11 @@ Time       Commit       Event
                         too; make signoff now runs --release alone. The tile's new
                         views were committed (e5c3133) before the restart, so that the
                         release run's rebuilt check compares them
+14:52      f689089      stopped during the top ECO's first round, whose detailed routing
+                        had run one worker alone since 14:19, and restarted from the
+                        routed top: the first round now repairs hold with 0.1 ns of
+                        margin too. make signoff runs the tile's sign-off again at each
+                        start, so the tile was signed off a second time
 =========  ===========  ==============================================================
 
 Rotation tile (tile_signoff_9)
