@@ -13,6 +13,12 @@ make_signoff_1, is replaced by this one.
 The design is not signed off. Release 1.0 goes out from the routed databases of
 make_signoff_2, marked as not signed off, with every miss listed below.
 
+A later whole run, make_signoff_3 (runs/make_signoff_3.rst), rebuilt the tile with the
+RTL's register names, and its release run ends SIGNOFF PASS (tile_signoff_9, 29 checks
+passed). Its top was still being built when this was written, so release 1.0 stays as
+above until that run's top has been signed off; the tile's timing views under handoff/ are
+already those of make_signoff_3 (e5c3133), and the tile's rtl miss below is closed there.
+
 How the release was made
 ========================
 
