@@ -71,7 +71,9 @@ points rest on 20,000 random cycles, as the check notes), rebuilt (the views of 
 record (17 figures within 2% of runs/signoff.csv), mutants (27 of 30, 18 of 20; the five
 survivors are in doc/verification.rst), IR drop 0.143%, power 47.37 mW. lock is not
 applicable in the run's folder, which has no copy of the locked limits beside it; CI
-compares the lock (ci-lock). The output is in runs/tile_signoff_9.txt.
+compares the lock (ci-lock). The output is in runs/tile_signoff_9.txt. The restart at 14:52
+ran the tile's release run again on the same databases (tile_signoff_10): the same 29
+checks pass, with the same items and every figure equal.
 
 =====================================  ==========  ==========  =====================
 Stage (run)                            Setup (ns)  Hold (ns)   Note
