@@ -129,4 +129,14 @@ their drivers, sized 8 cells and added 830 hold buffers, and routed 3,475 nets a
 detailed routing came down to 46 violations in three passes, and then one worker of the
 fourth pass (the third guides-tiles iteration) ran on a single thread in
 FlexGCWorker::initNet_pins_polygonCorners_helper for over half an hour without writing to
-the log (stack read with gdb at 14:52).
+the log (stack read with gdb at 14:52). We stopped the run there. Since the router's work
+is the same at a fixed thread count, a repeat of the same round would have met the same
+worker, so the first round now repairs hold with the later rounds' 0.1 ns of margin as
+well (f689089), and the ECO ran again from the routed top.
+
+With that margin the first round added 1,170 hold buffers (830 before), sized 8 cells,
+buffered the same 6 nets and routed 4,875 nets again; detailed routing ended with no
+violation, and its extraction read +0.010 ns of setup and +0.056 ns of hold, with 3 slew or
+capacitance pins over. The second round buffered those 2 nets at their drivers and read
+-0.030 ns of hold on its extraction: strong buffers on nets that weak gates had driven, as
+in make_signoff_2. The third round, hold alone, found 60 endpoints and added 8 hold buffers.
