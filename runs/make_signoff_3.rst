@@ -139,4 +139,25 @@ buffered the same 6 nets and routed 4,875 nets again; detailed routing ended wit
 violation, and its extraction read +0.010 ns of setup and +0.056 ns of hold, with 3 slew or
 capacitance pins over. The second round buffered those 2 nets at their drivers and read
 -0.030 ns of hold on its extraction: strong buffers on nets that weak gates had driven, as
-in make_signoff_2. The third round, hold alone, found 60 endpoints and added 8 hold buffers.
+in make_signoff_2. The third round, hold alone, found 60 endpoints and added 8 hold buffers,
+routed 633 nets again, and its extraction read +0.085 ns of hold and -0.109 ns of setup,
+the flow's own reading, which counts port budgets from another reference register than
+sign-off (in make_signoff_2 the flow read -0.289 ns where sign-off read +0.065 ns).
+
+=================================  ==========  ==========  ===============================
+Stage (run)                        Setup (ns)  Hold (ns)   Note
+=================================  ==========  ==========  ===============================
+Clock tree (top_cts_13)            +0.045      -0.007      placement estimates; 118 hold
+                                                           buffers; 26 port registers on
+                                                           their own branches
+Global route (top_grt_7)           -0.032      -0.736      estimates, after the setup
+                                                           repair (-0.762 before); 0
+                                                           overflow
+Routed (top_route_6)               -0.417      -0.653      ECO's extraction; 9 slew and
+                                                           capacitance pins over
+ECO round 1 (after the restart)    +0.010      +0.056      1,170 hold buffers, 8 cells
+                                                           sized, 6 nets buffered
+ECO round 2                        +0.009      -0.030      2 nets buffered
+ECO round 3 (top_eco_13)           -0.109      +0.085      8 hold buffers
+top_eco_12 (make_signoff_2)        -0.289      -0.010
+=================================  ==========  ==========  ===============================
