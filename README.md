@@ -29,8 +29,10 @@ in make signoff on 2b84f15) ends SIGNOFF PASS with 29 checks passed: setup +0.06
 +0.048 ns, rtl (which had left 936 registers unproved in make_signoff_2), rebuilt on the
 views committed in e5c3133, record, DRC, LVS, electrical and the rest.
 
-At this commit the top of make_signoff_3 was still in its ECO, with its sign-off and the own
-checks to follow; runs/make_signoff_3.rst gives its stages so far. The top's figures below
+At this commit the top of make_signoff_3 had been routed and its three-round ECO had ended
+(top_eco_13: hold +0.085 ns on the ECO's extraction, no slew or capacitance pin over, and
+-0.109 ns of setup by the flow's own port reference), and its release run and the own checks
+were still to come; runs/make_signoff_3.rst gives its stages so far. The top's figures below
 are those of make_signoff_2 (top_signoff_6, runs/top_signoff_6.txt), on the tile of that run:
 SIGNOFF FAIL with 26 checks passed, setup met at every corner (+0.065 ns at slow), hold
 -0.010 ns at fast on one endpoint, one port register of 155 at 0.849 ns from the mean clock
@@ -76,8 +78,8 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 
 ## Open items
 
-- The top of make_signoff_3 is not yet signed off: its ECO, sign-off and the own checks were
-  still running at this commit. Its two misses of make_signoff_2 each have a fix in this
+- The top of make_signoff_3 is not yet signed off: its release run and the own checks were
+  still to come at this commit. Its two misses of make_signoff_2 each have a fix in this
   run. Top hold (-0.010 ns at fast on one endpoint, top_signoff_6): the ECO's later rounds
   repair hold with 0.1 ns of margin, and a third round repairs hold alone. Top port skew
   (u_link_turn.out_last_reg at 0.849 ns from the mean): the clock stage gives port
