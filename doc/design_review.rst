@@ -257,7 +257,8 @@ by their name in runs/runs.csv.
        the tiles 0.3 to 0.9 ns after their targets in a trial and were not taken.
      - top_cts_7 to top_cts_10 (runs/top_route_3.rst); the clocks check of
        top_signoff_4_partial passes every item, clock slew and port skew among them;
-       runs/make_signoff_3.rst for the port registers and the trials.
+       runs/make_signoff_3.rst for the port registers and the trials; top_signoff_7
+       passes clocks, the worst port register 0.341 ns from the mean at slow.
    * - C5
      - Serious
      - The final top (top_eco_9) was made by hand in a scratch variant and copied in, and make
@@ -274,7 +275,8 @@ by their name in runs/runs.csv.
        there for 100 minutes; its outputs were removed and the top built whole again, with
        two files set by hand, as the run record says. runs/make_signoff_3.rst: restarted
        twice, each stop killing the whole process group, with no file set by hand; the
-       tile ends SIGNOFF PASS under the release bars (tile_signoff_9).
+       tile ends SIGNOFF PASS under the release bars (tile_signoff_9), and so does the top
+       (top_signoff_7, 30 passed, levels and record included).
    * - C6
      - Serious
      - The flow's extraction read +0.044 ns of hold where sign-off read -0.084 ns on the same

@@ -161,3 +161,25 @@ ECO round 2                        +0.009      -0.030      2 nets buffered
 ECO round 3 (top_eco_13)           -0.109      +0.085      8 hold buffers
 top_eco_12 (make_signoff_2)        -0.289      -0.010
 =================================  ==========  ==========  ===============================
+
+The release run of the top (``signoff run signoff/whitener.toml -j 8 --release`` in make
+signoff, started at 16:10 on f689089, 70 minutes) ends::
+
+    SIGNOFF PASS whitener: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+* slack: setup is met at every corner and mode, with no margin at the slow corner: +0.000
+  ns (31 fs) from u_chain_entry.element_q[0]_reg to u_chain_entry.stage1_sample_q[22]_reg,
+  the chain_entry path spread under the SRAM strip; the next is +0.037 ns. The flow's own
+  reading was -0.109 ns. Hold +0.085 ns at fast, +0.152 ns at typical, +0.234 ns at slow.
+* clocks: every port register within its limit at every corner, the worst 0.341 ns at slow
+  (u_stream_in.pin_data[9]_reg, 0 of 155 over; 0.849 ns on u_link_turn.out_last_reg in
+  top_signoff_6); clock-pin slew 128 ps at typical; mean arrival 3.674 ns (clk) and 3.965
+  ns (cfg_clk) at slow.
+* levels passes on the tile's release run (tile_signoff_10), and record passes: every
+  figure lies within 2% of runs/signoff.csv, which this run did not rewrite.
+* DRC (70 minutes), LVS, electrical, antennas, IR drop 0.111% (1.33 mV), power 236.03 mW
+  with the tiles, equiv, rtl, crossings, bench, gatesim, coverage (99.6% lines, 98.1%
+  branches), mutants (28 of 30, 20 of 20) and the rest pass. lock is not applicable in the
+  run's folder, which has no copy of the locked limits beside it; CI compares the lock.
+
+The output is in runs/top_signoff_7.txt.

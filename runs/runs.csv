@@ -89,3 +89,4 @@ top_route_6,whitener,route,-0.417,-1.230,-0.653,,,,2b84f15
 tile_signoff_10,rotation_tile,signoff,0.065,,0.048,,0,796010,f689089
 top_eco_13,whitener,eco,-0.109,-0.109,0.085,,,,f689089
 handoff_4,both,handoff,,,,,,,f689089
+top_signoff_7,whitener,signoff,0.000,,0.085,,0,607797,f689089

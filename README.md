@@ -9,7 +9,7 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 (doc/plan.rst, Channel count).
 
 The routed top (runs/whitener_routed.png, made by flow/layout_image.py from the final
-database of make_signoff_2; fill, tap and antenna cells left out):
+database of make_signoff_3; fill, tap and antenna cells left out):
 
 ![Routed top](runs/whitener_routed.png)
 
@@ -17,32 +17,23 @@ The routed tile of the same run (runs/rotation_tile_routed.png):
 
 ![Routed tile](runs/rotation_tile_routed.png)
 
-The tile is signed off; the top is not yet. `make signoff` ran again from a clean checkout
-with an empty build/ (make_signoff_3, runs/make_signoff_3.rst), from commit 533f8b2 and,
-after two restarts in the same folder, on 2b84f15. It rebuilt the tile from synthesis,
-which now keeps the RTL's register names, with an ECO that also repairs slew, capacitance
-and fanout, and the top with its port registers on clock branches of their own and a third
-ECO round for hold.
+Both levels are signed off. `make signoff` ran from a clean checkout with an empty build/
+(make_signoff_3, runs/make_signoff_3.rst), from commit 533f8b2 and, after three restarts in
+the same folder (each stop killed the whole process group; no file was set by hand), on
+f689089. It rebuilt both levels from the RTL to GDS, the ECOs included, and ran sign-off
+with the release bars (`signoff run --release`) at both levels:
 
-The tile's release run (tile_signoff_9, runs/tile_signoff_9.txt, `signoff run --release`
-in make signoff on 2b84f15) ends SIGNOFF PASS with 29 checks passed: setup +0.065 ns, hold
-+0.048 ns, rtl (which had left 936 registers unproved in make_signoff_2), rebuilt on the
-views committed in e5c3133, record, DRC, LVS, electrical and the rest.
+- rotation_tile: SIGNOFF PASS, 29 checks passed (tile_signoff_9 on 2b84f15, repeated item
+  for item as tile_signoff_10 on f689089; runs/tile_signoff_9.txt).
+- whitener: SIGNOFF PASS, 30 checks passed, levels included (top_signoff_7 on f689089,
+  runs/top_signoff_7.txt). Setup is met at every corner with no margin at the slow corner
+  (+0.000 ns on one chain_entry path, +0.037 ns next).
 
-At this commit the top of make_signoff_3 had been routed and its three-round ECO had ended
-(top_eco_13: hold +0.085 ns on the ECO's extraction, no slew or capacitance pin over, and
--0.109 ns of setup by the flow's own port reference), and its release run and the own checks
-were still to come; runs/make_signoff_3.rst gives its stages so far. The top's figures below
-are those of make_signoff_2 (top_signoff_6, runs/top_signoff_6.txt), on the tile of that run:
-SIGNOFF FAIL with 26 checks passed, setup met at every corner (+0.065 ns at slow), hold
--0.010 ns at fast on one endpoint, one port register of 155 at 0.849 ns from the mean clock
-arrival against 0.5 ns, and levels on that run's tile verdict. Release 1.0 is still commit
-443f233 with the views of 7c062c7 (doc/release.rst); the tile's timing views under handoff/
-are now those of make_signoff_3. The pictures above and runs/whitener_clock_tree.png are of
-make_signoff_2.
-
-Each figure below names the run that made it, and runs/runs.csv lists the runs with their
-commits.
+Release 1.0 is commit f689089 with the hand-off views of that build under handoff/ (commit
+e5b6891, hand-off run handoff_4), as doc/release.rst says. The figures below come from it.
+The project's own checks ran after sign-off in the same make signoff; their results are in
+the run record. The top's clock tree is pictured in runs/whitener_clock_tree.png
+(flow/clock_tree_image.py, final database of make_signoff_3).
 
 RTL freeze is declared at commit 2ec344b (doc/plan.rst, RTL freeze): from there an RTL change
 needs a reason from a report, a review or a failing test. The changes since are listed in
@@ -52,8 +43,8 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.065 ns; top +0.065 ns (sign-off, extracted) | tile_signoff_9, top_signoff_6 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.048 ns; top -0.010 ns at fast and -0.008 ns at typical on one endpoint (transport_data[339] to a chain_entry group register), met on every other | tile_signoff_9, top_signoff_6 |
+| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.065 ns; top +0.000 ns (31 fs, u_chain_entry.element_q[0] to stage1_sample_q[22]; +0.037 ns next) (sign-off, extracted) | tile_signoff_9, top_signoff_7 |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.048 ns; top +0.085 ns at fast, +0.152 ns at typical, +0.234 ns at slow | tile_signoff_9, top_signoff_7 |
 | Throughput | every chirp within CHANNELS·B + 64·L cycles | 570 of 576 at B 64, L 1; 2,106 of 2,112 at B 256, L 1; workload 2,328 of 2,560 (B 256, L 8) | bench runs test=throughput, test=workload |
 | L = 0 cadence | 8 cycles a vector across chirps | 512 cycles a chirp at B 64 and 2,048 at B 256, profile change on every chirp | bench run test=no_leakage |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
@@ -61,36 +52,29 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
 | Tile shape | 1.5:1 tall | 1.50:1, factor port on the north edge | tile_signoff_9 |
 | Top shape, channels | about 2.5:1, channels at most 50 µm; die at most 12.7 mm² | 5,631.84 × 2,252.88 µm, 2.50:1, 12.69 mm²; channels 45.12 µm | top_floorplan_2, check_floorplan |
 | Top routing | no overflow before detailed routing | 0 overflow at global routing, no violation after detailed routing and the ECO | top_grt_6, top_eco_12 |
-| Cells | about 116,000 placed | tile 45,181 placed and routed (32,509 synthesized); top 29,181 placed besides fill, 212,185 with the four tiles of make_signoff_2 | tile_signoff_9, top_signoff_6 |
+| Cells | about 116,000 placed | tile 45,181 placed and routed (32,509 synthesized); top 29,062 placed besides fill, 209,786 with the four tiles | tile_signoff_9, top_signoff_7 |
 | Scan chains | at most 1,000 flops | tile 6 chains of 973 to 974, top 8 own chains of 225 to 642 flops (4,718 flops) | make_signoff_2 |
 | Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.18 to 1.45 ns at slow, 0.55 to 0.67 ns at fast (the tile's views) | tile_route_4 |
-| Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met (2 slew and 6 capacitance pins at the top in top_signoff_5) | tile_signoff_9, top_signoff_6 |
-| Static IR drop | 1.5% a level | tile 0.143% (1.71 mV, VSS); top 0.106% (1.28 mV) | tile_signoff_9, top_signoff_6 |
-| DRC, LVS, antennas | clean | tile and top: pass | tile_signoff_9, top_signoff_6 |
-| Coverage | 90% of lines and branches | top 99.6% lines, 98.1% branches; tile 99.5% lines, 99.2% branches | top_signoff_6, tile_signoff_9 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; tile 27 of 30, 18 of 20 | top_signoff_6, tile_signoff_9 |
-| Power | measured on the bench workload at typical | tile 47.4 mW, 17.4 mW of it in the clock; top 236.6 mW, counting each tile of make_signoff_2 with its own 47.7 mW | tile_signoff_9, top_signoff_6 |
+| Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met; the ECOs buffer the last violators at their drivers | tile_signoff_9, top_signoff_7 |
+| Static IR drop | 1.5% a level | tile 0.143% (1.71 mV, VSS); top 0.111% (1.33 mV) | tile_signoff_9, top_signoff_7 |
+| DRC, LVS, antennas | clean | tile and top: pass | tile_signoff_9, top_signoff_7 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 98.1% branches; tile 99.5% lines, 99.2% branches | top_signoff_7, tile_signoff_9 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; tile 27 of 30, 18 of 20 | top_signoff_7, tile_signoff_9 |
+| Power | measured on the bench workload at typical | tile 47.4 mW, 17.4 mW of it in the clock; top 236.0 mW, counting each tile with its own 47.4 mW | tile_signoff_9, top_signoff_7 |
 | Clock tree | fanout 8, sharp edges | tile: mean arrival 1.48 ns slow, skew 0.36 ns, clock-pin slew 97 ps at typical, port skew 0.21 ns | tile_signoff_9 |
-| | port skew at most 0.5 ns, clock slew at most 150 ps | top: mean arrival 4.13 ns slow, clock-pin slew 135 ps at typical; port skew 0.849 ns at slow on 1 of 155 port registers | top_signoff_6 |
+| | port skew at most 0.5 ns, clock slew at most 150 ps | top: mean arrival 3.67 ns slow, clock-pin slew 128 ps at typical; port skew 0.341 ns at slow (0 of 155 port registers over) | top_signoff_7 |
 | Register file | area, gated flops, read-port slack (hand-off) | 4,727 cells, 103,123 µm² (13.0% of the tile's cells), 988 flops, all behind 25 clock gates; read-port setup +2.579 / +6.238 / +4.979 ns and hold +0.625 / +0.191 / +0.348 ns at slow / fast / typical | runs/regfile_final_3.txt (make_signoff_3's tile, make regfile-report run beside the top's build) |
 | Power by unit | workload at typical, per level and unit | tile 47.73 mW: clock 17.38 (36%), register file 0.88, queues 4.83, other logic 24.64; top 236.59 mW with the four tiles, of which the top's own clock tree 21.27 and the SRAMs about 2.2 | runs/power_units_1.txt (make_signoff_2) |
 | Whitened covariance | near identity | condition number 1.44 bit-exact, 1.34 float (8 channels) | model/tests |
 
 ## Open items
 
-- The top of make_signoff_3 is not yet signed off: its release run and the own checks were
-  still to come at this commit. Its two misses of make_signoff_2 each have a fix in this
-  run. Top hold (-0.010 ns at fast on one endpoint, top_signoff_6): the ECO's later rounds
-  repair hold with 0.1 ns of margin, and a third round repairs hold alone. Top port skew
-  (u_link_turn.out_last_reg at 0.849 ns from the mean): the clock stage gives port
-  registers over 0.3 ns from the mean a branch of their own through repeaters.
-- Tile 3's clock pin, hung on one long wire, arrives about 1.4 ns earlier once routed than
-  the estimate that chose its branch, so that tile's flops take the clock about 1 ns before
-  the top's mean (make_signoff_2). Repeaters on the macro pins left the tiles 0.3 to 0.9 ns
+- Top setup has no margin at the slow corner (+0.000 ns, chain_entry's element to stage-1
+  sample path, which spreads under the SRAM strip). It is met at sign-off.
+- Tile 3's clock pin, hung on one long wire, arrived about 1.4 ns earlier once routed than
+  the estimate that chose its branch in make_signoff_2, so that tile's flops took the clock
+  about 1 ns before the top's mean. Repeaters on the macro pins left the tiles 0.3 to 0.9 ns
   after their targets in a trial and were not taken (runs/make_signoff_3.rst).
-- Flat timing (own check) on make_signoff_2: setup -0.029 ns at slow from scan_in[22] into
-  tile 3, behind hold delay cells, with that tile's flops clocked early; sign-off reads
-  +0.034 ns through the tile's view.
 - A new tile mutant survives in tile_signoff_9's draw (update_next[0] in tile_sequencer.sv
   line 161), listed in doc/verification.rst and not analysed.
 - The west column of the outline is mostly empty (runs/whitener_routed.png). chain_entry
