@@ -183,3 +183,26 @@ signoff, started at 16:10 on f689089, 70 minutes) ends::
   run's folder, which has no copy of the locked limits beside it; CI compares the lock.
 
 The output is in runs/top_signoff_7.txt.
+
+Own checks
+----------
+
+They ran after both sign-off runs, on the final netlists, and all pass:
+
+* scan-shift-tile and scan-shift-top: 6 tile chains of 971 to 976 flops
+  (runs/scan_shift_tile_2.txt), and 32 chains of 225 to 976 flops through the top and its
+  tiles, 28,122 flops, every bit out after the traced length as sent. The bad-input target
+  passes (the check failed on a cut link and on a scan enable tied low).
+* four-state: 800 clk edges after reset with every control output and scan_out known; its
+  bad-input target passes.
+* flat-timing: 6 sessions pass, worst setup +0.000 ns (func, slow: the same chain_entry path
+  as sign-off) and worst hold +0.048 ns (func, fast) (runs/flat_timing_5.txt). The miss of
+  make_signoff_2 (-0.029 ns into tile 3's scan_in) is gone, and its pending row with it. The
+  bad-input target passes.
+* regfile-report (also run by hand beside the top's build: runs/regfile_final_3.txt) and
+  power-units (runs/power_units_2.txt: tile 47.37 mW with 36.7% in the clock, top 236.03 mW
+  with the tiles, the SRAMs 2.17 mW) pass, with their bad-input targets.
+
+make signoff ended ``make signoff: PASS`` at 17:53, 10,846 s after the last restart at
+14:52 and about 7 hours 9 minutes after the first start, both levels SIGNOFF PASS under the
+release bars.

@@ -90,3 +90,4 @@ tile_signoff_10,rotation_tile,signoff,0.065,,0.048,,0,796010,f689089
 top_eco_13,whitener,eco,-0.109,-0.109,0.085,,,,f689089
 handoff_4,both,handoff,,,,,,,f689089
 top_signoff_7,whitener,signoff,0.000,,0.085,,0,607797,f689089
+flat_timing_5,whitener,flat,0.000,,0.048,,,,f689089
