@@ -324,5 +324,6 @@ by their name in runs/runs.csv.
        be reached from the top's ports, for the reasons the verification notes give.
      - Testbench run cases (coefficient_edge), tile mutant draws on 39d7aea and 6c09e22.
        tile_signoff_9 (make_signoff_3) draws four of these again and one new survivor,
-       update_next[0] in tile_sequencer.sv line 161, listed in the verification notes and
-       not analysed.
+       update_next[0] in tile_sequencer.sv line 161. It is read only for a forward row at
+       index 7, that is cfg_tile = 7, and the top ties cfg_tile to 0 to 3, so no test through
+       the top's ports reaches it (verification notes, from reading the RTL).

@@ -60,8 +60,8 @@ Known limits of the design
   The usable range is LAMBDA up to 0xFF00 with leakage of at least 1,500 LSB rms (plan,
   Dynamic range).
 - Surviving mutants that no test through the ports reaches are listed with their reasons in
-  the verification notes; one new survivor of the tile's draw (update_next[0]) is listed
-  there and not analysed.
+  the verification notes, among them the new survivor of the tile's draw (update_next[0]),
+  read only at a tile index of 7, which the top never ties.
 - The tiles' and SRAMs' clock pins hang on single branch wires chosen on placement
   estimates; tile 3's arrived about 1.4 ns early in make_signoff_2 (integration notes,
   Insertion delay).

@@ -407,10 +407,16 @@ are the statements above, at the line numbers of the current RTL: the FORMAT_ENT
 (tile_sequencer.sv line 677, as draw 0), the bottom limit of round_saturate
 (whitener_pkg.sv line 112, as draw 20), the stage valid reset (tile_sequencer.sv line 433,
 as draw 24) and the fill0 match of return queue entry 0 (result_queue.sv line 64, as draw
-102). The fifth is new: ``update_next[0]`` inverted (tile_sequencer.sv line 161), which a
-forward row in ROW_BOUNDARY reads only at its last row, to go back to ROW_STREAM in the
-write-back cycle. We have not run it or worked out whether any input reaches it; it is
-listed here and not analysed.
+102). The fifth is new: ``update_next[0]`` inverted (tile_sequencer.sv line 161). It is
+read in one place only, the ROW_BOUNDARY arm of the row state, and only when the row's
+index equals LAST_ROW (7), where the last row goes back to ROW_STREAM in the write-back
+cycle. Row 0 of the sequencer is the forward row, whose index is the registered tile index
+(row_index[0] = tile_q = cfg_tile). The top ties cfg_tile to 0, 1, 2 and 3 (whitener.sv),
+so the forward row's index is at most 3 and the term is never read: no input through the
+whitener's ports reaches it. A tile bench with cfg_tile = 7, a tile index outside the
+plan's folding of rows i and 7-i, would. This was worked out by reading the RTL (the only
+reader of update_next is the ROW_BOUNDARY arm; row_index[0] has no other source); the
+mutant was not simulated on its own.
 
 
 Power by unit

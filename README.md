@@ -76,7 +76,9 @@ doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
   about 1 ns before the top's mean. Repeaters on the macro pins left the tiles 0.3 to 0.9 ns
   after their targets in a trial and were not taken (runs/make_signoff_3.rst).
 - A new tile mutant survives in tile_signoff_9's draw (update_next[0] in tile_sequencer.sv
-  line 161), listed in doc/verification.rst and not analysed.
+  line 161). It is read only for a forward row at index 7 (cfg_tile = 7), and the top ties
+  cfg_tile to 0 to 3, so no test through the top's ports reaches it (doc/verification.rst;
+  worked out from the RTL, the mutant not simulated on its own).
 - The west column of the outline is mostly empty (runs/whitener_routed.png). chain_entry
   spreads under the macro strip, and its long wires need the setup repair on global
   routes. The plan's regions other than stream_out's are not drawn as placement guides.
