@@ -451,7 +451,8 @@ images: runs/rotation_tile_placed.png runs/whitener_placed.png runs/rotation_til
 SIGNOFF_THREADS ?= 8
 TILE_SIGNOFF_THREADS ?= 6
 SIGNOFF_CHECKS = scan-shift-tile scan-shift-top scan-shift-bad-input four-state four-state-bad-input \
-  flat-timing flat-timing-bad-input regfile-report regfile-report-bad-input power-units power-units-bad-input
+  flat-timing flat-timing-bad-input regfile-report regfile-report-bad-input power-units power-units-bad-input \
+  antenna-strict-tile antenna-strict-top antenna-strict-bad-input
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
 signoff:
@@ -492,6 +493,6 @@ build/%/extracted/typ.spef: build/%/final.odb
 	@mkdir -p $(@D)
 	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco/6_final.spef $@
 
--include mk/checks_sim.mk mk/checks_timing.mk
+-include mk/checks_sim.mk mk/checks_timing.mk mk/checks_layout.mk
 -include mk/ci.mk
 include mk/handoff.mk
