@@ -354,20 +354,13 @@ $(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/whitener/eco.tcl flow/whitener/por
 TOP_ECO ?= 1
 TOP_ECO_REPAIR ?= timing
 ifeq ($(TOP_ECO),0)
-$(TOP)/final.odb: $(TOP)/stamps/eco.sha
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP)/stamps/eco.sha
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
-	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb $@
-
-$(TOP_ECO_RESULTS)/eco_slow.spef $(TOP_ECO_RESULTS)/eco_fast.spef &: $(TOP)/final.odb flow/whitener/extract.tcl
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/whitener/extract.tcl RUN_LOG_NAME_STEM=6_extract
-
-build/whitener/extracted/slow.spef: $(TOP_ECO_RESULTS)/eco_slow.spef
-build/whitener/extracted/fast.spef: $(TOP_ECO_RESULTS)/eco_fast.spef
 else
-$(TOP)/final.odb: $(TOP)/stamps/eco.sha
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP)/stamps/eco.sha
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
@@ -376,16 +369,35 @@ $(TOP)/final.odb: $(TOP)/stamps/eco.sha
 	$(eco_third_round)
 	ECO_INPUT=6_eco_2 ECO_REPAIR=hold $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco_3
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
-	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb $@
 endif
+
+# ANTENNA ECO
+# The timing ECO's hold cells on tile outputs get no diode beside them, which
+# the strict antenna check found in make_signoff_3 (flow/whitener/eco_antenna.tcl).
+# A stage of its own on the timing ECO's last database, in the flow's
+# eco_antenna variant, gives them one, repairs antennas with a ratio margin
+# and routes only what it changed. Its database is the top's final one.
+TOP_FINAL_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/eco_antenna
+
+$(TOP)/stamps/eco_antenna.sha: $(TOP_ECO_RESULTS)/6_final.odb flow/whitener/eco_antenna.tcl flow/whitener/port_names.tcl
+	$(stamp)
+
+$(TOP)/final.odb: $(TOP)/stamps/eco_antenna.sha
+	rm -rf $(TOP_FINAL_RESULTS) && mkdir -p $(TOP_FINAL_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FINAL_RESULTS)/6_eco_3.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_eco_3.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_final.sdc
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco_antenna run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco_antenna do-6_report
+	ln -sf $(CURDIR)/$(TOP_FINAL_RESULTS)/6_final.odb $@
 
 # The GDS merge takes the SRAM's layout and the tile's own GDS for the
 # macros' cells, given here so that the earlier stages keep their inputs.
 TOP_MACRO_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(CURDIR)/$(TILE)/rotation_tile.gds
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/rotation_tile.gds
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS="$(TOP_MACRO_GDS)" do-gds
-	ln -sf $(CURDIR)/$(TOP_ECO_RESULTS)/6_final.gds $@
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco_antenna ADDITIONAL_GDS="$(TOP_MACRO_GDS)" do-gds
+	ln -sf $(CURDIR)/$(TOP_FINAL_RESULTS)/6_final.gds $@
 
 $(TOP)/cts_timing.rpt: $(TOP)/cts.odb flow/report_timing.tcl flow/whitener/cts_view.tcl
 	LEVEL=whitener ODB=$< SDC=$(TOP_SDC) VIEW=flow/whitener/cts_view.tcl CLOCK_TREE=1 REPORT=$@ $(TOP_ROUTED_LIBS) \
@@ -479,19 +491,23 @@ signoff-top: top-route signoff/whitener.power.toml
 signoff-checks: $(SIGNOFF_CHECKS)
 
 # EXTRACTED PARASITICS
-# The ECO stage extracts the final database at the slow and fast corners, and
-# the flow's final report at nominal RC, which stands for the typical corner.
+# The last ECO stage extracts the final database at the slow and fast
+# corners, and the flow's final report at nominal RC, which stands for the
+# typical corner. The tile's last stage is its ECO, the top's the antenna ECO.
+FINAL_VARIANT_rotation_tile = eco
+FINAL_VARIANT_whitener = eco_antenna
+
 build/%/extracted/slow.spef: build/%/final.odb
 	@mkdir -p $(@D)
-	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco/eco_slow.spef $@
+	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/$(FINAL_VARIANT_$*)/eco_slow.spef $@
 
 build/%/extracted/fast.spef: build/%/final.odb
 	@mkdir -p $(@D)
-	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco/eco_fast.spef $@
+	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/$(FINAL_VARIANT_$*)/eco_fast.spef $@
 
 build/%/extracted/typ.spef: build/%/final.odb
 	@mkdir -p $(@D)
-	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco/6_final.spef $@
+	ln -sf $(CURDIR)/build/$*/results/ihp-sg13g2/$*/$(FINAL_VARIANT_$*)/6_final.spef $@
 
 -include mk/checks_sim.mk mk/checks_timing.mk mk/checks_layout.mk
 -include mk/ci.mk

@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 # Both default to the routed levels. The top's netlist instantiates
 # rotation_tile by name, so its check reads the tile's netlist as well.
 TILE_NETLIST ?= build/rotation_tile/results/ihp-sg13g2/rotation_tile/eco/6_final.v
-TOP_NETLIST ?= build/whitener/results/ihp-sg13g2/whitener/eco/6_final.v
+TOP_NETLIST ?= build/whitener/results/ihp-sg13g2/whitener/eco_antenna/6_final.v
 
 # Placed netlists for a check before routing, as in
 # make scan-shift-top TILE_NETLIST=build/checks/scan/rotation_tile_placed.v TOP_NETLIST=build/checks/scan/whitener_placed.v
