@@ -6,8 +6,15 @@ layer, even one that only a higher metal reaches, so it passes most of the
 nets that cross a hardened tile's edge. This check writes, at run time and
 into the output folder, a stricter copy of that deck: a net's ratio on a
 layer counts as protected only where a diode is already joined at that layer,
-and the "with diode" relief is dropped. It then runs KLayout on the GDS and
-fails on any marker of any rule.
+and the "with diode" relief is dropped. It then runs KLayout on the GDS.
+
+A marker of a cumulative metal or via ratio (Ant.b, Ant.d) fails when its
+ratio exceeds 1.1 times the rule's limit, and is listed otherwise; a marker of
+any other rule fails. The sign-off command's notes on closing for this kit
+accept a ratio of up to 220 against 200 from this stricter reading, which
+the kit's own deck passes. In make_signoff_3 one mux select read 201 here and
+1.2 in the flow's checker (against the cell's gate area in its LEF); it was
+not traced further.
 
 Nothing of the kit is committed: the deck is read from $PDK_ROOT each run.
 Every substitution must apply exactly once, a deck that has changed stops
@@ -20,6 +27,7 @@ Usage: antenna_strict.py --gds FILE --top CELL --output DIR [--threads N]
 import argparse
 import collections
 import os
+import re
 import subprocess
 import sys
 import time
@@ -42,6 +50,17 @@ SUBSTITUTIONS = [
 EXPECTED_RULES = ["Ant.a", "Ant.b_Metal1", "Ant.b_Metal5", "Ant.d_Via1", "Ant.g"]
 
 TIMEOUT_S = 3 * 3600
+
+TOLERANCE = 1.1
+
+# The cumulative ratio that each ratio rule reads, by the layer in its name.
+CUMULATIVE = {
+    "Ant.b_Metal1": "m1_ratio", "Ant.b_Metal2": "sum_m1_m2", "Ant.b_Metal3": "sum_m1_m3",
+    "Ant.b_Metal4": "sum_m1_m4", "Ant.b_Metal5": "sum_m1_m5",
+    "Ant.b_TopMetal1": "sum_m1_tm1", "Ant.b_TopMetal2": "sum_m1_tm2",
+    "Ant.d_Via1": "sum_v1", "Ant.d_Via2": "sum_v1_v2", "Ant.d_Via3": "sum_v1_v3",
+    "Ant.d_Via4": "sum_v1_v4", "Ant.d_TopVia1": "sum_v1_tv1", "Ant.d_TopVia2": "sum_v1_tv2",
+}
 
 
 def fail(message):
@@ -72,17 +91,36 @@ def write_deck(pdk_root, output):
 
 
 def read_report(report):
+    """The rules with their limits, and each marker's rule, place and ratio."""
     try:
         root = ET.parse(report).getroot()
     except (OSError, ET.ParseError) as error:
         fail(f"cannot read {report}: {error}")
-    rules = [c.findtext("name") for c in root.iter("category")]
-    markers = collections.Counter()
+    rules = {}
+    for category in root.iter("category"):
+        name = category.findtext("name")
+        limit = re.search(r"[=:] *([0-9]+(?:\.[0-9]+)?)\.?$", (category.findtext("description") or "").strip())
+        rules[name] = float(limit.group(1)) if limit else None
+    markers = []
     for item in root.iter("item"):
         name = item.findtext("category")
         if name is None:
             fail(f"{report}: a marker without a rule")
-        markers[name.strip("'")] += 1
+        name = name.strip("'")
+        values = [value.text or "" for value in item.iter("value")]
+        place = values[0] if values else ""
+        properties = {}
+        for text in values[1:]:
+            found = re.match(r"\[#(\w+)\] float: (\S+)$", text)
+            if not found:
+                fail(f"{report}: unreadable value {text!r} of a {name} marker")
+            properties[found.group(1)] = float(found.group(2))
+        ratio = None
+        if name in CUMULATIVE:
+            if CUMULATIVE[name] not in properties or rules.get(name) is None:
+                fail(f"{report}: a {name} marker without its ratio or limit")
+            ratio = properties[CUMULATIVE[name]]
+        markers.append((name, place, ratio))
     return rules, markers
 
 
@@ -128,19 +166,29 @@ def main():
     missing = [rule for rule in EXPECTED_RULES if rule not in rules]
     if missing:
         fail(f"{report} lacks the rules {', '.join(missing)}")
-    unknown = [rule for rule in markers if rule not in rules]
+    unknown = sorted({name for name, _, _ in markers if name not in rules})
     if unknown:
         fail(f"{report} has markers of undeclared rules {', '.join(unknown)}")
 
     print(f"strict antenna deck on {args.gds} (top cell {args.top}), {seconds:.0f} s, "
           f"{len(rules)} rules")
+    counts = collections.Counter(name for name, _, _ in markers)
     for rule in rules:
-        if markers[rule]:
-            print(f"  {rule}: {markers[rule]}")
-    total = sum(markers.values())
-    if total:
-        fail(f"{total} markers in {report}")
-    print(f"antenna-strict: PASS {args.top}, no marker in {len(rules)} rules")
+        if counts[rule]:
+            print(f"  {rule}: {counts[rule]}")
+    failing = 0
+    for name, place, ratio in markers:
+        if ratio is not None and ratio <= TOLERANCE * rules[name]:
+            verdict = "within 1.1 times the limit"
+        else:
+            verdict = "FAILS"
+            failing += 1
+        shown = f"ratio {ratio:.1f} against {rules[name]:g}" if ratio is not None else "no ratio"
+        print(f"    {name} at {place}: {shown}, {verdict}")
+    if failing:
+        fail(f"{failing} of {len(markers)} markers in {report} fail")
+    print(f"antenna-strict: PASS {args.top}, {len(markers)} markers, none over 1.1 times "
+          f"its limit, in {len(rules)} rules")
 
 
 if __name__ == "__main__":

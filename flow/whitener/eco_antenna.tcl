@@ -15,9 +15,12 @@
 # 201 on a top net (_03710_, a mux select) that the flow's checker passes.
 #
 # This stage therefore gives every gate on a tile output net a diode beside
-# it, repairs antennas with a 10% ratio margin so that the flow's reading of
-# the ratios (a few percent under the GDS's) still covers the rule, and
-# routes only the nets whose pins or cells it changed.
+# it, repairs antennas with a 10% ratio margin, and routes only the nets
+# whose pins or cells it changed. The flow's checker sees only the top's side
+# of such a net (6 of the 251 on Metal3 above), so the diode must join the
+# gate on a low layer: it stands next to the gate. A first version took any
+# diode of the net within 20 um as beside the gate, and so left this net as
+# it was (its diode stood 15 um away and joined on Metal4).
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set clocks [open $::env(RESULTS_DIR)/6_clocks.sdc w]
@@ -53,7 +56,7 @@ proc extract_corners {database} {
 
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set near [ord::microns_to_dbu 20]
+set near [ord::microns_to_dbu 5]
 
 proc net_pins {net} {
   set pins {}
@@ -77,7 +80,7 @@ foreach net [$block getNets] {
 }
 
 # GATES ON TILE OUTPUTS
-# A gate is covered when a diode of the same net stands within 20 um of it.
+# A gate is covered when a diode of the same net stands within 5 um of it.
 proc has_diode_near {net gate near} {
   lassign [$gate getLocation] gx gy
   foreach iterm [$net getITerms] {
