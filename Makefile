@@ -457,9 +457,10 @@ images: runs/rotation_tile_placed.png runs/whitener_placed.png runs/rotation_til
 # reads the tile's own. The top's synthesis, floorplan and placement need
 # only the tile's abstract and early views, so they run beside the tile's
 # routing. The tile's sign-off then runs beside the top's clock tree,
-# routing and ECO, at 6 threads against the flow's 8, and the project's
-# checks follow on the final netlists. Every part runs even when an earlier
-# one fails.
+# routing and ECO, at 6 threads against the flow's 8. The strict antenna
+# checks run beside the sign-off runs once each level's GDS is written, and
+# the project's other checks follow on the final netlists, two at a time.
+# Every part runs even when an earlier one fails.
 SIGNOFF_THREADS ?= 8
 TILE_SIGNOFF_THREADS ?= 6
 SIGNOFF_CHECKS = scan-shift-tile scan-shift-top scan-shift-bad-input four-state four-state-bad-input \
@@ -470,8 +471,8 @@ SIGNOFF_CHECKS = scan-shift-tile scan-shift-top scan-shift-bad-input four-state 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j2 tile-route tile-abstract top-place || failed="$$failed tile-build/top-place"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-tile signoff-top || failed="$$failed signoff-tile/signoff-top"; \
-	$(MAKE) --no-print-directory -k signoff-checks || failed="$$failed signoff-checks"; \
+	$(MAKE) --no-print-directory -k -j4 signoff-tile signoff-top antenna-strict-tile antenna-strict-top || failed="$$failed signoff-tile/signoff-top/antenna"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-checks || failed="$$failed signoff-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

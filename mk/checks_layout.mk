@@ -4,21 +4,29 @@
 # cross a hardened tile's edge, where the top routes to a gate inside the
 # tile. scripts/antenna_strict.py runs a stricter copy of the kit's deck,
 # written at run time, on each level's final GDS (the top's with the tiles
-# and SRAMs merged) and fails on any marker. The top takes about 45 minutes
-# at 4 threads.
+# and SRAMs merged). A ratio marker fails above 1.1 times its limit, any
+# other marker at once. The top takes about 70 minutes, the tile 17.
 ANTENNA = build/checks/antenna
-ANTENNA_THREADS ?= 4
+ANTENNA_THREADS ?= 2
 CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: antenna-strict-tile antenna-strict-top antenna-strict-bad-input
 
-antenna-strict-tile: build/rotation_tile/final.gds scripts/antenna_strict.py
-	$(CHECKS_PYTHON) scripts/antenna_strict.py --gds $< --top rotation_tile \
-	  --output $(ANTENNA)/rotation_tile --threads $(ANTENNA_THREADS)
+# The verdict file is written only when the check passes, so that make
+# signoff can run the check beside the sign-off runs and not again after.
+$(ANTENNA)/%/verdict.txt: build/%/final.gds scripts/antenna_strict.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@if $(CHECKS_PYTHON) scripts/antenna_strict.py --gds $< --top $* \
+	    --output $(@D) --threads $(ANTENNA_THREADS) > $(@D)/check.txt; then \
+	  cat $(@D)/check.txt; cp $(@D)/check.txt $@; \
+	else \
+	  cat $(@D)/check.txt; exit 1; \
+	fi
 
-antenna-strict-top: build/whitener/final.gds scripts/antenna_strict.py
-	$(CHECKS_PYTHON) scripts/antenna_strict.py --gds $< --top whitener \
-	  --output $(ANTENNA)/whitener --threads $(ANTENNA_THREADS)
+antenna-strict-tile: $(ANTENNA)/rotation_tile/verdict.txt
+
+antenna-strict-top: $(ANTENNA)/whitener/verdict.txt
 
 # One inverter with 200 um of Metal1 on its input and no diode must fail.
 ANTENNA_BAD = $(ANTENNA)/bad_input
