@@ -3,18 +3,20 @@ Cholet-QRD leakage whitener: own checks
 =======================================
 
 Sign-off judges both levels with the machine's signoff command. The checks below cover
-what it does not judge, and make signoff runs them after it on the final netlists. Each
-has a bad-input target that must see it fail.
+what it does not judge, and make signoff runs them on the final netlists and layouts (the
+strict antenna checks beside the sign-off runs, the others after them). Each has a
+bad-input target that must see it fail.
 
-============================  ==========================================  ============================
-Check                         Target                                      Bad input
-============================  ==========================================  ============================
-Scan shift, tile and top      make scan-shift-tile, make scan-shift-top   make scan-shift-bad-input
-Four-state reset              make four-state                             make four-state-bad-input
-Flat timing                   make flat-timing                            make flat-timing-bad-input
-Register file report          make regfile-report                         make regfile-report-bad-input
-Power by unit                 make power-units                            make power-units-bad-input
-============================  ==========================================  ============================
+============================  ============================================  =============================
+Check                         Target                                        Bad input
+============================  ============================================  =============================
+Scan shift, tile and top      make scan-shift-tile, make scan-shift-top     make scan-shift-bad-input
+Four-state reset              make four-state                               make four-state-bad-input
+Flat timing                   make flat-timing                              make flat-timing-bad-input
+Register file report          make regfile-report                           make regfile-report-bad-input
+Power by unit                 make power-units                              make power-units-bad-input
+Strict antenna, tile and top  make antenna-strict-tile, antenna-strict-top  make antenna-strict-bad-input
+============================  ============================================  =============================
 
 
 Scan shift
@@ -432,3 +434,59 @@ with the tile's own total. Synthesis flattens every module but the register file
 unit's registers and clock gates keep its name, and its logic falls under unnamed cells.
 make power-units-bad-input feeds it a table with one line cut short and must see it refuse
 the table.
+
+
+Strict antenna check
+====================
+
+Sign-off's antenna check and the kit's antenna deck count a net as protected when any
+diffusion joins it, even one that only a higher metal reaches. At the top that passes the
+nets that cross a tile's edge: the tile's driver joins its pin only through the tile's own
+wiring, and the tile's abstract carries no antenna values, so neither the flow's checker
+nor the kit's deck sees a long wire inside the tile that charges a gate outside it.
+scripts/antenna_strict.py writes, at run time and into the check's folder, a stricter copy
+of the kit's antenna deck: a layer's ratio counts as protected only where a diode of at
+least 0.16 µm² is joined at that layer, and the relief for nets with a diode is dropped.
+Each of the three edits must apply exactly once, or the check stops. It runs KLayout on
+each level's final GDS (the top's with the tiles and SRAMs merged) and reads every marker's
+ratio from the report. A marker of a cumulative metal or via ratio fails above 1.1 times
+the rule's limit and is listed below it; a marker of any other rule fails. The 1.1 follows
+the sign-off command's notes on closing for this kit, which accept a ratio of up to 220
+against 200 from this reading. The check fails as well on a missing tool, GDS or report, a
+report without the deck's rules, a marker without its ratio, or a run over three hours.
+
+make antenna-strict-bad-input draws one sg13g2_inv_1, read from the kit's cell GDS at run
+time, with 200 µm of Metal1 and a 20 × 20 µm plate on its input and no diode
+(scripts/antenna_bad_gds.py), and must see the check fail on Ant.b_Metal1. It does, at a
+ratio of 1,927.6 against 200, in make_signoff_4's run and in runs/antenna_strict_1.txt.
+
+Run antenna_strict_1 (runs/antenna_strict_1.txt) checked the GDS of release 1.0
+(make_signoff_3). The tile passes with no marker. The top failed on two gates:
+
+==================  =============================  ========================  =====  ======  ======
+Gate at (µm)        Cell, pin                      Net                       Ratio  Metal2  Metal3
+==================  =============================  ========================  =====  ======  ======
+5,534.54, 680.99    hold16906 (dlygate4sd3_1), A   u_link_turn.in_data[9]    285.8  30.8    251.2
+1,532.02, 1,835.75  _15219_ (mux2_1), S            _03710_                   201.2  198.7   0.0
+==================  =============================  ========================  =====  ======  ======
+
+The first is tile 3's forward output into a hold cell that the timing ECO put in the
+channel. The flow's checker reads 6.1 on Metal3 for it, the top's side of the net; the
+other 245 are most likely the tile's wiring between its pin and its driver, which we did
+not open the tile's layout to confirm. The diode that the
+global-route stage had placed beside the net's first gate stood 15 µm from the hold cell
+and joined on Metal4. The second reads 1.2 in the flow's checker, against the gate area in
+the cell's LEF, and its driver stands beside it; we have not traced where the strict
+reading finds its Metal2, and it stays listed within the 1.1 tolerance.
+
+The fix is the antenna ECO (flow/whitener/eco_antenna.tcl), a stage of its own on the
+timing ECO's last database: a diode beside every gate on a tile output that has none
+within 5 µm, antenna repair at a 10% ratio margin, and routing of only the nets it
+changed. A first version, which took any diode within 20 µm as beside the gate, added 70
+diodes and left the hold cell's net as it was; it was stopped before its sign-off ended
+(runs/make_signoff_4.rst). The version at 5 µm added 271.
+
+Run antenna_strict_2 (runs/antenna_strict_2.txt) checked make_signoff_4's GDS, with the
+antenna ECO. The tile passes with no marker. The top passes: the hold cell's net has no
+marker, and the mux select _03710_ is listed at 201.2, within the 1.1 tolerance. The check
+took 3,679 s on the top and 1,038 s on the tile at 2 threads.

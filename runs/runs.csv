@@ -91,3 +91,7 @@ top_eco_13,whitener,eco,-0.109,-0.109,0.085,,,,f689089
 handoff_4,both,handoff,,,,,,,f689089
 top_signoff_7,whitener,signoff,0.000,,0.085,,0,607797,f689089
 flat_timing_5,whitener,flat,0.000,,0.048,,,,f689089
+antenna_strict_1,both,antenna,,,,,,,f689089
+top_eco_14,whitener,eco,-0.090,-0.090,0.086,,,,ea0e489
+tile_signoff_11,rotation_tile,signoff,0.065,,0.048,,0,796010,ea0e489
+antenna_strict_2,both,antenna,,,,,,,ea0e489
