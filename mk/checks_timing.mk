@@ -118,7 +118,10 @@ define flat_summary
 endef
 
 # Every session reruns, so that no result outlives an input that went missing.
-flat-timing:
+# The merged parasitics are prerequisites here too, so that under make -j the
+# bad-input target, which reads the slow corner's, waits for the same merge
+# instead of running a second one into the same file (make_signoff_4).
+flat-timing: $(foreach corner,slow fast typ,$(call flat_spef,$(corner)))
 	@rm -f $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.txt) $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.row)
 	@$(FLAT_MAKE) -k -j $(FLAT_JOBS) $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.txt) || true
 	$(call flat_summary,$(FLAT_OUT),$(FLAT_SESSIONS),flat-timing)
