@@ -447,7 +447,7 @@ nor the kit's deck sees a long wire inside the tile that charges a gate outside 
 scripts/antenna_strict.py writes, at run time and into the check's folder, a stricter copy
 of the kit's antenna deck: a layer's ratio counts as protected only where a diode of at
 least 0.16 µm² is joined at that layer, and the relief for nets with a diode is dropped.
-Each of the three edits must apply exactly once, or the check stops. It runs KLayout on
+Each edit must apply exactly once, or the check stops. It runs KLayout on
 each level's final GDS (the top's with the tiles and SRAMs merged) and reads every marker's
 ratio from the report. A marker of a cumulative metal or via ratio fails above 1.1 times
 the rule's limit and is listed below it; a marker of any other rule fails. The 1.1 follows

@@ -95,3 +95,6 @@ antenna_strict_1,both,antenna,,,,,,,f689089
 top_eco_14,whitener,eco,-0.090,-0.090,0.086,,,,ea0e489
 tile_signoff_11,rotation_tile,signoff,0.065,,0.048,,0,796010,ea0e489
 antenna_strict_2,both,antenna,,,,,,,ea0e489
+top_signoff_8,whitener,signoff,0.000,,0.086,,0,609288,ea0e489
+flat_timing_6,whitener,flat,0.000,,0.048,,,,4d0fd5e
+handoff_5,both,handoff,,,,,,,4d0fd5e
