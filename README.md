@@ -38,10 +38,10 @@ both levels' release runs (`signoff run --release`) and every own check again:
   checks ran again in the folder with make signoff-checks and all passed.
 
 Release 1.1 is commit 4d0fd5e with the hand-off views of make_signoff_4 under handoff/
-(hand-off run handoff_5, commit 06306e3), as doc/release.rst says; it replaces release 1.0 (f689089), whose
-top fails the strict antenna check. The figures below come from make_signoff_4. The top's
-clock tree is pictured in runs/whitener_clock_tree.png (flow/clock_tree_image.py, final
-database of make_signoff_4).
+(hand-off run handoff_5, commit 06306e3), as doc/release.rst says; it replaces release 1.0
+(f689089), whose top fails the strict antenna check. The figures below come from
+make_signoff_4. The top's clock tree is pictured in runs/whitener_clock_tree.png
+(flow/clock_tree_image.py, final database of make_signoff_4).
 
 RTL freeze is declared at commit 2ec344b (doc/plan.rst, RTL freeze): from there an RTL change
 needs a reason from a report, a review or a failing test. The changes since are listed in
