@@ -114,7 +114,7 @@ with numpy and pytest, and the IHP SG13G2 kit in $PDK_ROOT.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, model tests, both levels' bench, coverage and mutants at the top, tile through global placement with its early and floorplan checks, top synthesis with its early check |
-| `make signoff` | both levels from the sources to GDS, `signoff run --release` at both levels (the release bars; `SIGNOFF_FLAGS=` runs plain), then the own checks below |
+| `make signoff` | both levels from the sources to GDS, `signoff run --release` at both levels (the release bars; `SIGNOFF_FLAGS=` runs plain) with the strict antenna checks beside them, then the other own checks below, two at a time |
 | `make tile-route`, `make top-route` | a level through clock tree, routing, ECO and GDS |
 | `make tile-abstract` | the tile's LEF and its slow, typical and fast Liberty, each corner in a session of its own |
 | `make images` | layout pictures of both levels; `flow/clock_tree_image.py` draws the top's clock tree (runs/whitener_clock_tree.png) |
