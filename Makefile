@@ -35,15 +35,27 @@ synth: tile-synth top-synth
 place: tile-place top-place
 
 # CONTENT STAMPS
-# A stamp is rewritten only when the checksums of its inputs change, so a
-# stage reruns on a change of content and never on a touched file. Each
-# stage then runs the flow's own steps unconditionally, because the flow
-# would otherwise redo every step behind a newer RTL file.
+# A stamp holds the checksums of a stage's inputs and the stage's recipe as
+# make expands it, and is rewritten only when either changes. A stage thus
+# reruns on a change of content, of its commands or of a setting given on
+# make's command line, and never on a touched file. The stamp's own recipe
+# runs at every call (FORCE) and costs a few seconds of checksums. Each stage
+# then runs the flow's own steps unconditionally, because the flow would
+# otherwise redo every step behind a newer RTL file.
+define newline
+
+
+endef
+recipe_lines = $(subst $(newline),' ',$(subst ','\'',$(subst $(CURDIR)/,,$($(1)))))
+
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $^ > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); printf 'recipe: %s\n' '$(call recipe_lines,$(1))'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $@ changed"; fi
 endef
+
+.PHONY: FORCE
 
 # PLACEMENT CHECKS
 # Supplies, macros, endpoints and, once legalised, cells. Constraints that
@@ -69,37 +81,49 @@ TILE_RTL = $(shell flow/rtl_files.py rtl rotation_tile)
 TILE_SDC = $(firstword $(wildcard constraints/rotation_tile.sdc) build/flow/rotation_tile.sdc)
 TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rotation_tile/config.mk WORK_HOME=$(CURDIR)/$(TILE) NUM_CORES=$(TILE_THREADS)
 
-$(TILE)/stamps/synth.sha: $(TILE_RTL) $(TILE_SDC) $(SYNTH_FLOW) flow/rotation_tile/config.mk
-	$(stamp)
+$(TILE)/stamps/synth.sha: $(TILE_RTL) $(TILE_SDC) $(SYNTH_FLOW) flow/rotation_tile/config.mk FORCE
+	$(call stamp,tile_synth)
 
-$(TILE)/stamps/floorplan.sha: $(TILE)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/rotation_tile/config.mk flow/rotation_tile/floorplan.mk flow/rotation_tile/pins.tcl flow/rotation_tile/pdn.tcl
-	$(stamp)
+$(TILE)/stamps/floorplan.sha: $(TILE)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/rotation_tile/config.mk flow/rotation_tile/floorplan.mk flow/rotation_tile/pins.tcl flow/rotation_tile/pdn.tcl FORCE
+	$(call stamp,tile_floorplan)
 
-$(TILE)/stamps/gpl.sha: $(TILE)/floorplan.odb $(TILE_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/rotation_tile/config.mk flow/rotation_tile/floorplan.mk flow/rotation_tile/place.mk
-	$(stamp)
+$(TILE)/stamps/gpl.sha: $(TILE)/floorplan.odb $(TILE_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) $(GPL_FLOW) flow/rotation_tile/config.mk flow/rotation_tile/floorplan.mk flow/rotation_tile/place.mk FORCE
+	$(call stamp,tile_gpl)
 
-$(TILE)/stamps/place.sha: $(TILE)/gpl.odb $(PLACE_FLOW)
-	$(stamp)
+$(TILE)/stamps/place.sha: $(TILE)/gpl.odb $(PLACE_FLOW) FORCE
+	$(call stamp,tile_place)
 
-$(TILE)/synth.v: $(TILE)/stamps/synth.sha
+define tile_synth
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/1_2_yosys.v $@
+endef
+$(TILE)/synth.v: $(TILE)/stamps/synth.sha
+	$(tile_synth)
 
-$(TILE)/floorplan.odb: $(TILE)/stamps/floorplan.sha
+define tile_floorplan
 	$(TILE_ORFS) clean_floorplan
 	$(TILE_ORFS) do-1_synth do-floorplan
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/2_floorplan.odb $@
+endef
+$(TILE)/floorplan.odb: $(TILE)/stamps/floorplan.sha
+	$(tile_floorplan)
 
-$(TILE)/gpl.odb: $(TILE)/stamps/gpl.sha
+define tile_gpl
 	$(TILE_ORFS) clean_place
 	rm -f $(TILE)/stamps/place.sha
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb $@
+endef
+$(TILE)/gpl.odb: $(TILE)/stamps/gpl.sha
+	$(tile_gpl)
 
-$(TILE)/placed.odb: $(TILE)/stamps/place.sha
+define tile_place
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/3_place.odb $@
+endef
+$(TILE)/placed.odb: $(TILE)/stamps/place.sha
+	$(tile_place)
 
 $(TILE)/place_timing.rpt: $(TILE)/placed.odb flow/report_timing.tcl
 	LEVEL=rotation_tile ODB=$< SDC=$(TILE_RESULTS)/3_place.sdc REPORT=$@ \
@@ -149,29 +173,38 @@ $(TILE)/final.lef.check: $(TILE)/final.odb $(TILE)/rotation_tile.lef flow/write_
 ROUTE_FLOW = flow/route.mk flow/cts_repair.tcl flow/clock_nets.tcl flow/net_split.tcl flow/fanout_repair.tcl flow/fastroute.tcl
 TILE_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rotation_tile/route.mk WORK_HOME=$(CURDIR)/$(TILE) NUM_CORES=$(TILE_THREADS)
 
-$(TILE)/stamps/cts.sha: $(TILE)/placed.odb $(TILE_SDC) $(ROUTE_FLOW) flow/rotation_tile/route.mk
-	$(stamp)
+$(TILE)/stamps/cts.sha: $(TILE)/placed.odb $(TILE_SDC) $(ROUTE_FLOW) flow/rotation_tile/route.mk FORCE
+	$(call stamp,tile_cts)
 
-$(TILE)/stamps/grt.sha: $(TILE)/cts.odb
-	$(stamp)
+$(TILE)/stamps/grt.sha: $(TILE)/cts.odb FORCE
+	$(call stamp,tile_grt)
 
-$(TILE)/stamps/route.sha: $(TILE)/grt.odb
-	$(stamp)
+$(TILE)/stamps/route.sha: $(TILE)/grt.odb FORCE
+	$(call stamp,tile_route)
 
-$(TILE)/cts.odb: $(TILE)/stamps/cts.sha
+define tile_cts
 	$(TILE_ROUTE_ORFS) clean_cts
 	$(TILE_ROUTE_ORFS) do-4_1_cts do-4_cts
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/4_cts.odb $@
+endef
+$(TILE)/cts.odb: $(TILE)/stamps/cts.sha
+	$(tile_cts)
 
-$(TILE)/grt.odb: $(TILE)/stamps/grt.sha
+define tile_grt
 	$(TILE_ROUTE_ORFS) clean_route
 	$(TILE_ROUTE_ORFS) do-5_1_grt
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/5_1_grt.odb $@
+endef
+$(TILE)/grt.odb: $(TILE)/stamps/grt.sha
+	$(tile_grt)
 
-$(TILE)/routed.odb: $(TILE)/stamps/route.sha
+define tile_route
 	$(TILE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TILE_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	ln -sf $(CURDIR)/$(TILE_RESULTS)/6_final.odb $@
+endef
+$(TILE)/routed.odb: $(TILE)/stamps/route.sha
+	$(tile_route)
 
 # ECO
 # Each level's ECO runs in two rounds, the second on the first one's
@@ -180,9 +213,11 @@ $(TILE)/routed.odb: $(TILE)/stamps/route.sha
 # models, so a round reads better than its result: the top's ECO read
 # +0.065 ns of setup after sizing, and -0.241 ns once routed and extracted
 # again (top_eco_11). A round with nothing left to repair keeps its input.
-define eco_second_round
-	mv $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_1_fill.odb $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_eco_1.odb
-	mv $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_1_fill.sdc $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_eco_1.sdc
+# $(call eco_round_result,RESULTS,N) keeps round N's result as the next
+# round's input, in the ECO variant's results folder RESULTS.
+define eco_round_result
+	mv $(1)/6_1_fill.odb $(1)/6_eco_$(2).odb
+	mv $(1)/6_1_fill.sdc $(1)/6_eco_$(2).sdc
 endef
 
 # The top's ECO runs a third round. Its second round in make_signoff_2 read
@@ -195,10 +230,7 @@ endef
 # checker's set-up; see runs/make_signoff_3.rst). The third round repairs hold alone,
 # and keeps its input where the second left no hold miss and no slew or
 # capacitance pin over its limit.
-define eco_third_round
-	mv $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_1_fill.odb $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_eco_2.odb
-	mv $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_1_fill.sdc $(@D)/results/ihp-sg13g2/$(notdir $(@D))/eco/6_eco_2.sdc
-endef
+
 TOP_ECO_HOLD_MARGIN = 0.1
 
 # The routed database is copied into the flow's ECO variant, repaired on
@@ -211,17 +243,20 @@ TOP_ECO_HOLD_MARGIN = 0.1
 # stopped on RSZ-0074 (a net with a route to 1 of its 3 pins, then 1 of 2).
 TILE_ECO_RESULTS = $(TILE)/results/ihp-sg13g2/rotation_tile/eco
 
-$(TILE)/stamps/eco.sha: $(TILE)/routed.odb flow/eco.tcl
-	$(stamp)
+$(TILE)/stamps/eco.sha: $(TILE)/routed.odb flow/eco.tcl FORCE
+	$(call stamp,tile_eco)
 
-$(TILE)/final.odb: $(TILE)/stamps/eco.sha
+define tile_eco
 	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/
 	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(eco_second_round)
+	$(call eco_round_result,$(TILE_ECO_RESULTS),1)
 	ECO_INPUT=6_eco_1 $(TILE_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
 	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
 	ln -sf $(CURDIR)/$(TILE_ECO_RESULTS)/6_final.odb $@
+endef
+$(TILE)/final.odb: $(TILE)/stamps/eco.sha
+	$(tile_eco)
 
 $(TILE)/final.gds: $(TILE)/final.odb
 	$(TILE_ROUTE_ORFS) FLOW_VARIANT=eco do-gds
@@ -263,37 +298,49 @@ TOP_SDC = $(firstword $(wildcard constraints/whitener.sdc) build/flow/whitener.s
 TOP_VIEW = flow/whitener/place_view.tcl
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/config.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_DIR=$(CURDIR)/$(TILE) TILE_VIEW_DIR=$(CURDIR)/$(TILE)/early
 
-$(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/config.mk
-	$(stamp)
+$(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(SYNTH_FLOW) flow/whitener/config.mk FORCE
+	$(call stamp,top_synth)
 
-$(TOP)/stamps/floorplan.sha: $(TOP)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/pins.tcl flow/whitener/pdn.tcl flow/whitener/macros.tcl flow/whitener/tile_row.tcl $(TILE)/rotation_tile.lef
-	$(stamp)
+$(TOP)/stamps/floorplan.sha: $(TOP)/synth.v $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/pins.tcl flow/whitener/pdn.tcl flow/whitener/macros.tcl flow/whitener/tile_row.tcl $(TILE)/rotation_tile.lef FORCE
+	$(call stamp,top_floorplan)
 
-$(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/scan_stitch.tcl flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TOP_VIEW) $(TILE)/early/rotation_tile_slow.lib $(TILE)/early/rotation_tile_fast.lib
-	$(stamp)
+$(TOP)/stamps/gpl.sha: $(TOP)/floorplan.odb $(TOP_SDC) $(SYNTH_FLOW) $(FLOORPLAN_FLOW) flow/whitener/scan_stitch.tcl flow/whitener/config.mk flow/whitener/floorplan.mk flow/whitener/place.mk $(TOP_VIEW) $(TILE)/early/rotation_tile_slow.lib $(TILE)/early/rotation_tile_fast.lib FORCE
+	$(call stamp,top_gpl)
 
-$(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW) flow/whitener/fanout_split.tcl $(TOP_VIEW)
-	$(stamp)
+$(TOP)/stamps/place.sha: $(TOP)/gpl.odb $(PLACE_FLOW) flow/whitener/fanout_split.tcl $(TOP_VIEW) FORCE
+	$(call stamp,top_place)
 
-$(TOP)/synth.v: $(TOP)/stamps/synth.sha
+define top_synth
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v $@
+endef
+$(TOP)/synth.v: $(TOP)/stamps/synth.sha
+	$(top_synth)
 
-$(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.sha
+define top_floorplan
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) do-1_synth do-floorplan
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb $@
+endef
+$(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.sha
+	$(top_floorplan)
 
-$(TOP)/gpl.odb: $(TOP)/stamps/gpl.sha
+define top_gpl
 	$(TOP_ORFS) clean_place
 	rm -f $(TOP)/stamps/place.sha
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb $@
+endef
+$(TOP)/gpl.odb: $(TOP)/stamps/gpl.sha
+	$(top_gpl)
 
-$(TOP)/placed.odb: $(TOP)/stamps/place.sha
+define top_place
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/3_place.odb $@
+endef
+$(TOP)/placed.odb: $(TOP)/stamps/place.sha
+	$(top_place)
 
 $(TOP)/place_timing.rpt: $(TOP)/placed.odb flow/report_timing.tcl $(TOP_VIEW)
 	LEVEL=whitener ODB=$< SDC=$(TOP_RESULTS)/3_place.sdc VIEW=$(TOP_VIEW) REPORT=$@ $(TOP_LIBS) \
@@ -309,67 +356,80 @@ $(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl $(TOP_
 TOP_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/route.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_DIR=$(CURDIR)/$(TILE)
 TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl flow/whitener/macro_clocks_off.tcl flow/whitener/port_clocks.tcl flow/whitener/clock_chain.tcl
 
-$(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check
-	$(stamp)
+$(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check FORCE
+	$(call stamp,top_cts)
 
-$(TOP)/stamps/grt.sha: $(TOP)/cts.odb flow/whitener/grt.tcl flow/whitener/grt_rules.tcl flow/whitener/tile_antennas.tcl flow/whitener/static_chain.tcl flow/whitener/beside_loads.tcl
-	$(stamp)
+$(TOP)/stamps/grt.sha: $(TOP)/cts.odb flow/whitener/grt.tcl flow/whitener/grt_rules.tcl flow/whitener/tile_antennas.tcl flow/whitener/static_chain.tcl flow/whitener/beside_loads.tcl FORCE
+	$(call stamp,top_grt)
 
-$(TOP)/stamps/route.sha: $(TOP)/grt.odb
-	$(stamp)
+$(TOP)/stamps/route.sha: $(TOP)/grt.odb FORCE
+	$(call stamp,top_route)
 
-$(TOP)/cts.odb: $(TOP)/stamps/cts.sha
+define top_cts
 	$(TOP_ROUTE_ORFS) clean_cts
 	$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/4_cts.odb $@
+endef
+$(TOP)/cts.odb: $(TOP)/stamps/cts.sha
+	$(top_cts)
 
 # Global routing leaves about 6,300 GCell edges over capacity by one to three
 # tracks, most of them over the tiles, and does not converge in 30 rounds.
 # flow/whitener/grt.tcl goes on with the overflow, which detailed routing
 # resolves or reports, and the top's timing is repaired by the ECO on the
 # routed database.
-$(TOP)/grt.odb: $(TOP)/stamps/grt.sha
+define top_grt
 	$(TOP_ROUTE_ORFS) clean_route
 	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/whitener/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb $@
+endef
+$(TOP)/grt.odb: $(TOP)/stamps/grt.sha
+	$(top_grt)
 
-$(TOP)/routed.odb: $(TOP)/stamps/route.sha
+define top_route
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	ln -sf $(CURDIR)/$(TOP_RESULTS)/6_final.odb $@
+endef
+$(TOP)/routed.odb: $(TOP)/stamps/route.sha
+	$(top_route)
 
 # ECO
 TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/eco
 
-$(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/whitener/eco.tcl flow/whitener/port_names.tcl
-	$(stamp)
+$(TOP)/stamps/eco.sha: $(TOP)/routed.odb flow/whitener/eco.tcl flow/whitener/port_names.tcl FORCE
+	$(call stamp,top_eco)
 
 # The ECO works on a copy of the routed database and repairs setup and hold
 # on the extracted result (flow/whitener/eco.tcl). TOP_ECO_REPAIR=hold
 # repairs hold alone, and "design timing" repairs slew and capacitance first;
 # in top_eco_6 that repair put a reset path 1.7 ns over after routing.
-# TOP_ECO=0 takes the routed database as it is. A change of these settings
-# alone needs build/whitener/stamps/eco.sha removed. The clock tree is built
+# TOP_ECO=0 takes the routed database as it is. The stamp holds the expanded
+# recipe, so a change of these settings reruns the stage. The clock tree is built
 # whole at the clock-tree stage, so the ECO no longer rebuilds any of it.
 TOP_ECO ?= 1
 TOP_ECO_REPAIR ?= timing
 ifeq ($(TOP_ECO),0)
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP)/stamps/eco.sha
+define top_eco
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
+endef
 else
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP)/stamps/eco.sha
+define top_eco
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(eco_second_round)
+	$(call eco_round_result,$(TOP_ECO_RESULTS),1)
 	ECO_INPUT=6_eco_1 ECO_REPAIR="$(TOP_ECO_REPAIR)" $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
-	$(eco_third_round)
+	$(call eco_round_result,$(TOP_ECO_RESULTS),2)
 	ECO_INPUT=6_eco_2 ECO_REPAIR=hold $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco SKIP_PIN_SWAP=1 SETUP_MOVE_SEQUENCE=sizeup HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco.tcl RUN_LOG_NAME_STEM=6_eco_3
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
+endef
 endif
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP)/stamps/eco.sha
+	$(top_eco)
 
 # ANTENNA ECO
 # The timing ECO's hold cells on tile outputs get no diode beside them, which
@@ -379,10 +439,10 @@ endif
 # and routes only what it changed. Its database is the top's final one.
 TOP_FINAL_RESULTS = $(TOP)/results/ihp-sg13g2/whitener/eco_antenna
 
-$(TOP)/stamps/eco_antenna.sha: $(TOP_ECO_RESULTS)/6_final.odb flow/whitener/eco_antenna.tcl flow/whitener/port_names.tcl
-	$(stamp)
+$(TOP)/stamps/eco_antenna.sha: $(TOP_ECO_RESULTS)/6_final.odb flow/whitener/eco_antenna.tcl flow/whitener/port_names.tcl FORCE
+	$(call stamp,top_eco_antenna)
 
-$(TOP)/final.odb: $(TOP)/stamps/eco_antenna.sha
+define top_eco_antenna
 	rm -rf $(TOP_FINAL_RESULTS) && mkdir -p $(TOP_FINAL_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FINAL_RESULTS)/6_eco_3.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_eco_3.sdc
@@ -390,6 +450,9 @@ $(TOP)/final.odb: $(TOP)/stamps/eco_antenna.sha
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco_antenna run RUN_SCRIPT=$(CURDIR)/flow/whitener/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco_antenna do-6_report
 	ln -sf $(CURDIR)/$(TOP_FINAL_RESULTS)/6_final.odb $@
+endef
+$(TOP)/final.odb: $(TOP)/stamps/eco_antenna.sha
+	$(top_eco_antenna)
 
 # The GDS merge takes the SRAM's layout and the tile's own GDS for the
 # macros' cells, given here so that the earlier stages keep their inputs.
@@ -430,14 +493,17 @@ BOUNDARY = build/boundary_unit
 BOUNDARY_RESULTS = $(BOUNDARY)/results/ihp-sg13g2/boundary_unit/base
 BOUNDARY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/boundary_unit/config.mk WORK_HOME=$(CURDIR)/$(BOUNDARY) NUM_CORES=1
 
-$(BOUNDARY)/stamps/synth.sha: $(shell flow/rtl_files.py rtl boundary_unit) $(SYNTH_FLOW) flow/boundary_unit/config.mk flow/boundary_unit/boundary_unit.sdc flow/report_timing.tcl
-	$(stamp)
+$(BOUNDARY)/stamps/synth.sha: $(shell flow/rtl_files.py rtl boundary_unit) $(SYNTH_FLOW) flow/boundary_unit/config.mk flow/boundary_unit/boundary_unit.sdc flow/report_timing.tcl FORCE
+	$(call stamp,boundary_synth)
 
-$(BOUNDARY)/timing.rpt: $(BOUNDARY)/stamps/synth.sha
+define boundary_synth
 	$(BOUNDARY_ORFS) clean_synth
 	$(BOUNDARY_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	LEVEL=boundary_unit ODB=$(BOUNDARY_RESULTS)/1_synth.odb SDC=flow/boundary_unit/boundary_unit.sdc REPORT=$@ \
 	  $(OPENROAD) -no_init -threads 1 -exit flow/report_timing.tcl | tee $(BOUNDARY)/timing.log
+endef
+$(BOUNDARY)/timing.rpt: $(BOUNDARY)/stamps/synth.sha
+	$(boundary_synth)
 
 boundary-synth: $(BOUNDARY)/timing.rpt
 
