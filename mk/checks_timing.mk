@@ -256,3 +256,50 @@ power-units-bad-input: scripts/power_units.py
 	fi
 	@cat $(POWER_BAD)/units.log
 	@echo "power-units-bad-input: PASS the table with a short line 100 was refused"
+
+# REGISTER ACTIVITY
+# Clock gating of each unit's flops in both levels' final databases, and how
+# often the ungated ones hold their value under sign-off's workload. The
+# activity files are read where sign-off left them and never rebuilt here.
+REGISTER_ACTIVITY = build/checks/register_activity
+REGISTER_PERIOD_NS = 8.5
+TILE_FINAL_ODB ?= build/rotation_tile/final.odb
+TOP_FINAL_ODB ?= build/whitener/final.odb
+TILE_ACTIVITY ?= build/signoff/rotation_tile/activity/activity.tcl
+TOP_ACTIVITY ?= build/signoff/whitener/activity/activity.tcl
+register_activity = $(OPENROAD) -python -no_init -threads 1 scripts/register_activity.py --level $(1) --odb $(2) \
+	--activity $(3) --period-ns $(REGISTER_PERIOD_NS) --out $(4) > $(basename $(4)).log 2>&1
+
+.PHONY: register-activity register-activity-bad-input
+
+register-activity: scripts/register_activity.py
+	@mkdir -p $(REGISTER_ACTIVITY)
+	@rm -f $(REGISTER_ACTIVITY)/*.txt $(REGISTER_ACTIVITY)/*.log
+	@if $(call register_activity,rotation_tile,$(TILE_FINAL_ODB),$(TILE_ACTIVITY),$(REGISTER_ACTIVITY)/rotation_tile.txt) \
+	  && $(call register_activity,whitener,$(TOP_FINAL_ODB),$(TOP_ACTIVITY),$(REGISTER_ACTIVITY)/whitener.txt); then \
+	  cat $(REGISTER_ACTIVITY)/rotation_tile.txt $(REGISTER_ACTIVITY)/whitener.txt > $(REGISTER_ACTIVITY)/report.txt; \
+	  cat $(REGISTER_ACTIVITY)/report.txt; \
+	  echo "register-activity: PASS $(REGISTER_ACTIVITY)/report.txt"; \
+	else \
+	  tail -n 3 $(REGISTER_ACTIVITY)/*.log; \
+	  echo "register-activity: FAIL see $(REGISTER_ACTIVITY)"; exit 1; \
+	fi
+
+# A copy of the tile's activity file with line 100 cut short must be refused.
+REGISTER_ACTIVITY_BAD = $(REGISTER_ACTIVITY)/bad_input
+
+register-activity-bad-input: scripts/register_activity.py
+	@rm -rf $(REGISTER_ACTIVITY_BAD)
+	@mkdir -p $(REGISTER_ACTIVITY_BAD)
+	@sed '100s/ [^ ]*}$$//' $(TILE_ACTIVITY) > $(REGISTER_ACTIVITY_BAD)/activity.tcl
+	@if cmp -s $(TILE_ACTIVITY) $(REGISTER_ACTIVITY_BAD)/activity.tcl; then \
+	  echo "register-activity-bad-input: FAIL the corrupt activity file could not be made"; exit 1; fi
+	@if $(call register_activity,rotation_tile,$(TILE_FINAL_ODB),$(REGISTER_ACTIVITY_BAD)/activity.tcl,$(REGISTER_ACTIVITY_BAD)/rotation_tile.txt); then \
+	  echo "register-activity-bad-input: FAIL a report was written from $(REGISTER_ACTIVITY_BAD)/activity.tcl"; exit 1; \
+	fi
+	@if ! grep -q 'activity.tcl:100: cannot parse' $(REGISTER_ACTIVITY_BAD)/rotation_tile.log; then \
+	  tail -n 5 $(REGISTER_ACTIVITY_BAD)/rotation_tile.log; \
+	  echo "register-activity-bad-input: FAIL the report stopped for another reason"; exit 1; \
+	fi
+	@grep -m1 'register activity: FAIL' $(REGISTER_ACTIVITY_BAD)/rotation_tile.log
+	@echo "register-activity-bad-input: PASS the activity file with a short line 100 was refused"
