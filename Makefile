@@ -270,7 +270,10 @@ $(TILE)/grt_timing.rpt: $(TILE)/grt.odb flow/report_timing.tcl
 	LEVEL=rotation_tile ODB=$< SDC=$(TILE_SDC) CLOCK_TREE=1 REPORT=$@ \
 	  $(OPENROAD) -no_init -threads $(TILE_THREADS) -exit flow/report_timing.tcl > $(TILE)/grt_timing.log
 
-tile-cts: $(TILE)/cts.odb $(TILE)/cts_timing.rpt
+$(TILE)/cts_clock.rpt: $(TILE)/cts.odb flow/clock_report.tcl
+	FLOW_HOME=$(FLOW_HOME) ODB=$< SDC=$(TILE_SDC) REPORT=$@ $(OPENROAD) -no_init -threads 1 -exit flow/clock_report.tcl > $(TILE)/cts_clock.log
+
+tile-cts: $(TILE)/cts.odb $(TILE)/cts_timing.rpt $(TILE)/cts_clock.rpt
 tile-grt: $(TILE)/grt.odb $(TILE)/grt_timing.rpt
 tile-route: $(TILE)/final.odb $(TILE)/final.gds
 

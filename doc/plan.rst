@@ -680,6 +680,100 @@ sign-off counts them, and the integration notes give the chip the block's insert
 to balance the range FFT's clock against.
 
 
+Clock power
+-----------
+
+Release 1.1 spends 17.4 mW of the tile's 47.4 mW and 22.0 mW of the top's own logic in the
+clock networks, 91.6 mW of the block's 236.0 mW (runs/power_units_3.txt). The tree builder
+took sg13g2_buf_16 for every buffer whatever its load: 1,355 of the tile's 1,453 clock
+cells at the clock stage. We size the trees from their sinks instead. The targets are 10 mW
+for the tile's clock network, 12 mW for the top's own tree and 200 mW for the block, with
+no loss of setup or hold, and clock-pin slews of at most 150 ps at the typical corner.
+
+Cell figures at the slow corner (kit's Liberty, 0.1 ns input slew):
+
+==============  =============  ====================  ====================
+Cell            Input (fF)     Delay, 0 to max load  Output slew at limit
+==============  =============  ====================  ====================
+sg13g2_buf_4    3.5            0.16 to 0.27 ns       0.17 ns at 94 fF
+sg13g2_buf_8    8.0            0.13 to 0.24 ns       0.16 ns at 187 fF
+sg13g2_buf_16   15.9           0.13 to 0.24 ns       0.16 ns at 374 fF
+==============  =============  ====================  ====================
+
+A register's clock pin is 2.8 to 2.9 fF and a clock gate's 5.0 fF.
+
+Tile tree
+~~~~~~~~~
+
+- Sinks: 5,851 registers and 97 clock gates. 2,751 registers hang on the free clock and
+  3,100 behind the gates (runs/register_activity_1.txt). At the fanout limit of 8 the free
+  net needs at least 344 leaf nets and the gated nets 424, since each gate's sinks are
+  clustered apart.
+- Leaf: 8 clock pins (23 fF) and about 15 fF of wire in a cluster, about 40 fF. A buf_4
+  drives that in about 0.20 ns with an output slew near 0.09 ns at the slow corner, so no
+  leaf needs more.
+- Upper levels: each net carries at most 8 buffer inputs (28 to 64 fF) and up to 200 µm of
+  wire (about 40 fF), 70 to 110 fF, which a buf_8 drives in about 0.19 ns.
+- The tree builder gets buf_2, buf_4 and buf_8 as its buffer list, buf_8 as root buffer and
+  buf_4 as sink buffer. The clock nets that flow/clock_nets.tcl splits after the tree take a
+  buffer sized to their load in the same way.
+
+Trial at the clock stage on release 1.1's placed tile (runs/tile_cts_trial_1.rst; flow
+estimates with every input at 0.1 toggles a cycle, which reads about 5% above sign-off's
+workload figure):
+
+======================================  ===========  ================
+Figure                                  Release 1.1  Sized tree (t1)
+======================================  ===========  ================
+Clock cells                             1,453        1,452
+of them buf_16 / buf_8 / buf_4          1,355/1/0    4/922/429
+Clock power, flow estimate              18.3 mW      9.3 mW
+Mean arrival at slow                    1.601 ns     1.599 ns
+Arrival spread at slow                  0.241 ns     0.439 ns
+Worst clock-pin slew, slow / typical    135 / 105 ps 152 / 109 ps
+Setup after the stage's repair          +0.055 ns    +0.035 ns
+======================================  ===========  ================
+
+Scaled to sign-off's workload, the tile's clock network would come to about 8.8 mW. The
+wider spread comes from the gated branches (the result queues' 4-sink metadata nets arrive
+last) and costs 20 ps of setup at the tree. Whether routing keeps the tile's +0.065 ns at
+sign-off is decided on a routed tile before the change is taken.
+
+Top tree
+~~~~~~~~
+
+The clock port stands at x = 3,593 µm on the south edge, under the channel between u_tile1
+and u_tile2. The tiles block Metal1 to Metal5, so the top's clock reaches its registers
+only through the channels and the bands around the tile row. Most of its 4,623 clk
+registers lie in the north band (corner turn along y = 1,830 to 2,045 µm over the whole
+width, chain entry and factor store between x = 1,200 and 3,000 µm), the rest in the west
+column. The farthest register, in the corner turn at x = 21 µm, is 5.6 mm from the port.
+
+- Trunk: one Metal5 line from the port up the channel to the north band, then west and
+  east along it, with repeaters 1 mm apart. At 0.68 Ω/µm and about 0.2 fF/µm once routed, a
+  buf_16 segment of 1 mm takes about 0.19 ns of cell and 0.07 ns of wire delay, so 0.26
+  ns/mm. The far end is reached after about 1.5 ns, and a leaf tree of three levels adds
+  about 0.6 ns, which puts the floor of the top's mean arrival near 2.3 ns. The target is
+  2.5 ns (3.68 ns in release 1.1).
+- Taps: every register cluster hangs on the nearest trunk repeater through its own leaf
+  tree, balanced to the far end by the length of its branch.
+- Tile clock pins: each needs the top's mean less the middle of the tile's insertion range
+  (1.139 to 1.501 ns at slow in release 1.1's views), about 1.2 ns. Each gets its own
+  repeated Metal5 branch along the south band from the port, at most 2 mm, which arrives
+  after 0.5 to 0.7 ns, and delay buffers beside the pin make up the rest.
+- SRAM clock pins: the mean less 0.7 ns, from the trunk repeater above each macro.
+- cfg_clk: its 95 registers sit in the west column, so a branch beside the clk trunk brings
+  their mean to clk's.
+- Estimates: long clock wires are estimated on Metal5's resistance and capacitance, not the
+  flow's clock wire (about Metal2's resistance), which put tile 3's pin 1.4 ns off in
+  make_signoff_2. The tap arrivals are compared with an extraction of the routed top before
+  a whole run.
+
+At about 600 leaf buf_4, 80 buf_8 and 20 trunk repeaters for 4,718 registers, against 2,315
+clock cells in release 1.1, the top's tree is expected well under its 12 mW target. This is
+an estimate until the tree is built.
+
+
 Floorplan
 =========
 

@@ -98,3 +98,7 @@ antenna_strict_2,both,antenna,,,,,,,ea0e489
 top_signoff_8,whitener,signoff,0.000,,0.086,,0,609288,ea0e489
 flat_timing_6,whitener,flat,0.000,,0.048,,,,4d0fd5e
 handoff_5,both,handoff,,,,,,,4d0fd5e
+tile_cts_trial_1_base,rotation_tile,cts,+0.055,0.000,+0.050,,,,ca4523d+tree
+tile_cts_trial_1_t1,rotation_tile,cts,+0.035,0.000,+0.049,,,,ca4523d+tree
+tile_cts_trial_1_t2,rotation_tile,cts,+0.037,0.000,+0.052,,,,ca4523d+tree
+tile_cts_trial_1_t3,rotation_tile,cts,+0.055,0.000,+0.050,,,,ca4523d+tree
