@@ -7,7 +7,11 @@ the requirements and the plan. They worked concrete cases through it and reporte
 faults they could show. Findings R1 to R13 come from that review, and S1 to S6 are the cases
 of the second review. The plan and the interface specification carry every fix below.
 C1 to C9 are the findings of the review of the first pass, made on the routed tile
-(tile_signoff_4) and the routed top (top_signoff_3).
+(tile_signoff_4) and the routed top (top_signoff_3). P1 to P11 come from the review of the plan's
+Clock power section, which sizes both clock trees for power after release 1.1. That
+reviewer got only the requirements and the changed plan, and worked from the kit's Liberty
+tables without running a tool. Its fixes stand in the plan, and the trees they describe
+are not built yet, so P1 to P10 are covered only by the runs named as still to come.
 
 Two items are still open. S4 rests on the chip clocking the range FFT with the block's
 insertion delay, and 1 port register misses its skew limit in top_signoff_6. The 60 dB test of S2
@@ -327,3 +331,85 @@ by their name in runs/runs.csv.
        update_next[0] in tile_sequencer.sv line 161. It is read only for a forward row at
        index 7, that is cfg_tile = 7, and the top ties cfg_tile to 0 to 3, so no test through
        the top's ports reaches it (verification notes, from reading the RTL).
+   * - P1
+     - Serious
+     - The plan set the 150 ps clock slew target at the typical corner only. Trial t1 reads
+       152 ps at slow, a clock gate reaches 150 ps at 22 fF, and buf_2 at 44 fF, one leaf.
+     - The SDC has no clock-path slew limit, so the kit's limits bind at slow and the job's
+       150 ps target stays at typical. The plan drops buf_2, limits a gate to one buffer or
+       four registers, and reports the slow slew at every tree pin.
+     - runs/tile_cts_trial_1.rst (t1 152 ps slow, 109 ps typical); flow/clock_report.tcl;
+       the routed sized tile, still to come.
+   * - P2
+     - Major
+     - The trunk's 1.8 mm leg up the channel runs north, and Metal5 runs east and west, so
+       it cannot be on Metal5 (about 0.79 ns on Metal4 against 0.48 ns planned).
+     - The leg is planned on Metal4 with repeaters 0.6 mm apart, and each leg is estimated
+       on its own layer.
+     - The top's tree trial, still to come.
+   * - P3
+     - Major
+     - The floor added up to 2.1 ns, not 2.3 ns, ignored the slew that a 1 mm segment
+       leaves (0.30 ns/mm, not 0.26), the west column's path over the north band (6.3 to
+       7.1 mm) and CT0's 0.7 ns advance from 5 mm out.
+     - The west column gets a south-band branch. The floor is taken as the later of the far
+       register and CT0's pin, near 2.5 ns, and the aim is 2.7 ns.
+     - The top's tree trial, still to come.
+   * - P4
+     - Major
+     - Hung on the trunk apart from its registers, an SRAM pin shares only the port with
+       them; 5% OCV on branches of 1.3 and 2.0 ns leaves its inputs about 0.19 ns short of
+       hold.
+     - Each macro's pin and its write and capture registers hang on one buffer beside it.
+     - Hold at the macro inputs in the top's trial and sign-off, still to come.
+   * - P5
+     - Major
+     - The plan gave two tile insertion ranges (1.50 to 1.82 ns and 1.139 to 1.501 ns),
+       which moves a tile pin's target by 0.34 ns, and the sized tile's spread is wider.
+     - The Clock tree section now gives release 1.1's view range. The pins' targets are
+       taken from the sized tile's extracted views, with the pin error plus half the tile's
+       spread under the 0.5 ns port window.
+     - Port skew and flat timing on the sized build, still to come.
+   * - P6
+     - Major
+     - The plan claimed no loss of hold, but t1's 0.44 ns spread needs about 0.23 ns on a
+       scan hop at fast against 0.155 ns of clock-to-output.
+     - The sized tile is taken only when routed with setup kept, hold met at both corners,
+       slew met at slow and its hold cells counted. The late metadata branches are pulled
+       in by the tree.
+     - The routed sized tile, still to come.
+   * - P7
+     - Major
+     - cfg_clk beside clk over 5.5 mm: cfg_clk falls on every other rising edge of clk, so
+       coupling would move the far taps by about 0.27 ns on alternate cycles, which
+       sign-off does not see.
+     - cfg_clk gets its own branch and a chain of delay cells at its port.
+     - The top's tree trial, still to come.
+   * - P8
+     - Major
+     - The top's 43 clock gates had no place in the leaf budget, and the Clock tree section
+       still gave 100 µm between tile buffers.
+     - Each gate hangs earlier by its own delay, the split after each gate stays, and the
+       Clock tree section is corrected.
+     - The top's tree trial, still to come.
+   * - P9
+     - Minor
+     - The free net also carries the 97 gates (356 leaves, not 344), t1's leaves are mostly
+       buf_8, the pin capacitances were typical ones, and branch length alone cannot balance
+       taps.
+     - Figures corrected, and delay cells for balancing are counted.
+     - runs/tile_cts_trial_1.rst.
+   * - P10
+     - Minor
+     - At a 2.5 ns mean, stream port registers take the clock 2.0 ns or more after the pin,
+       which the planned figures' 1.5 ns row could not hold.
+     - The planned figures give the port registers the mean within 0.5 ns, and the
+       integration notes will state the new insertion delay.
+     - Port budget check at the top's sign-off, still to come.
+   * - P11
+     - None
+     - Counting the plan's words alone, the register file's 324 read-select flops looked
+       ungated, which would leave 67% of its flops behind gates against 90%.
+     - No change: the selects are gated (tile_regfile.sv, select gates), and the routed tile
+       has 988 of 988 register-file flops behind gates.
+     - runs/regfile_final_3.txt, runs/register_activity_1.txt (u_regfile 100%).

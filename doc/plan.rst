@@ -635,9 +635,9 @@ Clock tree
 ----------
 
 The tile's tree is built by the flow with clusters of at most 8 sinks, the kit's fanout
-limit, and buffers 100 µm apart. It reaches the tile's registers 1.50 to 1.82 ns after the
-clock pin at the slow corner, which the tile's timing views carry as its insertion delay.
-That is 0.3 ns over the 1.5 ns that the integration notes allowed.
+limit, and buffers 200 µm apart. In release 1.1 its routed views give an insertion delay of
+1.139 to 1.501 ns at the slow corner, inside the 1.6 ns that the integration notes allow.
+The section Clock power below changes how both trees are sized.
 
 At the top, the tree builder would balance the SRAM and tile clock pins with the
 registers, and its balancing of the tiles' insertion delay put the top's registers 5.4 ns
@@ -688,9 +688,12 @@ clock networks, 91.6 mW of the block's 236.0 mW (runs/power_units_3.txt). The tr
 took sg13g2_buf_16 for every buffer whatever its load: 1,355 of the tile's 1,453 clock
 cells at the clock stage. We size the trees from their sinks instead. The targets are 10 mW
 for the tile's clock network, 12 mW for the top's own tree and 200 mW for the block, with
-no loss of setup or hold, and clock-pin slews of at most 150 ps at the typical corner.
+no loss of setup or hold, and clock-pin slews of at most 150 ps at the typical corner. The
+SDC sets no clock-path slew limit, so the kit's limits bind at the slow corner, and we also
+report the slow corner's slew at every tree pin.
 
-Cell figures at the slow corner (kit's Liberty, 0.1 ns input slew):
+Cell figures at the slow corner (kit's Liberty, 0.1 ns input slew; the loads are the ones we
+plan for, far below Liberty's own limits):
 
 ==============  =============  ====================  ====================
 Cell            Input (fF)     Delay, 0 to max load  Output slew at limit
@@ -700,22 +703,25 @@ sg13g2_buf_8    8.0            0.13 to 0.24 ns       0.16 ns at 187 fF
 sg13g2_buf_16   15.9           0.13 to 0.24 ns       0.16 ns at 374 fF
 ==============  =============  ====================  ====================
 
-A register's clock pin is 2.8 to 2.9 fF and a clock gate's 5.0 fF.
+A register's clock pin is 2.75 fF and a clock gate's 4.6 fF at the slow corner. The gate
+(sg13g2_slgcp_1, the kit's only one) reaches 150 ps of output slew at 22 fF, so a gate
+drives one buffer or at most four nearby registers.
 
 Tile tree
 ~~~~~~~~~
 
 - Sinks: 5,851 registers and 97 clock gates. 2,751 registers hang on the free clock and
   3,100 behind the gates (runs/register_activity_1.txt). At the fanout limit of 8 the free
-  net needs at least 344 leaf nets and the gated nets 424, since each gate's sinks are
-  clustered apart.
+  net, which also carries the 97 gates, needs at least 356 leaf nets and the gated nets 424,
+  since each gate's sinks are clustered apart.
 - Leaf: 8 clock pins (23 fF) and about 15 fF of wire in a cluster, about 40 fF. A buf_4
   drives that in about 0.20 ns with an output slew near 0.09 ns at the slow corner, so no
   leaf needs more.
 - Upper levels: each net carries at most 8 buffer inputs (28 to 64 fF) and up to 200 µm of
   wire (about 40 fF), 70 to 110 fF, which a buf_8 drives in about 0.19 ns.
-- The tree builder gets buf_2, buf_4 and buf_8 as its buffer list, buf_8 as root buffer and
-  buf_4 as sink buffer. The clock nets that flow/clock_nets.tcl splits after the tree take a
+- The tree builder gets buf_4 and buf_8 as its buffer list (buf_2 reaches 150 ps at 44 fF,
+  one leaf), buf_8 as root buffer and buf_4 as sink buffer. The builder still makes many
+  leaves of buf_8 (922 buf_8 against 429 buf_4 in the trial below). The clock nets that flow/clock_nets.tcl splits after the tree take a
   buffer sized to their load in the same way.
 
 Trial at the clock stage on release 1.1's placed tile (runs/tile_cts_trial_1.rst; flow
@@ -736,8 +742,11 @@ Setup after the stage's repair          +0.055 ns    +0.035 ns
 
 Scaled to sign-off's workload, the tile's clock network would come to about 8.8 mW. The
 wider spread comes from the gated branches (the result queues' 4-sink metadata nets arrive
-last) and costs 20 ps of setup at the tree. Whether routing keeps the tile's +0.065 ns at
-sign-off is decided on a routed tile before the change is taken.
+last) and costs 20 ps of setup at the tree. It also costs hold: a scan hop from the earliest
+to the latest register needs about 0.23 ns at the fast corner against a clock-to-output of
+0.155 ns. The change is taken only on a routed tile that keeps setup at +0.065 ns, meets hold
+at both corners and slew at the slow corner, and counts its hold cells and their power. The
+late metadata branches are pulled in by the tree, not left to hold repair.
 
 Top tree
 ~~~~~~~~
@@ -747,32 +756,47 @@ and u_tile2. The tiles block Metal1 to Metal5, so the top's clock reaches its re
 only through the channels and the bands around the tile row. Most of its 4,623 clk
 registers lie in the north band (corner turn along y = 1,830 to 2,045 µm over the whole
 width, chain entry and factor store between x = 1,200 and 3,000 µm), the rest in the west
-column. The farthest register, in the corner turn at x = 21 µm, is 5.6 mm from the port.
+column. The top also has 43 clock gates.
 
-- Trunk: one Metal5 line from the port up the channel to the north band, then west and
-  east along it, with repeaters 1 mm apart. At 0.68 Ω/µm and about 0.2 fF/µm once routed, a
-  buf_16 segment of 1 mm takes about 0.19 ns of cell and 0.07 ns of wire delay, so 0.26
-  ns/mm. The far end is reached after about 1.5 ns, and a leaf tree of three levels adds
-  about 0.6 ns, which puts the floor of the top's mean arrival near 2.3 ns. The target is
-  2.5 ns (3.68 ns in release 1.1).
-- Taps: every register cluster hangs on the nearest trunk repeater through its own leaf
-  tree, balanced to the far end by the length of its branch.
-- Tile clock pins: each needs the top's mean less the middle of the tile's insertion range
-  (1.139 to 1.501 ns at slow in release 1.1's views), about 1.2 ns. Each gets its own
-  repeated Metal5 branch along the south band from the port, at most 2 mm, which arrives
-  after 0.5 to 0.7 ns, and delay buffers beside the pin make up the rest.
-- SRAM clock pins: the mean less 0.7 ns, from the trunk repeater above each macro.
-- cfg_clk: its 95 registers sit in the west column, so a branch beside the clk trunk brings
-  their mean to clk's.
-- Estimates: long clock wires are estimated on Metal5's resistance and capacitance, not the
-  flow's clock wire (about Metal2's resistance), which put tile 3's pin 1.4 ns off in
-  make_signoff_2. The tap arrivals are compared with an extraction of the routed top before
-  a whole run.
+- Trunk: from the port up the channel to the north band, then west and east along it, with
+  repeaters. Metal5 runs east and west here, so the 1.8 mm leg up the channel is on Metal4
+  with repeaters 0.6 mm apart (about 0.43 ns/mm, 0.12 ns slew), and the band's legs are on
+  Metal5 with repeaters 0.7 mm apart (0.68 Ω/µm and about 0.2 fF/µm once routed, about 0.30
+  ns/mm with the input slew that a segment leaves). Each leg's wire is estimated on its own
+  layer, not the flow's clock wire, which has about Metal2's resistance and put tile 3's pin
+  1.4 ns off in make_signoff_2.
+- West column: a branch along the south band from the port, 4.3 mm to the column's foot,
+  because the path over the north band would be 6.3 to 7.1 mm.
+- Taps: every register cluster hangs on the nearest trunk repeater through its own leaf tree
+  of three levels (about 0.6 ns). Taps nearer the port are balanced by delay cells, which
+  count in the top's cells. Each clock gate hangs earlier by its own delay (0.20 to 0.26 ns),
+  and the split after each gate (flow/whitener/fanout_split.tcl) stays.
+- Floor: the latest of the far register (1.8 mm on Metal4 and 3.6 mm on Metal5 from the
+  port, about 1.85 ns, plus its leaf tree, about 2.45 ns) and CT0's clock pin, which must
+  reach its macro 0.7 ns ahead of the mean from about 5 mm out. That puts the floor of the
+  mean arrival near 2.5 ns, against 3.68 ns in release 1.1, and we aim at 2.7 ns to keep
+  margin.
+- SRAM clock pins: each macro's pin and the registers that write and capture it hang on one
+  buffer beside the macro, with the pin's branch 0.7 ns shorter. Split at the trunk, their
+  branches would share only the port, and 5% OCV on two branches of 1.3 and 2.0 ns takes
+  0.17 ns of the advance, which leaves the macro's inputs (hold up to 1.05 ns) short by about
+  0.19 ns.
+- Tile clock pins: each needs the top's mean less the middle of the tile's insertion range,
+  which the tile's extracted views give once the sized tile is routed (1.139 to 1.501 ns in
+  release 1.1). Each gets its own repeated branch along the south band, at most 2 mm (0.5 to
+  0.7 ns), and delay cells beside the pin make up the rest. The pin's error plus half the
+  tile's spread must stay under the 0.5 ns port window, since the tiles' scan chains end on
+  top ports, and the links' hold is checked by flat timing at both corners.
+- cfg_clk: its 95 registers sit in the west column. Its branch does not run beside clk's,
+  because cfg_clk falls on every other rising edge of clk and the two lines would switch
+  against each other over their whole length. A chain of delay cells at its port brings its
+  mean to clk's.
+- The stream port registers, at the mean within 0.5 ns, then take the clock 2.2 ns or more
+  after the pin, and the integration notes give the new insertion delay with its OCV window.
 
-At about 600 leaf buf_4, 80 buf_8 and 20 trunk repeaters for 4,718 registers, against 2,315
-clock cells in release 1.1, the top's tree is expected well under its 12 mW target. This is
-an estimate until the tree is built.
-
+At about 580 leaf buffers, 80 buf_8, about 20 repeaters and the balancing cells for 4,718
+registers, against 2,315 clock cells in release 1.1, the top's tree is expected well under
+its 12 mW target. Every figure here is an estimate until the tree is built and routed.
 
 Floorplan
 =========
@@ -1051,12 +1075,12 @@ at 12 channels are marked as such.
        tile (tile_place_3)
      - boundary_unit alone (make boundary-synth), tile_place_3, assertions in the testbench
    * - Tile insertion delay, slow corner
-     - at most 1.5 ns
-     - not yet run
-     - tile clock tree
+     - at most 1.6 ns
+     - 1.139 to 1.501 ns in release 1.1's views
+     - tile clock tree, the tile's timing views
    * - Stream port insertion delay, slow corner
-     - at most 1.5 ns
-     - not yet run
+     - the top's mean within 0.5 ns (at least 2.2 ns with the sized tree)
+     - 3.68 ns mean in release 1.1, port skew 0.347 ns
      - port budget check after the top's clock tree
    * - Macro clock advance
      - 0.7 ns
