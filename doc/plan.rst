@@ -707,8 +707,8 @@ A register's clock pin is 2.75 fF and a clock gate's 4.6 fF at the slow corner. 
 (sg13g2_slgcp_1, the kit's only one) reaches 150 ps of output slew at 22 fF, so a gate
 drives one buffer or at most four nearby registers.
 
-Tile tree
-~~~~~~~~~
+Tile clock tree
+---------------
 
 - Sinks: 5,851 registers and 97 clock gates. 2,751 registers hang on the free clock and
   3,100 behind the gates (runs/register_activity_1.txt). At the fanout limit of 8 the free
@@ -728,17 +728,17 @@ Trial at the clock stage on release 1.1's placed tile (runs/tile_cts_trial_1.rst
 estimates with every input at 0.1 toggles a cycle, which reads about 5% above sign-off's
 workload figure):
 
-======================================  ===========  ================
-Figure                                  Release 1.1  Sized tree (t1)
-======================================  ===========  ================
-Clock cells                             1,453        1,452
-of them buf_16 / buf_8 / buf_4          1,355/1/0    4/922/429
-Clock power, flow estimate              18.3 mW      9.3 mW
-Mean arrival at slow                    1.601 ns     1.599 ns
-Arrival spread at slow                  0.241 ns     0.439 ns
-Worst clock-pin slew, slow / typical    135 / 105 ps 152 / 109 ps
-Setup after the stage's repair          +0.055 ns    +0.035 ns
-======================================  ===========  ================
+====================================  ============  ===============
+Figure                                Release 1.1   Sized tree (t1)
+====================================  ============  ===============
+Clock cells                           1,453         1,452
+of them buf_16 / buf_8 / buf_4        1,355/1/0     4/922/429
+Clock power, flow estimate            18.3 mW       9.3 mW
+Mean arrival at slow                  1.601 ns      1.599 ns
+Arrival spread at slow                0.241 ns      0.439 ns
+Worst clock-pin slew, slow / typical  135 / 105 ps  152 / 109 ps
+Setup after the stage's repair        +0.055 ns     +0.035 ns
+====================================  ============  ===============
 
 Scaled to sign-off's workload, the tile's clock network would come to about 8.8 mW. The
 wider spread comes from the gated branches (the result queues' 4-sink metadata nets arrive
@@ -748,8 +748,8 @@ to the latest register needs about 0.23 ns at the fast corner against a clock-to
 at both corners and slew at the slow corner, and counts its hold cells and their power. The
 late metadata branches are pulled in by the tree, not left to hold repair.
 
-Top tree
-~~~~~~~~
+Top clock tree
+--------------
 
 The clock port stands at x = 3,593 µm on the south edge, under the channel between u_tile1
 and u_tile2. The tiles block Metal1 to Metal5, so the top's clock reaches its registers
