@@ -4,6 +4,7 @@ module boundary_unit
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // START, CYCLE 0
   input  logic                start_valid,
@@ -89,6 +90,7 @@ module boundary_unit
   logic [LAMBDA_W-1:0]         lambda;
   logic signed [ELEM_W-1:0]    x_i;
   logic signed [ELEM_W-1:0]    x_q;
+  logic                        context_clk;
 
   assign start_update = start_valid && !start_scale;
 
@@ -100,14 +102,19 @@ module boundary_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_update) begin
-      row <= start_row;
-      tag <= start_tag;
-      lambda <= start_lambda;
-      x_i <= start_x[ELEM_W-1:0];
-      x_q <= start_x[LINK_W-1:ELEM_W];
-    end
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (start_update),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    row <= start_row;
+    tag <= start_tag;
+    lambda <= start_lambda;
+    x_i <= start_x[ELEM_W-1:0];
+    x_q <= start_x[LINK_W-1:ELEM_W];
   end
 
   // SCALE PIPELINE
@@ -249,6 +256,9 @@ module boundary_unit
   // CYCLES 2-4: P, |X|^2 AND A
   logic [39:0]                 square_sum;
   logic [39:0]                 a;
+  logic                        p_clk;
+  logic                        sum_clk;
+  logic                        a_clk;
 
   // p needs no saturation, because lambda is below one and lambda*r always
   // fits the entry width. Leaving it out shortens the path into the p^2
@@ -256,23 +266,48 @@ module boundary_unit
   assign p_rounded = ENTRY_W'((48'(product_b) >>> LAMBDA_FRAC)
                               + 48'(round_increment(48'(product_b), LAMBDA_FRAC)));
 
-  always_ff @(posedge clk) begin
-    if (cycle[2]) begin
-      p <= p_rounded;
-      square_sum <= 40'(product_a);
-    end
+  clock_gate u_p_gate (
+    .clk         (clk),
+    .enable      (cycle[2]),
+    .test_enable (scan_en),
+    .gated_clk   (p_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (cycle[2] || cycle[3]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (cycle[4]),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p <= p_rounded;
+  end
+
+  always_ff @(posedge sum_clk) begin
     if (cycle[3]) begin
       square_sum <= square_sum + 40'(product_a);
+    end else begin
+      square_sum <= 40'(product_a);
     end
-    if (cycle[4]) begin
-      a <= square_sum + 40'(product_a);
-    end
+  end
+
+  always_ff @(posedge a_clk) begin
+    a <= square_sum + 40'(product_a);
   end
 
   // CYCLES 5-6: NORMALIZE AND SEED
   logic [4:0]                  half_shift;
   logic                        zero;
   logic [15:0]                 u0;
+  logic                        seed_clk;
 
   always_ff @(posedge clk) begin
     if (cycle[5]) begin
@@ -289,21 +324,33 @@ module boundary_unit
     .h     (seed_h)
   );
 
-  always_ff @(posedge clk) begin
-    if (cycle[6]) begin
-      u0 <= seed_u0;
-      m18 <= normalized[39:22];
-    end
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (cycle[6]),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    u0 <= seed_u0;
+    m18 <= normalized[39:22];
   end
 
   // CYCLES 7-9: NEWTON STEP
   logic [17:0]                 mh;
   logic signed [19:0]          newton;
+  logic                        mh_clk;
+  logic                        mant_clk;
 
-  always_ff @(posedge clk) begin
-    if (cycle[8]) begin
-      mh <= 18'(round_half_even(48'(product_b), 14));
-    end
+  clock_gate u_mh_gate (
+    .clk         (clk),
+    .enable      (cycle[8]),
+    .test_enable (scan_en),
+    .gated_clk   (mh_clk)
+  );
+
+  always_ff @(posedge mh_clk) begin
+    mh <= 18'(round_half_even(48'(product_b), 14));
   end
 
   assign newton = 20'(u0) + 20'({u0, 1'b0}) - 20'(mh);
@@ -318,10 +365,15 @@ module boundary_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cycle[9]) begin
-      mant <= newton_mant;
-    end
+  clock_gate u_mant_gate (
+    .clk         (clk),
+    .enable      (cycle[9]),
+    .test_enable (scan_en),
+    .gated_clk   (mant_clk)
+  );
+
+  always_ff @(posedge mant_clk) begin
+    mant <= newton_mant;
   end
 
   // ROUNDING
@@ -364,20 +416,35 @@ module boundary_unit
   logic [COEF_W-1:0]           c;
   logic [ELEM_W-1:0]           y_i;
   logic [ELEM_W-1:0]           y_q;
+  logic                        result_clk;
+  logic                        scale_clk;
 
   assign c_next = zero ? 16'h7fff : COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
   assign s_next_i = zero ? '0 : COEF_W'(round_saturate(quotient_a, increment_a, COEF_W));
   assign s_next_q = zero ? '0 : COEF_W'(round_saturate(quotient_b, increment_b, COEF_W));
 
-  always_ff @(posedge clk) begin
-    if (cycle[12]) begin
-      diag_new <= ENTRY_W'(round_saturate(quotient_a, increment_a, ENTRY_W));
-      c <= c_next;
-    end
-    if (scale_stage[3]) begin
-      y_i <= ELEM_W'(round_saturate(quotient_a, increment_a, ELEM_W));
-      y_q <= ELEM_W'(round_saturate(quotient_b, increment_b, ELEM_W));
-    end
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (cycle[12]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    diag_new <= ENTRY_W'(round_saturate(quotient_a, increment_a, ENTRY_W));
+    c <= c_next;
+  end
+
+  always_ff @(posedge scale_clk) begin
+    y_i <= ELEM_W'(round_saturate(quotient_a, increment_a, ELEM_W));
+    y_q <= ELEM_W'(round_saturate(quotient_b, increment_b, ELEM_W));
   end
 
   always_ff @(posedge clk) begin
@@ -411,18 +478,34 @@ module boundary_unit
   // CYCLES 14-15: C*LAMBDA AND S*LAMBDA
   // c enters the multiplier from its rounding in cycle 12, so that the first
   // rotation of the row can take c*lambda in cycle 15, one cycle before s*lambda.
-  always_ff @(posedge clk) begin
-    if (cycle[14]) begin
-      c_lam <= COEF_W'(round_saturate(48'(product_b) >>> LAMBDA_FRAC,
+  logic                        c_lam_clk;
+  logic                        s_lam_clk;
+
+  clock_gate u_c_lam_gate (
+    .clk         (clk),
+    .enable      (cycle[14]),
+    .test_enable (scan_en),
+    .gated_clk   (c_lam_clk)
+  );
+
+  clock_gate u_s_lam_gate (
+    .clk         (clk),
+    .enable      (cycle[15]),
+    .test_enable (scan_en),
+    .gated_clk   (s_lam_clk)
+  );
+
+  always_ff @(posedge c_lam_clk) begin
+    c_lam <= COEF_W'(round_saturate(48'(product_b) >>> LAMBDA_FRAC,
+                                    round_increment(48'(product_b), LAMBDA_FRAC), COEF_W));
+    lam_row <= row;
+  end
+
+  always_ff @(posedge s_lam_clk) begin
+    s_lam_i <= COEF_W'(round_saturate(48'(product_a) >>> LAMBDA_FRAC,
+                                      round_increment(48'(product_a), LAMBDA_FRAC), COEF_W));
+    s_lam_q <= COEF_W'(round_saturate(48'(product_b) >>> LAMBDA_FRAC,
                                       round_increment(48'(product_b), LAMBDA_FRAC), COEF_W));
-      lam_row <= row;
-    end
-    if (cycle[15]) begin
-      s_lam_i <= COEF_W'(round_saturate(48'(product_a) >>> LAMBDA_FRAC,
-                                        round_increment(48'(product_a), LAMBDA_FRAC), COEF_W));
-      s_lam_q <= COEF_W'(round_saturate(48'(product_b) >>> LAMBDA_FRAC,
-                                        round_increment(48'(product_b), LAMBDA_FRAC), COEF_W));
-    end
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module corner_turn
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  write_valid,
   input  logic [2:0]            write_macro,
@@ -64,12 +65,33 @@ module corner_turn
     end
   end
 
-  // Write data is loaded every cycle, the macro only takes it with ct_write
-  (* keep *)
+  // WRITE DATA
+  // The stream input loads write_data only for a write, so the copies are
+  // clocked with write_valid. They are also clocked in the cycle after a reset
+  // cycle, because a write loaded as reset is asserted brings no write_valid.
+  logic reset_q;
+
   always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 6; macro++) begin
-      ct_write_data[macro] <= write_data;
+    reset_q <= !rst_n;
+  end
+
+  for (genvar macro = 0; macro < 6; macro++) begin : g_write_data
+    logic        write_clk;
+    logic [63:0] held;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid || reset_q),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge write_clk) begin
+      held <= write_data;
     end
+
+    assign ct_write_data[macro] = held;
   end
 
   // READ PIPELINE
@@ -79,8 +101,6 @@ module corner_turn
   logic [TAG_WIDTH-1:0] access_tag_q;
   logic                 capture_valid_q;
   logic [TAG_WIDTH-1:0] capture_tag_q;
-  logic [383:0]         ct_capture_q;
-  logic [383:0]         ct_transport_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,14 +134,49 @@ module corner_turn
     end
   end
 
+  // CAPTURE AND TRANSPORT
   // Capture beside the macros, then one transport stage to the chain entry.
-  // Both stages load every cycle to save an enable mux on 768 flops; the
-  // macros only change their outputs on a read.
+  // A macro output changes only after a read of that macro, so its capture
+  // is clocked in the next cycle and its transport stage one cycle later.
+  // The read flags have no reset, because a read issued in the cycle that
+  // reset is asserted still changes the macro output.
+  logic [5:0] read_done;
+  logic [5:0] capture_done;
+
   always_ff @(posedge clk) begin
-    ct_capture_q   <= ct_read_data;
-    ct_transport_q <= ct_capture_q;
+    read_done    <= ct_enable & ~ct_write;
+    capture_done <= read_done;
   end
 
-  assign transport_data = ct_transport_q;
+  for (genvar macro = 0; macro < 6; macro++) begin : g_capture
+    logic        capture_clk;
+    logic        transport_clk;
+    logic [63:0] captured;
+    logic [63:0] transported;
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_done[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    clock_gate u_transport_gate (
+      .clk         (clk),
+      .enable      (capture_done[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (transport_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      captured <= ct_read_data[macro];
+    end
+
+    always_ff @(posedge transport_clk) begin
+      transported <= captured;
+    end
+
+    assign transport_data[64*macro +: 64] = transported;
+  end
 
 endmodule

@@ -232,6 +232,7 @@ module rotation_tile
   boundary_unit u_boundary (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .start_valid  (boundary_valid),
     .start_scale  (boundary_scale),
     .start_row    (boundary_row),
@@ -295,6 +296,7 @@ module rotation_tile
   tile_sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .cfg_tile        (cfg_tile),
     .return_level    (return_level),
     .head_valid      (head_valid),

@@ -4,6 +4,7 @@ module tile_sequencer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [2:0]                  cfg_tile,
 
   // CHAIN INPUTS, ROW 0 FORWARD AND ROW 1 RETURN
@@ -361,6 +362,10 @@ module tile_sequencer
   // ROW REGISTERS
   for (genvar r = 0; r < 2; r++) begin : g_row
     logic marker;
+    logic coef_clk;
+    logic c_lam_clk;
+    logic s_lam_clk;
+    logic y_clk;
 
     assign marker = pop[r] && head_kind[r][KIND_MARKER];
 
@@ -405,25 +410,60 @@ module tile_sequencer
       end
     end
 
+    // lambda keeps its load enable instead of a clock gate, because the
+    // marker comes out of the arbitration too late for the gate's latch.
     always_ff @(posedge clk) begin
       if (marker) begin
         lambda[r] <= staged_lambda;
       end
-      if (update_valid && update_row == 1'(r)) begin
-        coef_c[r] <= update_c;
-        coef_s_i[r] <= update_s_i;
-        coef_s_q[r] <= update_s_q;
-      end
-      if (c_lam_valid && lam_row == 1'(r)) begin
-        coef_c_lam_q[r] <= c_lam;
-      end
-      if (s_lam_valid && lam_row == 1'(r)) begin
-        coef_s_lam_i_q[r] <= s_lam_i;
-        coef_s_lam_q_q[r] <= s_lam_q;
-      end
-      if (scale_valid && scale_row == 1'(r)) begin
-        y[r] <= scale_y;
-      end
+    end
+
+    // COEFFICIENTS AND Y
+    clock_gate u_coef_gate (
+      .clk         (clk),
+      .enable      (update_valid && update_row == 1'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (coef_clk)
+    );
+
+    clock_gate u_c_lam_gate (
+      .clk         (clk),
+      .enable      (c_lam_valid && lam_row == 1'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (c_lam_clk)
+    );
+
+    clock_gate u_s_lam_gate (
+      .clk         (clk),
+      .enable      (s_lam_valid && lam_row == 1'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (s_lam_clk)
+    );
+
+    clock_gate u_y_gate (
+      .clk         (clk),
+      .enable      (scale_valid && scale_row == 1'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (y_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+      coef_c[r] <= update_c;
+      coef_s_i[r] <= update_s_i;
+      coef_s_q[r] <= update_s_q;
+    end
+
+    always_ff @(posedge c_lam_clk) begin
+      coef_c_lam_q[r] <= c_lam;
+    end
+
+    always_ff @(posedge s_lam_clk) begin
+      coef_s_lam_i_q[r] <= s_lam_i;
+      coef_s_lam_q_q[r] <= s_lam_q;
+    end
+
+    always_ff @(posedge y_clk) begin
+      y[r] <= scale_y;
     end
 
     // ROW PIPELINE
@@ -582,6 +622,7 @@ module tile_sequencer
   logic              fac_write_now;
   logic              response_valid;
   logic [1:0]        response_format;
+  logic              lambda_clk;
 
   localparam logic [1:0] FORMAT_NONE = 2'd0;
   localparam logic [1:0] FORMAT_ENTRY = 2'd1;
@@ -640,10 +681,15 @@ module tile_sequencer
                                     : (request_recip ? {request_wdata[RECIP_W-1:0], 18'd0}
                                                      : {4'd0, request_wdata});
 
-  always_ff @(posedge clk) begin
-    if (request_valid && request_write && request_addr == 4'(FAC_LAMBDA)) begin
-      staged_lambda <= request_wdata[LAMBDA_W-1:0];
-    end
+  clock_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (request_valid && request_write && request_addr == 4'(FAC_LAMBDA)),
+    .test_enable (scan_en),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
+    staged_lambda <= request_wdata[LAMBDA_W-1:0];
   end
 
   assign read2_enable = request_valid && !request_write;

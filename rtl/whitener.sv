@@ -190,6 +190,7 @@ module whitener
   ) u_corner_turn (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .write_valid     (write_valid),
     .write_macro     (write_macro),
     .write_address   (write_address),
