@@ -124,6 +124,8 @@ with numpy and pytest, and the IHP SG13G2 kit in $PDK_ROOT.
 | `make flat-timing` | own check: both levels' final netlists and parasitics timed flat, every mode and corner |
 | `make regfile-report` | own check: the register file's area, gated flops and worst read-port slack at each corner |
 | `make power-units` | own check: sign-off's power of both levels by unit and class (clock, register file, SRAMs, queues) |
+| `make register-activity` | report: each unit's clock-gated flops and how often its ungated flops hold under sign-off's workload (reads sign-off's activity files) |
+| `make tile-cts` | the tile's clock tree, with its timing report and flow/clock_report.tcl's clock report (cells by type, levels, arrival, slew, clock power) |
 | `make antenna-strict-tile`, `make antenna-strict-top` | own check: a stricter copy of the kit's antenna deck, written at run time, on each level's final GDS (about 17 and 60 minutes) |
 | `python3 model/make_cases.py` | regenerates the bench cases in tests/cases (the saturation-edge case: `python3 model/make_saturation_edge.py`) |
 | `make -C tests/tile all` | the tile's unit tests |
