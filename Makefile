@@ -357,7 +357,7 @@ $(TOP)/check_place.log: $(TOP)/placed.odb $(TOP_SDC) flow/check_place.tcl $(TOP_
 
 # CLOCK TREE, ROUTING AND FINISH
 TOP_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/whitener/route.mk WORK_HOME=$(CURDIR)/$(TOP) NUM_CORES=$(TOP_THREADS) TILE_DIR=$(CURDIR)/$(TILE)
-TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl flow/whitener/macro_clocks_off.tcl flow/whitener/port_clocks.tcl flow/whitener/clock_chain.tcl
+TOP_ROUTE_FLOW = $(ROUTE_FLOW) flow/whitener/route.mk flow/whitener/cts_view.tcl flow/whitener/macro_clocks.tcl flow/whitener/macro_clocks_off.tcl flow/whitener/port_clocks.tcl flow/whitener/clock_chain.tcl flow/whitener/cts_trunk.tcl flow/whitener/clock_trunk.tcl
 
 $(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TILE)/rotation_tile_slow.lib $(TILE)/rotation_tile_fast.lib $(TILE)/final.lef.check FORCE
 	$(call stamp,top_cts)

@@ -104,3 +104,6 @@ tile_cts_trial_1_t2,rotation_tile,cts,+0.037,0.000,+0.052,,,,ca4523d+tree
 tile_cts_trial_1_t3,rotation_tile,cts,+0.055,0.000,+0.050,,,,ca4523d+tree
 top_cts_trial_1_t1,whitener,cts,+0.082,,+0.048,,,,4c92704+tree
 top_cts_trial_1_t2,whitener,cts,+0.090,,-0.012,,,,4c92704+tree
+top_trunk_trial_1_t2,whitener,cts,+0.102,,+0.050,,,,7afcdde+tree
+top_trunk_trial_1_t3,whitener,cts,+0.027,,+0.042,,,,7afcdde+tree
+top_trunk_trial_1_t4,whitener,cts,+0.082,,+0.030,,,,7afcdde+tree
