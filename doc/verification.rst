@@ -421,11 +421,12 @@ reader of update_next is the ROW_BOUNDARY arm; row_index[0] has no other source)
 mutant was not simulated on its own.
 
 
-The clock gating of held registers (corner turn, boundary unit, sequencer; see the plan's
-Clock power section) changes the top's draw. A run of sign-off's coverage and mutant checks
-on that RTL (``--only coverage,mutants`` of the whitener, before any layout) caught 26 of
-30 of the whole draw and 20 of 20 of the control draw (86.7% and 100%, over the bars of 85%
-and 70%), with 99.6% of lines and 98.0% of branches covered. Two survivors are those of
+The clock gating of held registers (corner turn, boundary unit, sequencer and rotation
+unit; see the plan's Clock power section) changes the top's draw. A run of sign-off's
+coverage and mutant checks on that RTL (``--only coverage,mutants`` of the whitener, before
+any layout, with and without the rotation unit's gates) caught 26 of 30 of the whole draw
+and 20 of 20 of the control draw (86.7% and 100%, over the bars of 85% and 70%), with 99.6%
+of lines and 98.0% of branches covered. Two survivors are those of
 top_signoff_8 (whitener_pkg.sv line 112 and stream_in.sv line 252, above). Two are new:
 
 - ``u_ct4.enable`` stuck at 1 in ``enable & write`` (sram_512x64.sv line 15). The corner
@@ -438,7 +439,8 @@ top_signoff_8 (whitener_pkg.sv line 112 and stream_in.sv line 252, above). Two a
 The same RTL was also run beside the RTL of release 1.1 under the testbench, comparing the
 top's outputs and the ports of the corner turn, boundary units, sequencers, rotation units
 and tiles at every clock: 12 of 12 runs passed with no mismatch, and a wrong gate enable
-put in on purpose was caught. That comparison is not kept as a check of the project.
+put in on purpose was caught. That comparison is not kept as a check of the project, and it
+was run on the rotation unit's gates only against the unit's own ports.
 
 Power by unit
 =============

@@ -277,6 +277,7 @@ module rotation_tile
   rotation_unit u_rotation (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .op_code      (rotation_op),
     .op_tag     (rotation_tag),
     .op_r       (rotation_r),

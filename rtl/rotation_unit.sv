@@ -4,6 +4,7 @@ module rotation_unit
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // OPERATION
   input  logic [2:0]            op_code,
@@ -32,12 +33,18 @@ module rotation_unit
   // r and x of cycle A serve cycles B and C
   logic [FAC_W-1:0]             held_r;
   logic [LINK_W-1:0]            held_x;
+  logic                         held_clk;
 
-  always_ff @(posedge clk) begin
-    if (op_code == ROT_A) begin
-      held_r <= op_r;
-      held_x <= op_x;
-    end
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (op_code == ROT_A),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_r <= op_r;
+    held_x <= op_x;
   end
 
   // OPERAND SELECTION
@@ -198,23 +205,37 @@ module rotation_unit
   logic signed [ELEM_W+1:0]     sum_x_q;
   logic signed [ELEM_W-1:0]     base_x_i;
   logic signed [ELEM_W-1:0]     base_x_q;
+  logic                         acc_clk;
+  logic                         base_clk;
 
-  always_ff @(posedge clk) begin
-    if (rounded_op == ROT_A) begin
-      acc_r_i <= rounded[0];
-      acc_r_q <= rounded[1];
-    end
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (rounded_op == ROT_A),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_r_i <= rounded[0];
+    acc_r_q <= rounded[1];
   end
 
   // Whitening subtracts from x itself, the rotation from c*x of cycle A.
   // The choice is registered a cycle early, so that no select sits in front
   // of the final adders. C comes two cycles after A and W never falls
   // between them, so the value of A is still held when C uses it.
-  always_ff @(posedge clk) begin
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (product_op == ROT_W || rounded_op == ROT_A),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
     if (product_op == ROT_W) begin
       base_x_i <= $signed(product_x[ELEM_W-1:0]);
       base_x_q <= $signed(product_x[LINK_W-1:ELEM_W]);
-    end else if (rounded_op == ROT_A) begin
+    end else begin
       base_x_i <= rounded[2];
       base_x_q <= rounded[3];
     end

@@ -6,6 +6,7 @@ module tb_rotation;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #5 clk = ~clk;
 
