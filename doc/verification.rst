@@ -439,8 +439,8 @@ top_signoff_8 (whitener_pkg.sv line 112 and stream_in.sv line 252, above). Two a
 The same RTL was also run beside the RTL of release 1.1 under the testbench, comparing the
 top's outputs and the ports of the corner turn, boundary units, sequencers, rotation units
 and tiles at every clock: 12 of 12 runs passed with no mismatch, and a wrong gate enable
-put in on purpose was caught. That comparison is not kept as a check of the project, and it
-was run on the rotation unit's gates only against the unit's own ports.
+put in on purpose was caught. The rotation unit's gates passed the same comparison before they
+were applied. That comparison is not kept as a check of the project.
 
 Power by unit
 =============
