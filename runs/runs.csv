@@ -107,3 +107,9 @@ top_cts_trial_1_t2,whitener,cts,+0.090,,-0.012,,,,4c92704+tree
 top_trunk_trial_1_t2,whitener,cts,+0.102,,+0.050,,,,7afcdde+tree
 top_trunk_trial_1_t3,whitener,cts,+0.027,,+0.042,,,,7afcdde+tree
 top_trunk_trial_1_t4,whitener,cts,+0.082,,+0.030,,,,7afcdde+tree
+tile_route_6,rotation_tile,route,0.046,,0.048,0,0,796010,917f4f4
+tile_signoff_12,rotation_tile,signoff,0.065,,0.048,,0,796010,917f4f4
+top_route_7,whitener,route,-0.417,-1.230,-0.653,,,,917f4f4
+top_eco_15,whitener,eco,-0.109,-0.109,0.085,,,,917f4f4
+top_eco_16,whitener,eco,-0.090,-0.090,0.086,,,,917f4f4
+handoff_6,both,handoff,,,,,,,917f4f4
