@@ -1,22 +1,70 @@
-=========================================
-Cholet-QRD leakage whitener: release 1.1
-=========================================
+===========================================
+Cholet-QRD leakage whitener: release 1.1.1
+===========================================
 
-Release 1.1 is commit 4d0fd5e of this repository with the hand-off views of run
-make_signoff_4 under handoff/ (commit 06306e3, hand-off run handoff_5). make_signoff_4
-built the top's antenna ECO and ran both levels' release runs on commit ea0e489; 4d0fd5e
-changes only how the flat-timing check merges its parasitics, which make_signoff_4 needed
-to finish its own checks. The large views are gzipped, and handoff/MANIFEST lists each
-file with its SHA-256. Their use is described in the integration notes, Hand-off views.
+Release 1.1.1 is commit 917f4f4 of this repository with the hand-off views under handoff/,
+which equal in content those of run make_signoff_5 (hand-off run handoff_6, see Verdicts of
+1.1.1 below). make_signoff_5 is one whole, uninterrupted ``make signoff`` in a fresh clone
+of 917f4f4 with an empty build/, in which sign-off compared the lock
+(runs/make_signoff_5.rst). The large views are gzipped, and handoff/MANIFEST lists each file
+with its SHA-256. Their use is described in the integration notes, Hand-off views.
 
-Release 1.1 replaces release 1.0 (below), whose top fails the strict antenna check: a hold
-cell that the timing ECO put on tile 3's output u_link_turn.in_data[9] reads a ratio of
-285.8 against 200 once only the diodes joined at each layer count (runs/antenna_strict_1.txt).
-Sign-off and the kit's antenna deck pass that net, since they count the tile's driver, which
-joins it only through a higher layer.
+Every release from this one on is made by one whole ``make signoff`` from a clean checkout
+with an empty build/, never by a run that kept stages from an earlier folder.
+
+What changed from 1.1
+=====================
+
+Release 1.1 did not rebuild from its commit. Its top's antenna ECO stage moved the target
+of the timing ECO to the ECO's results folder, and the recipe still took the paths of its
+second and third rounds from the target's folder, so ``make signoff`` from a clean checkout
+stopped after the first round (``mv: cannot stat .../eco/results/.../6_1_fill.odb``).
+make_signoff_4 had kept the timing ECO by its content stamp, so that recipe had never run.
+
+- The ECO rounds name their variant's results folder (Makefile, eco_round_result).
+- Each stage's stamp holds its recipe as make expands it, beside the checksums of its
+  inputs, and is checked at every call, so a changed recipe or a setting given on make's
+  command line reruns its stage.
+- Nothing in the RTL, the constraints or the flow's scripts changed, and make_signoff_5
+  rebuilt the design of 1.1 to the same databases.
+
+Verdicts of 1.1.1
+=================
+
+- rotation_tile, tile_signoff_12 (release bars, lock compared): SIGNOFF PASS, 30 checks
+  passed, lock among them. Its figures equal tile_signoff_11's.
+- whitener, top_signoff_9 (release bars, lock compared): every check but DRC, levels and record
+  passed, lock included; those three were still running when this was written.
+- Own checks: not yet run when this was written.
+- Hand-off views, handoff_6: ``make handoff`` on make_signoff_5's databases, 31 files in 239
+  s, manifest at 917f4f4 with a clean tree (runs/handoff_6_manifest.txt). Against release
+  1.1's manifest (handoff_5), 23 files are equal byte for byte. The other 8 differ only in
+  time stamps: the six parasitics files in their ``*DATE`` line, and the two GDS files in
+  the dates of their library and structure records (every other record equal). handoff/
+  therefore keeps handoff_5's files, which equal handoff_6's in content, and its manifest.
+
+Listed misses of 1.1.1
+======================
+
+No sign-off item is open at either level, and signoff/pending holds no row of sign-off's.
+The design is release 1.1's, so its margins and weaknesses are those listed under 1.1
+below, except the last: make_signoff_5 is one whole run from an empty build/.
+
+- ``make handoff`` writes the date into the GDS and parasitics files, so a rebuild never
+  packs to the same bytes, and the manifest cannot show an unchanged view by its checksum
+  alone.
+
+Release 1.1 (replaced)
+======================
+
+Release 1.1 is commit 4d0fd5e with the hand-off views of make_signoff_4 (commit 06306e3,
+hand-off run handoff_5). It is replaced because its committed make did not rebuild it.
+Release 1.1 had replaced release 1.0 (below), whose top fails the strict antenna check on
+the hold cell that the timing ECO put on tile 3's output u_link_turn.in_data[9] (285.8
+against 200, runs/antenna_strict_1.txt).
 
 What changed from 1.0
-=====================
+---------------------
 
 - flow/whitener/eco_antenna.tcl, a stage of its own after the top's timing ECO: a diode
   beside every gate on a tile output with none within 5 µm (271), antenna repair at a 10%
@@ -28,7 +76,7 @@ What changed from 1.0
   by the flow's content stamps in make_signoff_4.
 
 Verdicts of 1.1
-===============
+---------------
 
 - rotation_tile, tile_signoff_11 (release bars, on ea0e489): SIGNOFF PASS, 29 checks
   passed; the same figures as tile_signoff_9 and tile_signoff_10 of release 1.0.
@@ -47,7 +95,7 @@ Verdicts of 1.1
   and pin list equal those of 1.0.
 
 Listed misses of 1.1
-====================
+--------------------
 
 No sign-off item is open at either level, and signoff/pending holds no row of sign-off's.
 

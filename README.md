@@ -9,7 +9,8 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 (doc/plan.rst, Channel count).
 
 The routed top (runs/whitener_routed.png, made by flow/layout_image.py from the final
-database of make_signoff_4; fill, tap and antenna cells left out):
+database of release 1.1's build, which make_signoff_5 rebuilt to the same databases; fill,
+tap and antenna cells left out):
 
 ![Routed top](runs/whitener_routed.png)
 
@@ -17,62 +18,66 @@ The routed tile of the same run (runs/rotation_tile_routed.png):
 
 ![Routed tile](runs/rotation_tile_routed.png)
 
-Both levels are signed off. `make signoff` ran from a clean checkout with an empty build/
-(make_signoff_3, runs/make_signoff_3.rst), from commit 533f8b2 and, after three restarts in
-the same folder, on f689089, and rebuilt both levels from the RTL to GDS, the ECOs included.
-A strict antenna check added since (make antenna-strict-top) then failed that build's top
-on one net (runs/antenna_strict_1.txt), and the top gained an antenna ECO stage after its
-timing ECO. make_signoff_4 (runs/make_signoff_4.rst) is make signoff in the same folder on
-ea0e489: it kept every stage whose inputs were unchanged, ran the antenna ECO, the GDS and
-both levels' release runs (`signoff run --release`) and every own check again:
+Release 1.1.1 is being signed off. `make signoff` ran once, whole and without a stop, in a fresh clone of commit 917f4f4 with an empty build/ (make_signoff_5,
+runs/make_signoff_5.rst). It rebuilt both levels from the RTL to GDS, the ECOs included,
+ran `signoff run --release` at both levels with the lock compared, and every own check:
 
-- rotation_tile: SIGNOFF PASS, 29 checks passed (tile_signoff_11 on ea0e489, item for item
-  as tile_signoff_9 and tile_signoff_10 of make_signoff_3; runs/tile_signoff_11.txt).
-- whitener: SIGNOFF PASS, 30 checks passed, levels included (top_signoff_8 on ea0e489,
-  runs/top_signoff_8.txt). Setup is met at every corner with no margin at the slow corner
-  (+0.000 ns, 82 fs, on one chain_entry path).
-- Own checks: all pass with their bad-input targets, the strict antenna check of both
-  levels included (runs/make_signoff_4.rst; flat timing in runs/flat_timing_6.txt, worst
-  setup +0.000 ns and hold +0.048 ns). make signoff itself ended FAIL on flat timing, whose
-  parasitics two checks merged at once under the new -j2; after the fix (4d0fd5e) the own
-  checks ran again in the folder with make signoff-checks and all passed.
+- rotation_tile: SIGNOFF PASS, 30 checks passed, lock included (tile_signoff_12,
+  runs/tile_signoff_12.txt).
+- whitener: the release run had passed every check but DRC, levels and record, lock included,
+  which were still running when this was written (runs/make_signoff_5.rst).
+- Own checks: not yet run when this was written.
 
-Release 1.1 is commit 4d0fd5e with the hand-off views of make_signoff_4 under handoff/
-(hand-off run handoff_5, commit 06306e3), as doc/release.rst says; it replaces release 1.0
-(f689089), whose top fails the strict antenna check. The figures below come from
-make_signoff_4. The top's clock tree is pictured in runs/whitener_clock_tree.png
-(flow/clock_tree_image.py, final database of make_signoff_4).
+Every release is made by one whole `make signoff` from a clean checkout with an empty
+build/, never by a run that kept stages from an earlier folder. Release 1.1.1 is commit
+917f4f4 with the hand-off views under handoff/, which equal in content those that make
+handoff wrote from make_signoff_5 (handoff_6, runs/handoff_6_manifest.txt; GDS and
+parasitics differ only in their time stamps), as doc/release.rst says. It replaces release 1.1 (4d0fd5e), whose committed make stopped in
+the top's timing ECO on a clean rebuild, and which make_signoff_4 had built from stages
+kept in an earlier folder. The figures below come from make_signoff_5. The top's clock tree
+is pictured in runs/whitener_clock_tree.png (flow/clock_tree_image.py).
+
+Work towards release 1.2, which cuts the clock networks' power, has started on main since
+917f4f4 and is not signed off: the plan's Clock power section and its review (P1 to P11 in
+doc/design_review.rst), the register activity report (runs/register_activity_1.txt), clock
+gates on the held registers of the corner turn and the boundary, sequencer and rotation
+units (bench, coverage and mutants pass on RTL; doc/verification.rst), and clock-stage
+trials of both trees (runs/tile_cts_trial_1.rst, runs/top_cts_trial_1.rst, and the top's
+trunk, off by default, in runs/top_trunk_trial_1.rst). The tile's views under
+handoff/ and runs/signoff.csv are release 1.1.1's, so a `make signoff` of main's head fails
+sign-off's rebuilt and record checks until release 1.2 renews them.
 
 RTL freeze is declared at commit 2ec344b (doc/plan.rst, RTL freeze): from there an RTL change
 needs a reason from a report, a review or a failing test. The changes since are listed in
-doc/design_review.rst (C3, C7) and runs/top_route_3.rst.
+doc/design_review.rst (C3, C7) and runs/top_route_3.rst, and the clock gates of release 1.2's
+work rest on runs/register_activity_1.txt.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.065 ns; top +0.000 ns (82 fs, u_chain_entry.element_q[0] to stage1_sample_q[22]) (sign-off, extracted) | tile_signoff_11, top_signoff_8 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.048 ns; top +0.086 ns at fast, +0.155 ns at typical, +0.250 ns at slow | tile_signoff_11, top_signoff_8 |
+| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.065 ns; top +0.000 ns (82 fs, u_chain_entry.element_q[0] to stage1_sample_q[22]) (sign-off, extracted) | tile_signoff_12, top_signoff_9 |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.048 ns; top +0.086 ns at fast, +0.155 ns at typical, +0.250 ns at slow | tile_signoff_12, top_signoff_9 |
 | Throughput | every chirp within CHANNELS·B + 64·L cycles | 570 of 576 at B 64, L 1; 2,106 of 2,112 at B 256, L 1; workload 2,328 of 2,560 (B 256, L 8) | bench runs test=throughput, test=workload |
 | L = 0 cadence | 8 cycles a vector across chirps | 512 cycles a chirp at B 64 and 2,048 at B 256, profile change on every chirp | bench run test=no_leakage |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
-| Tile utilization, die | 60%; die at most 1.35 mm² | 61.8% routed (796,010 µm² of cells in 935.5 × 1,398.6 µm), die 1.308 mm² | tile_signoff_11 |
-| Tile shape | 1.5:1 tall | 1.50:1, factor port on the north edge | tile_signoff_11 |
+| Tile utilization, die | 60%; die at most 1.35 mm² | 61.8% routed (796,010 µm² of cells in 935.5 × 1,398.6 µm), die 1.308 mm² | tile_signoff_12 |
+| Tile shape | 1.5:1 tall | 1.50:1, factor port on the north edge | tile_signoff_12 |
 | Top shape, channels | about 2.5:1, channels at most 50 µm; die at most 12.7 mm² | 5,631.84 × 2,252.88 µm, 2.50:1, 12.69 mm²; channels 45.12 µm | top_floorplan_2, check_floorplan |
-| Top routing | no overflow before detailed routing | 0 overflow at global routing, no violation after detailed routing and both ECOs | top_grt_7, top_eco_14 |
-| Cells | about 116,000 placed | tile 45,181 placed and routed (32,509 synthesized); top 29,336 placed besides fill, 210,060 with the four tiles | tile_signoff_11, top_signoff_8 |
+| Top routing | no overflow before detailed routing | 0 overflow at global routing, no violation after detailed routing and both ECOs | top_grt_7, top_eco_16 |
+| Cells | about 116,000 placed | tile 45,181 placed and routed (32,509 synthesized); top 29,336 placed besides fill, 210,060 with the four tiles | tile_signoff_12, top_signoff_9 |
 | Scan chains | at most 1,000 flops | tile 6 chains of 973 to 974, top 8 own chains of 225 to 642 flops (4,718 flops) | make_signoff_2 |
 | Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.18 to 1.45 ns at slow, 0.55 to 0.67 ns at fast (the tile's views) | tile_route_4 |
-| Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met; the ECOs buffer the last violators at their drivers | tile_signoff_11, top_signoff_8 |
-| Static IR drop | 1.5% a level | tile 0.143% (1.71 mV, VSS); top 0.111% (1.33 mV) | tile_signoff_11, top_signoff_8 |
-| DRC, LVS, antennas | clean | tile and top: pass; strict antenna check (own): tile no marker, top one gate at 201.2 against 200, within its 1.1 tolerance | tile_signoff_11, top_signoff_8, antenna_strict_2 |
-| Coverage | 90% of lines and branches | top 99.6% lines, 98.1% branches; tile 99.5% lines, 99.2% branches | top_signoff_8, tile_signoff_11 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; tile 27 of 30, 18 of 20 | top_signoff_8, tile_signoff_11 |
-| Power | measured on the bench workload at typical | tile 47.4 mW, 17.4 mW of it in the clock; top 236.0 mW, counting each tile with its own 47.4 mW | tile_signoff_11, top_signoff_8 |
-| Clock tree | fanout 8, sharp edges | tile: mean arrival 1.48 ns slow, skew 0.36 ns, clock-pin slew 97 ps at typical, port skew 0.21 ns | tile_signoff_11 |
-| | port skew at most 0.5 ns, clock slew at most 150 ps | top: mean arrival 3.68 ns slow, clock-pin slew 128 ps at typical; port skew 0.347 ns at slow | top_signoff_8 |
+| Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met; the ECOs buffer the last violators at their drivers | tile_signoff_12, top_signoff_9 |
+| Static IR drop | 1.5% a level | tile 0.143% (1.71 mV, VSS); top 0.111% (1.33 mV) | tile_signoff_12, top_signoff_9 |
+| DRC, LVS, antennas | clean | tile and top: pass; strict antenna check (own): tile no marker, top one gate at 201.2 against 200, within its 1.1 tolerance | tile_signoff_12, top_signoff_9, antenna_strict_3 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 98.1% branches; tile 99.5% lines, 99.2% branches | top_signoff_9, tile_signoff_12 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; tile 27 of 30, 18 of 20 | top_signoff_9, tile_signoff_12 |
+| Power | measured on the bench workload at typical | tile 47.4 mW, 17.4 mW of it in the clock; top 236.0 mW, counting each tile with its own 47.4 mW | tile_signoff_12, top_signoff_9 |
+| Clock tree | fanout 8, sharp edges | tile: mean arrival 1.48 ns slow, skew 0.36 ns, clock-pin slew 97 ps at typical, port skew 0.21 ns | tile_signoff_12 |
+| | port skew at most 0.5 ns, clock slew at most 150 ps | top: mean arrival 3.68 ns slow, clock-pin slew 128 ps at typical; port skew 0.347 ns at slow | top_signoff_9 |
 | Register file | area, gated flops, read-port slack (hand-off) | 4,727 cells, 103,123 µm² (13.0% of the tile's cells), 988 flops, all behind 25 clock gates; read-port setup +2.579 / +6.238 / +4.979 ns and hold +0.625 / +0.191 / +0.348 ns at slow / fast / typical | runs/regfile_final_3.txt (make_signoff_3's tile, make regfile-report run beside the top's build) |
-| Power by unit | workload at typical, per level and unit | tile 47.37 mW: clock 17.37 (37%), register file 0.86, queues 4.82, other logic 24.32; top 236.02 mW with the four tiles, of which the top's own clock tree 22.04 and the SRAMs 2.17 | runs/power_units_3.txt (make_signoff_4) |
+| Power by unit | workload at typical, per level and unit | tile 47.37 mW: clock 17.37 (37%), register file 0.86, queues 4.82, other logic 24.32; top 236.02 mW with the four tiles, of which the top's own clock tree 22.04 and the SRAMs 2.17 | runs/power_units_4.txt (make_signoff_5) |
 | Whitened covariance | near identity | condition number 1.44 bit-exact, 1.34 float (8 channels) | model/tests |
 
 ## Open items
