@@ -33,9 +33,13 @@ Verdicts of 1.1.1
 
 - rotation_tile, tile_signoff_12 (release bars, lock compared): SIGNOFF PASS, 30 checks
   passed, lock among them. Its figures equal tile_signoff_11's.
-- whitener, top_signoff_9 (release bars, lock compared): every check but DRC, levels and record
-  passed, lock included; those three were still running when this was written.
-- Own checks: not yet run when this was written.
+- whitener, top_signoff_9 (release bars, lock compared): SIGNOFF PASS, 31 checks passed,
+  lock, levels and record among them; every figure equals top_signoff_8's (setup +0.000 ns,
+  82 fs, at slow; hold +0.086 ns; 236.02 mW; DRC took 5,493 s).
+- Own checks: the tile's strict antenna check passed with no marker. The top's strict
+  antenna check and the other own checks had not ended when the session that started the
+  run stopped, which ended the run. ``make signoff`` has thus not ended PASS, and release
+  1.1.1 is not complete until one more whole run does.
 - Hand-off views, handoff_6: ``make handoff`` on make_signoff_5's databases, 31 files in 239
   s, manifest at 917f4f4 with a clean tree (runs/handoff_6_manifest.txt). Against release
   1.1's manifest (handoff_5), 23 files are equal byte for byte. The other 8 differ only in

@@ -47,5 +47,13 @@ synthesized, 796,010 µm² of cells. The strict antenna check passed with no mar
 Top (top_signoff_9)
 -------------------
 
-The top's final database has release 1.1's checksum. Its release run had passed every check but DRC, levels and record,
-lock included, when this record was written, and those three were still running.
+The top's final database has release 1.1's checksum. Its release run ended SIGNOFF PASS at
+09:09, 31 checks passed, lock, levels and record among them (runs/top_signoff_9.txt), with
+top_signoff_8's figures: setup +0.000 ns (82 fs) at slow, hold +0.086 ns at fast, 236.02 mW,
+609,288 µm² of cells. DRC took 5,493 s against 4,673 s in make_signoff_4, since the strict
+antenna check and make handoff ran beside it.
+
+Not finished: the top's strict antenna check and the own checks (scan shift, four-state,
+flat timing, register file, power by unit, bad inputs) had not ended when the session that
+started the run stopped, which ended the run. make signoff therefore did not end PASS, and
+the release needs one more whole run from a clean checkout.

@@ -113,3 +113,4 @@ top_route_7,whitener,route,-0.417,-1.230,-0.653,,,,917f4f4
 top_eco_15,whitener,eco,-0.109,-0.109,0.085,,,,917f4f4
 top_eco_16,whitener,eco,-0.090,-0.090,0.086,,,,917f4f4
 handoff_6,both,handoff,,,,,,,917f4f4
+top_signoff_9,whitener,signoff,0.000,,0.086,,0,609288,917f4f4
