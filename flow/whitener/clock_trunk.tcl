@@ -1,16 +1,36 @@
 # CLOCK TRUNK (PRE_CTS_TCL, after macro_clocks_off.tcl)
+# The top's clk tree is built here whole, as the plan's Top clock tree
+# section sets out, and the tree builder is left only cfg_clk. Every clk
+# register is reached from the port over the same length of wire and through
+# the same number of buffers:
+#
+# - a stem for each region of sinks (north band, west column, each channel
+#   of the tile row, east strip), along the channels and bands, with a
+#   hairpin that brings it to the length of the longest path;
+# - in each region an H-tree over the region's sinks, whose cells all split
+#   alike, so that every leaf lies at one depth and one wire length;
+# - at each leaf, a driver and two levels of clusters (buf_8 over at most 8
+#   buf_4, each over at most 8 registers); a clock gate takes the place of a
+#   buf_8, and its registers are clustered again below it.
+#
+# Stages of one kind drive like wire at every corner, so the tree stays
+# balanced at the fast corner as at the slow one. The first trunk
+# (top_trunk_trial_1) balanced its taps with delay cells, which run at 0.44
+# of their slow delay at the fast corner against about 0.58 for wire, and
+# hold repair then added about 1,500 buffers.
+#
 # The flow sources this file inside a procedure, so shared names carry '::'.
 set ::block [ord::get_db_block]
 set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set ::spur_master [[ord::get_db] findMaster sg13g2_buf_8]
-set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
-set ::trunk_loads 8
-set ::spur_step [ord::microns_to_dbu 400]
-set group_limit 128
-set group_span [ord::microns_to_dbu 1000]
-set gate_limit 8
-set gate_span [ord::microns_to_dbu 200]
-set pad_tolerance 0.08
+set ::upper_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::lower_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::fanout_limit 8
+# Longest wire between two trunk buffers: 0.6 mm, about 0.12 ns of edge on
+# Metal4 or Metal5 behind a buf_16 (plan, Top clock tree).
+set ::segment [ord::microns_to_dbu 600]
+# H-tree cells split until neither side is over leaf_size.
+set leaf_size [ord::microns_to_dbu 360]
+set ::serial 0
 
 proc is_register {inst} {
   return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]
@@ -20,27 +40,24 @@ proc is_gate {inst} {
   return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
 }
 
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc median {values} {
-  set sorted [lsort -integer $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+proc bounds {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-proc net_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
-# New buffer at (x, y) between the net above and a new clock net below.
-proc clock_buffer {master name above x y} {
+# New buffer at (x, y) driven from the net above; returns the net below.
+proc clock_buffer {master prefix above x y} {
+  set name ${prefix}_$::serial
+  incr ::serial
   set inst [odb::dbInst_create $::block $master $name]
   set below [odb::dbNet_create $::block ${name}_net]
   $below setSigType CLOCK
@@ -73,6 +90,17 @@ proc path_point {corners walked} {
   return [lrange $corners end-1 end]
 }
 
+# count buffers evenly along a path from the net above; returns the net
+# after the last one.
+proc repeat_along {above corners count prefix} {
+  set length [path_length $corners]
+  for {set index 1} {$index <= $count} {incr index} {
+    lassign [path_point $corners [expr {double($length) * $index / ($count + 1)}]] x y
+    set above [clock_buffer $::trunk_master $prefix $above $x $y]
+  }
+  return $above
+}
+
 # TILE ROW
 # The tiles block Metal1 to Metal5, so every clock wire keeps to the
 # channels and to the bands above and below the row.
@@ -83,6 +111,9 @@ foreach inst [$::block getInsts] {
     lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+if {[llength $tile_boxes] != 4} {
+  utl::error FLW 932 "[llength $tile_boxes] tiles found, 4 expected."
+}
 set tile_boxes [lsort -integer -index 0 $tile_boxes]
 set ::row_west [lindex $tile_boxes 0 0]
 set ::row_east [lindex $tile_boxes end 2]
@@ -92,6 +123,9 @@ set ::channels {}
 foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
   lappend ::channels [lindex $left 2] [lindex $right 0]
 }
+set core [$::block getCoreArea]
+set core_west [$core xMin]
+set core_east [$core xMax]
 
 proc region {x y} {
   if {$y >= $::row_top} {
@@ -116,461 +150,565 @@ proc region {x y} {
   return tile
 }
 
-proc is_band {region} {
-  return [expr {$region in {north south}}]
-}
-
-# Straight only within a region or between a band and a channel or column
-proc reachable {from to} {
-  return [expr {$from eq $to || [is_band $from] != [is_band $to]}]
-}
-
 # SINKS
-set port [$::block findBTerm clk]
-set clock_net [$port getNet]
-$clock_net setSigType CLOCK
-lassign [centre [$port getBBox]] port_x port_y
-set registers {}
+# Both clocks get a trunk: cfg_clk's registers and gates lie in the west
+# column and the south band, and its paths are given clk's length and
+# buffer count, so that the two stay together at every corner. The tree
+# builder is not called: with its long-wire repair it buffered the clk
+# port's net as well when asked for cfg_clk alone (trial v2a), and it would
+# buffer the trunk's long nets again.
+set ::clock_ports {clk cfg_clk}
+set sinks_of [dict create]
 set gates {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  lassign [centre [$inst getBBox]] x y
-  if {[is_register $inst]} {
-    lappend registers [list $iterm $x $y]
-  } elseif {[is_gate $inst]} {
-    lappend gates [list $iterm $x $y]
-  } else {
-    utl::warn FLW 990 "[$inst getName] stays on the clock port's net."
-  }
-}
-
-# TRUNK
-set channel_x {}
-foreach {left right} $::channels {
-  if {$port_x > $left && $port_x < $right} {
-    set channel_x [expr {($left + $right) / 2}]
-  }
-}
-if {$channel_x eq {}} {
-  utl::error FLW 991 "The clk port at x = [ord::dbu_to_microns $port_x] um is under no channel of the tile row."
-}
-set north_x {}
-set north_y {}
-set west_x {}
-set west_y {}
-foreach sink [concat $registers $gates] {
-  lassign $sink iterm x y
-  switch [region $x $y] {
-    north {
-      lappend north_x $x
-      lappend north_y $y
-    }
-    west {
-      lappend west_x $x
-      lappend west_y $y
-    }
-  }
-}
-set band_y [expr {([tcl::mathfunc::min {*}$north_y] + [tcl::mathfunc::max {*}$north_y]) / 2}]
-set south_y [expr {([[$::block getCoreArea] yMin] + $::row_bottom) / 2}]
-
-# Equally spaced buf_16, the last at the path's end
-set ::trunk {}
-proc trunk_leg {above corners step} {
-  set length [path_length $corners]
-  set count [expr {max(1, round(double($length) / $step))}]
-  set nets {}
-  for {set index 1} {$index <= $count} {incr index} {
-    lassign [path_point $corners [expr {double($length) * $index / $count}]] x y
-    set above [clock_buffer $::trunk_master clock_trunk_[llength $::trunk] $above $x $y]
-    lappend ::trunk [list $above [expr {int($x)}] [expr {int($y)}] [region $x $y]]
-    lappend nets $above
-  }
-  return $nets
-}
-
-# Port, channel and junction in the north band
-# The spacing is 0.6 mm for Metal4 in the channel and 0.7 mm for Metal5
-# along the bands.
-set metal4_step [ord::microns_to_dbu 600]
-set metal5_step [ord::microns_to_dbu 700]
-set root [trunk_leg $clock_net [list $port_x $port_y $channel_x $south_y] $metal4_step]
-set channel_leg [trunk_leg $root [list $channel_x $south_y $channel_x $band_y] $metal4_step]
-set junction [lindex $channel_leg end]
-
-# North band
-set west_leg [trunk_leg $junction [list $channel_x $band_y [tcl::mathfunc::min {*}$north_x] $band_y] $metal5_step]
-set east_leg [trunk_leg $junction [list $channel_x $band_y [tcl::mathfunc::max {*}$north_x] $band_y] $metal5_step]
-
-# West column
-# The column is about 2 mm nearer the port along the south band than over
-# the north band.
-set first [llength $::trunk]
-set south_leg [trunk_leg $root [list $channel_x $south_y [tcl::mathfunc::min {*}$west_x] $south_y] $metal5_step]
-set column_x [median $west_x]
-set ranked {}
-foreach point [lrange $::trunk $first end] {
-  lassign $point net x y
-  lappend ranked [list [expr {abs($x - $column_x)}] $net $x]
-}
-lassign [lindex [lsort -integer -index 0 $ranked] 0] unused foot foot_x
-set column_leg [trunk_leg $foot [list $foot_x $south_y $foot_x [median $west_y]] $metal4_step]
-utl::info FLW 992 "[llength $::trunk] trunk repeaters: [llength $channel_leg] up the channel at x = [ord::dbu_to_microns $channel_x] um, [llength $west_leg] west and [llength $east_leg] east along y = [ord::dbu_to_microns $band_y] um, [llength $south_leg] west along y = [ord::dbu_to_microns $south_y] um and [llength $column_leg] up x = [ord::dbu_to_microns $foot_x] um."
-
-# TAP GROUPS
-# Groups of like size give leaf trees of like depth.
-proc halve {sinks limit span} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $limit && $width + $height <= $span} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [halve [lrange $sorted $half end] $limit $span]]
-}
-
-proc by_region {sinks limit span} {
-  set regions [dict create]
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    dict lappend regions [region $x $y] $sink
-  }
-  set groups {}
-  foreach name [lsort [dict keys $regions]] {
-    set groups [concat $groups [halve [dict get $regions $name] $limit $span]]
-  }
-  return $groups
-}
-
-set groups {}
-set index 0
-foreach group [by_region $gates $gate_limit $gate_span] {
-  lappend groups [list clock_gate_tap_$index $group]
-  incr index
-}
-set index 0
-foreach group [by_region $registers $group_limit $group_span] {
-  lappend groups [list clock_tap_$index $group]
-  incr index
-}
-
-# Tap buffers
-set taps {}
-foreach entry $groups {
-  lassign $entry name group
-  set xs [lmap sink $group {lindex $sink 1}]
-  set ys [lmap sink $group {lindex $sink 2}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set inst [odb::dbInst_create $::block $tap_master ${name}_buffer]
-  set net [odb::dbNet_create $::block $name]
+foreach clock $::clock_ports {
+  set port [$::block findBTerm $clock]
+  set net [$port getNet]
   $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  foreach sink $group {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend taps [list [$inst findITerm A] $x $y [region $x $y] $net [lmap sink $group {lindex $sink 0}]]
-}
-
-# TAP FEEDS
-# Each tap hangs on the nearest reachable trunk net with room under the
-# fanout limit, through buf_8 repeaters when far. Gate taps go first and
-# take the nearest repeaters, because the trees below the gates make their
-# registers the latest.
-set ::spurs 0
-proc hang {input x y tap_region} {
-  set ranked {}
-  foreach point $::trunk {
-    lassign $point net tx ty trunk_region
-    if {[reachable $trunk_region $tap_region] && [net_loads $net] < $::trunk_loads} {
-      lappend ranked [list [expr {abs($tx - $x) + abs($ty - $y)}] $net $tx $ty]
-    }
-  }
-  if {$ranked eq {}} {
-    utl::error FLW 993 "No trunk repeater with room reaches [[$input getInst] getName]."
-  }
-  lassign [lindex [lsort -real -index 0 $ranked] 0] distance net tx ty
-  if {[is_band $tap_region]} {
-    set corners [list $tx $ty $tx $y $x $y]
-  } else {
-    set corners [list $tx $ty $x $ty $x $y]
-  }
-  set count [expr {int($distance / $::spur_step)}]
-  for {set index 1} {$index <= $count} {incr index} {
-    lassign [path_point $corners [expr {double($distance) * $index / ($count + 1)}]] sx sy
-    set net [clock_buffer $::spur_master clock_spur_$::spurs $net $sx $sy]
-    incr ::spurs
-  }
-  $input connect $net
-}
-
-foreach tap $taps {
-  lassign $tap input x y tap_region
-  hang $input $x $y $tap_region
-}
-utl::info FLW 994 "[llength $taps] taps with $::spurs spur repeaters."
-
-# TILE FEEDS
-# The trunk has no branch near the tiles' clock pins that arrives as late as
-# they need, and macro_clocks.tcl then hung tile 3 on a long wire 0.41 ns
-# late. Each tile pin gets a branch of its own where its buffer will stand,
-# balanced below with the taps on buf_2 alone, since macro_clocks.tcl looks
-# for branches through buffers only.
-if {![info exists ::env(TILE_INSERTION_NS)]} {
-  utl::error FLW 986 "TILE_INSERTION_NS is not set."
-}
-set feeds {}
-foreach inst [$::block getInsts] {
-  if {[[$inst getMaster] getName] ne "rotation_tile"} {
-    continue
-  }
-  set box [[$inst findITerm clk] getBBox]
-  set x [$box xMin]
-  set y [expr {[$box yMin] - 3 * [$tap_master getHeight]}]
-  set name clock_feed_[llength $feeds]
-  set buffer [odb::dbInst_create $::block $tap_master ${name}_buffer]
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  hang [$buffer findITerm A] $x $y [region $x $y]
-  lappend feeds [list [$buffer findITerm A] [$buffer findITerm X] $::env(TILE_INSERTION_NS)]
-}
-
-# TREES BELOW THE TAPS
-# The trees are built here, so that the balance below counts their delay.
-# cfg_clk goes in the same call, because the call's long wire repair
-# buffers the cfg_clk port and a later call then skips the net with one
-# sink. The flow's own call thus finds nothing left. Gate outputs are
-# listed, or the gate drives its split buffers with its own weak edge.
-if {![info exists ::env(CTS_ARGS)] || $::env(CTS_ARGS) eq ""} {
-  utl::error FLW 997 "CTS_ARGS must give the tree builder's arguments, or the trunk is buffered again."
-}
-if {[lsearch -exact $::env(CTS_ARGS) -wire_unit] < 0} {
-  utl::error FLW 999 "CTS_ARGS must give -wire_unit, which a second call of the tree builder needs (CTS-0065)."
-}
-
-set tree_nets [list [[[$::block findBTerm cfg_clk] getNet] getName]]
-foreach tap $taps {
-  set net [lindex $tap 4]
-  if {[string match clock_tap_* [$net getName]]} {
-    lappend tree_nets [$net getName]
-  }
-}
-
-# A tree on a split net (fanout_split.tcl) adds two levels to its registers,
-# so only spread ones get one. Left on their buf_4, the chain_entry weight
-# registers saw 0.47 ns clock edges at the slow corner.
-proc load_span {net} {
-  set xs {}
-  set ys {}
+  set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [centre [[$iterm getInst] getBBox]] x y
-      lappend xs $x
-      lappend ys $y
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [centre [$inst getBBox]] x y
+    if {[is_register $inst]} {
+      lappend sinks [list $iterm $x $y]
+    } elseif {[is_gate $inst]} {
+      lappend sinks [list $iterm $x $y]
+      lappend gates [list $iterm $x $y]
+    } else {
+      utl::warn FLW 990 "[$inst getName] stays on the $clock port's net."
     }
   }
-  if {$xs eq {}} {
-    return 0
-  }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  dict set sinks_of $clock $sinks
 }
 
-set split_span [ord::microns_to_dbu 150]
-foreach inst [$::block getInsts] {
-  if {![is_gate $inst]} {
-    continue
+# CLUSTERS
+# Groups of at most the fanout limit by halving along the longer side, so
+# that each group is compact.
+proc halve {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
   }
-  set gated [[$inst findITerm GCLK] getNet]
-  lappend tree_nets [$gated getName]
-  set pending [list $gated]
-  while {$pending ne {}} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set below [[[$iterm getInst] findITerm X] getNet]
-        if {[load_span $below] > $split_span} {
-          lappend tree_nets [$below getName]
-        }
-        lappend pending $below
-      }
+  lassign [bounds $points] x0 y0 x1 y1
+  set sorted [lsort -integer -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]]
+}
+
+# One level of cluster buffers over points {iterm x y}; returns the
+# buffers' inputs as points.
+proc cluster_level {points master prefix} {
+  set inputs {}
+  foreach group [halve $points $::fanout_limit] {
+    lassign [bounds $group] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set name ${prefix}_$::serial
+    incr ::serial
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
     }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend inputs [list [$inst findITerm A] $x $y]
   }
+  return $inputs
 }
 
-set points {}
-foreach tap $taps {
-  lassign $tap input x y tap_region net sinks
-  if {[string match clock_tap_* [$net getName]]} {
-    lappend points [list $input $net tap 0.0]
-  } else {
-    foreach iterm $sinks {
-      lappend points [list $iterm [[[$iterm getInst] findITerm GCLK] getNet] gate 0.0]
-    }
-  }
-}
-# A feed allows 0.15 ns for the pin's own buffer and 0.15 ns between the
-# latest tap and the registers' mean.
-foreach feed $feeds {
-  lassign $feed input output lead
-  lappend points [list $input $output feed [expr {$lead + 0.3}]]
-}
-
-# The tree builder splits its net list at spaces and reads no braces.
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [join $tree_nets]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [[[$::block findBTerm cfg_clk] getNet] getName]]]
-
-# BALANCE
-# Register taps and gates are padded to one register arrival at the slow
-# corner, on placement estimates.
-proc late_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e9}]
-}
-
-proc register_arrival {net} {
-  set total 0.0
-  set count 0
+# GATED REGISTERS
+# Below each gate, the placement's fanout split (fanout_split.tcl) sorted
+# the registers by height, so that one split net ran up to 1.4 mm across
+# the north band, and the gate, placed beside its enable logic, drove it
+# with its own weak edge: the gated registers took the clock about 1 ns
+# after the free ones (trial v2c). Each gate now moves to the middle of its
+# registers, a buf_16 beside it drives its clusters, and the registers are
+# clustered again: buf_4 over at most 8, and buf_8 over those while the
+# buf_16 would drive more than 8.
+proc gated_sinks {net} {
+  set sinks {}
+  set buffers {}
+  set nets {}
   set pending [list $net]
   while {$pending ne {}} {
-    set net [lindex $pending 0]
+    set current [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
+    foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        set total [expr {$total + [late_arrival $iterm]}]
-        incr count
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
+      if {[is_buffer $inst]} {
+        set below [[$inst findITerm X] getNet]
+        lappend buffers $inst
+        if {$below ne "NULL"} {
+          lappend pending $below
+          lappend nets $below
         }
+      } else {
+        lassign [centre [$inst getBBox]] x y
+        lappend sinks [list $iterm $x $y]
       }
     }
   }
-  return [expr {$total / max($count, 1)}]
+  return [list $sinks $buffers $nets]
 }
 
-# Delay cells are counted once, from the first reading, and later rounds
-# change only buf_2. Trading one kind for the other made the balance swing
-# by 0.3 ns from round to round. A buf_2 follows any delay cell to sharpen
-# the edge.
-set ::slow_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set ::fine_master [[ord::get_db] findMaster sg13g2_buf_2]
-set slow_step 0.65
-set fine_step 0.15
-set ::pad_serial 0
-proc pad_point {input feed cells slow fine} {
-  foreach cell $cells {
-    set below [[$cell findITerm X] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $below
+set gate_levels {}
+set removed 0
+foreach entry $gates {
+  set inst [[lindex $entry 0] getInst]
+  set output [[$inst findITerm GCLK] getNet]
+  $output setSigType CLOCK
+  lassign [gated_sinks $output] sinks buffers nets
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+    incr removed
   }
-  $input disconnect
-  lassign [[$input getInst] getLocation] x y
-  set above $feed
-  set cells {}
-  foreach master [concat [lrepeat $slow $::slow_master] [lrepeat $fine $::fine_master]] {
-    set name clock_delay_$::pad_serial
-    set above [clock_buffer $master $name $above $x $y]
-    lappend cells [$::block findInst $name]
-    incr ::pad_serial
+  foreach net $nets {
+    odb::dbNet_destroy $net
   }
-  $input connect $above
-  return $cells
+  if {$sinks eq {}} {
+    utl::warn FLW 939 "[$inst getName] gates no register."
+    continue
+  }
+  lassign [bounds $sinks] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  $inst setLocation $x $y
+  set driven [clock_buffer $::trunk_master clock_gate_driver $output $x $y]
+  set level [cluster_level $sinks $::lower_master clock_gated]
+  set depth 1
+  while {[llength $level] > $::fanout_limit} {
+    set level [cluster_level $level $::upper_master clock_gated]
+    incr depth
+  }
+  foreach point $level {
+    [lindex $point 0] connect $driven
+  }
+  lappend gate_levels $depth
 }
+utl::info FLW 933 "[llength $gates] clock gates: their registers clustered again, $removed split buffers removed, [llength [lsearch -all $gate_levels 1]] gates over one level of clusters and [llength [lsearch -all -not $gate_levels 1]] over more."
 
-# Gates more than late_limit after the latest register tap are left late
-# and reported, since the target would otherwise move every register.
-set late_limit 0.5
-set_propagated_clock [get_clocks clk]
-set padding [dict create]
-foreach point $points {
-  set input [lindex $point 0]
-  dict set padding $input [list [$input getNet] {} 0 0]
-}
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach point $points {
-    lassign $point input probe kind lead
-    if {$kind eq "feed"} {
-      lappend arrivals [expr {[late_arrival $probe] + $lead}]
+# REGIONS AND THEIR H-TREES
+# An H-tree cell {x0 y0 x1 y1} splits across its longer side into two
+# halves, whose centres lie a quarter of that side from its own. Every cell
+# of one level has one size, so every leaf lies at the same wire length from
+# the region's hub. Returns nodes {x y children sinks}.
+proc htree {box sinks leaf_size} {
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {$x1 - $x0 <= $leaf_size && $y1 - $y0 <= $leaf_size} {
+    return [list $x $y {} $sinks]
+  }
+  set across [expr {$x1 - $x0 >= $y1 - $y0}]
+  set halves {{} {}}
+  foreach sink $sinks {
+    set side [expr {$across ? [lindex $sink 1] >= $x : [lindex $sink 2] >= $y}]
+    lset halves $side [concat [lindex $halves $side] [list $sink]]
+  }
+  if {$across} {
+    set boxes [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+  } else {
+    set boxes [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+  }
+  set children {}
+  foreach half $halves part $boxes {
+    if {$half ne {}} {
+      lappend children [htree $part $half $leaf_size]
     } else {
-      lappend arrivals [register_arrival $probe]
+      lappend children {}
     }
   }
-  if {$round == 0} {
-    set latest_tap 0.0
-    foreach point $points arrival $arrivals {
-      if {[lindex $point 2] eq "tap"} {
-        set latest_tap [expr {max($latest_tap, $arrival)}]
+  return [list $x $y $children {}]
+}
+
+# Depth, wire length and repeaters from a node to its leaves, read down any
+# branch: all branches agree by construction.
+proc htree_shape {node} {
+  lassign $node x y children
+  set depth 0
+  set length 0
+  set repeaters 0
+  while {$children ne {}} {
+    foreach child $children {
+      if {$child ne {}} {
+        break
       }
     }
-    set target $latest_tap
-    foreach point $points arrival $arrivals {
-      if {[lindex $point 2] ne "feed" && $arrival <= $latest_tap + $late_limit} {
-        set target [expr {max($target, $arrival)}]
-      }
+    lassign $child cx cy
+    set edge [expr {abs($cx - $x) + abs($cy - $y)}]
+    incr depth
+    incr length $edge
+    incr repeaters [expr {$edge / $::segment}]
+    lassign $child x y children
+  }
+  return [list $depth $length $repeaters]
+}
+
+set south_y [expr {([$core yMin] + $::row_bottom) / 2}]
+lassign [centre [[$::block findBTerm clk] getBBox]] port_x port_y
+set channel_x {}
+set index 0
+foreach {left right} $::channels {
+  if {$port_x > $left && $port_x < $right} {
+    set channel_x [expr {($left + $right) / 2}]
+    set port_channel $index
+  }
+  incr index
+}
+if {$channel_x eq {}} {
+  utl::error FLW 991 "The clk port at x = [ord::dbu_to_microns $port_x] um is under no channel of the tile row."
+}
+set root_y [expr {[$core yMin] + 2 * [$::trunk_master getHeight]}]
+
+set plans {}
+dict for {clock sinks} $sinks_of {
+  # Gates have moved since the sinks were listed.
+  set sinks [lmap sink $sinks {concat [list [lindex $sink 0]] [centre [[[lindex $sink 0] getInst] getBBox]]}]
+  set by_region [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    dict lappend by_region [region $x $y] $sink
+  }
+  if {[dict exists $by_region tile]} {
+    utl::error FLW 934 "[llength [dict get $by_region tile]] $clock sinks lie over the tile row."
+  }
+  lassign [centre [[$::block findBTerm $clock] getBBox]] port_x port_y
+  dict for {name sinks} $by_region {
+    set box [bounds $sinks]
+    lassign $box x0 y0 x1 y1
+    if {[string match channel_* $name]} {
+      # A channel's tree runs along its middle.
+      lassign [lrange $::channels [expr {2 * [string range $name 8 end]}] end] left right
+      set middle [expr {($left + $right) / 2}]
+      set box [list $middle $y0 $middle $y1]
+    }
+    set tree [htree $box $sinks $leaf_size]
+    lassign $tree hub_x hub_y
+    if {$name eq "north"} {
+      set stem [list $port_x $root_y $channel_x $root_y $channel_x $hub_y $hub_x $hub_y]
+    } else {
+      set stem [list $port_x $root_y $port_x $south_y $hub_x $south_y $hub_x $hub_y]
+    }
+    lappend plans [list $clock $name $tree $stem [htree_shape $tree] [llength $sinks]]
+  }
+}
+
+# One length and one buffer count for every path
+set longest 0
+foreach plan $plans {
+  lassign $plan clock name tree stem shape
+  lassign $shape depth length repeaters
+  set longest [expr {max($longest, [path_length $stem] + $length)}]
+}
+# A hairpin lengthens a stem where it turns into its region: out along the
+# band or channel, toward the side with more room, and back.
+proc hairpin {stem extra west east} {
+  if {$extra <= 0} {
+    return $stem
+  }
+  # The last leg starts on a band in every stem: the north band for the
+  # north region, the south band for the others.
+  set corner_index [expr {[llength $stem] - 4}]
+  lassign [lrange $stem $corner_index end] x y hx hy
+  set room_west [expr {$x - $west}]
+  set room_east [expr {$east - $x}]
+  set reach [expr {min($extra / 2, max($room_west, $room_east))}]
+  set turn [expr {$room_west >= $room_east ? $x - $reach : $x + $reach}]
+  set result [concat [lrange $stem 0 [expr {$corner_index + 1}]] [list $turn $y $x $y] [list $hx $hy]]
+  if {$extra - 2 * $reach > [ord::microns_to_dbu 1]} {
+    utl::warn FLW 935 "A hairpin of [ord::dbu_to_microns [expr {$extra - 2 * $reach}]] um more does not fit."
+  }
+  return $result
+}
+
+set count 0
+set final {}
+foreach plan $plans {
+  lassign $plan clock name tree stem shape sinks
+  lassign $shape depth length repeaters
+  set stem [hairpin $stem [expr {$longest - [path_length $stem] - $length}] $core_west $core_east]
+  # Buffers from the hub to the leaf drivers: one at each level, and the
+  # repeaters on long edges.
+  set below [expr {$depth + 1 + $repeaters}]
+  set needed [expr {int(ceil(double([path_length $stem]) / $::segment)) - 1}]
+  set count [expr {max($count, $needed + $below)}]
+  lappend final [list $clock $name $tree $stem $shape $sinks]
+}
+
+# BUILD
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
     }
   }
-  set changed 0
-  foreach point $points arrival $arrivals {
-    set input [lindex $point 0]
-    set error [expr {$target - $arrival}]
-    lassign [dict get $padding $input] feed cells slow fine
-    if {abs($error) <= $pad_tolerance || ($round == 0 && $error < 0)} {
+  return $loads
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set ::leaf_drivers 0
+set ::clusters 0
+set ::hung_gates {}
+proc build_node {node above} {
+  lassign $node x y children sinks
+  if {$children eq {}} {
+    # Leaf: registers below a leaf driver in two cluster levels. A gate
+    # hangs one stage higher, on the net that feeds the leaf's own driver:
+    # gate and buf_16 take about 0.22 ns, and the buf_16's net over the
+    # gated registers, which spread wider than a leaf's, about 0.27 ns,
+    # against 0.13 and 0.15 ns for the leaf driver and a buf_8 (trial v2e).
+    set registers {}
+    set loads {}
+    set feed [[[[net_driver $above] getInst] findITerm A] getNet]
+    foreach sink $sinks {
+      if {[is_gate [[lindex $sink 0] getInst]]} {
+        [lindex $sink 0] connect $feed
+        lappend ::hung_gates [lindex $sink 0]
+      } else {
+        lappend registers $sink
+      }
+    }
+    if {$registers ne {}} {
+      set level [cluster_level $registers $::lower_master clock_cluster]
+      set level [cluster_level $level $::upper_master clock_cluster]
+      incr ::clusters [llength $level]
+      set loads [concat $loads $level]
+    }
+    if {$loads eq {}} {
+      return
+    }
+    foreach group [halve $loads $::fanout_limit] {
+      lassign [bounds $group] x0 y0 x1 y1
+      set net [clock_buffer $::trunk_master clock_leaf $above [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      incr ::leaf_drivers
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    return
+  }
+  set net [clock_buffer $::trunk_master clock_branch $above $x $y]
+  foreach child $children {
+    if {$child eq {}} {
       continue
     }
-    if {[lindex $point 2] eq "feed"} {
-      set fine [expr {max(0, $fine + round($error / $fine_step))}]
-    } elseif {$round == 0} {
-      set slow [expr {max(0, int(($error - $fine_step) / $slow_step))}]
-      set fine [expr {max($slow > 0 ? 1 : 0, round(($error - $slow * $slow_step) / $fine_step))}]
-    } else {
-      set fine [expr {$fine + round($error / $fine_step)}]
-      if {$fine < 1 && $slow > 0} {
-        incr slow -1
-        set fine [expr {$fine + round($slow_step / $fine_step)}]
-      }
-      set fine [expr {max($fine, 0)}]
-    }
-    dict set padding $input [list $feed [pad_point $input $feed $cells $slow $fine] $slow $fine]
-    incr changed
+    lassign $child cx cy
+    set edge [list $x $y $cx $cy]
+    set tail [repeat_along $net $edge [expr {[path_length $edge] / $::segment}] clock_trunk]
+    build_node $child $tail
   }
-  utl::info FLW 995 "Balance round $round: arrivals [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns against [format %.3f $target] ns, [llength $points] points, $changed padded again."
+}
+
+set report {}
+set roots [dict create]
+foreach clock $::clock_ports {
+  set port [$::block findBTerm $clock]
+  lassign [centre [$port getBBox]] port_x port_y
+  dict set roots $clock [clock_buffer $::trunk_master clock_root [$port getNet] $port_x $root_y]
+}
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set ::entries [dict create]
+foreach plan $final {
+  lassign $plan clock name tree stem shape sinks
+  lassign $shape depth length repeaters
+  set stem_buffers [expr {$count - $depth - 1 - $repeaters}]
+  set root [dict get $roots $clock]
+  set before [input_loads $root]
+  set hub [repeat_along $root $stem $stem_buffers clock_trunk]
+  build_node $tree $hub
+  set entry {}
+  foreach iterm [input_loads $root] {
+    if {$iterm ni $before} {
+      lappend entry $iterm
+    }
+  }
+  dict set ::entries "$clock $name" $entry
+  lappend report "$clock $name: $sinks sinks, stem [ord::dbu_to_microns [path_length $stem]] um with $stem_buffers buffers, H-tree depth $depth over [ord::dbu_to_microns $length] um"
+}
+# Gates beyond the fanout limit of the net above their leaf get a copy of
+# that net's driver, fed from the driver's own input, so that they keep
+# their stage count.
+set copied 0
+set crowded 0
+foreach net [lsort -unique [lmap iterm $::hung_gates {$iterm getNet}]] {
+  set excess [expr {[net_loads $net] - $::fanout_limit}]
+  if {$excess <= 0} {
+    continue
+  }
+  set gates_here [lmap iterm $::hung_gates {expr {[$iterm getNet] eq $net ? $iterm : [continue]}}]
+  set moving [lrange $gates_here 0 [expr {$excess - 1}]]
+  set driver [net_driver $net]
+  set input [[[$driver getInst] findITerm A] getNet]
+  foreach group [halve [lmap iterm $moving {concat [list $iterm] [centre [[$iterm getInst] getBBox]]}] $::fanout_limit] {
+    lassign [bounds $group] x0 y0 x1 y1
+    set copy [clock_buffer [[$driver getInst] getMaster] clock_copy $input [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    incr copied
+    foreach point $group {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $copy
+    }
+  }
+  if {[net_loads $input] > $::fanout_limit} {
+    incr crowded
+  }
+}
+if {$crowded > 0} {
+  utl::warn FLW 940 "$crowded clock nets drive more than $::fanout_limit loads after their drivers were copied for gates."
+}
+set lowered $copied
+utl::info FLW 936 "Clock trunks: every path [ord::dbu_to_microns $longest] um through [expr {$count + 1}] buf_16 and two cluster levels; $::leaf_drivers leaf drivers, $::clusters buf_8 clusters, [llength $::hung_gates] gates beside leaf drivers, $lowered driver copies for them."
+foreach line $report {
+  utl::info FLW 937 $line
+}
+
+# TRIM
+# Equal buffer counts and wire lengths still leave the regions apart: a
+# branch buffer of the H-trees drives two edges where a stem repeater drives
+# one, so the north band, the deepest tree, took the clock about 0.37 ns
+# after the channels and 0.17 ns after the west column (trial v2f, on
+# Metal4's resistance as on the flow's clock wire). Each earlier region
+# gets a chain of buf_16 at the root, from the placement estimate at the
+# slow corner, until its registers' mean is within trim_tolerance of the
+# latest region's. A stage moves a mean by about 0.1 ns (trial v2i).
+set trim_tolerance 0.06
+# Register latencies as sign-off counts them (midway between early and
+# late, at each register's active edge), from the level's SDC, which defines
+# ::clock_arrival. The placement's SDC does not: the first trial of the
+# trim stopped on it. Measured on the latest arrival instead, cfg_clk read
+# 0.3 ns later than sign-off reads it, since its source latency runs from
+# 0 to 0.3 ns, and the macro step then put 5 buffers at its root.
+proc region_means {} {
+  set values [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      lassign [centre [$inst getBBox]] x y
+      dict lappend values "$clock [region $x $y]" [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  set means [dict create]
+  dict for {key list} $values {
+    dict set means $key [expr {[::tcl::mathop::+ 0.0 {*}$list] / [llength $list]}]
+  }
+  return $means
+}
+set ::trims [dict create]
+proc set_trim {key stages} {
+  set entry [dict get $::entries $key]
+  if {[dict exists $::trims $key]} {
+    foreach inst [dict get $::trims $key] {
+      set below [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+    }
+  }
+  set clock [lindex $key 0]
+  set net [[$::block findBTerm $clock] getNet]
+  set root_inst {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root_inst [$iterm getInst]
+    }
+  }
+  set above [[$root_inst findITerm X] getNet]
+  lassign [$root_inst getLocation] x y
+  set chain {}
+  for {set index 0} {$index < $stages} {incr index} {
+    set above [clock_buffer $::trunk_master clock_trim $above $x $y]
+    lappend chain [[net_driver $above] getInst]
+  }
+  foreach iterm $entry {
+    $iterm disconnect
+    $iterm connect $above
+  }
+  dict set ::trims $key $chain
+}
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set gain 0.08
+set stages [dict create]
+foreach key [dict keys $::entries] {
+  dict set stages $key 0
+}
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set means [region_means]
+  if {$round == 0} {
+    # The latest region sets the target and takes no chain.
+    set target 0.0
+    dict for {key mean} $means {
+      if {[dict exists $::entries $key] && $mean > $target} {
+        set target $mean
+        set latest $key
+      }
+    }
+  }
+  # The latest region speeds up as the chains take load off the root.
+  set target [dict get $means $latest]
+  utl::info FLW 942 "Trim round $round: [join [lmap key [dict keys $::entries] {format {%s %.3f} $key [dict get $means $key]}] {, }]."
+  set changed 0
+  dict for {key mean} $means {
+    if {![dict exists $::entries $key] || $key eq $latest} {
+      continue
+    }
+    set deficit [expr {$target - $mean}]
+    if {abs($deficit) <= $trim_tolerance} {
+      continue
+    }
+    set old [dict get $stages $key]
+    set new [expr {max(0, $old + int(round($deficit / $gain)))}]
+    if {$new != $old} {
+      set_trim $key $new
+      dict set stages $key $new
+      incr changed
+    }
+  }
+  utl::info FLW 941 "Trim round $round: target [format %.3f $target] ns ($latest), $changed chains changed, stages [dict values $stages]."
   if {$changed == 0} {
     break
   }
 }
-foreach point $points arrival $arrivals {
-  if {[lindex $point 2] ne "feed" && $arrival > $target + $pad_tolerance} {
-    utl::warn FLW 998 "[[[lindex $point 0] getInst] getName] clocks its registers at [format %.3f $arrival] ns, over the target of [format %.3f $target] ns."
-  }
-}
-unset_propagated_clock [get_clocks clk]
+unset_propagated_clock [all_clocks]
 
-set delay_cells 0
-dict for {input entry} $padding {
-  incr delay_cells [llength [lindex $entry 1]]
+# REPORT
+# Register latencies by clock and region at the slow corner, on placement
+# estimates, after the trim.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+dict for {key mean} [region_means] {
+  utl::info FLW 938 "$key: mean latency [format %.3f $mean] ns (slow, placement estimate)."
 }
-utl::info FLW 996 "[llength $::trunk] trunk repeaters, $::spurs spur repeaters, [llength $taps] tap buffers and $delay_cells delay cells on the clk trunk."
+unset_propagated_clock [all_clocks]

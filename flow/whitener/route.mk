@@ -27,15 +27,18 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/macro_clocks_off.tcl
 export CTS_BUF_DISTANCE = 300
 
 # CLOCK TRUNK
-# TOP_CLOCK_TRUNK=1 places the plan's trunk and taps before the tree is built
-# (clock_trunk.tcl, runs/top_trunk_trial_1.rst), which builds the trees under
-# the taps itself. It is still a trial: hold repair at the stage adds 1,485
-# buffers against 118. The flow's own call then builds cfg_clk alone, and a
-# second call in one session needs -wire_unit (CTS-0065 without it).
+# TOP_CLOCK_TRUNK=1 builds the top's clk and cfg_clk trees whole before the
+# tree builder runs (clock_trunk.tcl: stems, H-trees over each region,
+# cluster levels and a trim at the root; plan, Top clock tree). It is still
+# a trial, off by default (runs/top_trunk_trial_2.rst). The flow's own call
+# of the tree builder then finds nothing to build: its -clk_nets names
+# cfg_clk, whose port drives a single buffer by then, and it has no
+# -repair_clock_nets, whose long-wire repair would buffer the trunk again.
+# The script reads the clock-tree budgets from the level's SDC to trim.
 TOP_CLOCK_TRUNK ?= 0
 ifeq ($(TOP_CLOCK_TRUNK),1)
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
+export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 300 -sink_clustering_size 8 \
   -buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -wire_unit 20 -clk_nets cfg_clk
 endif
 
