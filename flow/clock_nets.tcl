@@ -7,7 +7,11 @@
 # The flow sources this file inside a procedure, so shared names carry '::'.
 set ::block [ord::get_db_block]
 set ::fanout_limit 8
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+# A split net carries at most 8 loads, buffer inputs or clock pins, and up
+# to a few hundred microns of wire, which a buf_8 drives within the slew
+# limit. The sized trees (CLOCK_SPLIT_BUFFER, Clock power in the plan) take
+# it; the released trees keep buf_16.
+set clock_buffer [[ord::get_db] findMaster [expr {[info exists ::env(CLOCK_SPLIT_BUFFER)] && $::env(CLOCK_SPLIT_BUFFER) ne "" ? $::env(CLOCK_SPLIT_BUFFER) : "sg13g2_buf_16"}]]
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set far_limit [ord::microns_to_dbu 400]
 
