@@ -64,3 +64,10 @@ clock power, but it is not taken yet:
 
 Not run: routing or extraction of any trial. The trial databases are kept outside the
 repository.
+
+Correction (top_trunk_trial_2): release 1.1's 118 hold buffers at the clock stage, the
+baseline above, are not its hold load. That stage found 1,675 endpoints under hold and
+stopped repairing (RSZ-0064), and the top ECO's first round added 1,170 hold buffers on the
+extracted top. Counts of hold buffers at the stage therefore do not compare the trees;
+endpoints under hold before the stage's repair do (1,302 for release 1.1 on the flow's
+clock wire, runs/top_trunk_trial_2.rst).

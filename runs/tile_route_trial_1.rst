@@ -1,0 +1,51 @@
+Tile with clock gates and a sized tree, routed (tile_route_trial_1)
+==================================================================
+
+The plan takes the tile's sized clock tree (runs/tile_cts_trial_1.rst) only on a routed tile
+that keeps setup, meets hold at both corners and slew at the slow corner. This trial builds
+the tile from main's RTL, with the clock gates added after the freeze
+(runs/register_activity_1.txt), and with the sized tree of flow/rotation_tile/route.mk
+(TILE_SIZED_TREE=1: buffer list buf_4 and buf_8, root buf_8, sink buf_4, clock nets split
+with buf_8). We ran ``make tile-route tile-abstract`` in a clone of commit 5c01b98 with that
+setting, at 4 threads and the lowest priority, from 09:28, beside make_signoff_6 and the
+top's trunk trials.
+
+=====================================  =====================  =========================
+Figure                                 Release 1.1            This trial
+=====================================  =====================  =========================
+Synthesized cell area                  564,355 µm²            561,680 µm²
+Clock cells at the clock stage         1,453 (1,355 buf_16,   1,605 (1,145 buf_8,
+                                       97 gates)              340 buf_4, 120 gates)
+Levels to the registers                7 to 11                8 to 10
+Mean arrival, slow, clock stage        1.601 ns               1.645 ns
+Arrival spread, slow, clock stage      0.241 ns               0.299 ns
+Clock-pin slew slow / typical, stage   135 / 105 ps           169 / 131 ps
+Clock power, clock stage               18.3 mW                9.2 mW
+Mean arrival and spread, routed        (not read)             1.546 ns, 0.323 ns
+Clock-pin slew slow / typical, routed  (not read)             147 / 102 ps
+Clock power, routed                    (not read)             9.0 mW
+Setup / hold, routed and extracted     -0.146 / -0.009 ns     -0.147 / +0.019 ns
+  (before the tile's ECO)              (make_signoff_3)
+Detailed routing                       14 iterations, clean   7 iterations, clean; the
+                                                              7th (stubborn tiles) alone
+                                                              took 72 of 138 minutes
+=====================================  =====================  =========================
+
+Clock figures are flow/clock_report.tcl's (clk registers at the slow and typical corners;
+the clock group's power at the typical corner with every input at 0.1 toggles a cycle):
+at the clock stage on placement estimates, and routed on the route's extraction
+(6_final.spef). The release 1.1 column of the clock stage is tile_cts_trial_1's baseline.
+Setup and hold routed are the tile ECO's first reading on its extraction at the slow and
+fast corners. The same report's total power, 274 mW against 239 mW, is not a workload
+figure (every input at 0.1 toggles a cycle, gates and enables included) and is not
+compared.
+
+Reading: the sized tree with the gated RTL halves the tile's estimated clock power and
+routes clean. The routed tile reads the same setup as release 1.1's before its ECO and
+better hold. The routed clock-pin slew is 147 ps at the slow corner and 102 ps at the
+typical one, against the target of 150 ps at typical.
+
+Not yet read: the tile's ECO and its final setup and hold, sign-off on the tile, and the
+clock power on the workload (sign-off's power check), which the plan's acceptance needs.
+TILE_SIZED_TREE therefore stays off by default. The trial's databases are kept outside the
+repository.
