@@ -798,6 +798,36 @@ At about 580 leaf buffers, 80 buf_8, about 20 repeaters and the balancing cells 
 registers, against 2,315 clock cells in release 1.1, the top's tree is expected well under
 its 12 mW target. Every figure here is an estimate until the tree is built and routed.
 
+Trunk as built (top_trunk_trial_2). flow/whitener/clock_trunk.tcl builds the clk and cfg_clk
+trees whole, without delay cells, since cells and wire do not keep their ratio across
+corners (the first trunk's padding cells ran at 0.44 of their slow delay at the fast corner,
+the wire at about 0.58):
+
+- Regions of sinks by the tile row: north band, west column, each channel, east strip, and
+  cfg_clk's south band. Each gets an H-tree over its sinks whose cells split alike, so that
+  its leaves lie at one depth and one wire length from the region's hub.
+- Each region's stem runs from a root buffer at the port along the channels and bands, with
+  a hairpin that gives every path the longest path's length, 5.3 mm on release 1.1's
+  placement, and the same count of buf_16, 14.
+- A buf_16 at each leaf drives buf_8 and buf_4 clusters of at most 8. A clock gate moves to
+  the middle of its registers, a buf_16 beside it drives its registers clustered again, and
+  it hangs one stage above the leaf drivers, which brought gated registers from 1.05 ns to
+  0.11 ns after the free ones.
+- Equal lengths and counts still left the channels about 0.37 ns ahead of the north band,
+  since an H-tree's branch buffer drives two edges. A chain of buf_16 at the root of each
+  earlier region trims it to within 0.06 ns of the latest, on sign-off's register latencies
+  at the slow corner.
+
+At the clock stage on release 1.1's placement this gives 1,261 clock cells against 2,179,
+levels 15 to 17 for most registers against 24 to 27, a mean arrival of 3.45 ns against 4.63
+ns and 13.1 mW against 22.2 mW (flow estimates). The trunk's long wires hold most of their
+delay at the fast corner on the flow's clock wire, which has about Metal2's resistance, and
+there the tiles launch into the channels' link stages early: 796 endpoints under hold
+before repair, against 1,302 for release 1.1's tree. With Metal4's resistance for the clock
+wires the count falls to 110. The routed top decides, so the next step is a top routed with
+this tree, its clock nets' layers read from the route, and the extracted tap arrivals
+against the estimates.
+
 Floorplan
 =========
 
@@ -1025,6 +1055,30 @@ of 939.9 × 1,409.8 µm, 1.5% more than the tile has. The tile routed clean at 6
 clock tree and repairs in, so its outline stays: a die of 935.52 × 1,398.60 µm (1.49:1). The
 top was 4,344.00 × 2,218.86 µm, 1.96:1, up to top_eco_9, and is 5,631.84 × 2,252.88 µm,
 2.50:1, from top_floorplan_2 on (Floorplan, Top).
+
+Release run time
+================
+
+A release is one whole ``make signoff`` from a clean checkout, and the machine is given to
+one run for at most six hours without interruption. make_signoff_3 ended ``make signoff:
+PASS`` about 7 hours after its first start, make_signoff_5 reached the top's sign-off
+verdict after 7.5 hours with other work beside it, and make_signoff_6 was stopped after its
+tile phase, which took 2 hours 53 minutes against 2 hours 7 (runs/make_signoff_6.rst). On a
+quiet machine the run's critical path is the tile's build (about 2 hours), the top's clock
+tree, routing, ECO rounds, antenna ECO and GDS (about 3 hours), the top's sign-off (70 to
+92 minutes, most of it DRC) and the own checks (about 10 minutes): about 6.5 hours.
+
+The flow repeats exactly only at fixed thread counts, so the counts are part of a release's
+design and change only with a new release. Release 1.2 sets them so that the run fits in
+5.5 hours with no other work beside it:
+
+- the tile's build at up to 12 threads while the top's synthesis and placement take the
+  rest, and the top's flow at up to 12 threads once the tile is built, with the tile's
+  sign-off run moved beside the top's sign-off run;
+- the top's sign-off run with the cores that the strict antenna check leaves;
+- the own checks that need only the final databases started beside the top's sign-off.
+
+Each change is timed by one whole run before the release run.
 
 Planned figures
 ===============

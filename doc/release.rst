@@ -40,6 +40,11 @@ Verdicts of 1.1.1
   antenna check and the other own checks had not ended when the session that started the
   run stopped, which ended the run. ``make signoff`` has thus not ended PASS, and release
   1.1.1 is not complete until one more whole run does.
+- make_signoff_6, a second whole run from a fresh clone of 917f4f4, was stopped by hand
+  after the tile's phase (runs/make_signoff_6.rst): the whole run takes about 6.5 hours on a
+  quiet machine, more than the six hours for which the machine is given to one run. The
+  flow's thread counts are part of the design, so 1.1.1 keeps them; release 1.2 sets new
+  ones so that its run fits (plan, Release run time).
 - Hand-off views, handoff_6: ``make handoff`` on make_signoff_5's databases, 31 files in 239
   s, manifest at 917f4f4 with a clean tree (runs/handoff_6_manifest.txt). Against release
   1.1's manifest (handoff_5), 23 files are equal byte for byte. The other 8 differ only in
@@ -54,6 +59,8 @@ No sign-off item is open at either level, and signoff/pending holds no row of si
 The design is release 1.1's, so its margins and weaknesses are those listed under 1.1
 below, except the last: make_signoff_5 is one whole run from an empty build/.
 
+- ``make signoff`` of 1.1.1 takes about 6.5 hours with nothing beside it, more than the
+  six hours for which the machine is given to one run, so no whole run has ended PASS.
 - ``make handoff`` writes the date into the GDS and parasitics files, so a rebuild never
   packs to the same bytes, and the manifest cannot show an unchanged view by its checksum
   alone.

@@ -29,6 +29,10 @@ ran `signoff run --release` at both levels with the lock compared, and every own
 - Own checks: the strict antenna checks ran beside sign-off (tile: PASS, no marker); the
   others had not run when the session that started the run ended, which ended the run too.
   make signoff has therefore not ended PASS, and release 1.1.1 needs one more whole run.
+- A second whole run from a fresh clone of 917f4f4 (make_signoff_6, runs/make_signoff_6.rst)
+  was stopped by hand after the tile's phase: a whole run takes about 6.5 hours on a quiet
+  machine, more than the six hours for which the machine is given to one run. The plan's
+  Release run time section sets the thread counts of release 1.2 so that its run fits.
 
 Every release is made by one whole `make signoff` from a clean checkout with an empty
 build/, never by a run that kept stages from an earlier folder. Release 1.1.1 is commit
@@ -44,8 +48,11 @@ Work towards release 1.2, which cuts the clock networks' power, has started on m
 doc/design_review.rst), the register activity report (runs/register_activity_1.txt), clock
 gates on the held registers of the corner turn and the boundary, sequencer and rotation
 units (bench, coverage and mutants pass on RTL; doc/verification.rst), and clock-stage
-trials of both trees (runs/tile_cts_trial_1.rst, runs/top_cts_trial_1.rst, and the top's
-trunk, off by default, in runs/top_trunk_trial_1.rst). The tile's views under
+trials of both trees (runs/tile_cts_trial_1.rst, runs/top_cts_trial_1.rst), the tile with
+its gates and a sized tree routed (TILE_SIZED_TREE=1, off by default;
+runs/tile_route_trial_1.rst: estimated clock power 18.3 to 9.0 mW), and the top's trunk
+built whole at the clock stage (TOP_CLOCK_TRUNK=1, off by default;
+runs/top_trunk_trial_2.rst: 2,179 to 1,261 clock cells, 22.2 to 13.1 mW estimated). The tile's views under
 handoff/ and runs/signoff.csv are release 1.1.1's, so a `make signoff` of main's head fails
 sign-off's rebuilt and record checks until release 1.2 renews them.
 
@@ -72,14 +79,14 @@ work rest on runs/register_activity_1.txt.
 | Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.18 to 1.45 ns at slow, 0.55 to 0.67 ns at fast (the tile's views) | tile_route_4 |
 | Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met; the ECOs buffer the last violators at their drivers | tile_signoff_12, top_signoff_9 |
 | Static IR drop | 1.5% a level | tile 0.143% (1.71 mV, VSS); top 0.111% (1.33 mV) | tile_signoff_12, top_signoff_9 |
-| DRC, LVS, antennas | clean | tile and top: pass; strict antenna check (own): tile no marker, top one gate at 201.2 against 200, within its 1.1 tolerance | tile_signoff_12, top_signoff_9, antenna_strict_3 |
+| DRC, LVS, antennas | clean | tile and top: pass; strict antenna check (own): tile no marker, top one gate at 201.2 against 200, within its 1.1 tolerance | tile_signoff_12, top_signoff_9; strict check: antenna_strict_2 (make_signoff_4, same databases; make_signoff_5 checked the tile only) |
 | Coverage | 90% of lines and branches | top 99.6% lines, 98.1% branches; tile 99.5% lines, 99.2% branches | top_signoff_9, tile_signoff_12 |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; tile 27 of 30, 18 of 20 | top_signoff_9, tile_signoff_12 |
 | Power | measured on the bench workload at typical | tile 47.4 mW, 17.4 mW of it in the clock; top 236.0 mW, counting each tile with its own 47.4 mW | tile_signoff_12, top_signoff_9 |
 | Clock tree | fanout 8, sharp edges | tile: mean arrival 1.48 ns slow, skew 0.36 ns, clock-pin slew 97 ps at typical, port skew 0.21 ns | tile_signoff_12 |
 | | port skew at most 0.5 ns, clock slew at most 150 ps | top: mean arrival 3.68 ns slow, clock-pin slew 128 ps at typical; port skew 0.347 ns at slow | top_signoff_9 |
 | Register file | area, gated flops, read-port slack (hand-off) | 4,727 cells, 103,123 µm² (13.0% of the tile's cells), 988 flops, all behind 25 clock gates; read-port setup +2.579 / +6.238 / +4.979 ns and hold +0.625 / +0.191 / +0.348 ns at slow / fast / typical | runs/regfile_final_3.txt (make_signoff_3's tile, make regfile-report run beside the top's build) |
-| Power by unit | workload at typical, per level and unit | tile 47.37 mW: clock 17.37 (37%), register file 0.86, queues 4.82, other logic 24.32; top 236.02 mW with the four tiles, of which the top's own clock tree 22.04 and the SRAMs 2.17 | runs/power_units_4.txt (make_signoff_5) |
+| Power by unit | workload at typical, per level and unit | tile 47.37 mW: clock 17.37 (37%), register file 0.86, queues 4.82, other logic 24.32; top 236.02 mW with the four tiles, of which the top's own clock tree 22.04 and the SRAMs 2.17 | runs/power_units_3.txt (make_signoff_4, same databases; make_signoff_5 did not reach the own checks) |
 | Whitened covariance | near identity | condition number 1.44 bit-exact, 1.34 float (8 channels) | model/tests |
 
 ## Open items
