@@ -12,6 +12,11 @@ Clock power section, which sizes both clock trees for power after release 1.1. T
 reviewer got only the requirements and the changed plan, and worked from the kit's Liberty
 tables without running a tool. Its fixes stand in the plan, and the trees they describe
 are not built yet, so P1 to P10 are covered only by the runs named as still to come.
+P12 to P20 come from a second review of the Clock power sections, after the top's trunk was
+built whole at the clock stage (top_trunk_trial_2) and the sized tile routed
+(tile_route_trial_1). That reviewer got the requirements, the changed sections and the run
+records that they cite, and ran no tool. All nine are open, each with the run that settles
+it.
 
 Two items are still open. S4 rests on the chip clocking the range FFT with the block's
 insertion delay, and 1 port register misses its skew limit in top_signoff_6. The 60 dB test of S2
@@ -89,7 +94,8 @@ by their name in runs/runs.csv.
      - A 16 × 18 product with rounding and saturation takes about 7.5 ns at the slow corner
        against about 7.1 ns, so every product needs two stages, and the recursion as planned
        took 20 cycles.
-     - A cycle table of 13 cycles on two multipliers with registered operands, every product
+     - A cycle table of 13 cycles on two multipliers with registered operands, every
+       product
        at two stages, normalization merged with the table read.
      - The recursion-bound assertion of boundary_unit in every testbench run with leakage,
        tests/tile make boundary, and the timing of the unit alone and in the placed tile.
@@ -99,7 +105,8 @@ by their name in runs/runs.csv.
        still open until the routed tile meets it.
    * - R7
      - Serious
-     - The chip's divider adds 0.13 to 0.20 ns to cfg_clk at the fast corner against 0.05 ns
+     - The chip's divider adds 0.13 to 0.20 ns to cfg_clk at the fast corner against
+       0.05 ns
        of hold uncertainty. In test mode a divider that still divides gives cfg_clk 80 ns.
      - The integration notes give a window for cfg_clk against clk and require the divider
        bypassed in test mode. Both modes' SDC declare cfg_clk on its own port and apply the
@@ -160,7 +167,8 @@ by their name in runs/runs.csv.
      - The bit-exact testbench runs and tests/tile make boundary against the model.
    * - S1
      - Serious
-     - Two consecutive chirps of one profile: the swap engine skips the preload, yet a marker
+     - Two consecutive chirps of one profile: the swap engine skips the preload, yet
+       a marker
        that always swaps puts the second chirp on a standby bank that holds another factor.
      - A marker without a swap (kind[2] = 0) for a repeated profile. The model keeps one
        factor per profile.
@@ -210,7 +218,8 @@ by their name in runs/runs.csv.
        test_unweighted_leakage_saturates, and every bit-exact testbench run with leakage.
    * - S6
      - Serious
-     - After rst_n in the middle of a chirp the block counts beats from the first beat after
+     - After rst_n in the middle of a chirp the block counts beats from the first
+       beat after
        reset and stays out of step with the source for good.
      - Early tlast discards the partial chirp, a missing tlast discards up to the next
        tlast, and both set FRAME_ERR.
@@ -228,28 +237,34 @@ by their name in runs/runs.csv.
        run on top_place_5.
    * - C2
      - Serious
-     - The top was 4,344 × 2,219 µm, 1.96:1, where the sheet asks for about 2.5:1. A chip slot
+     - The top was 4,344 × 2,219 µm, 1.96:1, where the sheet asks for about 2.5:1. A
+       chip slot
        of 2.5:1 for this area cannot take a block 2,219 µm tall.
-     - One strip of all seven SRAMs along the north edge sets the width, 5,631.84 µm, and the
+     - One strip of all seven SRAMs along the north edge sets the width, 5,631.84
+       µm, and the
        height follows at 2.50:1, 2,252.88 µm. The tiles stand at the east end, and the west
        column, the capture registers and the clock trunk take the rest.
      - check_floorplan.py (aspect 2.25 to 2.75, fails on the 1.96:1 outline), top_place_5.
    * - C3
      - Serious
-     - A chirp with 1 to 3 leakage bins took more than CHANNELS·B + 64·L cycles (642 against
+     - A chirp with 1 to 3 leakage bins took more than CHANNELS·B + 64·L cycles (642
+       against
        576 at B 64, L 1), and no bench run covered it.
-     - A leakage vector crossed a row in about 35 cycles. The sequencer now starts the first
+     - A leakage vector crossed a row in about 35 cycles. The sequencer now starts
+       the first
        rotation as c·λ leaves the boundary unit, which forms c·λ and s·λ on its own
        multipliers, and a row in an update goes first at the rotation unit. A row takes 26
        cycles, and a chirp at L 1 takes 570 cycles at B 64 and 2,106 at B 256.
-     - Testbench runs test=throughput at L 1, 2 and 3 for B 64 and 256 (seen to fail at 642,
+     - Testbench runs test=throughput at L 1, 2 and 3 for B 64 and 256 (seen to fail
+       at 642,
        702 and 754 cycles before the change).
    * - C4
      - Serious
      - The top's clock tree was rebuilt after routing by the ECO's clock step, with targets
        judged on placement estimates, because the clock stage left the west column's tree
        beyond tile 0.
-     - The tree is built whole at the clock-tree stage. flow/clock_nets.tcl buffers far flop
+     - The tree is built whole at the clock-tree stage. flow/clock_nets.tcl buffers
+       far flop
        clock pins and splits every clock net to a fanout of 8, and macro_clocks.tcl hangs the
        macro pins at their targets, choosing again those that later pins moved. The ECO's
        clock step is gone. Port registers more than 0.3 ns from their clock's mean get a
@@ -265,9 +280,11 @@ by their name in runs/runs.csv.
        passes clocks, the worst port register 0.341 ns from the mean at slow.
    * - C5
      - Serious
-     - The final top (top_eco_9) was made by hand in a scratch variant and copied in, and make
+     - The final top (top_eco_9) was made by hand in a scratch variant and copied
+       in, and make
        signoff had not run from a clean checkout.
-     - Every database comes from make and committed files, the ECOs make stages at 8 threads.
+     - Every database comes from make and committed files, the ECOs make stages at 8
+       threads.
        make signoff ran in a fresh clone from an empty build/ (make_signoff_1). It was stopped
        and started again five times in the same folder, each time after a commit that fixed
        what stopped it (three OpenROAD errors in the tile's ECO, one flow change that a trial
@@ -283,7 +300,8 @@ by their name in runs/runs.csv.
        (top_signoff_7, 30 passed, levels and record included).
    * - C6
      - Serious
-     - The flow's extraction read +0.044 ns of hold where sign-off read -0.084 ns on the same
+     - The flow's extraction read +0.044 ns of hold where sign-off read -0.084 ns on
+       the same
        endpoints, so repair worked on other figures than those judged.
      - The flow scaled resistance as well as capacitance, and extracted both corners in one
        session, where adjust_rc scales what the previous call left. It now scales capacitance
@@ -291,10 +309,12 @@ by their name in runs/runs.csv.
      - runs/correlation_1.rst.
    * - C7
      - Serious
-     - Single registers drove whole structures: each corner-turn A_DIN net spanned six SRAMs
+     - Single registers drove whole structures: each corner-turn A_DIN net spanned
+       six SRAMs
        (1.05 ns of slew against 0.476 ns), fac_wdata drove every tile (885 fF against 600 fF),
        and register-file selects drove 24 loads from nor3_1 (6.64 ns against 2.51 ns).
-     - A write-data, address and write-flag register for each SRAM, a fac_ command register for
+     - A write-data, address and write-flag register for each SRAM, a fac_ command
+       register for
        each tile, read-select flops for each 7 bits of read data, and in the flow a split of
        every net still over a fanout of 8 after repair_design. repair_design runs after the
        tree and, at the top, on the global routes, which see the detours round the tiles, and
@@ -310,21 +330,25 @@ by their name in runs/runs.csv.
      - Minor
      - Flat timing read -1.009 ns where sign-off read -0.668 ns on chain_entry's weight
        product, and -0.177 ns inside each tile where the tile's sign-off read +0.068 ns.
-     - Flat timing read the kit's newer standard-cell Liberty and the ECO's SPEF. It now reads
+     - Flat timing read the kit's newer standard-cell Liberty and the ECO's SPEF. It
+       now reads
        the flow's Liberty and sign-off's own SPEF, and every register-to-register miss equals
        sign-off's. Port paths differed too, because flat timing measured the mean clock
        arrival again over both levels' registers (3.490 ns at the slow corner against
        sign-off's 4.083 ns over the top's own), and read input hold up to 0.44 ns worse. Each
        session now reads the hand-off SDC of its mode and corner, which holds sign-off's
        reference pin.
-     - runs/correlation_1.rst, flat_timing_4; on make_signoff_1's netlists with the hand-off
+     - runs/correlation_1.rst, flat_timing_4; on make_signoff_1's netlists with the
+       hand-off
        SDC, hold -0.100 ns at fast against sign-off's -0.099 ns, and +0.016 ns at slow where
        the level's SDC had read -0.543 ns.
    * - C9
      - Minor
-     - Five mutants survived: tile_sequencer.sv lines 648 and 398, whitener_pkg.sv lines 110
+     - Five mutants survived: tile_sequencer.sv lines 648 and 398, whitener_pkg.sv
+       lines 110
        and 113, stream_in.sv line 252.
-     - A coefficient-edge case kills the round_saturate limit at line 110. The others cannot
+     - A coefficient-edge case kills the round_saturate limit at line 110. The
+       others cannot
        be reached from the top's ports, for the reasons the verification notes give.
      - Testbench run cases (coefficient_edge), tile mutant draws on 39d7aea and 6c09e22.
        tile_signoff_9 (make_signoff_3) draws four of these again and one new survivor,
@@ -410,6 +434,93 @@ by their name in runs/runs.csv.
      - None
      - Counting the plan's words alone, the register file's 324 read-select flops looked
        ungated, which would leave 67% of its flops behind gates against 90%.
-     - No change: the selects are gated (tile_regfile.sv, select gates), and the routed tile
+     - No change: the selects are gated (tile_regfile.sv, select gates), and the
+       routed tile
        has 988 of 988 register-file flops behind gates.
      - runs/regfile_final_3.txt, runs/register_activity_1.txt (u_regfile 100%).
+   * - P12
+     - Major
+     - The tiles' pins hang on stems that are mostly wire, and the tiles' own trees
+       are cells. At the fast corner the trunk keeps about 0.66 of its slow delay
+       and a cell tree about 0.45, so a tile aligned at slow launches about 0.2 ns
+       early at fast for each nanosecond of stem its tree stands in for (u_tile2
+       into g_forward[2].u_link at -0.342 ns before repair). The section no longer
+       says where the tile pins hang.
+     - Open. A tile pin must see the same stem wire as the top's registers, and the
+       top's leaves must carry cell delay like the tile's tree.
+     - Routed and extracted top with the sized tile's views: each tile's mean
+       against the top's at slow, typical and fast, and the link stages' hold at
+       fast before repair.
+   * - P13
+     - Major
+     - The mean arrival, 3.45 ns in v2j and 3.0 to 3.1 ns in v2k's harness, misses
+       the 2.5 ns target and the 2.7 ns aim, because every path is brought to the
+       longest one. Registers in different regions share only the root, so about 5%
+       of 3.1 ns of non-common path costs about 0.3 ns of setup at slow and 0.2 ns
+       of hold at fast.
+     - Open. A shared spine with late branches is to be tried on the same placement.
+     - Extracted top: worst setup paths between regions at slow with the common-path
+       credit, against a shared-spine variant.
+   * - P14
+     - Major
+     - The top's tree is estimated at 13.1 mW against 12 mW, and the plan's count of
+       about 700 cells does not match the 1,261 built. Outside the clocks release
+       1.1 spends about 144 mW, which leaves about 3.6 mW of margin for the 200 mW
+       block target, before hold buffers and the new gates are counted.
+     - Open. The plan's estimate paragraph is superseded by the trial's figures.
+     - Sign-off's workload power on the routed trunk top and the routed sized tile,
+       split into clock, hold cells and the rest.
+   * - P15
+     - Major
+     - The new tree shows no gain in hold load yet. Its stage added 1,290 hold
+       buffers, about what release 1.1 added at its stage and the ECO's first round
+       together (1,288). The arrival spread at slow is still 1.30 ns, though the
+       region means lie within 0.06 ns.
+     - Open. The record says so.
+     - Routed trial: hold buffers through the last ECO round with their power, and
+       the spread split by region, gated and free registers and trim chain.
+   * - P16
+     - Major
+     - The trunk's layers are left to the router. The wire model alone moves the
+       region means by 0.36 to 0.58 ns and the hold endpoints from 796 to 110, and
+       the trim is set once on placement estimates.
+     - Open.
+     - Route with a clock layer range and a wider rule, read each trunk net's length
+       per layer, and compare the extracted region means with the estimates; over
+       0.06 ns calls for a trim after routing.
+   * - P17
+     - Minor
+     - cfg_clk has its own port and tree, so its crossings with clk carry OCV on
+       both, about 3 ns long, besides the source latency window of 0.3 ns. Its
+       south-band registers' stem may run beside clk's stem to the west column,
+       against the plan's rule.
+     - Open.
+     - Worst crossings both ways at slow and fast, and the parallel run length of
+       the two clocks in the route.
+   * - P18
+     - Minor
+     - The gates hang one stage above the leaf drivers, and were moved to the middle
+       of their registers, so their enables get about 0.4 ns less and longer wires.
+       The gate's own slew limits the wire between it and its buf_16 to about 30 µm.
+     - Open.
+     - Clock-gating setup checks at slow on both routed levels, and the slew at
+       every gate output.
+   * - P19
+     - Major
+     - The trunk as built gives no rule for the SRAM clock pins. If a pin hangs on
+       an earlier node of a stem, 5% OCV on branches of about 2.4 and 3.1 ns takes
+       about 0.28 ns of the 0.7 ns advance, and the macro inputs end about 0.3 ns
+       short of hold.
+     - Open. The rule is to be written into the section.
+     - Routed trial: each macro's pin against its target, its common path with its
+       registers, and its inputs' hold at fast.
+   * - P20
+     - Major
+     - Release run time gives no fixed thread counts, and the trials ran at 4
+       threads, so their figures will not repeat in a release at other counts. The
+       stubborn-tiles iteration that took 72 of 138 minutes gains little from
+       threads, and the 2 h 53 min tile phase of make_signoff_6 is a lower bound,
+       since the run was stopped in it.
+     - Open. The counts are to be set as numbers in the Makefile.
+     - Two tile builds at the chosen counts compared database for database, then one
+       whole timed run on a quiet machine before the release run.

@@ -796,7 +796,8 @@ column. The top also has 43 clock gates.
 
 At about 580 leaf buffers, 80 buf_8, about 20 repeaters and the balancing cells for 4,718
 registers, against 2,315 clock cells in release 1.1, the top's tree is expected well under
-its 12 mW target. Every figure here is an estimate until the tree is built and routed.
+its 12 mW target. Every figure here is an estimate until the tree is built and routed, and the
+trunk as built below has 1,261 cells and an estimated 13.1 mW, above the target.
 
 Trunk as built (top_trunk_trial_2). flow/whitener/clock_trunk.tcl builds the clk and cfg_clk
 trees whole, without delay cells, since cells and wire do not keep their ratio across
@@ -823,10 +824,14 @@ levels 15 to 17 for most registers against 24 to 27, a mean arrival of 3.45 ns a
 ns and 13.1 mW against 22.2 mW (flow estimates). The trunk's long wires hold most of their
 delay at the fast corner on the flow's clock wire, which has about Metal2's resistance, and
 there the tiles launch into the channels' link stages early: 796 endpoints under hold
-before repair, against 1,302 for release 1.1's tree. With Metal4's resistance for the clock
-wires the count falls to 110. The routed top decides, so the next step is a top routed with
-this tree, its clock nets' layers read from the route, and the extracted tap arrivals
-against the estimates.
+before repair, against 1,302 for release 1.1's tree, though the stage's repair still added
+1,290 hold buffers, about as many as release 1.1's stage and first ECO round together. With
+Metal4's resistance for the clock wires the count falls to 110. The routed top decides, so
+the next step is a top routed with this tree, its clock nets' layers read from the route,
+and the extracted tap arrivals against the estimates. The second review of this section
+(P12 to P20 in the design review) is open against it: the tiles' pins against a wire-heavy
+trunk at the fast corner, the mean arrival, which the hairpins hold at the longest path, the
+estimated 13.1 mW, the SRAM pins' rule and the layers of the trunk.
 
 Floorplan
 =========
@@ -1063,10 +1068,11 @@ A release is one whole ``make signoff`` from a clean checkout, and the machine i
 one run for at most six hours without interruption. make_signoff_3 ended ``make signoff:
 PASS`` about 7 hours after its first start, make_signoff_5 reached the top's sign-off
 verdict after 7.5 hours with other work beside it, and make_signoff_6 was stopped after its
-tile phase, which took 2 hours 53 minutes against 2 hours 7 (runs/make_signoff_6.rst). On a
-quiet machine the run's critical path is the tile's build (about 2 hours), the top's clock
-tree, routing, ECO rounds, antenna ECO and GDS (about 3 hours), the top's sign-off (70 to
-92 minutes, most of it DRC) and the own checks (about 10 minutes): about 6.5 hours.
+tile phase, which had not ended after 2 hours 46 minutes against 2 hours 7
+(runs/make_signoff_6.rst). On a quiet machine the run's critical path is the tile's build
+(about 2 hours), the top's clock tree, routing, ECO rounds, antenna ECO and GDS (about 3
+hours), the top's sign-off (70 to 92 minutes, most of it DRC) and the own checks (about 10
+minutes): about 6.5 hours.
 
 The flow repeats exactly only at fixed thread counts, so the counts are part of a release's
 design and change only with a new release. Release 1.2 sets them so that the run fits in

@@ -23,12 +23,13 @@ Why it was stopped
 A trial tile build at 4 threads and trials of the top's clock stage ran beside the release
 run, at the lowest priority. They still slowed it: the 0th iteration of the tile's detailed
 routing took 12.1 minutes and 81 CPU minutes against 8.7 and 64 in make_signoff_5, and the
-tile's routing took 102 minutes in all against 66. The tile's phase ended about 2 hours 53
-minutes after the start, against 2 hours 7 minutes in make_signoff_5.
+tile's routing took 102 minutes in all against 66. The tile's phase had not ended 2 hours 46
+minutes after the start, when the run was stopped, against 2 hours 7 minutes in
+make_signoff_5.
 
 From the end of the tile's phase, make_signoff_5 took 5 hours 22 minutes to the top's
 sign-off verdict, and make_signoff_3 about 3 hours from its routed top to ``make signoff:
-PASS``. On a quiet machine the whole run needs about 6.5 hours; from 12:20 it would have
+PASS``. On a quiet machine the whole run needs about 6.5 hours; from 12:15 it would have
 ended after 17:00, past the six hours for which the machine was ours without interruption.
 The run was stopped so that the machine served the clock power work instead.
 

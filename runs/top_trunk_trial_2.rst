@@ -101,6 +101,10 @@ Reading
 
 - The trunk takes 42% of the clock cells and about 8 levels away, 1.2 ns off the mean arrival,
   cuts the estimated clock power from 22.2 to 13.1 mW and meets the typical slew target.
+- The hold load is not smaller yet. The stage's repair added 1,290 hold buffers, about what
+  release 1.1 added at its stage and in the ECO's first round together (118 and 1,170). The
+  fewer endpoints before repair (796 against 1,302) have still to show in the buffers after
+  the ECO on the extracted top.
 - On the flow's clock wire (about Metal2's resistance) the trunk's long wires keep about 0.66
   of their slow delay at the fast corner, where the tiles' and macros' own trees, made of
   cells, keep about 0.45. At the fast corner the tiles then launch into the channels' link
