@@ -237,6 +237,15 @@ foreach entry $fanout_drivers {
     continue
   }
   regsub -all {[^A-Za-z0-9]} [$net getName] _ label
+  # A net split in an earlier round can pass the limit again once hold
+  # repair adds loads, and the names are then taken (ODB-0440 in the second
+  # round of tile_route_trial_1).
+  set base $label
+  set index 1
+  while {[$block findNet fanout_net_$label] ne "NULL" || [$block findInst fanout_buffer_$label] ne "NULL"} {
+    set label ${base}_$index
+    incr index
+  }
   set buffer [odb::dbInst_create $block $driver_buffer fanout_buffer_$label]
   set loads_net [odb::dbNet_create $block fanout_net_$label]
   foreach load [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$count - 1}]] {

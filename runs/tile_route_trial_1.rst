@@ -45,7 +45,15 @@ routes clean. The routed tile reads the same setup as release 1.1's before its E
 better hold. The routed clock-pin slew is 147 ps at the slow corner and 102 ps at the
 typical one, against the target of 150 ps at typical.
 
-Not yet read: the tile's ECO and its final setup and hold, sign-off on the tile, and the
-clock power on the workload (sign-off's power check), which the plan's acceptance needs.
-TILE_SIZED_TREE therefore stays off by default. The trial's databases are kept outside the
-repository.
+The tile's ECO read +0.017 ns of setup and +0.043 ns of hold after its first round (release
+1.1: +0.046 and +0.048 ns), and its second round stopped on ODB-0440 (``Attempt to connect
+iterm ANTENNA_97/A to a null net``). The fanout split took its buffer and net names from the
+driver's net, and the net that round 1 had split passed the limit again once hold repair
+added loads, so the names were taken and dbNet_create returned nothing. flow/eco.tcl now
+adds a number to a taken name. Release 1.1's tile never split a net twice, so its ECO is
+unchanged. The ECO was started again from the routed tile with the fix.
+
+Not yet read: the tile's ECO to its end and its final setup and hold, sign-off on the tile,
+and the clock power on the workload (sign-off's power check), which the plan's acceptance
+needs. TILE_SIZED_TREE therefore stays off by default. The trial's databases are kept
+outside the repository.
