@@ -116,7 +116,11 @@ Reading
   picture, so the next step is a routed top with this tree, its extracted tap arrivals
   against the estimates, and the hold endpoints after extraction.
 
+v2k through the flow's clock stage, started at 13:26, had not ended when this record was
+written. Its macro step still put 4 buffers at the cfg_clk root (cfg_clk then 0.032 ns ahead
+of clk), so the trim's measure is not yet the only cause: the clock-net repair after the tree
+also buffered 5 groups of far registers, which the trim never saw.
+
 Not run: routing or extraction of any trial, the flow's clock stage on the gated RTL's
-placement, and sign-off's power on the workload. v2k through the flow's clock stage was
-started at 13:26 and its result is not in this record. The trial databases are kept
+placement, and sign-off's power on the workload. The trial databases are kept
 outside the repository (v2a, v2c, v2e, v2f and v2i ran in the harness only).
