@@ -47,11 +47,12 @@ typical one, against the target of 150 ps at typical.
 
 The tile's ECO read +0.017 ns of setup and +0.043 ns of hold after its first round (release
 1.1: +0.046 and +0.048 ns), and its second round stopped on ODB-0440 (``Attempt to connect
-iterm ANTENNA_97/A to a null net``). The fanout split took its buffer and net names from the
-driver's net, and the net that round 1 had split passed the limit again once hold repair
-added loads, so the names were taken and dbNet_create returned nothing. flow/eco.tcl now
-adds a number to a taken name. Release 1.1's tile never split a net twice, so its ECO is
-unchanged. The ECO was started again from the routed tile with the fix.
+iterm ANTENNA_97/A to a null net``). The fanout split took its buffer and net names from
+the driver's net, and the net that round 1 had split passed the limit again once hold
+repair added loads, so the names were taken and dbNet_create returned nothing. flow/eco.tcl
+now adds a number to a taken name. Release 1.1's tile never split a net twice, so its ECO
+is unchanged. The ECO was started again from the routed tile with the fix: its first round
+read the same +0.017 and +0.043 ns, and its second round split its 2 nets and went on.
 
 Not yet read: the tile's ECO to its end and its final setup and hold, sign-off on the tile,
 and the clock power on the workload (sign-off's power check), which the plan's acceptance
