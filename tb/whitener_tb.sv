@@ -992,19 +992,51 @@ module whitener_tb;
     $display("FIGURE chirp_budget_cycles %0d", budget);
   endtask
 
-  // Chirps without leakage and a profile change on every chirp
-  task automatic test_no_leakage(input string name);
+  // Chirps without leakage, each case of the list from rst_n. After the
+  // first two, every chirp must start the next within CHANNELS·BINS cycles
+  // of its own first beat, whatever the BINS of the chirps around it.
+  task automatic test_no_leakage(input string list);
+    string names [$];
+    int from;
     int period;
     int budget;
-    load_case(name);
-    start_up(case_delta_shift);
-    run_plan(case_plan, case_chirps * CHANNELS * 256 * 2, name);
-    budget = CHANNELS * case_plan[0].settings.bin_count;
-    for (int k = 2; k + 1 < case_chirps; k++)
-      if (first_accept[k + 1] - first_accept[k] > budget)
-        fail($sformatf("chirp %0d took %0d cycles, over %0d", k, first_accept[k + 1] - first_accept[k], budget));
-    period = chirp_period(case_chirps);
-    $display("%s: longest chirp after the first two %0d cycles, budget %0d", name, period, budget);
+    int longest;
+    int longest_budget;
+    bit ok;
+
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ":") begin
+        if (i > from) names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (names[n]) begin
+      load_case(names[n]);
+      if (n == 0) begin
+        start_up(case_delta_shift);
+      end else begin
+        set_delta_shift(case_delta_shift);
+        axil_write(REG_CTRL, 32'h1, 4'hF, ok);
+        fresh_start();
+      end
+      run_plan(case_plan, case_chirps * CHANNELS * 256 * 2, names[n]);
+
+      longest = 0;
+      longest_budget = 0;
+      for (int k = 2; k + 1 < case_chirps; k++) begin
+        period = first_accept[k + 1] - first_accept[k];
+        budget = CHANNELS * case_plan[k].settings.bin_count;
+        if (period > budget)
+          fail($sformatf("%s: chirp %0d took %0d cycles, over %0d", names[n], k, period, budget));
+        if (period - budget >= longest - longest_budget) begin
+          longest = period;
+          longest_budget = budget;
+        end
+      end
+      $display("%s: longest chirp after the first two %0d cycles, budget %0d", names[n], longest, longest_budget);
+    end
   endtask
 
   // Factor store words that a case expects after its last chirp. Words the
