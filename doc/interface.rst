@@ -156,16 +156,18 @@ s_axil_bvalid, 2 clk cycles after the cfg_clk edge that accepted the later of it
 and data. A chirp whose first beat is accepted on that clk edge or later gets the new set,
 and a chirp whose first beat is accepted earlier gets the old one.
 
-Software writes WEIGHT = round(√(1 − λ²) · 2¹⁶) with every LAMBDA. The whitener does not
-compute or check it.
+Software writes WEIGHT = min(round(√(1 − λ²) · 2¹⁶), 0xFFFF) with every LAMBDA. The
+whitener does not compute or check it.
 
 CTRL.INIT re-initializes all four profiles in the factor store to δ·I with the committed
 DELTA_SHIFT. It starts as soon as the swap engine is idle and drops any preparation that no
-marker has used yet. Chirps whose marker entered the chain before it started finish with the
-factors they hold, and those factors are not written back. Every later chirp starts from
-δ·I, and its marker carries a swap. Input is still accepted during the initialization, and
-the next marker waits at the chain entry until it ends. A write with both bits set commits
-first, so the initialization uses the new DELTA_SHIFT if the commit is accepted.
+marker has used yet. A chirp whose first beat is accepted after the edge that performs the
+write starts from δ·I, and one whose first output beat was given before that edge finishes
+with its own factor. For a chirp between the two either is correct. Chirps that keep their
+factor come before those that start from δ·I, and their factor is not written back. Input
+is still accepted during the initialization, and the next marker waits at the chain entry
+until it ends. A write with both bits set commits first, so the initialization uses the new
+DELTA_SHIFT if the commit is accepted.
 
 COMMITTED reads part of the committed set (LAMBDA and WEIGHT are not readable once
 committed):
@@ -186,12 +188,14 @@ Status and interrupt
 - FRAME_ERR sets on an early or a missing tlast.
 - CHIRP_DONE sets when the last output beat of a chirp is accepted on m_axis.
 - BUSY reads 1 while an initialization is pending or running, while a chirp is read out of
-  the corner turn or waits for its marker, and from a chirp's marker entering the chain to
-  its last output beat.
+  the corner turn or waits for its marker, and from a chirp's marker entering the chain
+  until its last output beat is accepted. A chirp whose input is still arriving does not
+  set BUSY.
 
 Bits 2:0 are cleared by writing 1 to them. irq is the OR of STATUS[2:0] & IRQ_ENABLE[2:0]
 and leaves a flop, so it follows a set, a clear or an enable change by one cfg_clk cycle.
-CHIRPS counts the chirps whose last output beat was accepted, and rst_n clears it.
+CHIRPS counts the chirps whose last output beat was accepted, and rst_n clears it. BUSY and
+CHIRPS are read as they stand one clk cycle after the read is accepted.
 
 Factor store reads
 ------------------
@@ -204,10 +208,12 @@ read an undefined value. An entry
 word is {Q[17:0], I[17:0]} in bits [35:0] and a reciprocal word {shift[5:0], mant[15:0]} in
 bits [21:0], with the upper bits 0. The read is served only while the swap engine is idle,
 so rvalid comes later when it meets an initialization, an unload, λ staging or a preload.
-An initialization or an unload that is due (its marker has left row 7) goes before a
-waiting read, so the read returns the word as they wrote it. An unload that is not yet due
-does not hold the read, which then returns the word from before that unload. A profile that
-is in the tiles' active banks is only in FS as it was when it was last unloaded.
+An unload that is due (its marker has left row 7) goes before a waiting read, so the read
+returns the word as the unload wrote it. A read accepted on or after the edge that performs
+a CTRL.INIT write returns the initialized word. A read accepted earlier may return the old
+or the initialized word. An unload that is not yet due does not hold the read, which then
+returns the word from before that unload. A profile that is in the tiles' active banks is
+only in FS as it was when it was last unloaded.
 
 AXI4-Lite handshakes
 --------------------
@@ -220,8 +226,9 @@ FS_DATA_HI is answered once the factor store has been read (see Factor store rea
 
 The slave holds at most one write and one read at a time. awready is low while an address is
 held, wready while data is held, and both until the B response has been accepted. arready is
-low until the R response has been accepted. B responses therefore come in the order of the
-writes and R responses in the order of the reads.
+low until the R response has been accepted. Outside reset they are high at all other
+times. B responses therefore come in the order of the writes and R responses in the order
+of the reads.
 
 
 Resets
@@ -247,10 +254,11 @@ normally from H + 2. The ports of the table below hold their reset values from E
      - stream_in, corner turn, chain entry and exit, link stages, tiles, factor store engine,
        m_axis output registers and CHIRPS
      - AXI4-Lite slave, staged and committed settings, STATUS, IRQ_ENABLE, FS_ADDR and any
-       pending INIT or factor store read request
+       factor store read not yet answered
    * - Survives
      - every register and setting of the cfg domain
-     - descriptors already latched, factors, chirps in flight, CHIRPS
+     - descriptors already latched, factors, chirps in flight, CHIRPS and an INIT whose
+       write was performed, which still runs
    * - Ports held during reset
      - s_axis_tready 0, m_axis_tvalid 0
      - awready, wready, arready, bvalid, rvalid and irq 0
@@ -266,7 +274,8 @@ normally from H + 2. The ports of the table below hold their reset values from E
 Either reset can be asserted alone or both together, at any clock edge, and each acts on
 its own domain only. A chirp uses a whole old set or a whole default set, never a mix.
 After rst_n no output beat is given until new input arrives. In test mode (test_mode = 1)
-the synchronizers are bypassed and the resets act at the next edge of their clock.
+the synchronizers are bypassed, every flop of the domain takes its reset value on each edge
+from E to H − 1, and the domain runs from H.
 
 
 Rotation tile ports
@@ -408,8 +417,9 @@ says the order is free, either outcome is correct and the testbench must accept 
    * - Requests
      - Outcome
    * - AXI write and read of one register in the same cfg_clk cycle
-     - The read returns the old value. Reads accepted from the next cycle return the new
-       one.
+     - A read accepted on the edge that takes the later of the write's address and data
+       returns the old value, and one accepted on the edge that performs the write or later
+       returns the new one.
    * - Write to a staged register, then COMMIT
      - The commit copies every staged value whose write was accepted before the CTRL write.
    * - COMMIT and the first accepted beat of a chirp
@@ -419,22 +429,23 @@ says the order is free, either outcome is correct and the testbench must accept 
    * - COMMIT and INIT in one write
      - Commit first, then initialization with the resulting DELTA_SHIFT.
    * - CTRL.INIT while chirps are in flight
-     - Chirps whose marker has entered the chain finish with their own factor, later chirps
-       start from δ·I, even if their preparation had finished (see Staged and committed
-       settings).
+     - Each chirp keeps its own factor or starts from δ·I by the rule in Staged and
+       committed settings.
    * - STATUS set event and W1C of the same bit in the same cycle
      - The bit ends set.
    * - STATUS set event and a read of STATUS in the same cycle
      - The read returns the old value, the next read the new one.
    * - FS_DATA read while the swap engine or an initialization uses the factor store
      - The read waits for the engine and returns the word after the engine's write, if any,
-       on that address. A pending initialization or a due unload goes before the read, and
-       the read before the next preparation (see Factor store reads).
+       on that address. A due unload goes before the read, and the read before the next
+       preparation. Against CTRL.INIT the edge that accepts the read decides (see Factor
+       store reads).
    * - FS_ADDR write and FS_DATA read in the same cfg_clk cycle
      - The read uses the old FS_ADDR.
    * - FS_DATA read while rst_n is in effect
      - The read waits for the initialization after the reset and returns the initialized
-       word.
+       word. A read accepted before rst_n acts returns either the old word or the
+       initialized one.
    * - CTRL.INIT written again
      - A request made before the previous one has started is merged with it. One made
        during an initialization starts another once it ends.
