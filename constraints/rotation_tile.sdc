@@ -30,8 +30,8 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports test_mode]
   }
   shift {
-    # Shift runs with every flop on its chain and the clock gates open.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en stays free, so that its paths to every SE and SCE pin are timed
+    # along with the chains.
     set_case_analysis 1 [get_ports test_mode]
   }
 }

@@ -49,8 +49,8 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports test_mode]
   }
   shift {
-    # Shift runs with every flop on its chain and the reset synchronizers bypassed.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift runs with the reset synchronizers bypassed. scan_en stays free, so
+    # that its paths to every SE and SCE pin are timed, and the chains with it.
     set_case_analysis 1 [get_ports test_mode]
   }
 }

@@ -1,5 +1,5 @@
 # SCAN ENABLE
-# scan_en is constant in capture, and its setup counts only in shift, where
+# scan_en is constant in capture, and sign-off times it in shift mode, where
 # both clocks run at 40 ns and the port keeps 20 ns of it. The limit holds the
 # net to those 20 ns, because the 4.25 ns input delay of the flow's SDC counts
 # in its arrival. Hold is left to the SDC, so the shift paths keep their hold

@@ -23,4 +23,8 @@ read_spef $::env(SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# scan_en is freed again, so that the model keeps its setup and hold to the
+# scan enables, which the chip times in shift.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name whitener_$corner -cell_name whitener $::env(OUTPUT)
