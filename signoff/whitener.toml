@@ -65,8 +65,3 @@ reason = "every AXI4-Lite response is OKAY (interface description, register map)
 # ran single-threaded and flat for over three hours without ending.
 [decks]
 extra_rules = false
-
-# SYNTHESIS'S MEMORY WORDS
-[[retimed]]
-registers = ["u_chain_exit.bins_queue_q*"]
-reason = "synthesis maps chain_exit's 4-entry queue of chirp bin counts (bins_queue_q, 4 words of 9 bits, written at a pointer) as a memory and names its 36 flops by flat index; in the reference build ref12 the rtl check paired all but u_chain_exit.bins_queue_q[1][8] and u_chain_exit.bins_queue_q[26]_reg and failed on chirp_bins_q[8], which they feed, while the gate-level run of the bench passed on that netlist; with this entry the same check passed 7 of 7"

@@ -24,5 +24,6 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export VERILOG_FILES ?= $(shell $(FLOW_DIR)/rtl_files.py $(PROJECT_DIR)/rtl whitener)
 export SDC_FILE ?= $(firstword $(wildcard $(PROJECT_DIR)/constraints/whitener.sdc) $(PROJECT_DIR)/build/flow/whitener.sdc)
 export SYNTH_BLACKBOXES = rotation_tile
+export SYNTH_RTL_NAMES ?= 1
 
 include $(FLOW_DIR)/layout.mk $(BLOCK_DIR)/floorplan.mk $(BLOCK_DIR)/place.mk
