@@ -6,14 +6,16 @@ module chain_entry
   input  logic             rst_n,
   input  logic             scan_en,
 
-  input  logic [1:0]       half_full,
-  input  logic [1:0][8:0]  half_bins,
-  input  logic [1:0][7:0]  half_leak_first,
-  input  logic [1:0][4:0]  half_leak_count,
-  input  logic [1:0][15:0] half_lambda,
-  input  logic [1:0][15:0] half_weight,
-  input  logic [1:0][1:0]  half_profile,
-  output logic [1:0]       half_release,
+  input  logic             queued_valid,
+  input  logic [8:0]       queued_bins,
+  input  logic [7:0]       queued_leak_first,
+  input  logic [4:0]       queued_leak_count,
+  input  logic [15:0]      queued_lambda,
+  input  logic [15:0]      queued_weight,
+  input  logic [1:0]       queued_profile,
+  input  logic [7:0]       queued_base,
+  output logic             queued_take,
+  output logic             pair_release,
 
   output logic             read_valid,
   output logic [8:0]       read_address,
@@ -48,7 +50,7 @@ module chain_entry
 
   // CHIRP START
   logic       read_active_q;
-  logic       read_half_q;
+  logic [7:0] read_base_q;                    // first pair of the chirp's region
   logic       leak_phase_q;
   logic       read_group_q;
   logic       first_vector_q;
@@ -60,11 +62,12 @@ module chain_entry
   logic        next_leak_q;
   logic       start;
 
-  assign start = !read_active_q && half_full[read_half_q] && !next_valid;
+  assign start       = !read_active_q && queued_valid && !next_valid;
+  assign queued_take = start;
 
   // PAIR SCHEDULE
-  // A read of {half, group, pair} returns channels 6g..6g+5 of bins 2m and
-  // 2m+1. Both reads of a pair land in the same one or two vector slots.
+  // A read of group g at ring pair m returns channels 6g..6g+5 of bins 2m
+  // and 2m+1. Both reads of a pair land in the same one or two vector slots.
   localparam int SLOTS = 3;
   logic [8:0] pair_base;
   logic [8:0] pair_next;
@@ -111,9 +114,13 @@ module chain_entry
     end
   end
 
+  logic [7:0] read_pair;
+
+  assign read_pair = read_base_q + read_bin_q[8:1];
+
   always_ff @(posedge clk) begin
     if (read_go) begin
-      read_address <= {read_half_q, read_group_q, read_bin_q[7:1]};
+      read_address <= {read_pair[7], read_group_q, read_pair[6:0]};
       read_tag     <= read_group_q
                     ? {1'b1, pair_low_use_q, pair_low_slot_q, pair_high_use_q, pair_high_slot_q}
                     : {1'b0, low_use, alloc_q, high_use, alloc_high};
@@ -123,17 +130,16 @@ module chain_entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active_q  <= 1'b0;
-      read_half_q    <= 1'b0;
       read_group_q   <= 1'b0;
       leak_phase_q   <= 1'b0;
       first_vector_q <= 1'b0;
-      half_release   <= 2'b00;
+      pair_release   <= 1'b0;
     end else begin
-      half_release <= 2'b00;
+      pair_release <= pair_done && !leak_phase_q;
       if (start) begin
         read_active_q  <= 1'b1;
-        leak_phase_q   <= half_leak_count[read_half_q] != 5'd0;
-        read_bin_q     <= (half_leak_count[read_half_q] != 5'd0) ? {1'b0, half_leak_first[read_half_q]} : 9'd0;
+        leak_phase_q   <= queued_leak_count != 5'd0;
+        read_bin_q     <= (queued_leak_count != 5'd0) ? {1'b0, queued_leak_first} : 9'd0;
         first_vector_q <= 1'b1;
       end
       if (allocate) begin
@@ -148,9 +154,7 @@ module chain_entry
           leak_phase_q <= 1'b0;
           read_bin_q   <= 9'd0;
         end else begin
-          read_active_q             <= 1'b0;
-          read_half_q               <= !read_half_q;
-          half_release[read_half_q] <= 1'b1;
+          read_active_q <= 1'b0;
         end
       end
     end
@@ -167,13 +171,14 @@ module chain_entry
   );
 
   always_ff @(posedge start_clk) begin
-    read_bins_q   <= half_bins[read_half_q];
-    leak_end_q    <= {1'b0, half_leak_first[read_half_q]} + {4'd0, half_leak_count[read_half_q]};
-    next_profile  <= half_profile[read_half_q];
-    next_lambda   <= half_lambda[read_half_q];
-    next_bins_q   <= half_bins[read_half_q];
-    next_weight_q <= half_weight[read_half_q];
-    next_leak_q   <= half_leak_count[read_half_q] != 5'd0;
+    read_base_q   <= queued_base;
+    read_bins_q   <= queued_bins;
+    leak_end_q    <= {1'b0, queued_leak_first} + {4'd0, queued_leak_count};
+    next_profile  <= queued_profile;
+    next_lambda   <= queued_lambda;
+    next_bins_q   <= queued_bins;
+    next_weight_q <= queued_weight;
+    next_leak_q   <= queued_leak_count != 5'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -198,18 +203,14 @@ module chain_entry
 
   // The engine prepares the oldest chirp whose marker is still to come, as
   // soon as its first beat is in, so that a profile swap is ready in time.
-  logic target_half;
-
-  assign target_half = read_active_q ? !read_half_q : read_half_q;
-
   always_comb begin
     target_valid   = 1'b1;
     target_profile = next_profile;
     target_lambda  = next_lambda;
     if (!next_valid) begin
-      if (half_full[target_half]) begin
-        target_profile = half_profile[target_half];
-        target_lambda  = half_lambda[target_half];
+      if (queued_valid) begin
+        target_profile = queued_profile;
+        target_lambda  = queued_lambda;
       end else begin
         target_valid   = progress_valid;
         target_profile = progress_profile;

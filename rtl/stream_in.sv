@@ -19,14 +19,16 @@ module stream_in
   input  logic [15:0]      committed_lambda,
   input  logic [15:0]      committed_weight,
 
-  input  logic [1:0]       half_release,
-  output logic [1:0]       half_full,
-  output logic [1:0][8:0]  half_bins,
-  output logic [1:0][7:0]  half_leak_first,
-  output logic [1:0][4:0]  half_leak_count,
-  output logic [1:0][15:0] half_lambda,
-  output logic [1:0][15:0] half_weight,
-  output logic [1:0][1:0]  half_profile,
+  input  logic             pair_release,      // oldest unreleased bin pair read for the last time
+  input  logic             queued_take,
+  output logic             queued_valid,      // oldest received chirp still to be read
+  output logic [8:0]       queued_bins,
+  output logic [7:0]       queued_leak_first,
+  output logic [4:0]       queued_leak_count,
+  output logic [15:0]      queued_lambda,
+  output logic [15:0]      queued_weight,
+  output logic [1:0]       queued_profile,
+  output logic [7:0]       queued_base,
 
   output logic             progress_valid,    // a chirp is being written
   output logic [1:0]       progress_profile,
@@ -73,7 +75,7 @@ module stream_in
   // CHIRP FRAMING
   logic       in_chirp_q;                     // a chirp has started
   logic       discard_q;                      // dropping beats up to the next tlast
-  logic       parse_half_q;                   // half that the current chirp fills
+  logic [8:0] base_q;                         // first bin pair of the current chirp's region
   logic [2:0] macro_q;                        // channel mod 6
   logic       group_q;                        // channel div 6
   logic [7:0] bin_q;
@@ -84,6 +86,7 @@ module stream_in
   logic [15:0] chirp_lambda_q;
   logic [15:0] chirp_weight_q;
   logic [1:0]  chirp_profile_q;
+  logic [7:0]  chirp_base_q;
 
   logic       first;
   logic       final_beat;
@@ -92,7 +95,7 @@ module stream_in
   logic       error;
   logic       in_chirp_d;
   logic       discard_d;
-  logic       parse_half_d;
+  logic [8:0] base_d;
   logic [2:0] macro_d;
   logic       group_d;
   logic [7:0] bin_d;
@@ -115,7 +118,7 @@ module stream_in
     error        = 1'b0;
     in_chirp_d   = in_chirp_q;
     discard_d    = discard_q;
-    parse_half_d = parse_half_q;
+    base_d       = base_q;
     macro_d      = macro_q;
     group_d      = group_q;
     bin_d        = bin_q;
@@ -124,7 +127,7 @@ module stream_in
       if (discard_q) begin
         discard_d = !pin_last;
       end else if (pin_last && !final_beat) begin
-        // Early tlast: drop the partial chirp and reuse its half
+        // Early tlast: drop the partial chirp and reuse its region
         error      = 1'b1;
         in_chirp_d = 1'b0;
       end else if (final_beat && !pin_last) begin
@@ -136,7 +139,7 @@ module stream_in
         if (final_beat) begin
           chirp_end    = 1'b1;
           in_chirp_d   = 1'b0;
-          parse_half_d = !parse_half_q;
+          base_d       = base_q + {1'b0, chirp_bins_q[8:1]};
         end else begin
           in_chirp_d = 1'b1;
           if ({1'b0, beat_bin} == chirp_bins_q - 9'd1 && !first) begin
@@ -162,14 +165,14 @@ module stream_in
     if (!rst_n) begin
       in_chirp_q   <= 1'b0;
       discard_q    <= 1'b0;
-      parse_half_q <= 1'b0;
+      base_q       <= 9'd0;
       macro_q      <= 3'd0;
       group_q      <= 1'b0;
       bin_q        <= 8'd0;
     end else begin
       in_chirp_q   <= in_chirp_d;
       discard_q    <= discard_d;
-      parse_half_q <= parse_half_d;
+      base_q       <= base_d;
       macro_q      <= macro_d;
       group_q      <= group_d;
       bin_q        <= bin_d;
@@ -193,35 +196,43 @@ module stream_in
     chirp_lambda_q     <= committed_lambda;
     chirp_weight_q     <= committed_weight;
     chirp_profile_q    <= pin_user;
+    chirp_base_q       <= base_q[7:0];
   end
 
   assign progress_valid   = in_chirp_q;
   assign progress_profile = chirp_profile_q;
   assign progress_lambda  = chirp_lambda_q;
 
+  // BUFFER REGIONS
+  // Each chirp fills BINS/2 consecutive bin pairs of a ring of 256, and the
+  // chain entry releases them in order once it has read them for the last
+  // time. A pair is free while it lies less than 256 pairs past the oldest
+  // unreleased one. Only channel 0 can reach a pair that is not yet free,
+  // because every later channel writes pairs that channel 0 has taken.
+  logic [8:0] tail_q;                         // oldest unreleased pair
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_q <= 9'd0;
+    end else if (pair_release) begin
+      tail_q <= tail_q + 9'd1;
+    end
+  end
+
   // HOLD STAGE
-  // A first beat waits here while its half is still being read.
   logic        hold_valid_q;
   logic [31:0] hold_data_q;
-  logic        hold_first_q;
   logic        hold_end_q;
-  logic        hold_half_q;
+  logic [8:0]  hold_pair_q;
   logic [2:0]  hold_macro_q;
   logic        hold_group_q;
-  logic [7:0]  hold_bin_q;
-  logic        hold_blocked;
-  logic        hold_take;
-
-  assign hold_blocked = hold_valid_q && hold_first_q && half_full[hold_half_q];
-  assign hold_take    = hold_valid_q && !hold_blocked;
+  logic        hold_odd_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
-    end else if (keep) begin
-      hold_valid_q <= 1'b1;
-    end else if (hold_take) begin
-      hold_valid_q <= 1'b0;
+    end else begin
+      hold_valid_q <= keep;
     end
   end
 
@@ -236,46 +247,62 @@ module stream_in
 
   always_ff @(posedge hold_clk) begin
     hold_data_q  <= pin_data;
-    hold_first_q <= first;
     hold_end_q   <= chirp_end;
-    hold_half_q  <= parse_half_q;
+    hold_pair_q  <= base_q + {2'd0, beat_bin[7:1]};
     hold_macro_q <= beat_macro;
     hold_group_q <= beat_group;
-    hold_bin_q   <= beat_bin;
+    hold_odd_q   <= beat_bin[0];
   end
 
   // TREADY
-  // tready leaves a flop, so one more beat can land after it falls. It is
-  // dropped as soon as the next beat could be a first beat for a full half.
-  logic hazard;
+  // tready leaves a flop, so a beat accepted now lands one beat after the
+  // next one. It is accepted only if the latest pair it can need is free:
+  // the next chirp's first pair, the pair after channel 0's next bin, or,
+  // when the next beat ends the chirp, the first pair of the chirp after.
+  logic       next_final;
+  logic       next_check;
+  logic [8:0] next_pair;
+  logic [8:0] next_distance;
 
-  assign hazard = (!in_chirp_d && !discard_d && half_full[parse_half_d])
-                || (keep && first && half_full[parse_half_q])
-                || hold_blocked;
+  assign next_final = macro_d == LAST_MACRO && group_d == LAST_GROUP && ({1'b0, bin_d} == chirp_bins_q - 9'd1);
+
+  always_comb begin
+    next_check = 1'b1;
+    next_pair  = base_d;
+    if (in_chirp_d && macro_d == 3'd0 && !group_d) begin
+      next_pair = base_d + (({1'b0, bin_d} + 9'd1) >> 1);
+    end else if (in_chirp_d && next_final) begin
+      next_pair = base_d + {1'b0, chirp_bins_q[8:1]};
+    end else if (in_chirp_d) begin
+      next_check = 1'b0;
+    end
+  end
+
+  assign next_distance = next_pair - tail_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= store_ready && !hazard;
+      ready_q <= store_ready && !(next_check && next_distance[8]);
     end
   end
 
-  // PACKING AND HALVES
+  // PACKING
   logic [31:0] low_sample_q;
   logic        low_clk;
   logic        write_clk;
 
   clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (hold_take && !hold_bin_q[0]),
+    .enable      (hold_valid_q && !hold_odd_q),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (hold_take && hold_bin_q[0]),
+    .enable      (hold_valid_q && hold_odd_q),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -288,47 +315,93 @@ module stream_in
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= hold_take && hold_bin_q[0];
+      write_valid <= hold_valid_q && hold_odd_q;
     end
   end
 
   always_ff @(posedge write_clk) begin
     write_macro   <= hold_macro_q;
-    write_address <= {hold_half_q, hold_group_q, hold_bin_q[7:1]};
+    write_address <= {hold_pair_q[7], hold_group_q, hold_pair_q[6:0]};
     write_data    <= {hold_data_q, low_sample_q};
   end
 
+  // CHIRP QUEUE
+  // A chirp enters with its last beat and leaves when the chain entry starts
+  // to read it. Regions of at least 32 pairs in a ring of 256 leave room for
+  // at most eight received chirps.
+  localparam int CHIRP_QUEUE_DEPTH = 8;
+
+  logic       push;
+  logic [2:0] push_q;
+  logic [2:0] pop_q;
+  logic [3:0] count_q;
+
+  assign push = hold_valid_q && hold_end_q;
+
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      if (!rst_n) begin
-        half_full[half] <= 1'b0;
-      end else if (hold_take && hold_end_q && hold_half_q == half[0]) begin
-        half_full[half] <= 1'b1;
-      end else if (half_release[half]) begin
-        half_full[half] <= 1'b0;
-      end
+    if (!rst_n) begin
+      push_q  <= 3'd0;
+      pop_q   <= 3'd0;
+      count_q <= 4'd0;
+    end else begin
+      push_q  <= push_q + 3'(push);
+      pop_q   <= pop_q + 3'(queued_take);
+      count_q <= count_q + 4'(push) - 4'(queued_take);
     end
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    logic half_clk;
+  logic [CHIRP_QUEUE_DEPTH-1:0][8:0]  entry_bins;
+  logic [CHIRP_QUEUE_DEPTH-1:0][7:0]  entry_leak_first;
+  logic [CHIRP_QUEUE_DEPTH-1:0][4:0]  entry_leak_count;
+  logic [CHIRP_QUEUE_DEPTH-1:0][15:0] entry_lambda;
+  logic [CHIRP_QUEUE_DEPTH-1:0][15:0] entry_weight;
+  logic [CHIRP_QUEUE_DEPTH-1:0][1:0]  entry_profile;
+  logic [CHIRP_QUEUE_DEPTH-1:0][7:0]  entry_base;
+
+  for (genvar entry = 0; entry < CHIRP_QUEUE_DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [8:0]  bins_q;
+    logic [7:0]  leak_first_q;
+    logic [4:0]  leak_count_q;
+    logic [15:0] lambda_q;
+    logic [15:0] weight_q;
+    logic [1:0]  profile_q;
+    logic [7:0]  region_q;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (hold_take && hold_end_q && hold_half_q == 1'(half)),
+      .enable      (push && push_q == 3'(entry)),
       .test_enable (scan_en),
-      .gated_clk   (half_clk)
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge half_clk) begin
-      half_bins[half]       <= chirp_bins_q;
-      half_leak_first[half] <= chirp_leak_first_q;
-      half_leak_count[half] <= chirp_leak_count_q;
-      half_lambda[half]     <= chirp_lambda_q;
-      half_weight[half]     <= chirp_weight_q;
-      half_profile[half]    <= chirp_profile_q;
+    always_ff @(posedge entry_clk) begin
+      bins_q       <= chirp_bins_q;
+      leak_first_q <= chirp_leak_first_q;
+      leak_count_q <= chirp_leak_count_q;
+      lambda_q     <= chirp_lambda_q;
+      weight_q     <= chirp_weight_q;
+      profile_q    <= chirp_profile_q;
+      region_q     <= chirp_base_q;
     end
+
+    assign entry_bins[entry]       = bins_q;
+    assign entry_leak_first[entry] = leak_first_q;
+    assign entry_leak_count[entry] = leak_count_q;
+    assign entry_lambda[entry]     = lambda_q;
+    assign entry_weight[entry]     = weight_q;
+    assign entry_profile[entry]    = profile_q;
+    assign entry_base[entry]       = region_q;
   end
+
+  assign queued_valid      = count_q != 4'd0;
+  assign queued_bins       = entry_bins[pop_q];
+  assign queued_leak_first = entry_leak_first[pop_q];
+  assign queued_leak_count = entry_leak_count[pop_q];
+  assign queued_lambda     = entry_lambda[pop_q];
+  assign queued_weight     = entry_weight[pop_q];
+  assign queued_profile    = entry_profile[pop_q];
+  assign queued_base       = entry_base[pop_q];
 
   // FRAME ERROR
   logic [1:0] error_q;
@@ -343,10 +416,16 @@ module stream_in
 
   assign frame_error = |error_q;
 
-  // A beat may only arrive when the hold stage can take it
+  // Every accepted beat finds its pair free, and the queue never overflows
+  logic [8:0] hold_distance;
+
+  assign hold_distance = hold_pair_q - tail_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n && keep) begin
-      assert (!hold_valid_q || hold_take);
+    if (rst_n) begin
+      assert (!(hold_valid_q && hold_distance[8]));
+      assert (!(push && count_q == 4'(CHIRP_QUEUE_DEPTH)));
+      assert (!(queued_take && count_q == 4'd0));
     end
   end
 

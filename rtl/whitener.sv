@@ -123,14 +123,16 @@ module whitener
 
   // INPUT STREAM
   logic             store_ready;
-  logic [1:0]       half_release;
-  logic [1:0]       half_full;
-  logic [1:0][8:0]  half_bins;
-  logic [1:0][7:0]  half_leak_first;
-  logic [1:0][4:0]  half_leak_count;
-  logic [1:0][15:0] half_lambda;
-  logic [1:0][15:0] half_weight;
-  logic [1:0][1:0]  half_profile;
+  logic             pair_release;
+  logic             queued_take;
+  logic             queued_valid;
+  logic [8:0]       queued_bins;
+  logic [7:0]       queued_leak_first;
+  logic [4:0]       queued_leak_count;
+  logic [15:0]      queued_lambda;
+  logic [15:0]      queued_weight;
+  logic [1:0]       queued_profile;
+  logic [7:0]       queued_base;
   logic             progress_valid;
   logic [1:0]       progress_profile;
   logic [15:0]      progress_lambda;
@@ -154,14 +156,16 @@ module whitener
     .committed_leak_count (committed_leak_count),
     .committed_lambda     (committed_lambda),
     .committed_weight     (committed_weight),
-    .half_release         (half_release),
-    .half_full            (half_full),
-    .half_bins            (half_bins),
-    .half_leak_first      (half_leak_first),
-    .half_leak_count      (half_leak_count),
-    .half_lambda          (half_lambda),
-    .half_weight          (half_weight),
-    .half_profile         (half_profile),
+    .pair_release         (pair_release),
+    .queued_take          (queued_take),
+    .queued_valid         (queued_valid),
+    .queued_bins          (queued_bins),
+    .queued_leak_first    (queued_leak_first),
+    .queued_leak_count    (queued_leak_count),
+    .queued_lambda        (queued_lambda),
+    .queued_weight        (queued_weight),
+    .queued_profile       (queued_profile),
+    .queued_base          (queued_base),
     .progress_valid       (progress_valid),
     .progress_profile     (progress_profile),
     .progress_lambda      (progress_lambda),
@@ -285,14 +289,16 @@ module whitener
     .clk             (clk),
     .rst_n           (clk_rst_n),
     .scan_en         (scan_en),
-    .half_full       (half_full),
-    .half_bins       (half_bins),
-    .half_leak_first (half_leak_first),
-    .half_leak_count (half_leak_count),
-    .half_lambda     (half_lambda),
-    .half_weight     (half_weight),
-    .half_profile    (half_profile),
-    .half_release    (half_release),
+    .queued_valid      (queued_valid),
+    .queued_bins       (queued_bins),
+    .queued_leak_first (queued_leak_first),
+    .queued_leak_count (queued_leak_count),
+    .queued_lambda     (queued_lambda),
+    .queued_weight     (queued_weight),
+    .queued_profile    (queued_profile),
+    .queued_base       (queued_base),
+    .queued_take       (queued_take),
+    .pair_release      (pair_release),
     .read_valid      (read_valid),
     .read_address    (read_address),
     .read_tag        (read_tag),
