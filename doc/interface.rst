@@ -73,8 +73,10 @@ ignored on every other beat. tlast is high on the last beat, and only there.
 A beat is accepted on a clk edge with s_axis_tvalid and s_axis_tready both high. BINS and
 the other settings of a chirp are those committed when its first beat is accepted (see
 Registers). s_axis_tready is low while rst_n is in effect, during the factor store's
-initialization after rst_n, and while the corner-turn half that the next chirp would fill
-still holds an earlier chirp.
+initialization after rst_n, and while the corner-turn buffer has no room for the next
+sample. With the source always valid and the sink always ready it never falls at L = 0, and
+with leakage a sequence of chirps takes no longer than the sum of their budgets (see
+Throughput in the plan).
 
 Framing errors
 --------------
@@ -149,8 +151,8 @@ and the committed set stays as it was, if any of the following holds for the sta
 - LEAK_FIRST + LEAK_COUNT is above BINS.
 
 The first accepted beat of a chirp latches the committed BINS, LEAK_FIRST, LEAK_COUNT,
-LAMBDA and WEIGHT, with tuser, into the descriptor of the corner-turn half that the chirp
-fills, and the chirp uses that set throughout. DELTA_SHIFT is taken when an initialization
+LAMBDA and WEIGHT, with tuser, into the chirp's descriptor, and the chirp uses that set
+throughout. DELTA_SHIFT is taken when an initialization
 starts. A COMMIT takes effect on the cfg_clk edge that performs the write and raises
 s_axil_bvalid, 2 clk cycles after the cfg_clk edge that accepted the later of its address
 and data. A chirp whose first beat is accepted on that clk edge or later gets the new set,

@@ -462,16 +462,26 @@ A_DLY high, full-word writes), clock_gate (sg13g2_slgcp_1) and reset_sync.
 Corner turn
 -----------
 
-Input is channel-major and the chain wants bin-major vectors. Sample (channel c, bin b) of
-the chirp in half h goes to macro c mod 6 at address {h, c div 6, b div 2}, in half b mod 2
-of the 64-bit word. A macro is written at most every second cycle, once its write buffer
-holds both bins of a pair. One read at {h, g, m} returns channels 6g to 6g+5 at bins 2m and
-2m+1, so two reads give two whole vectors. Group 1 holds only channels 6 and 7, in macros 0
+Input is channel-major and the chain wants bin-major vectors. The buffer is a ring of 256
+bin pairs, and a chirp fills the BINS/2 pairs that follow the previous chirp's. Sample
+(channel c, bin b) of a chirp whose region starts at pair r goes to macro c mod 6 at ring
+pair p = r + b div 2 (mod 256), address {p[7], c div 6, p[6:0]}, in half b mod 2 of the
+64-bit word. A macro is written at most every second cycle, once its write buffer
+holds both bins of a pair. One read of group g at pair p returns channels 6g to 6g+5 at the
+pair's two bins, so two reads give two whole vectors. Group 1 holds only channels 6 and 7, in macros 0
 and 1, and its read enables only those two. Reads take 2 cycles in 16. A write always goes
 first, and since writes come at most every second cycle a read waits at most one cycle for
 a free one.
 
-The buffer holds two chirps of up to 256 bins. Half h uses addresses 256h to 256h + 255.
+The chain entry releases a chirp's pairs in order as it reads each one for the last time,
+after the leakage vectors. stream_in accepts a beat only once the latest pair that the beat
+can need lies less than 256 pairs past the oldest unreleased one, so a write never meets a
+pair that is still to be read. Only channel 0 can wait, since the later channels write
+pairs that channel 0 has taken. At L = 0 input and readout both run at one vector per 8
+cycles, so the unread part of earlier chirps never exceeds the longest chirp, 128 pairs,
+and a new chirp of up to 128 pairs always finds its pairs free in time. With leakage the
+ring fills and the input waits, while the readout runs on without a gap. Group 1 words of
+macros 2 to 5 stay unused.
 
 Every macro has its own input registers (enable, write flag, address and write data), so
 that each input net runs from one register to one macro. The macros are 784.5 µm wide and
@@ -503,8 +513,10 @@ Chirp descriptor and order
 --------------------------
 
 At the first accepted beat of a chirp, stream_in latches the committed settings (BINS,
-LEAK_FIRST, LEAK_COUNT, LAMBDA and WEIGHT) and s_axis_tuser into the descriptor of the
-corner-turn half that the chirp fills. DELTA_SHIFT is read only by an initialization. Every
+LEAK_FIRST, LEAK_COUNT, LAMBDA and WEIGHT), s_axis_tuser and the first pair of the chirp's
+region into its descriptor. The descriptor enters a queue of eight with the chirp's last
+beat and leaves it when the chain entry starts to read the chirp. Regions of at least 32
+pairs leave room for at most eight received chirps. DELTA_SHIFT is read only by an initialization. Every
 later use of the chirp's settings (write side, chain entry, weight, swap engine, λ staging)
 takes that descriptor, so no chirp ever sees two sets, however the registers are written.
 
@@ -512,9 +524,7 @@ A bin's vector is complete only when the chirp's last sample is written. The cha
 then sends the L = LEAK_COUNT leakage vectors (bins LEAK_FIRST to LEAK_FIRST + L − 1,
 weighted) followed by all BINS bins as whitening vectors. The first element of the first
 vector carries the chirp marker in its kind field, so the marker costs no link cycle. The
-next chirp is written into the other half meanwhile, and the input stalls only when both
-halves are full. With L = 0 the chain runs at exactly 8 cycles per vector across chirp
-boundaries.
+next chirps are written into the ring meanwhile.
 
 Profiles and the swap engine
 ----------------------------
@@ -572,9 +582,10 @@ Throughput
 Each link carries 8 elements per vector and one element per cycle, so whitening runs at one
 vector per 8 cycles, matching one input sample per cycle. A leakage vector costs at most 64
 cycles per tile and the tiles work on different vectors at once, so the chain accepts one
-leakage vector every 64 cycles. In steady state, with the source always valid and the sink
-always ready, a chirp therefore takes at most 8·BINS + 64·L cycles from its first accepted
-sample to the next chirp's.
+leakage vector every 64 cycles. With the source always valid and the sink always ready, at
+L = 0 every chirp takes exactly 8·BINS cycles from its first accepted sample to the next
+chirp's, whatever the BINS of the chirps around it. With leakage, a sequence of chirps takes
+no longer than the sum of their budgets of 8·BINS + 64·L cycles.
 
 =====  =====  =============  ============
 BINS   L      Budget cycles  At 117.6 MHz

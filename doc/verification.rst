@@ -277,10 +277,10 @@ the three profiles that have left the tiles must equal the model's factor (132 w
 NAME.fs.hex beside the case). The last chirp's profile is still in the active banks and is
 not read. A case file with one expected word changed makes the run fail.
 
-The intervals that start at chirps 0 and 1 are warm-up and are not judged. Chirp 1 goes
-into the free corner-turn half at once, and chirp 2 waits only for chirp 0, which found the
-chain empty. From chirp 2 on, every first beat waits for the half that the chirp two places
-earlier must leave, so the interval follows the chain's steady rate.
+The intervals that start at chirps 0 and 1 are warm-up and are not judged. The first
+chirps find the corner-turn ring empty and arrive at the input's rate. Once the ring is
+full, every first beat waits for the readout to release pairs, so the interval follows the
+chain's steady rate.
 
 The runs first met the RTL of c3f570e, and then the sequencer of 6c09e22, which starts
 c·λ and s·λ in the write-back cycle. Every output beat and every factor store word read
