@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=no_leakage +case=l0_b64",
-      "+test=no_leakage +case=l0_b256",
+      "+test=no_leakage +case=l0_b256:l0_mixed",
       "+test=stalls +case=leak_b64 +seed=1",
       "+test=registers",
       "+test=collisions",

@@ -82,15 +82,20 @@ def case_workload(rng):
     return 8, chirps
 
 
-def no_leakage(bins):
+def no_leakage(bin_counts):
     def build(rng):
         matrices = [mixing(rng) for _ in range(4)]
         chirps = []
-        for index in range(40):
+        for index, bins in enumerate(bin_counts):
             chirp = settings(bins, 0, 0, index % 4)
             chirps.append((chirp, radar_chirp(rng, matrices[index % 4], chirp)))
         return 8, chirps
     return build
+
+
+# BINS growing by 192 bins and then by 2 at every other chirp. The last
+# chirp is there because the bench times a chirp up to the next first beat.
+BINS_MIXED = (64, 256) * 4 + (254, 256) * 4 + (254,)
 
 
 def case_leak_b64(rng):
@@ -209,8 +214,8 @@ def throughput(bins, leak_count, profiles):
 
 CASES = {
     "workload": (1001, case_workload),
-    "l0_b64": (1002, no_leakage(64)),
-    "l0_b256": (1003, no_leakage(256)),
+    "l0_b64": (1002, no_leakage((64,) * 40)),
+    "l0_b256": (1003, no_leakage((256,) * 40)),
     "leak_b64": (1004, case_leak_b64),
     "short": (1005, case_short),
     "extremes": (1006, case_extremes),
@@ -223,6 +228,7 @@ CASES = {
     "l1_b256": (1014, throughput(256, 1, PROFILES_B256)),
     "l2_b256": (1015, throughput(256, 2, PROFILES_B256)),
     "l3_b256": (1016, throughput(256, 3, PROFILES_B256)),
+    "l0_mixed": (1017, no_leakage(BINS_MIXED)),
 }
 
 # Cases whose factor store the bench reads back at the end. Only profiles
