@@ -5,7 +5,8 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 # reader with memory inference names them. The rtl check could not pair
 # coef_s_i[n]_reg with coef_s_i[r][b], and 936 registers stayed unproved in
 # tile_signoff_6. The RTL is read once more with inference, only to learn the
-# shapes that --no-implicit-memories flattens into one vector.
+# shapes that --no-implicit-memories flattens into one vector. dump -m keeps
+# the module header where one module holds every memory, as at the top.
 set arrays {}
 if {[env_var_equals SYNTH_RTL_NAMES 1]} {
   design -push
@@ -15,7 +16,7 @@ if {[env_var_equals SYNTH_RTL_NAMES 1]} {
   set ::env(SYNTH_SLANG_ARGS) $slang_args
   hierarchy -top $::env(DESIGN_NAME)
   set module ""
-  foreach line [split [tee -q -s result.string dump m:*] "\n"] {
+  foreach line [split [tee -q -s result.string dump -m m:*] "\n"] {
     if {[regexp {^module \\(\S+)} $line -> module]} {
       continue
     }
