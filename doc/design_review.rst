@@ -24,6 +24,10 @@ fails in the bit-exact model for a reason other than the reciprocal, which the p
 a known limit. boundary_unit, which missed 8.5 ns by 0.100 ns in the placed tile (R6), meets
 it in the routed tile (setup slack +0.068 ns at sign-off).
 
+Q1 to Q7 come from the review of the corner turn's ring of bin pairs, which replaced its two
+fixed halves. That reviewer got only the requirements and the changed plan and ran no tool.
+The plan carries every fix, and Q3 was settled by a probe run named in its row.
+
 The review worked on the plan at 12 channels. CHANNELS has since been set to 8 by the
 plan's own rule after the first synthesis, and the fixes below are stated for 8 channels
 where the figures differ. That change has not been reviewed on its own.
@@ -231,7 +235,7 @@ by their name in runs/runs.csv.
        50 µm, because the factor port's nets ran down the channels from the factor store to
        the tiles' south edges.
      - The tile's factor port moved to its north edge, facing the factor store in the macro
-       strip, and each tile got its own fac_ command register at the top. Channels are 45.12
+       strip, and each tile got its own ``fac_`` command register at the top. Channels are 45.12
        µm.
      - check_floorplan.py (holds the channels to 40 to 50 µm, fails on an 80 µm channel),
        run on top_place_5.
@@ -313,7 +317,7 @@ by their name in runs/runs.csv.
        six SRAMs
        (1.05 ns of slew against 0.476 ns), fac_wdata drove every tile (885 fF against 600 fF),
        and register-file selects drove 24 loads from nor3_1 (6.64 ns against 2.51 ns).
-     - A write-data, address and write-flag register for each SRAM, a fac_ command
+     - A write-data, address and write-flag register for each SRAM, a ``fac_`` command
        register for
        each tile, read-select flops for each 7 bits of read data, and in the flow a split of
        every net still over a fanout of 8 after repair_design. repair_design runs after the
@@ -554,3 +558,71 @@ by their name in runs/runs.csv.
        been compared.
      - Two tile builds at the chosen counts compared database for database, then one
        whole timed run on a quiet machine before the release run.
+   * - Q1
+     - Major
+     - At L = 0 input and readout both move one vector per 8 cycles, so a backlog never
+       drains. Twenty chirps of BINS 64 at L = 16 fill the ring, eight at L = 0 follow,
+       and a chirp of BINS 256 at L = 0 then finds 28 free pairs. Its channel 0 waits 16
+       cycles for each of its other 96 pairs, and the chirp takes about 3,392 cycles
+       against 2,048.
+     - Written (plan, Corner turn and Throughput): a chirp runs without a wait if at most
+       256 − 7·BINS/16 pairs are unread when it starts. The L = 0 rule and the sum of
+       budgets count from rst_n or any other point where the ring is empty. No ring size
+       removes the case, since at L = 0 the readout never gains on the input.
+     - Testbench run no_leakage on l0_mixed (BINS 64/256, then 254/256, from rst_n, each
+       chirp at exactly 8·BINS). No run starts a chirp at L = 0 on a full ring.
+   * - Q2
+     - Minor
+     - A read that meets a write waits one cycle, so a pair completes in 9 cycles and the
+       chain entry buffer, which has no cycle to spare, loses one. A backlogged readout now
+       runs on from the previous chirp, so its phase against the writes is no longer fixed
+       at each chirp's start.
+     - None. The lost cycle moves the reads off the write cycles, which come every second
+       cycle at one phase while the source stays valid, so at most one cycle is lost each
+       time that phase changes.
+     - Testbench runs no_leakage on l0_b256 and l0_mixed, whose readouts run back to back,
+       at exactly 8·BINS a chirp.
+   * - Q3
+     - Major
+     - Chirps alternating BINS 256 at L = 1 (profile 0) and BINS 64 at L = 0 (profile 1).
+       After the short chirp's marker leaves row 7 the engine unloads profile 0, which the
+       leakage updated (132 cycles), and prepares it (144), so the marker's passage must
+       stay within 236 of the short chirp's 512 cycles. The plan named a different case as
+       the tightest and gave no figure for the passage.
+     - Written (plan, Profiles and the swap engine) with the bound. A probe run on the RTL
+       of f48709e, outside the testbench, over 14 such chirps read a passage of 149 cycles
+       and no cycle in which a marker waited.
+     - Not covered by a testbench run: no test of the locked testbench judges time on a
+       sequence whose BINS and L change.
+   * - Q4
+     - Minor
+     - With eight received chirps in the ring behind an m_axis stall, a CTRL.INIT write was
+       tied to no chirp in the plan.
+     - Written (interface, Staged and committed settings): a chirp whose first beat is
+       accepted after the edge that performs the write starts from δ·I, one whose first
+       output beat was given before it keeps its factor, and those between may do either,
+       in order. The ring only changes how many chirps lie between.
+     - Testbench run collisions (CTRL.INIT during input and on the last chirp).
+   * - Q5
+     - Minor
+     - tready leaves a flop and tvalid arrives late, so a check of the next beat's pair
+       lets the beat after it in while its pair may still be unread.
+     - Built and written (plan, Corner turn): tready checks the latest pair that the beat
+       after the next one can need, without tvalid. An assertion in stream_in checks that
+       every beat in the hold stage finds its pair free.
+     - Every testbench run (the assertion). The mutant that inverts the check for the
+       next chirp's first pair survives, since it only makes tready more cautious and no
+       run both fills the ring and judges time with changing BINS.
+   * - Q6
+     - Minor
+     - BINS 64 with LEAK_FIRST 60 and L = 16 would read six pairs of the next chirp.
+     - None needed: a commit with LEAK_FIRST + LEAK_COUNT above BINS is refused
+       (interface, Registers), so a leakage pass reads only its own chirp's pairs.
+     - Testbench run commits.
+   * - Q7
+     - Minor
+     - A discarded chirp's pairs are never read, so if the next region followed them the
+       release would stop there and the input would lock up.
+     - Built and written (plan, Corner turn): a discarded chirp leaves the next region
+       where it started, and beats dropped after a missing tlast need no pair.
+     - Testbench run registers (early and missing tlast, then whole chirps).

@@ -74,9 +74,8 @@ A beat is accepted on a clk edge with s_axis_tvalid and s_axis_tready both high.
 the other settings of a chirp are those committed when its first beat is accepted (see
 Registers). s_axis_tready is low while rst_n is in effect, during the factor store's
 initialization after rst_n, and while the corner-turn buffer has no room for the next
-sample. With the source always valid and the sink always ready it never falls at L = 0, and
-with leakage a sequence of chirps takes no longer than the sum of their budgets (see
-Throughput in the plan).
+sample. From rst_n, with the source always valid and the sink always ready, it never falls
+for chirps at L = 0 (see Throughput in the plan for the rule with leakage).
 
 Framing errors
 --------------

@@ -474,14 +474,22 @@ first, and since writes come at most every second cycle a read waits at most one
 a free one.
 
 The chain entry releases a chirp's pairs in order as it reads each one for the last time,
-after the leakage vectors. stream_in accepts a beat only once the latest pair that the beat
-can need lies less than 256 pairs past the oldest unreleased one, so a write never meets a
-pair that is still to be read. Only channel 0 can wait, since the later channels write
-pairs that channel 0 has taken. At L = 0 input and readout both run at one vector per 8
-cycles, so the unread part of earlier chirps never exceeds the longest chirp, 128 pairs,
-and a new chirp of up to 128 pairs always finds its pairs free in time. With leakage the
-ring fills and the input waits, while the readout runs on without a gap. Group 1 words of
-macros 2 to 5 stay unused.
+after the leakage vectors. tready leaves a flop, so a beat accepted now lands one beat after
+the next one. stream_in raises tready only when the latest pair that this later beat can
+need lies less than 256 pairs past the oldest unreleased one, whatever tvalid does, so a
+write never meets a pair that is still to be read. Only channel 0 can wait, since the later
+channels write pairs that channel 0 has taken. A discarded chirp leaves the next region
+where it started, and the beats dropped after a missing tlast need no pair. Group 1 words
+of macros 2 to 5 stay unused.
+
+Channel 0 of a chirp takes its BINS/2 pairs in BINS cycles, while the readout frees
+BINS/16 pairs, so the chirp runs without a wait if at most 256 − 7·BINS/16 pairs are unread
+when it starts (144 for BINS 256). At L = 0 input and readout both run at one vector per 8
+cycles. From rst_n the unread part of earlier chirps then stays within the longest chirp,
+128 pairs, plus the read latency, and every chirp finds its pairs free in time. Leakage or
+a stall at m_axis can fill the ring, and at L = 0 the readout never gains on the input, so
+a backlog stays until the input pauses. No ring size removes that. With leakage the input
+waits while the ring is full, and the readout runs on without a gap.
 
 Every macro has its own input registers (enable, write flag, address and write data), so
 that each input net runs from one register to one macro. The macros are 784.5 µm wide and
@@ -562,12 +570,16 @@ unload is done, which keeps the two rules of the factor port (see the interface
 specification). The factor bus carries one command at a time, three cycles each, so
 preparing takes about 145 cycles (4 λ words and 44 factor words) and an unload about 135.
 The unload, the preparation and the marker's own passage through the 8 rows must together
-stay within the chirp's budget of 8·BINS + 64·L cycles, or the marker waits and the chirp
-overruns it. Without leakage the unload is skipped and the shortest budget is 512 cycles,
-which the testbench run no_leakage on case l0_b64 checks with a profile change on every
-chirp. The tightest case is a profile change on every chirp with BINS 64 and a small L,
-where the unload comes back and the budget grows by only 64 cycles per leakage bin. No case
-covers it yet.
+stay within the budget of the chirp whose marker went before, or the next marker waits.
+When no leakage vector has updated the banks the unload is skipped, and the shortest budget
+is 512 cycles, which the testbench run no_leakage on case l0_b64 checks with a profile
+change on every chirp. The tightest case alternates a chirp with leakage and a chirp of
+BINS 64 at L = 0 on another profile. After the short chirp's marker leaves row 7, the engine
+unloads the profile that the leakage updated and prepares it again, about 280 cycles, and
+the marker's passage must fit in the remaining 232 of the short chirp's 512. A probe run on
+the RTL of f48709e, outside the testbench, alternated BINS 256 at L = 1 and BINS 64 at L = 0
+over 14 chirps and read a passage of 149 cycles, with no cycle in which a marker waited. No
+testbench run judges time on such a sequence.
 
 Flow control
 ------------
@@ -582,10 +594,11 @@ Throughput
 Each link carries 8 elements per vector and one element per cycle, so whitening runs at one
 vector per 8 cycles, matching one input sample per cycle. A leakage vector costs at most 64
 cycles per tile and the tiles work on different vectors at once, so the chain accepts one
-leakage vector every 64 cycles. With the source always valid and the sink always ready, at
-L = 0 every chirp takes exactly 8·BINS cycles from its first accepted sample to the next
-chirp's, whatever the BINS of the chirps around it. With leakage, a sequence of chirps takes
-no longer than the sum of their budgets of 8·BINS + 64·L cycles.
+leakage vector every 64 cycles. With the source always valid and the sink always ready,
+from rst_n or any other point where the corner-turn ring is empty, chirps at L = 0 take
+exactly 8·BINS cycles each from the first accepted sample to the next chirp's, whatever
+the BINS of the chirps around them. With leakage, a sequence of chirps from such a point
+takes no longer than the sum of their budgets of 8·BINS + 64·L cycles.
 
 =====  =====  =============  ============
 BINS   L      Budget cycles  At 117.6 MHz
