@@ -468,6 +468,31 @@ new: ``u_boundary.p[17]`` stuck at 0 (boundary_unit.sv line 290, the top bit of 
 unit's 18-bit p register). It is not analysed; it stays listed. The bench is locked, so no
 test was added for it.
 
+The corner turn's ring of bin pairs (f48709e) replaced its two fixed halves. Case l0_mixed
+(17 chirps at L = 0, BINS alternating 64 and 256, then 254 and 256) was added to the
+no_leakage run first, on the RTL before the ring (e0ae202), where it failed seven times
+(``l0_mixed: chirp 3 took 3576 cycles, over 2048``, and 2,056 cycles for every 256-bin chirp
+after a 254-bin one). On the ring every chirp after the first two takes exactly 8·BINS
+cycles. With the ring in the working tree, ``signoff run signoff/whitener.toml --only
+lock,design,bench,coverage,mutants -j 2`` (build mut1, before l0_mixed was added) passed the
+bench 16 of 16, 99.61% of lines and 97.97% of branches, and mutants 29 of 30 of the whole
+draw (2 proved equivalent) and 19 of 20 of the control draw. The bench with l0_mixed then
+passed 16 of 16 (build bench2).
+
+Two mutants survived. Draw 10, the round_saturate bound of whitener_pkg.sv line 112, is the
+unreachable one above. Draw 101 inverts next_final in stream_in.sv line 267, the test for a
+beat that ends its chirp, which makes tready check the next chirp's first pair on nearly
+every beat. That only makes tready more cautious, and it costs time only when the ring is
+nearly full, which no run combines with a judged interval and changing BINS. It stays
+listed, and no test kills it yet.
+
+The ring also changes what the throughput runs measure, because the input can run up to a
+ring's worth of chirps ahead of the chain. In bench2 every interval of l1_b64, l2_b64 and
+l3_b64 read 512 cycles, the input's own rate, since the backlog of 64·L cycles a chirp does
+not fill the ring within 16 chirps. l1_b256 filled it at chirp 6 (2,074 cycles against
+2,112). The workload's chirp_cycles figure (2,076 against 2,560) is likewise taken before
+its four chirps fill the ring, so it is no longer the chain's sustained rate.
+
 Power by unit
 =============
 
