@@ -266,21 +266,28 @@ Throughput at small leakage counts
 ----------------------------------
 
 Each throughput case keeps BINS and L fixed, so every chirp has the same budget of
-8·BINS + 64·L cycles. A case starts from rst_n and sends 16 chirps at BINS 64 or 8 chirps at
-BINS 256 with the source always valid and the sink always ready. The profiles run 0, 1, 1,
-2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3 (the first eight at BINS 256), so most chirps change
-the profile and some repeat it. The leakage bins start at BINS/4. Every output beat is
-checked against the model. The run prints the interval from each chirp's first accepted
-beat to the next chirp's, with the budget, and fails on every interval over the budget.
-After the last chirp it reads the factor store through FS_ADDR and FS_DATA. Every word of
-the three profiles that have left the tiles must equal the model's factor (132 words, in
-NAME.fs.hex beside the case). The last chirp's profile is still in the active banks and is
-not read. A case file with one expected word changed makes the run fail.
+8·BINS + 64·L cycles. A case starts from rst_n and sends 80 chirps at BINS 64 or 24 chirps at
+BINS 256 with the source always valid and the sink always ready. At BINS 64 the profiles run
+0, 1, 1, 2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3 five times over, and at BINS 256 they run 0,
+1, 1, 2, 2, 3, 0, 1 three times over, so most chirps change the profile and some repeat it.
+The leakage bins start at BINS/4. Every output beat is checked against the model. The run
+prints the interval from each chirp's first accepted beat to the next chirp's, with the
+budget, and fails on every interval over the budget. After the last chirp it reads the
+factor store through FS_ADDR and FS_DATA. Every word of the three profiles that have left
+the tiles must equal the model's factor (132 words, in NAME.fs.hex beside the case). The
+last chirp's profile is still in the active banks and is not read. A case file with one
+expected word changed makes the run fail.
 
 The intervals that start at chirps 0 and 1 are warm-up and are not judged. The first
 chirps find the corner-turn ring empty and arrive at the input's rate. Once the ring is
 full, every first beat waits for the readout to release pairs, so the interval follows the
 chain's steady rate.
+
+The ring fills slowly, since the backlog grows only by the chain's excess over 8·BINS in
+each chirp (58 to 139 cycles). On the RTL of f48709e the intervals first exceed the
+input's rate at chirps 61, 39 and 30 at BINS 64 (L 1, 2 and 3) and at chirps 6, 4 and 3
+at BINS 256. The case lengths leave at least 16 judged intervals at the chain's rate
+after that point.
 
 The runs first met the RTL of c3f570e, and then the sequencer of 6c09e22, which starts
 c·λ and s·λ in the write-back cycle. Every output beat and every factor store word read
