@@ -234,19 +234,19 @@ model/make_cases.py and the edge generators beside it (model/make_saturation_edg
 model/make_coefficient_edge.py), and every case file names its generator on its first line.
 A run fails on any BENCH FAIL line, and the watchdog ends it after 400,000 clk cycles.
 
-We ran the bench on commit 6c09e22 with
-``signoff run signoff/whitener.toml --only design,bench -j 2`` on an export of that commit.
-The twelve runs took 28 s of simulation in all, the longest 6.1 s (l0_b256) against the
-limit of 16 s a run.
+We ran the bench on the RTL of f48709e with the cases of 4789d0b, with
+``signoff run signoff/whitener.toml --only bench -j 3``. The twelve runs took 25.5 s of
+simulation in all, the longest 7.7 s (the throughput run at BINS 64).
 
 =================================================  =============================================  ======
 Run                                                Checks                                         Result
 =================================================  =============================================  ======
 test=workload                                      4 chirps of BINS 256, L 8, chirp period        pass
-                                                   printed as FIGURE chirp_cycles (2354 of 2560)
+                                                   printed as FIGURE chirp_cycles (2076 of 2560)
 test=no_leakage, case=l0_b64                       40 chirps, L 0, new profile on every chirp,    pass
                                                    each period after two within 8·BINS (512)
-test=no_leakage, case=l0_b256                      as above at BINS 256 (2048)                    pass
+test=no_leakage, case=l0_b256:l0_mixed             as above at BINS 256 (2048), then 17 chirps    pass
+                                                   of BINS 64/256 and 254/256, each at 8·BINS
 test=stalls, case=leak_b64, seed=1                 random stalls on both streams, long            pass
                                                    back-pressure on m_axis
 test=registers                                     registers, factor store reads, framing errors  pass
@@ -257,8 +257,8 @@ test=resets                                        each reset alone and together
 test=reset_latch                                   cfg_rst_n in every cycle around a first beat   pass
 test=cases, extremes, extremes_d0, extremes_d16,   extreme settings and signals, then cases       pass
 spread                                             saturation_edge and coefficient_edge
-test=throughput, l1_b64, l2_b64, l3_b64            steady-state period at BINS 64, L 1 to 3       fail
-test=throughput, l1_b256, l2_b256, l3_b256         steady-state period at BINS 256, L 1 to 3      fail
+test=throughput, l1_b64, l2_b64, l3_b64            steady-state period at BINS 64, L 1 to 3       pass
+test=throughput, l1_b256, l2_b256, l3_b256         steady-state period at BINS 256, L 1 to 3      pass
 =================================================  =============================================  ======
 
 
@@ -289,47 +289,30 @@ input's rate at chirps 61, 39 and 30 at BINS 64 (L 1, 2 and 3) and at chirps 6, 
 at BINS 256. The case lengths leave at least 16 judged intervals at the chain's rate
 after that point.
 
-The runs first met the RTL of c3f570e, and then the sequencer of 6c09e22, which starts
-c·λ and s·λ in the write-back cycle. Every output beat and every factor store word read
-back matched the model on both. The intervals, in cycles:
+On the RTL of f48709e every judged interval is within budget. The intervals once the ring
+is full, in cycles:
 
-=======  ====  =  ======  ============  ===============  ============  ===============
-Case     BINS  L  Budget  c3f570e,      c3f570e, later   6c09e22,      6c09e22, later
-                          from chirp 2                   from chirp 2
-=======  ====  =  ======  ============  ===============  ============  ===============
-l1_b64   64    1  576     626           640 and 642      566           576 and 578
-l2_b64   64    2  640     686           700 and 702      608           618 and 620
-l3_b64   64    3  704     738           752 and 754      656           660 and 662
-l1_b256  256   1  2,112   2,162         2,176 and 2,178  2,102         2,112 and 2,114
-l2_b256  256   2  2,176   2,222         2,236 and 2,238  2,144         2,154 and 2,156
-l3_b256  256   3  2,240   2,274         2,288 and 2,290  2,192         2,196 and 2,198
-=======  ====  =  ======  ============  ===============  ============  ===============
+=======  ====  =  ======  ====================  =======
+Case     BINS  L  Budget  Judged at the         Longest
+                          chain's rate
+=======  ====  =  ======  ====================  =======
+l1_b64   64    1  576     16 (570)              570
+l2_b64   64    2  640     38 (610)              610
+l3_b64   64    3  704     48 (650 and 652)      652
+l1_b256  256   1  2,112   16 (2,106)            2,106
+l2_b256  256   2  2,176   18 (2,146)            2,146
+l3_b256  256   3  2,240   19 (2,186 and 2,188)  2,188
+=======  ====  =  ======  ====================  =======
 
-The later intervals alternate between the two values given, up to chirp 14 at BINS 64 and
-chirp 6 at BINS 256, the last with a successor.
-
-On c3f570e the excess was the same at BINS 64 and 256 (66, 62 and 50 cycles at L 1, 2
-and 3), so it was a cost per chirp with leakage and not a cost per bin. Beyond 8·BINS a
-chirp took 130, 190 and 242 cycles, about 56 for each further leakage bin. On 6c09e22 it
-takes 66, 108 and 150 cycles, 42 for each further bin, and every interval at L 2 and 3 is
-within budget. At L 1 every second interval is 2 cycles over (578 against 576, 2,114
-against 2,112), so the fixed part is not yet covered by a single leakage bin. The
-no-leakage runs meet 8·BINS exactly on both.
+A chirp takes 58, 98 and 139 cycles beyond 8·BINS at L 1, 2 and 3, about 40 for each
+further leakage bin, so the fixed part of the leakage cost is covered by the first bin's
+64 cycles. The no-leakage runs meet 8·BINS exactly.
 
 
 Misses
 ------
 
-- test=throughput on l1_b64, l2_b64 and l3_b64 fails on commit 6c09e22: 6 of the 13
-  judged intervals of l1_b64 are 578 cycles against 576. On c3f570e all 39 judged intervals
-  were 34 to 66 cycles over.
-- test=throughput on l1_b256, l2_b256 and l3_b256 fails on commit 6c09e22: 2 of the 5
-  judged intervals of l1_b256 are 2,114 cycles against 2,112. On c3f570e all 15 were over.
-
-Both runs stay in the list unchanged until the chain meets the budget. While they fail,
-the mutants and gatesim checks of the top fail with them, since both need every run to pass
-on the unmutated design. The tile's list in designs/rotation_tile.json does not hold them
-yet.
+No run of the bench fails on the RTL of f48709e.
 
 
 Surviving mutants
@@ -494,11 +477,12 @@ nearly full, which no run combines with a judged interval and changing BINS. It 
 listed, and no test kills it yet.
 
 The ring also changes what the throughput runs measure, because the input can run up to a
-ring's worth of chirps ahead of the chain. In bench2 every interval of l1_b64, l2_b64 and
-l3_b64 read 512 cycles, the input's own rate, since the backlog of 64·L cycles a chirp does
-not fill the ring within 16 chirps. l1_b256 filled it at chirp 6 (2,074 cycles against
-2,112). The workload's chirp_cycles figure (2,076 against 2,560) is likewise taken before
-its four chirps fill the ring, so it is no longer the chain's sustained rate.
+ring's worth of chirps ahead of the chain. With 16 chirps at BINS 64 and 8 at BINS 256 every
+interval at BINS 64 read 512 cycles, the input's own rate (build bench2), so the cases were
+lengthened to 80 and 24 chirps (4789d0b), which fill the ring (Throughput at small leakage
+counts above). The workload's chirp_cycles figure (2,076 against 2,560) is taken before its
+four chirps fill the ring, so it is not the chain's sustained rate. That rate is judged by
+the throughput runs.
 
 Power by unit
 =============
