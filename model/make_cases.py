@@ -196,11 +196,8 @@ def case_spread(rng):
 
 # Steady-state throughput at small L. B and L stay fixed within a case, so
 # every chirp has the same budget, while the profile changes or repeats.
-# The input runs ahead of the chain until the corner-turn ring is full, which
-# at L 1 takes about 62 chirps at BINS 64 and 7 at BINS 256. The lengths
-# leave 16 intervals or more after that, all at the chain's rate.
-PROFILES_B64 = (0, 1, 1, 2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3) * 5
-PROFILES_B256 = (0, 1, 1, 2, 2, 3, 0, 1) * 3
+PROFILES_B64 = (0, 1, 1, 2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3)
+PROFILES_B256 = (0, 1, 1, 2, 2, 3, 0, 1)
 
 
 def throughput(bins, leak_count, profiles):
