@@ -234,9 +234,9 @@ model/make_cases.py and the edge generators beside it (model/make_saturation_edg
 model/make_coefficient_edge.py), and every case file names its generator on its first line.
 A run fails on any BENCH FAIL line, and the watchdog ends it after 400,000 clk cycles.
 
-We ran the bench on the RTL of f48709e with the cases of 4789d0b, with
-``signoff run signoff/whitener.toml --only bench -j 3``. The twelve runs took 25.5 s of
-simulation in all, the longest 7.7 s (the throughput run at BINS 64).
+We ran the bench on the RTL of f48709e with ``signoff run signoff/whitener.toml --only
+bench -j 3`` (build bench2). The twelve runs took 17 s of simulation in all, the longest
+5.1 s (l0_b256 and l0_mixed).
 
 =================================================  =============================================  ======
 Run                                                Checks                                         Result
@@ -266,10 +266,10 @@ Throughput at small leakage counts
 ----------------------------------
 
 Each throughput case keeps BINS and L fixed, so every chirp has the same budget of
-8·BINS + 64·L cycles. A case starts from rst_n and sends 80 chirps at BINS 64 or 24 chirps at
+8·BINS + 64·L cycles. A case starts from rst_n and sends 16 chirps at BINS 64 or 8 chirps at
 BINS 256 with the source always valid and the sink always ready. At BINS 64 the profiles run
-0, 1, 1, 2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3 five times over, and at BINS 256 they run 0,
-1, 1, 2, 2, 3, 0, 1 three times over, so most chirps change the profile and some repeat it.
+0, 1, 1, 2, 3, 3, 0, 1, 2, 2, 3, 0, 0, 1, 2, 3, and at BINS 256 they run 0, 1, 1, 2, 2, 3,
+0, 1, so most chirps change the profile and some repeat it.
 The leakage bins start at BINS/4. Every output beat is checked against the model. The run
 prints the interval from each chirp's first accepted beat to the next chirp's, with the
 budget, and fails on every interval over the budget. After the last chirp it reads the
@@ -284,29 +284,13 @@ full, every first beat waits for the readout to release pairs, so the interval f
 chain's steady rate.
 
 The ring fills slowly, since the backlog grows only by the chain's excess over 8·BINS in
-each chirp (58 to 139 cycles). On the RTL of f48709e the intervals first exceed the
-input's rate at chirps 61, 39 and 30 at BINS 64 (L 1, 2 and 3) and at chirps 6, 4 and 3
-at BINS 256. The case lengths leave at least 16 judged intervals at the chain's rate
-after that point.
-
-On the RTL of f48709e every judged interval is within budget. The intervals once the ring
-is full, in cycles:
-
-=======  ====  =  ======  ====================  =======
-Case     BINS  L  Budget  Judged at the         Longest
-                          chain's rate
-=======  ====  =  ======  ====================  =======
-l1_b64   64    1  576     16 (570)              570
-l2_b64   64    2  640     38 (610)              610
-l3_b64   64    3  704     48 (650 and 652)      652
-l1_b256  256   1  2,112   16 (2,106)            2,106
-l2_b256  256   2  2,176   18 (2,146)            2,146
-l3_b256  256   3  2,240   19 (2,186 and 2,188)  2,188
-=======  ====  =  ======  ====================  =======
-
-A chirp takes 58, 98 and 139 cycles beyond 8·BINS at L 1, 2 and 3, about 40 for each
-further leakage bin, so the fixed part of the leakage cost is covered by the first bin's
-64 cycles. The no-leakage runs meet 8·BINS exactly.
+each chirp. In a trial with the cases lengthened to 80 chirps at BINS 64 and 24 at BINS 256,
+the intervals first exceeded the input's rate at chirps 61, 39 and 30 at BINS 64 (L 1, 2 and
+3) and at chirps 6, 4 and 3 at BINS 256, and then settled at 570, 610, 650 and 652 cycles
+and at 2,106, 2,146, 2,186 and 2,188 cycles, each within its budget. The committed cases
+are locked and keep their lengths, so at BINS 64 every judged interval reads 512 cycles, the
+input's own rate, and only the last one or two intervals at BINS 256 show the chain's rate
+(2,074 cycles against 2,112 at L 1).
 
 
 Misses
@@ -476,13 +460,12 @@ every beat. That only makes tready more cautious, and it costs time only when th
 nearly full, which no run combines with a judged interval and changing BINS. It stays
 listed, and no test kills it yet.
 
-The ring also changes what the throughput runs measure, because the input can run up to a
-ring's worth of chirps ahead of the chain. With 16 chirps at BINS 64 and 8 at BINS 256 every
-interval at BINS 64 read 512 cycles, the input's own rate (build bench2), so the cases were
-lengthened to 80 and 24 chirps (4789d0b), which fill the ring (Throughput at small leakage
-counts above). The workload's chirp_cycles figure (2,076 against 2,560) is taken before its
-four chirps fill the ring, so it is not the chain's sustained rate. That rate is judged by
-the throughput runs.
+The ring also changes what the throughput runs and the workload measure, because the input
+can run up to a ring's worth of chirps ahead of the chain. The throughput runs at BINS 64
+no longer reach the chain's rate (Throughput at small leakage counts above), and the
+workload's chirp_cycles figure (2,076 against 2,560) is taken before its four chirps fill
+the ring, so neither is the chain's sustained rate with leakage. The cases are locked, so
+this weakness stays listed.
 
 Power by unit
 =============
