@@ -72,8 +72,8 @@ work rest on runs/register_activity_1.txt.
 |---|---|---|---|
 | Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.065 ns; top +0.000 ns (82 fs, u_chain_entry.element_q[0] to stage1_sample_q[22]) (sign-off, extracted) | tile_signoff_12, top_signoff_9 |
 | Hold at every corner | 0.05 ns uncertainty | tile +0.048 ns; top +0.086 ns at fast, +0.155 ns at typical, +0.250 ns at slow | tile_signoff_12, top_signoff_9 |
-| Throughput | every chirp within CHANNELS·B + 64·L cycles | 570 of 576 at B 64, L 1; 2,106 of 2,112 at B 256, L 1; workload 2,328 of 2,560 (B 256, L 8) | bench runs test=throughput, test=workload |
-| L = 0 cadence | 8 cycles a vector across chirps | 512 cycles a chirp at B 64 and 2,048 at B 256, profile change on every chirp | bench run test=no_leakage |
+| Throughput | with leakage, a sequence of chirps within the sum of its CHANNELS·B + 64·L cycles | 2,074 of 2,112 at B 256, L 1 (the last interval, once the corner-turn ring is full); the B 64 runs and the workload (2,076 of 2,560) read the input's rate before their ring fills, so they do not judge the chain's rate (doc/verification.rst) | bench runs test=throughput, test=workload (bench2, f48709e) |
+| L = 0 cadence | from an empty ring, exactly CHANNELS·B cycles a chirp whatever its neighbours' B | 512 at B 64, 2,048 at B 256, and CHANNELS·B for every chirp of l0_mixed (B alternating 64/256, then 254/256), profile change on every chirp | bench run test=no_leakage (bench2, f48709e) |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
 | Tile utilization, die | 60%; die at most 1.35 mm² | 61.8% routed (796,010 µm² of cells in 935.5 × 1,398.6 µm), die 1.308 mm² | tile_signoff_12 |
 | Tile shape | 1.5:1 tall | 1.50:1, factor port on the north edge | tile_signoff_12 |
