@@ -70,13 +70,31 @@ foreach line [split $fanout_report "\n"] {
     lappend fanout_drivers [list $inst_name $pin_name $limit]
   }
 }
-utl::info FLW 963 "[llength $unbuffered] outputs without a buffer, $electrical slew and capacitance violations, [llength $fanout_drivers] drivers over the fanout limit."
+# INPUTS WITHOUT A BUFFER
+# Stitching joins a chain's first flop straight to its scan_in port too, and
+# such a port came out buffered only where hold repair had put a delay cell
+# on it (scan_in[0] and scan_in[4] had none in ref14's first tile).
+set unbuffered_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {_(buf|inv|dlygate)|antenna} [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered_inputs $net
+      break
+    }
+  }
+}
+utl::info FLW 963 "[llength $unbuffered] outputs and [llength $unbuffered_inputs] inputs without a buffer, $electrical slew and capacitance violations, [llength $fanout_drivers] drivers over the fanout limit."
 
 # A database that meets timing on its extracted parasitics is kept as routed.
 # It is copied, not written, because extraction drops the router's patches.
 # Slew and capacitance are only reported: repair_design on the routed tile
 # left a diagonal wire on a port net that the router then refused (DRT-1010).
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && !$electrical && ![llength $fanout_drivers]} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && !$electrical && ![llength $fanout_drivers]
+    && ![llength $unbuffered] && ![llength $unbuffered_inputs]} {
   utl::info FLW 962 "No setup or hold violation on extracted parasitics, the routed database is kept."
   file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -129,6 +147,26 @@ foreach net $unbuffered {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $outside
   lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+foreach net $unbuffered_inputs {
+  set load {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      break
+    }
+  }
+  regsub -all {[^A-Za-z0-9]} [$net getName] _ label
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
+  set outside [odb::dbNet_create $block port_net_$label]
+  foreach bterm [$net getBTerms] {
+    $bterm connect $outside
+  }
+  [$buffer findITerm A] connect $outside
+  [$buffer findITerm X] connect $net
+  lassign [$load getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
