@@ -131,6 +131,7 @@ global_route -start_incremental
 # insert_buffer crashes here while it names the new cell, so the buffer is
 # made by hand, beside the driver, and takes the port onto a net of its own.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set port_nets {}
 foreach net $unbuffered {
   set driver {}
   foreach iterm [$net getITerms] {
@@ -141,6 +142,7 @@ foreach net $unbuffered {
   regsub -all {[^A-Za-z0-9]} [$net getName] _ label
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
   set outside [odb::dbNet_create $block port_net_$label]
+  lappend port_nets [$net getName] port_net_$label
   foreach bterm [$net getBTerms] {
     $bterm connect $outside
   }
@@ -161,6 +163,7 @@ foreach net $unbuffered_inputs {
   regsub -all {[^A-Za-z0-9]} [$net getName] _ label
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
   set outside [odb::dbNet_create $block port_net_$label]
+  lappend port_nets [$net getName] port_net_$label
   foreach bterm [$net getBTerms] {
     $bterm connect $outside
   }
@@ -352,6 +355,19 @@ check_placement
 global_connect
 if {![design_is_routed]} {
   error "ECO left nets unrouted."
+}
+
+# PORT NET NAMES
+# A port buffer takes its port onto a new net, and the written netlist would
+# then give the port's name to the net on the buffer's far side, so that the
+# port drove against the buffer there (ref14's tile). Once routing is done,
+# the two nets swap names, which leaves the routing as it is.
+foreach {inside outside} $port_nets {
+  set inside_net [$block findNet $inside]
+  set outside_net [$block findNet $outside]
+  $inside_net rename port_swap_$outside
+  $outside_net rename $inside
+  $inside_net rename $outside
 }
 
 # RESULT
