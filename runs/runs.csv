@@ -114,3 +114,7 @@ top_eco_15,whitener,eco,-0.109,-0.109,0.085,,,,917f4f4
 top_eco_16,whitener,eco,-0.090,-0.090,0.086,,,,917f4f4
 handoff_6,both,handoff,,,,,,,917f4f4
 top_signoff_9,whitener,signoff,0.000,,0.086,,0,609288,917f4f4
+tile_route_7,rotation_tile,route,0.116,,0.053,0,0,764136,fcbe399
+tile_signoff_14,rotation_tile,signoff,0.116,,0.049,,0,764136,fcbe399
+top_eco_17,whitener,eco,0.065,0.000,0.100,,,,fcbe399
+handoff_7,both,handoff,,,,,,,fcbe399
