@@ -659,9 +659,9 @@ Clock tree
 ----------
 
 The tile's tree is built by the flow with clusters of at most 8 sinks, the kit's fanout
-limit, and buffers 200 µm apart. In release 1.1 its routed views give an insertion delay of
-1.139 to 1.501 ns at the slow corner, inside the 1.6 ns that the integration notes allow.
-The section Clock power below changes how both trees are sized.
+limit. The section Clock power below sizes it. In the reference build ref14 the sized
+tile's routed views give an insertion delay of 1.152 to 1.599 ns at the slow corner, inside
+the 1.6 ns that the integration notes allow (1.139 to 1.501 ns in release 1.1).
 
 At the top, the tree builder would balance the SRAM and tile clock pins with the
 registers, and its balancing of the tiles' insertion delay put the top's registers 5.4 ns
@@ -1195,7 +1195,7 @@ at 12 channels are marked as such.
      - boundary_unit alone (make boundary-synth), tile_place_3, assertions in the testbench
    * - Tile insertion delay, slow corner
      - at most 1.6 ns
-     - 1.139 to 1.501 ns in release 1.1's views
+     - 1.152 to 1.599 ns in ref14's views (1.139 to 1.501 ns in release 1.1's)
      - tile clock tree, the tile's timing views
    * - Stream port insertion delay, slow corner
      - the top's mean within 0.5 ns (at least 2.2 ns with the sized tree)

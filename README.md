@@ -8,13 +8,14 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 (whitener) with seven 512x64 SRAMs. The first synthesis set CHANNELS to 8 by the plan's rule
 (doc/plan.rst, Channel count).
 
-The routed top (runs/whitener_routed.png, made by flow/layout_image.py from the final
-database of release 1.1's build, which make_signoff_5 rebuilt to the same databases; fill,
-tap and antenna cells left out):
+The routed top of the reference build ref14 (runs/whitener_routed.png, made by
+flow/layout_image.py from its final database; fill, tap and antenna cells left out):
 
 ![Routed top](runs/whitener_routed.png)
 
-The routed tile of the same run (runs/rotation_tile_routed.png):
+The routed tile of the same build (runs/rotation_tile_routed.png), and the clock trees of
+both levels (runs/whitener_clock_tree.png, runs/rotation_tile_clock_tree.png, made by
+flow/clock_tree_image.py):
 
 ![Routed tile](runs/rotation_tile_routed.png)
 
@@ -36,30 +37,29 @@ ran `signoff run --release` at both levels with the lock compared, and every own
 
 Every release is made by one whole `make signoff` from a clean checkout with an empty
 build/, never by a run that kept stages from an earlier folder. Release 1.1.1 is commit
-917f4f4 with the hand-off views under handoff/, which equal in content those that make
+917f4f4 with the hand-off views under handoff/ at that commit, which equal in content those that make
 handoff wrote from make_signoff_5 (handoff_6, runs/handoff_6_manifest.txt; GDS and
 parasitics differ only in their time stamps), as doc/release.rst says. It replaces release 1.1 (4d0fd5e), whose committed make stopped in
 the top's timing ECO on a clean rebuild, and which make_signoff_4 had built from stages
-kept in an earlier folder. The figures below come from make_signoff_5. The top's clock tree
-is pictured in runs/whitener_clock_tree.png (flow/clock_tree_image.py).
+kept in an earlier folder. handoff/ on main now holds the views of release 1.2's reference
+build (handoff_7), and the figures below come from that build (tile_signoff_14,
+top_signoff_11) where a row names it, and from make_signoff_5 otherwise.
 
-Work towards release 1.2, which cuts the clock networks' power, is on main since 917f4f4 and
-is not signed off: the plan's Clock power section and its two reviews (P1 to P20 in
-doc/design_review.rst), the register activity report (runs/register_activity_1.txt), clock
-gates on the held registers of the corner turn and the boundary, sequencer and rotation
-units (bench, coverage and mutants pass on RTL; doc/verification.rst), the tile's sized
-clock tree (runs/tile_cts_trial_1.rst, runs/tile_route_trial_1.rst: estimated clock power
-18.3 to 9.0 mW) and the top's clock trunk (runs/top_trunk_trial_2.rst,
-runs/top_trunk_trial_3.rst: routed on Metal4 and Metal5, mean arrival 2.50 to 2.54 ns at slow
-against 3.68 ns, about 10 mW estimated against 22.2 mW, 35 to 61 hold endpoints before the
-ECO against about 1,300). Both trees are now the flow's default (TILE_SIZED_TREE=1,
-TOP_CLOCK_TRUNK=1), and the thread counts of release 1.2 are fixed in the Makefile. The
-tile's views under handoff/ and runs/signoff.csv are still release 1.1.1's, so a `make
-signoff` of main's head fails sign-off's rebuilt and record checks until release 1.2 renews
-them from its reference build. The first reference build (ref12, runs/reference_build_1.rst)
-signed off the sized tile's timing, layout and power (35.49 mW against 47.37 mW) but failed
-its rtl and mutants checks on the gated RTL, mended in 8d4aded (doc/verification.rst); the
-second (ref13) builds that commit.
+Work towards release 1.2 is on main since 917f4f4 and is not signed off. It cuts the clock
+networks' power: the plan's Clock power section and its two reviews (P1 to P20 in
+doc/design_review.rst), clock gates on the held registers (doc/verification.rst), the
+tile's sized clock tree (runs/tile_route_trial_1.rst) and the top's clock trunk
+(runs/top_trunk_trial_3.rst), both now the flow's default, with the thread counts of the
+release run fixed in the Makefile. It also mends three faults. The corner turn keeps chirps
+in a ring of 256 bin pairs in place of two fixed halves, so that the input no longer waits
+when BINS grows from one chirp to the next (doc/plan.rst, Corner turn, and design review
+Q1 to Q7). Sign-off's shift mode leaves scan_en free at both levels, so that its paths to
+every SE and SCE pin are timed, and the top's timing model keeps its arcs. The top is
+synthesized with the RTL's register names, so that the rtl check proves chain_exit's queue
+with no exemption. The tile's views under handoff/ and runs/signoff.csv are renewed from a
+reference build of that design in a fresh clone at the release's thread counts
+(runs/reference_build_2.rst), and release 1.2 is then one whole `make signoff` from a clean
+checkout.
 
 RTL freeze is declared at commit 2ec344b (doc/plan.rst, RTL freeze): from there an RTL change
 needs a reason from a report, a review or a failing test. The changes since are listed in
@@ -70,38 +70,44 @@ work rest on runs/register_activity_1.txt.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.065 ns; top +0.000 ns (82 fs, u_chain_entry.element_q[0] to stage1_sample_q[22]) (sign-off, extracted) | tile_signoff_12, top_signoff_9 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.048 ns; top +0.086 ns at fast, +0.155 ns at typical, +0.250 ns at slow | tile_signoff_12, top_signoff_9 |
+| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.116 ns; top +0.127 ns (sign-off, extracted); shift with scan_en timed: tile +15.68 ns, top +8.26 ns | tile_signoff_14, top_signoff_11 |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.049 ns; top +0.100 ns at fast, +0.181 ns at typical, +0.278 ns at slow, in func and in shift | tile_signoff_14, top_signoff_11 |
 | Throughput | with leakage, a sequence of chirps within the sum of its CHANNELS·B + 64·L cycles | 2,074 of 2,112 at B 256, L 1 (the last interval, once the corner-turn ring is full); the B 64 runs and the workload (2,076 of 2,560) read the input's rate before their ring fills, so they do not judge the chain's rate (doc/verification.rst) | bench runs test=throughput, test=workload (bench2, f48709e) |
 | L = 0 cadence | from an empty ring, exactly CHANNELS·B cycles a chirp whatever its neighbours' B | 512 at B 64, 2,048 at B 256, and CHANNELS·B for every chirp of l0_mixed (B alternating 64/256, then 254/256), profile change on every chirp | bench run test=no_leakage (bench2, f48709e) |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
-| Tile utilization, die | 60%; die at most 1.35 mm² | 61.8% routed (796,010 µm² of cells in 935.5 × 1,398.6 µm), die 1.308 mm² | tile_signoff_12 |
+| Tile utilization, die | 60%; die at most 1.35 mm² | 59.3% routed (764,136 µm² of cells in 935.5 × 1,398.6 µm), die 1.308 mm² | tile_signoff_14 |
 | Tile shape | 1.5:1 tall | 1.50:1, factor port on the north edge | tile_signoff_12 |
 | Top shape, channels | about 2.5:1, channels at most 50 µm; die at most 12.7 mm² | 5,631.84 × 2,252.88 µm, 2.50:1, 12.69 mm²; channels 45.12 µm | top_floorplan_2, check_floorplan |
 | Top routing | no overflow before detailed routing | 0 overflow at global routing, no violation after detailed routing and both ECOs | top_grt_7, top_eco_16 |
-| Cells | about 116,000 placed | tile 45,181 placed and routed (32,509 synthesized); top 29,336 placed besides fill, 210,060 with the four tiles | tile_signoff_12, top_signoff_9 |
+| Cells | about 116,000 placed | tile 44,853 placed and routed (31,960 synthesized); top 28,265 placed besides fill, 207,677 with the four tiles | tile_signoff_14, top_signoff_11 |
 | Scan chains | at most 1,000 flops | tile 6 chains of 973 to 974, top 8 own chains of 225 to 642 flops (4,718 flops) | make_signoff_2 |
-| Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.18 to 1.45 ns at slow, 0.55 to 0.67 ns at fast (the tile's views) | tile_route_4 |
-| Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met; the ECOs buffer the last violators at their drivers | tile_signoff_12, top_signoff_9 |
-| Static IR drop | 1.5% a level | tile 0.143% (1.71 mV, VSS); top 0.111% (1.33 mV) | tile_signoff_12, top_signoff_9 |
+| Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.152 to 1.599 ns at slow, 0.488 to 0.669 ns at fast (the tile's views) | tile_route_7 (ref14) |
+| Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met; the ECOs buffer the last violators at their drivers and every port | tile_signoff_14, top_signoff_11 |
+| Static IR drop | 1.5% a level | tile 0.121% (1.45 mV); top 0.110% (1.32 mV) | tile_signoff_14, top_signoff_11 |
 | DRC, LVS, antennas | clean | tile and top: pass; strict antenna check (own): tile no marker, top one gate at 201.2 against 200, within its 1.1 tolerance | tile_signoff_12, top_signoff_9; strict check: antenna_strict_2 (make_signoff_4, same databases; make_signoff_5 checked the tile only) |
-| Coverage | 90% of lines and branches | top 99.6% lines, 98.1% branches; tile 99.5% lines, 99.2% branches | top_signoff_9, tile_signoff_12 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; tile 27 of 30, 18 of 20 | top_signoff_9, tile_signoff_12 |
-| Power | measured on the bench workload at typical | tile 47.4 mW, 17.4 mW of it in the clock; top 236.0 mW, counting each tile with its own 47.4 mW | tile_signoff_12, top_signoff_9 |
-| Clock tree | fanout 8, sharp edges | tile: mean arrival 1.48 ns slow, skew 0.36 ns, clock-pin slew 97 ps at typical, port skew 0.21 ns | tile_signoff_12 |
-| | port skew at most 0.5 ns, clock slew at most 150 ps | top: mean arrival 3.68 ns slow, clock-pin slew 128 ps at typical; port skew 0.347 ns at slow | top_signoff_9 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 98.0% branches; tile 99.5% lines, 99.1% branches | top_signoff_11, tile_signoff_14 |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7%, 95%; tile 86.7%, 90% | top_signoff_11, tile_signoff_14 |
+| Power | measured on the bench workload at typical | tile 35.49 mW, 7.73 mW of it in the clock; top 172.62 mW, counting each tile with its own 35.49 mW, 11.00 mW in the top's clock | tile_signoff_14, top_signoff_11 |
+| Clock tree | fanout 8, sharp edges | tile: mean arrival 1.518 ns slow, skew 0.45 ns, clock slew 87 ps, port skew 0.26 ns | tile_signoff_14 |
+| | port skew at most 0.5 ns, clock slew at most 150 ps | top: clk mean arrival 2.541 ns slow (the plan's 2.5 ns missed by 0.041 ns), cfg_clk 2.580 ns, clock slew 90 ps; port skew 0.329 ns at slow | top_signoff_11 |
 | Register file | area, gated flops, read-port slack (hand-off) | 4,727 cells, 103,123 µm² (13.0% of the tile's cells), 988 flops, all behind 25 clock gates; read-port setup +2.579 / +6.238 / +4.979 ns and hold +0.625 / +0.191 / +0.348 ns at slow / fast / typical | runs/regfile_final_3.txt (make_signoff_3's tile, make regfile-report run beside the top's build) |
 | Power by unit | workload at typical, per level and unit | tile 47.37 mW: clock 17.37 (37%), register file 0.86, queues 4.82, other logic 24.32; top 236.02 mW with the four tiles, of which the top's own clock tree 22.04 and the SRAMs 2.17 | runs/power_units_3.txt (make_signoff_4, same databases; make_signoff_5 did not reach the own checks) |
 | Whitened covariance | near identity | condition number 1.44 bit-exact, 1.34 float (8 channels) | model/tests |
 
 ## Open items
 
-- Top setup has no margin at the slow corner (+0.000 ns, chain_entry's element to stage-1
-  sample path, which spreads under the SRAM strip). It is met at sign-off.
-- Tile 3's clock pin, hung on one long wire, arrived about 1.4 ns earlier once routed than
-  the estimate that chose its branch in make_signoff_2, so that tile's flops took the clock
-  about 1 ns before the top's mean. Repeaters on the macro pins left the tiles 0.3 to 0.9 ns
-  after their targets in a trial and were not taken (runs/make_signoff_3.rst).
+- ref14's tile failed sign-off's structure check on scan_in[0] and scan_in[4], whose port
+  buffers the ECO added with the port on a new net. The ECO now swaps the two nets' names
+  after routing (9f35d74), tried on ref14's tile but not yet run in a build. Until the
+  release run, the tile's netlists under handoff/ carry the fault.
+- The top's clk mean arrival is 2.541 ns at slow (top_signoff_11), 0.041 ns over the
+  2.5 ns that the plan's Clock power section set for the trunk.
+- The throughput runs at BINS 64 and the workload's chirp_cycles figure read the input's
+  rate, because the corner-turn ring takes their backlog and the locked cases are too
+  short to fill it (doc/verification.rst). The swap engine's tightest case is measured
+  only by a probe run (design review Q3).
+- Mutant draw 101 (stream_in.sv line 267, next_final inverted) survives: it only makes
+  tready more cautious, which no run judges with the ring full and BINS changing.
 - A new tile mutant survives in tile_signoff_9's draw (update_next[0] in tile_sequencer.sv
   line 161). It is read only for a forward row at index 7 (cfg_tile = 7), and the top ties
   cfg_tile to 0 to 3, so no test through the top's ports reaches it (doc/verification.rst;
@@ -136,7 +142,7 @@ with numpy and pytest, and the IHP SG13G2 kit in $PDK_ROOT.
 | `make signoff` | both levels from the sources to GDS, `signoff run --release` at both levels (the release bars; `SIGNOFF_FLAGS=` runs plain) with the strict antenna checks beside them, then the other own checks below, two at a time |
 | `make tile-route`, `make top-route` | a level through clock tree, routing, ECO and GDS |
 | `make tile-abstract` | the tile's LEF and its slow, typical and fast Liberty, each corner in a session of its own |
-| `make images` | layout pictures of both levels; `flow/clock_tree_image.py` draws the top's clock tree (runs/whitener_clock_tree.png) |
+| `make images` | layout pictures of both levels; `flow/clock_tree_image.py` draws a level's clock tree (runs/whitener_clock_tree.png, runs/rotation_tile_clock_tree.png) |
 | `make handoff` | the hand-off views of both levels with their manifest, in build/handoff (`make handoff-as-built` packs the databases as they stand) |
 | `make scan-shift-tile`, `make scan-shift-top` | own check: traces and shifts every scan chain of the final netlist |
 | `make four-state` | own check: Icarus run of the top, no control output unknown after reset |
