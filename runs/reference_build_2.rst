@@ -116,6 +116,10 @@ Not run
 -------
 
 The own checks (scan shift, four-state, flat timing, register file, power by unit and the
-strict antenna checks) ran after this record was written, and their results are not part
-of it. The tile's scan shift is expected to fail on chains 0 and 4 for the netlist fault
-above.
+strict antenna checks) were still running when this record was written. Of those that had
+ended, four-state's bad input passed, and flat timing on the joined netlists stopped on the
+tile's netlist fault (``flat_timing: 8 inputs without a driver, first
+u_tile0/port_buffer_scan_in_0_/A``), so its bad-input run failed too
+(``the boundary net without its tile half was not refused``, since the join case stopped
+on that error first). The tile's scan shift is expected to fail on chains 0 and 4 for the
+same fault.
