@@ -1,19 +1,87 @@
-===========================================
-Cholet-QRD leakage whitener: release 1.1.1
-===========================================
+=========================================
+Cholet-QRD leakage whitener: release 1.2
+=========================================
 
-Release 1.1.1 is commit 917f4f4 of this repository with the hand-off views under handoff/,
+Release 1.2 is commit 9cace06 of this repository with the hand-off views under handoff/ of
+run make_signoff_7 (hand-off run handoff_8, committed in 6a734d2, manifest at 9cace06 with a clean tree,
+runs/handoff_8_manifest.txt). make_signoff_7 is one whole, uninterrupted ``make signoff``
+in a fresh clone of 9cace06 with an empty build/, in which sign-off compared the lock at
+both levels; it ended ``make signoff: PASS`` after 3 hours 51 minutes
+(runs/make_signoff_7.rst). The large views are gzipped, and handoff/MANIFEST lists each
+file with its SHA-256. Their use is described in the integration notes, Hand-off views.
+
+Every release is made by one whole ``make signoff`` from a clean checkout with an empty
+build/, never by a run that kept stages from an earlier folder.
+
+What changed from 1.1.1
+=======================
+
+- Clock power: clock gates on the held registers, the tile's sized clock tree and the top's
+  clock trunk (plan, Clock power), with the release run's thread counts fixed in the
+  Makefile (plan, Release run time).
+- Corner turn: a ring of 256 bin pairs with in-order release and a queue of eight chirp
+  descriptors replaces the two fixed halves, so that the input no longer waits when BINS
+  grows from one chirp to the next (plan, Corner turn; interface specification, Sample
+  stream in). Case l0_mixed is part of the no_leakage run.
+- scan_en is timed: sign-off's shift mode holds only test_mode at both levels, and the
+  top's timing model keeps scan_en's arcs.
+- The top is synthesized with the RTL's register names, and the rtl check proves
+  chain_exit's queue with no exemption.
+- The tile's ECO buffers unbuffered input ports and keeps each port on the net of its own
+  name.
+
+Verdicts of 1.2
+===============
+
+- rotation_tile, tile_signoff_15 (release bars, lock compared): SIGNOFF PASS, 30 checks
+  passed, lock, rebuilt and record among them. Setup +0.116 ns, hold +0.049 ns, 35.49 mW
+  (7.73 mW in the clock), 31,960 cells synthesized; the figures of the reference build's
+  tile_signoff_14.
+- whitener, top_signoff_12 (release bars, lock compared): SIGNOFF PASS, 31 checks passed,
+  lock, levels and record among them. Setup +0.174 ns at slow, hold +0.101 ns at fast,
+  172.62 mW with the four tiles, clk mean arrival 2.54 ns at slow with port skew 0.332 ns;
+  DRC took 3,598 s.
+- Own checks: all pass with their bad inputs: scan shift of both levels, four-state, flat
+  timing (worst setup +0.116 ns, hold +0.055 ns), register-file report, power by unit and
+  the strict antenna checks (no marker at either level).
+- Hand-off views, handoff_8: ``make handoff`` on make_signoff_7's databases, 31 files.
+  Against handoff_7 (the reference build ref14), the tile's LEF, three Liberty views and
+  pin list are equal byte for byte; its GDS, netlists and parasitics differ, the netlists
+  because they now join scan_in[0] and scan_in[4] to their port buffers. Of the top's
+  views only the LEF and the pin list are equal: its layout differs from ref14's from the
+  clock tree on (runs/make_signoff_7.rst).
+
+Listed misses of 1.2
+====================
+
+No sign-off item is open at either level, and signoff/pending holds no row of sign-off's.
+
+- The flow is not deterministic at its fixed thread counts: flow/whitener/clock_trunk.tcl
+  orders the crowded leaf nets by their database handles, so one clock copy was numbered
+  differently in make_signoff_7 than in ref14 and the top's layout differs from the clock
+  tree on. The figures stayed within the record's 2%.
+- The top's clk mean arrival is 2.54 ns at slow, 0.04 ns over the 2.5 ns that the plan's
+  Clock power section set for the trunk.
+- The locked throughput cases at BINS 64 and the workload are too short to fill the
+  corner-turn ring, so they read the input's rate (verification notes).
+- Mutant draw 101 (next_final in stream_in) survives; others are listed with their reasons
+  in the verification notes.
+- The block carries no fill: the chip's fill step must meet the minimum densities
+  (integration notes, Outline).
+
+Release 1.1.1 (replaced)
+========================
+
+Release 1.1.1 is replaced by 1.2: its ``make signoff`` never ended, since a whole run took
+longer than a session. Release 1.1.1 is commit 917f4f4 of this repository with the hand-off views under handoff/ at that commit,
 which equal in content those of run make_signoff_5 (hand-off run handoff_6, see Verdicts of
 1.1.1 below). make_signoff_5 is one whole, uninterrupted ``make signoff`` in a fresh clone
 of 917f4f4 with an empty build/, in which sign-off compared the lock
 (runs/make_signoff_5.rst). The large views are gzipped, and handoff/MANIFEST lists each file
 with its SHA-256. Their use is described in the integration notes, Hand-off views.
 
-Every release from this one on is made by one whole ``make signoff`` from a clean checkout
-with an empty build/, never by a run that kept stages from an earlier folder.
-
 What changed from 1.1
-=====================
+---------------------
 
 Release 1.1 did not rebuild from its commit. Its top's antenna ECO stage moved the target
 of the timing ECO to the ECO's results folder, and the recipe still took the paths of its
@@ -29,7 +97,7 @@ make_signoff_4 had kept the timing ECO by its content stamp, so that recipe had 
   rebuilt the design of 1.1 to the same databases.
 
 Verdicts of 1.1.1
-=================
+-----------------
 
 - rotation_tile, tile_signoff_12 (release bars, lock compared): SIGNOFF PASS, 30 checks
   passed, lock among them. Its figures equal tile_signoff_11's.
@@ -53,7 +121,7 @@ Verdicts of 1.1.1
   therefore keeps handoff_5's files, which equal handoff_6's in content, and its manifest.
 
 Listed misses of 1.1.1
-======================
+----------------------
 
 No sign-off item is open at either level, and signoff/pending holds no row of sign-off's.
 The design is release 1.1's, so its margins and weaknesses are those listed under 1.1

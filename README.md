@@ -8,7 +8,8 @@ of the 117.6 MHz clock. The block is four hardened rotation tiles (rotation_tile
 (whitener) with seven 512x64 SRAMs. The first synthesis set CHANNELS to 8 by the plan's rule
 (doc/plan.rst, Channel count).
 
-The routed top of the reference build ref14 (runs/whitener_routed.png, made by
+The routed top of the reference build ref14, whose layout differs from release 1.2's from the
+clock tree on (runs/whitener_routed.png, made by
 flow/layout_image.py from its final database; fill, tap and antenna cells left out):
 
 ![Routed top](runs/whitener_routed.png)
@@ -19,47 +20,38 @@ flow/clock_tree_image.py):
 
 ![Routed tile](runs/rotation_tile_routed.png)
 
-Both levels of release 1.1.1 pass sign-off, but its `make signoff` has not yet ended. It ran once, whole and without a stop, in a fresh clone of commit 917f4f4 with an empty build/ (make_signoff_5,
-runs/make_signoff_5.rst). It rebuilt both levels from the RTL to GDS, the ECOs included,
-ran `signoff run --release` at both levels with the lock compared, and every own check:
+Release 1.2 is commit 9cace06 with the hand-off views under handoff/ (handoff_8,
+runs/handoff_8_manifest.txt), as doc/release.rst says. It was made by one whole
+`make signoff` in a fresh clone of 9cace06 with an empty build/ (make_signoff_7,
+runs/make_signoff_7.rst), which rebuilt both levels from the RTL to GDS, the ECOs included,
+ran `signoff run --release` at both levels with the lock compared, and every own check, and
+ended `make signoff: PASS` after 3 hours 51 minutes:
 
-- rotation_tile: SIGNOFF PASS, 30 checks passed, lock included (tile_signoff_12,
-  runs/tile_signoff_12.txt).
-- whitener: SIGNOFF PASS, 31 checks passed, lock, levels and record included (top_signoff_9,
-  runs/top_signoff_9.txt), the figures of top_signoff_8 (setup +0.000 ns, 82 fs, at slow).
-- Own checks: the strict antenna checks ran beside sign-off (tile: PASS, no marker); the
-  others had not run when the session that started the run ended, which ended the run too.
-  make signoff has therefore not ended PASS, and release 1.1.1 needs one more whole run.
-- A second whole run from a fresh clone of 917f4f4 (make_signoff_6, runs/make_signoff_6.rst)
-  was stopped by hand after the tile's phase: a whole run takes about 6.5 hours on a quiet
-  machine, more than the six hours for which the machine is given to one run. The plan's
-  Release run time section sets the thread counts of release 1.2 so that its run fits.
+- rotation_tile: SIGNOFF PASS, 30 checks passed, lock, rebuilt and record included
+  (tile_signoff_15, runs/tile_signoff_15.txt).
+- whitener: SIGNOFF PASS, 31 checks passed, lock, levels and record included
+  (top_signoff_12, runs/top_signoff_12.txt).
+- Own checks: all pass with their bad inputs (scan shift of both levels, four-state, flat
+  timing, register-file report, power by unit, strict antenna checks of both levels).
 
 Every release is made by one whole `make signoff` from a clean checkout with an empty
-build/, never by a run that kept stages from an earlier folder. Release 1.1.1 is commit
-917f4f4 with the hand-off views under handoff/ at that commit, which equal in content those that make
-handoff wrote from make_signoff_5 (handoff_6, runs/handoff_6_manifest.txt; GDS and
-parasitics differ only in their time stamps), as doc/release.rst says. It replaces release 1.1 (4d0fd5e), whose committed make stopped in
-the top's timing ECO on a clean rebuild, and which make_signoff_4 had built from stages
-kept in an earlier folder. handoff/ on main now holds the views of release 1.2's reference
-build (handoff_7), and the figures below come from that build (tile_signoff_14,
-top_signoff_11) where a row names it, and from make_signoff_5 otherwise.
+build/, never by a run that kept stages from an earlier folder. Release 1.2 replaces
+release 1.1.1 (917f4f4), whose `make signoff` never ended within a session, and 1.1.1 had
+replaced release 1.1 (4d0fd5e), whose committed make stopped in the top's timing ECO on a
+clean rebuild.
 
-Work towards release 1.2 is on main since 917f4f4 and is not signed off. It cuts the clock
-networks' power: the plan's Clock power section and its two reviews (P1 to P20 in
-doc/design_review.rst), clock gates on the held registers (doc/verification.rst), the
-tile's sized clock tree (runs/tile_route_trial_1.rst) and the top's clock trunk
-(runs/top_trunk_trial_3.rst), both now the flow's default, with the thread counts of the
-release run fixed in the Makefile. It also mends three faults. The corner turn keeps chirps
-in a ring of 256 bin pairs in place of two fixed halves, so that the input no longer waits
-when BINS grows from one chirp to the next (doc/plan.rst, Corner turn, and design review
-Q1 to Q7). Sign-off's shift mode leaves scan_en free at both levels, so that its paths to
-every SE and SCE pin are timed, and the top's timing model keeps its arcs. The top is
-synthesized with the RTL's register names, so that the rtl check proves chain_exit's queue
-with no exemption. The tile's views under handoff/ and runs/signoff.csv are renewed from a
-reference build of that design in a fresh clone at the release's thread counts
-(runs/reference_build_2.rst), and release 1.2 is then one whole `make signoff` from a clean
-checkout.
+Release 1.2 cuts the clock networks' power: the plan's Clock power section and its two
+reviews (P1 to P20 in doc/design_review.rst), clock gates on the held registers
+(doc/verification.rst), the tile's sized clock tree (runs/tile_route_trial_1.rst) and the
+top's clock trunk (runs/top_trunk_trial_3.rst), with the thread counts of the release run
+fixed in the Makefile. It also mends three faults. The corner turn keeps chirps in a ring of
+256 bin pairs in place of two fixed halves, so that the input no longer waits when BINS
+grows from one chirp to the next (doc/plan.rst, Corner turn, and design review Q1 to Q7).
+Sign-off's shift mode leaves scan_en free at both levels, so that its paths to every SE and
+SCE pin are timed, and the top's timing model keeps its arcs. The top is synthesized with
+the RTL's register names, so that the rtl check proves chain_exit's queue with no
+exemption. runs/signoff.csv holds the figures of the reference build ref14
+(runs/reference_build_2.rst), which make_signoff_7's record check met within its 2%.
 
 RTL freeze is declared at commit 2ec344b (doc/plan.rst, RTL freeze): from there an RTL change
 needs a reason from a report, a review or a failing test. The changes since are listed in
@@ -70,8 +62,8 @@ work rest on runs/register_activity_1.txt.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.116 ns; top +0.127 ns (sign-off, extracted); shift with scan_en timed: tile +15.68 ns, top +8.26 ns | tile_signoff_14, top_signoff_11 |
-| Hold at every corner | 0.05 ns uncertainty | tile +0.049 ns; top +0.100 ns at fast, +0.181 ns at typical, +0.278 ns at slow, in func and in shift | tile_signoff_14, top_signoff_11 |
+| Clock, setup at slow_1p08V_125C | 8.5 ns, 0.255 ns uncertainty, 5% OCV | tile +0.116 ns; top +0.174 ns (sign-off, extracted); shift with scan_en timed: tile +15.68 ns, top +8.30 ns | tile_signoff_15, top_signoff_12 |
+| Hold at every corner | 0.05 ns uncertainty | tile +0.049 ns; top +0.101 ns at fast, +0.180 ns at typical, +0.278 ns at slow, in func and in shift | tile_signoff_15, top_signoff_12 |
 | Throughput | with leakage, a sequence of chirps within the sum of its CHANNELS·B + 64·L cycles | 2,074 of 2,112 at B 256, L 1 (the last interval, once the corner-turn ring is full); the B 64 runs and the workload (2,076 of 2,560) read the input's rate before their ring fills, so they do not judge the chain's rate (doc/verification.rst) | bench runs test=throughput, test=workload (bench2, f48709e) |
 | L = 0 cadence | from an empty ring, exactly CHANNELS·B cycles a chirp whatever its neighbours' B | 512 at B 64, 2,048 at B 256, and CHANNELS·B for every chirp of l0_mixed (B alternating 64/256, then 254/256), profile change on every chirp | bench run test=no_leakage (bench2, f48709e) |
 | Boundary recursion | at most 14 cycles | 13 cycles, asserted in boundary_unit | tests/tile, bench |
@@ -83,24 +75,26 @@ work rest on runs/register_activity_1.txt.
 | Scan chains | at most 1,000 flops | tile 6 chains of 973 to 974, top 8 own chains of 225 to 642 flops (4,718 flops) | make_signoff_2 |
 | Tile insertion delay | at most 1.6 ns at slow (integration notes) | 1.152 to 1.599 ns at slow, 0.488 to 0.669 ns at fast (the tile's views) | tile_route_7 (ref14) |
 | Electrical | slew, capacitance, fanout within the kit's limits | tile and top: met; the ECOs buffer the last violators at their drivers and every port | tile_signoff_14, top_signoff_11 |
-| Static IR drop | 1.5% a level | tile 0.121% (1.45 mV); top 0.110% (1.32 mV) | tile_signoff_14, top_signoff_11 |
+| Static IR drop | 1.5% a level | tile 0.121% (1.45 mV); top 0.110% (1.32 mV) | tile_signoff_14 (the same tile in tile_signoff_15), top_signoff_12 |
 | DRC, LVS, antennas | clean | tile and top: pass; strict antenna check (own): tile no marker, top one gate at 201.2 against 200, within its 1.1 tolerance | tile_signoff_12, top_signoff_9; strict check: antenna_strict_2 (make_signoff_4, same databases; make_signoff_5 checked the tile only) |
-| Coverage | 90% of lines and branches | top 99.6% lines, 98.0% branches; tile 99.5% lines, 99.1% branches | top_signoff_11, tile_signoff_14 |
-| Mutants | 85% of 30, 70% of 20 in control | top 96.7%, 95%; tile 86.7%, 90% | top_signoff_11, tile_signoff_14 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 98.0% branches; tile 99.5% lines, 99.1% branches | top_signoff_12, tile_signoff_15 |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7%, 95%; tile 86.7%, 90% | top_signoff_12, tile_signoff_15 |
 | Power | measured on the bench workload at typical | tile 35.49 mW, 7.73 mW of it in the clock; top 172.62 mW, counting each tile with its own 35.49 mW, 11.00 mW in the top's clock | tile_signoff_14, top_signoff_11 |
 | Clock tree | fanout 8, sharp edges | tile: mean arrival 1.518 ns slow, skew 0.45 ns, clock slew 87 ps, port skew 0.26 ns | tile_signoff_14 |
-| | port skew at most 0.5 ns, clock slew at most 150 ps | top: clk mean arrival 2.541 ns slow (the plan's 2.5 ns missed by 0.041 ns), cfg_clk 2.580 ns, clock slew 90 ps; port skew 0.329 ns at slow | top_signoff_11 |
+| | port skew at most 0.5 ns, clock slew at most 150 ps | top: clk mean arrival 2.54 ns slow (the plan's 2.5 ns missed by 0.04 ns), cfg_clk 2.585 ns, clock slew 90 ps; port skew 0.332 ns at slow | top_signoff_12 |
 | Register file | area, gated flops, read-port slack (hand-off) | 4,727 cells, 103,123 µm² (13.0% of the tile's cells), 988 flops, all behind 25 clock gates; read-port setup +2.579 / +6.238 / +4.979 ns and hold +0.625 / +0.191 / +0.348 ns at slow / fast / typical | runs/regfile_final_3.txt (make_signoff_3's tile, make regfile-report run beside the top's build) |
 | Power by unit | workload at typical, per level and unit | tile 47.37 mW: clock 17.37 (37%), register file 0.86, queues 4.82, other logic 24.32; top 236.02 mW with the four tiles, of which the top's own clock tree 22.04 and the SRAMs 2.17 | runs/power_units_3.txt (make_signoff_4, same databases; make_signoff_5 did not reach the own checks) |
 | Whitened covariance | near identity | condition number 1.44 bit-exact, 1.34 float (8 channels) | model/tests |
 
 ## Open items
 
-- ref14's tile failed sign-off's structure check on scan_in[0] and scan_in[4], whose port
-  buffers the ECO added with the port on a new net. The ECO now swaps the two nets' names
-  after routing (9f35d74), tried on ref14's tile but not yet run in a build. Until the
-  release run, the tile's netlists under handoff/ carry the fault.
-- The top's clk mean arrival is 2.541 ns at slow (top_signoff_11), 0.041 ns over the
+- The flow is not deterministic at its fixed thread counts since the top's clock trunk came
+  in: flow/whitener/clock_trunk.tcl walks the crowded leaf nets in the order of their
+  database handles, so a clock copy was numbered differently in make_signoff_7 than in
+  ref14, and the top's layout differs from the clock tree on (runs/make_signoff_7.rst). The
+  figures stayed within the record check's 2%. Ordering the nets by name is the fix, not
+  yet made.
+- The top's clk mean arrival is 2.54 ns at slow (top_signoff_12), 0.04 ns over the
   2.5 ns that the plan's Clock power section set for the trunk.
 - The throughput runs at BINS 64 and the workload's chirp_cycles figure read the input's
   rate, because the corner-turn ring takes their backlog and the locked cases are too
