@@ -73,9 +73,10 @@ ignored on every other beat. tlast is high on the last beat, and only there.
 A beat is accepted on a clk edge with s_axis_tvalid and s_axis_tready both high. BINS and
 the other settings of a chirp are those committed when its first beat is accepted (see
 Registers). s_axis_tready is low while rst_n is in effect, during the factor store's
-initialization after rst_n, and while the corner-turn buffer has no room for the next
-sample. From rst_n, with the source always valid and the sink always ready, it never falls
-for chirps at L = 0 (see Throughput in the plan for the rule with leakage).
+initialization after rst_n, and while the corner-turn buffer has no room for the beat
+after the next one (see Corner turn in the plan). From rst_n, with the source always valid
+and the sink always ready, it never falls for chirps at L = 0 (see Throughput in the plan
+for the rule with leakage).
 
 Framing errors
 --------------

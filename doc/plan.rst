@@ -477,7 +477,8 @@ The chain entry releases a chirp's pairs in order as it reads each one for the l
 after the leakage vectors. tready leaves a flop, so a beat accepted now lands one beat after
 the next one. stream_in raises tready only when the latest pair that this later beat can
 need lies less than 256 pairs past the oldest unreleased one, whatever tvalid does, so a
-write never meets a pair that is still to be read. Only channel 0 can wait, since the later
+write never meets a pair that is still to be read. For the last bin of channel 0 that pair
+is the first one after the chirp's region. Only channel 0 can wait, since the later
 channels write pairs that channel 0 has taken. A discarded chirp leaves the next region
 where it started, and the beats dropped after a missing tlast need no pair. Group 1 words
 of macros 2 to 5 stay unused.
