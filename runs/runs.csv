@@ -128,3 +128,4 @@ tile_route_9,rotation_tile,route,0.116,,0.053,0,0,764136,c8b6f80
 tile_signoff_16,rotation_tile,signoff,0.116,,0.049,,0,764136,c8b6f80
 top_eco_19,whitener,eco,0.149,,0.101,,,,c8b6f80
 top_signoff_13,whitener,signoff,0.160,,0.101,,0,561773,c8b6f80
+handoff_9,both,handoff,,,,,,,c8b6f80
