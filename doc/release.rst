@@ -1,17 +1,82 @@
-=========================================
-Cholet-QRD leakage whitener: release 1.2
-=========================================
+===========================================
+Cholet-QRD leakage whitener: release 1.2.1
+===========================================
 
-Release 1.2 is commit 9cace06 of this repository with the hand-off views under handoff/ of
-run make_signoff_7 (hand-off run handoff_8, committed in 6a734d2, manifest at 9cace06 with a clean tree,
-runs/handoff_8_manifest.txt). make_signoff_7 is one whole, uninterrupted ``make signoff``
-in a fresh clone of 9cace06 with an empty build/, in which sign-off compared the lock at
-both levels; it ended ``make signoff: PASS`` after 3 hours 51 minutes
-(runs/make_signoff_7.rst). The large views are gzipped, and handoff/MANIFEST lists each
-file with its SHA-256. Their use is described in the integration notes, Hand-off views.
+Release 1.2.1 is commit c8b6f80 of this repository with the hand-off views under handoff/
+of run make_signoff_8 (hand-off run handoff_9, committed in 43ffa04, manifest at c8b6f80
+with a clean tree, runs/handoff_9_manifest.txt). make_signoff_8 is one whole,
+uninterrupted ``make signoff`` in a fresh clone of c8b6f80 with an empty build/, in which
+sign-off compared the lock at both levels; it ended ``make signoff: PASS`` after 3 hours
+5 minutes (runs/make_signoff_8.rst). The large views are gzipped, and handoff/MANIFEST
+lists each file with its SHA-256. Their use is described in the integration notes,
+Hand-off views.
 
 Every release is made by one whole ``make signoff`` from a clean checkout with an empty
 build/, never by a run that kept stages from an earlier folder.
+
+What changed from 1.2
+=====================
+
+- Interface specification, Sample stream in: s_axis_tready is low while the corner-turn
+  buffer has no room for the beat after the next one, where it said the next sample.
+- Plan, Corner turn: for the last bin of channel 0, the pair that tready checks is the
+  first one after the chirp's region. With 255 pairs unreleased, tready therefore falls for
+  one cycle after channel 0's last bin, although channel 1's first beat lies in a pair that
+  the chirp holds; every output beat stays correct and no throughput rule is touched.
+- No RTL, test, constraint, flow or sign-off file changed. The top's layout still differs
+  from 1.2's from the clock tree on, since the flow does not repeat at its fixed thread
+  counts (Listed misses of 1.2.1).
+
+Verdicts of 1.2.1
+=================
+
+- rotation_tile, tile_signoff_16 (release bars, lock compared): SIGNOFF PASS, 30 checks
+  passed, lock, rebuilt and record among them. Setup +0.116 ns, hold +0.049 ns, 35.49 mW
+  (7.73 mW in the clock), 31,960 cells synthesized: the figures of 1.2's tile_signoff_15.
+- whitener, top_signoff_13 (release bars, lock compared): SIGNOFF PASS, 31 checks passed,
+  lock, levels and record among them. Setup +0.160 ns at slow, hold +0.101 ns at fast,
+  172.63 mW with the four tiles, clk mean arrival 2.54 ns at slow with port skew 0.332 ns;
+  DRC took 2,561 s.
+- Own checks: all pass with their bad inputs: scan shift of both levels, four-state, flat
+  timing (worst setup +0.116 ns, hold +0.055 ns), register-file report
+  (runs/regfile_final_4.txt), power by unit (runs/power_units_4.txt) and the strict
+  antenna checks (tile no marker; top 8 markers within tolerance, runs/antenna_strict_3.txt).
+- Hand-off views, handoff_9: ``make handoff`` on make_signoff_8's databases, 31 files.
+  Against handoff_8 the tile's LEF, three Liberty views, pin list and netlists are equal
+  byte for byte, its parasitics but for the *DATE line and its GDS but for the dates of its
+  headers. Of the top's views only the LEF and the pin list are equal.
+
+Listed misses of 1.2.1
+======================
+
+No sign-off item is open at either level, and signoff/pending holds no row of sign-off's.
+
+- The flow is not deterministic at its fixed thread counts: flow/whitener/clock_trunk.tcl
+  orders the crowded leaf nets by their database handles, so one clock copy was numbered
+  differently in each of ref14, make_signoff_7 and make_signoff_8, and the top's layouts
+  differ from the clock tree on. The figures stayed within the record's 2%.
+- The top's clk mean arrival is 2.54 ns at slow, 0.04 ns over the 2.5 ns that the plan's
+  Clock power section set for the trunk.
+- The strict antenna check lists two gate polygons of one scan flop of the top
+  (u_corner_turn.g_write_data[3].held[14]_reg) at 200.1 against 200, within its tolerance;
+  sign-off's antenna check passes.
+- The locked throughput cases at BINS 64 and the workload are too short to fill the
+  corner-turn ring, so they read the input's rate (verification notes).
+- Mutant draw 101 (next_final in stream_in) survives; others are listed with their reasons
+  in the verification notes.
+- The block carries no fill: the chip's fill step must meet the minimum densities
+  (integration notes, Outline).
+
+Release 1.2 (replaced)
+======================
+
+Release 1.2 is replaced by 1.2.1, which changes its documents only. Release 1.2 is commit
+9cace06 of this repository with the hand-off views of run make_signoff_7 (hand-off run
+handoff_8, committed in 6a734d2, manifest at 9cace06 with a clean tree,
+runs/handoff_8_manifest.txt). make_signoff_7 is one whole, uninterrupted ``make signoff``
+in a fresh clone of 9cace06 with an empty build/, in which sign-off compared the lock at
+both levels; it ended ``make signoff: PASS`` after 3 hours 51 minutes
+(runs/make_signoff_7.rst).
 
 What changed from 1.1.1
 =======================
